@@ -1,0 +1,162 @@
+Microarchitecture
+=================
+
+The block is a fixed-latency pipeline that never stalls. Each block takes one
+slot of 16 cycles at two column lanes (32 at one), whatever its size, and the
+schedule below is counted from the ``clk_core`` edge that accepts the block's
+last transfer. Cycle ``k`` is the cycle that begins at that edge plus ``k``,
+so a register loaded at edge ``k`` shows its value in cycle ``k``. The
+figures are for two lanes. At one lane everything from the column reads on
+moves as noted.
+
+Units
+-----
+
+==================  ==================  ===================================================
+unit                module              function
+==================  ==================  ===================================================
+input               txs_input           admission, framing, transfer register, block tags
+row unit            txs_row_unit        DCT, ADST, identity in the first cycle of a
+                                        transfer, flipped ADST in the second
+kernels             txs_dct8,           three-stage pipelined AV1 kernels, shared by the
+                    txs_adst8,          row unit, the column lanes and the survivor lane
+                    txs_adst4
+bank interface      txs_bank_if         write register, bank input registers, two read
+                                        selects
+bank                txs_bank            wrapper of one ``fakeram7_64x256``
+column lane         txs_col_lane        transpose staging (two tiles) and all four column
+                                        kernels on one column a cycle
+scorer              txs_scorer          sums of absolute coefficients for one lane
+pruner              txs_pruner          keeps the two smallest keys of a block
+survivor lane       txs_surv_lane       survivor staging (two tiles) and the survivor's
+                                        column kernel
+quantize-rate unit  txs_quant_rate      quantizer, bit cost, distortion, cost, decision,
+                                        record register, active settings
+sequencer           txs_sequencer       column and survivor read commands
+record queue        txs_out_queue       eight records, reservations, output handshake
+register port       txs_cfg_port        ``clk_cfg`` registers, shadow settings, apply
+reset control       txs_reset_ctrl      synchronizers, handshake blocking, reset trees
+wrappers            txs_sync,           synchronizer, reset synchronizer and clock gate
+                    txs_reset_sync,
+                    txs_clock_gate
+==================  ==================  ===================================================
+
+Block tag
+---------
+
+Every block carries a tag from its last transfer to its record:
+``{seq[7:0], size[1:0], slot[1:0], bank[1:0]}``. Block ``n`` since the last
+core reset (counting blocks whose first transfer was accepted and that were
+not replaced) has bank ``n mod 4``, slot ``(n div 4) mod 4`` and ``seq`` ``n
+mod 256``. A block that replaces an unfinished one keeps its number.
+
+Bank map
+--------
+
+A bank word holds 16 coefficients of one row type, coefficient ``i`` in bits
+``16i+15:16i``. For an 8-wide block, word ``g`` holds rows ``2g`` (coefficients
+0 to 7) and ``2g+1`` (8 to 15). For a 4-wide block it holds rows ``4g`` to
+``4g+3``, four coefficients each. The address is ``{slot, row type, g}``.
+
+Schedule
+--------
+
+=====================================  ==========================================
+step                                   cycles
+=====================================  ==========================================
+last transfer in the transfer register 0 and 1
+row kernels, first phase               input 0, output 3
+row kernels, second phase (flip ADST)  input 1, output 4
+bank writes of the last row group      bank input register loaded at edges 4
+                                       (DCT), 5 (ADST), 6 (identity), 7 (flip
+                                       ADST); the SRAM writes one edge later
+column reads, 16, tile ``t`` word      bank input register at edge ``8+4t+g``,
+``g``                                  data in cycle ``9+4t+g``, staging loaded
+                                       at edge ``10+4t+g``
+column streaming, tile ``t``           columns 0 to 7 in cycles ``13+4t`` to
+                                       ``20+4t``, on lane ``t mod 2``
+column kernel outputs                  cycles ``16+4t`` to ``23+4t``
+scores of tile ``t``                   cycle ``24+4t``
+survivors                              cycle 37
+survivor reads, 8                      bank input register at edges 38 to 45
+                                       (survivor 0 words 0 to 3, then
+                                       survivor 1), data in cycles 39 to 46
+survivor streaming                     cycles 43 to 58, survivor 0 first
+survivor kernel outputs                cycles 46 to 61
+quantize-rate stages                   edges 62 to 65, the last with
+                                       accumulation
+cost                                   edge 66
+decision, record register              edge 67, ``dec_valid`` in cycle 67
+record accepted                        edge 68
+=====================================  ==========================================
+
+At one lane, tile ``t`` is read at edges ``8+8t+g`` and streamed from cycle
+``13+8t`` on lane 0, tile buffer ``t mod 2``, and every later step is 12
+cycles later (record accepted at edge 80).
+
+A bank is single-port. In every cycle the writes of the block at the input,
+the column reads of the block after its last transfer and the survivor reads
+of the block before it go to three different banks, because the last
+transfers of two blocks are at least one slot apart.
+
+Unit contracts
+--------------
+
+The datapath units have no reset and no stall. Control inputs come with a
+valid bit, and tags travel with the data. Latencies are fixed and stated in
+``txs_pkg``.
+
+``txs_row_unit``
+  Inputs ``in_valid`` (first phase of a transfer this cycle), ``in_data``
+  (88 bits, held for this cycle and the next) and ``in_width8``. Outputs
+  ``p0_valid`` with ``row_dct``, ``row_adst`` and ``row_idt`` three cycles
+  after the first phase, and ``p1_valid`` with ``row_flip`` three cycles
+  after the second. Each output is eight 16-bit coefficients in the order of
+  the transfer's samples (two 4-point rows side by side for a 4-wide block).
+
+``txs_col_lane``
+  Load port ``load_valid``, ``load_tile`` (tile buffer), ``load_group``
+  (word ``g``), ``load_last`` (the tile's last word), ``load_word`` (256
+  bits) and ``load_tag`` (block tag and row type). The word is loaded at the
+  end of the cycle. After the cycle with ``load_last`` the lane streams the
+  tile's eight columns on its own, one a cycle, and presents
+  ``out_valid``, ``out_first`` (column 0), ``out_last`` (column 7),
+  ``out_tag`` and ``out_coef`` (four kernels by eight rows of 16 bits)
+  ``COL_LAT`` cycles later, with ``out_mask`` marking the coefficients that
+  lie inside the block (row below the height, column below the width).
+
+``txs_scorer``
+  Takes a lane's outputs and presents ``score_valid``, ``score_tag`` and four
+  21-bit sums, one per column kernel, one cycle after the tile's last column.
+
+``txs_pruner``
+  Takes both scorers' outputs and, one cycle after a block's fourth tile,
+  presents ``surv_valid``, ``surv_tag`` and for each survivor its row type,
+  column kernel and AV1 type.
+
+``txs_surv_lane``
+  Like a column lane, with one kernel per tile given by the load tag. After
+  survivor 0's last word it streams survivor 0's eight columns and then
+  survivor 1's, sixteen cycles without a gap, and presents ``SURV_LAT``
+  cycles later ``out_valid``, ``out_surv``, ``out_first``, ``out_last``,
+  ``out_tag``, ``out_coef`` (eight rows) and ``out_mask``.
+
+``txs_quant_rate``
+  Takes the survivor lane's outputs, the shadow settings and an apply
+  request, and presents ``rec_valid`` and ``rec_data`` ``QR_LAT`` cycles
+  after survivor 1's last column. An apply request places a marker at the
+  next block boundary of its input, or at once when no block is inside.
+  Each stage that reads a setting loads its own copy of that setting from the
+  shadow when the marker passes, and ``apply_done`` pulses when the marker
+  leaves the last such stage.
+
+``txs_out_queue``
+  Eight entries. While it is empty, a new record drives ``dec_valid`` and
+  ``dec_data`` in the cycle of ``rec_valid``.
+
+Fanout
+------
+
+No register drives more than 24 loads. Settings, tags, kernel selects and
+reset copies that reach more are duplicated in the RTL, one copy per group
+of loads, with the copies kept by synthesis.
