@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second set of cases was raised on the plan later. Each row gives the failing
+case, its severity, the change made, and the test or run that covers it.
+Testbench runs are named by their ``+test`` plusarg.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An apply written while no block is in flight waits for a block
+       boundary that never comes, and the master hangs.
+     - serious
+     - The copy is made at once when no block is in the quantize-rate unit,
+       otherwise at the next block boundary.
+     - ``apply_idle`` (after reset before traffic, and after back-pressure
+       has drained the pipeline, with an asserted bound)
+   * - S2
+     - A core reset in mid-block leaves the input counting the old block's
+       tail with the next block's head, so every later block is misframed.
+     - serious
+     - ``res_first`` marks a block's first transfer. Transfers without it
+       outside a block are discarded, and a ``res_first`` inside a block
+       starts a new one.
+     - ``core_reset`` (reset mid-block with the generator still sending)
+   * - S3
+     - Handshake outputs stay high into a reset, so a transfer or an
+       acknowledge is taken that the reset then drops.
+     - serious
+     - Outputs are forced low from the reset synchronizers, and the internal
+       reset starts only once they are low. Second review case 1 moved the
+       forcing to the second edge after the reset.
+     - ``core_reset`` and ``cfg_reset`` assertions at several phases of
+       traffic
+   * - S4
+     - One reset synchronizer drives over 1,000 registers, against the
+       fanout limit of 24.
+     - serious
+     - Each reset is distributed through a tree of register copies of at
+       most 24 loads. ``cfg_rdata`` is not reset.
+     - reset trees in the RTL, register fanout report on the routed netlist
+   * - S5
+     - The one-lane margin was 3 cycles, not 19.
+     - serious
+     - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
+     - ``workload`` latency figures, stage-use report
+   * - S6
+     - Widening the survivor lane alone saves no latency.
+     - serious
+     - Both the survivor lane and the quantize-rate unit would be widened.
+       Not needed, because the RTL reaches 68 cycles (specification,
+       Sizing).
+     - ``workload`` latency figures
+   * - S7
+     - Latency was counted to the record register, not to the accepted
+       record.
+     - serious
+     - Latency is counted at the output handshake, and the record register
+       drives the output while the queue is empty.
+     - ``workload`` latency figures
+   * - S8
+     - Cost, comparison and record in four stages cannot each use 70% of the
+       period.
+     - serious
+     - Two stages, with the distortion folded into the cost adder.
+     - stage-use report
+   * - M1
+     - A register group behind a closed clock gate never takes its
+       synchronous reset.
+     - minor
+     - The synchronized reset is ORed into every clock gate's enable.
+     - ``core_reset``
+   * - M2
+     - Register-port inputs reached only ``clk_core`` flops, so their budget
+       constrained nothing.
+     - minor
+     - The request and its fields are registered on ``clk_cfg`` first.
+     - port budgets in the sign-off timing
+   * - M3
+     - Small blocks take a whole slot.
+     - minor
+     - The throughput target is stated for 8x8 blocks.
+     - ``workload`` interval figure
+   * - M4
+     - The bank write register and the SRAM read stage use well under 70%
+       of the period.
+     - minor
+     - They are bank-interface stages, reported apart.
+     - stage-use report
+   * - M5
+     - Hold buffers at 1,056 bank inputs may move the cell count by
+       thousands.
+     - minor
+     - Lane count set from the placed count; bank clock pins balanced early.
+     - cell counts at synthesis and placement (runs)
+   * - M6
+     - The configuration estimate could not hold shadow and active table
+       copies.
+     - minor
+     - Estimate raised to 3,000 cells.
+     - cell counts at synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Handshake outputs cleared asynchronously by a reset change in
+       mid-cycle, into neighbours that keep running, which can go
+       metastable.
+     - serious
+     - Two plain flops of the domain follow each reset synchronizer and
+       force the outputs, so they change only after an edge of their own
+       clock. The internal reset starts after the outputs are low.
+     - ``core_reset`` and ``cfg_reset`` assertions
+   * - R2
+     - A core reset of eight cycles, just after a write's acknowledge rose,
+       lets the old acknowledge reach ``cfg_ack`` after the reset, and it
+       then answers the next access.
+     - serious
+     - During a core reset the ``clk_cfg`` acknowledge synchronizer and
+       register are cleared and the forwarded request is held low until the
+       core's acknowledge is seen low.
+     - ``short_core_reset``
+   * - R3
+     - Equal sums or equal costs have no defined winner, so the hardware and
+       a model can disagree.
+     - serious
+     - The lower AV1 transform type wins a tie, in the pruner and in the
+       decision.
+     - ``ties``

@@ -1,0 +1,142 @@
+Cilacap-TXS specification
+=========================
+
+Cilacap-TXS is the inter transform-type search engine of a 4K60 encoder. For
+every 4x4, 4x8, 8x4 or 8x8 residual block it computes all sixteen AV1
+combinations of row and column transform, keeps the two with the smallest sum
+of absolute coefficients, quantizes both, and returns the one with the lower
+rate-distortion cost in a 96-bit decision record. It is one flat macro,
+``txs``, on ASAP7, clocked by ``clk_core`` at 893 ps, with four
+``fakeram7_64x256`` first-pass banks.
+
+The chapters of this specification are:
+
+* the arithmetic chapter, which fixes every kernel, rounding and width;
+* the interface chapter, which states what is seen at the ports and
+  registers;
+* the microarchitecture chapter, with the units, the bank map and the cycle
+  schedule;
+* this chapter, with the targets, clocks, resets, modes, floorplan, power
+  grid and clock tree.
+
+Targets
+-------
+
+All timing targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold also at
+FF.
+
+===============================  ===============================================
+target                           value
+===============================  ===============================================
+``clk_core``                     893 ps (1.12 GHz), uncertainty 30 ps setup,
+                                 8 ps hold
+``clk_cfg``                      4 ns, asynchronous, register port only
+scan shift                       100 MHz on both clocks, 16 balanced chains
+latency                          at most 72 cycles at two lanes (88 at one),
+                                 the same for every block
+throughput                       one 8x8 block per 32 cycles per column lane
+clock insertion delay            at most 350 ps
+clock skew                       at most 80 ps, bank clock pins included
+stage use                        every row, column and quantize stage uses at
+                                 least 70% of the period after routing
+register fanout                  at most 24 loads, counted through buffers
+SLVT share                       at most 28% of cells
+static IR drop                   at most 2% per rail, 3 mW per bank
+===============================  ===============================================
+
+Sizing
+------
+
+The number of column lanes, ``COL_LANES`` in the package, is 2. Each block
+then takes a slot of 16 cycles and its record is accepted 68 cycles after its
+last transfer, which leaves 4 cycles of the 72-cycle limit for stages that
+timing closure may add. At one lane the slot is 32 cycles and the latency 80
+of 88.
+
+The widened survivor lane and quantize-rate unit (16 coefficients a cycle,
+about 13,000 more cells) would save eight cycles of latency. The RTL meets
+the latency limit with three-stage kernels and eight coefficients a cycle,
+so the widened datapath is not built.
+
+Clocks
+------
+
+==========  ==============================  =======================================
+clock       source                          registers
+==========  ==============================  =======================================
+clk_core    port at the southwest corner    all but the register port's own side
+clk_cfg     port on the south edge          the register port's input, acknowledge
+                                            and read-data registers, the reset
+                                            synchronizers of that side
+==========  ==============================  =======================================
+
+The two clocks are asynchronous. Three signals cross them, each through a
+two-flop synchronizer: the registered request into ``clk_core``, the core
+acknowledge into ``clk_cfg``, and ``rst_core_n`` into ``clk_cfg``. The
+request's fields and the read data are held stable across the handshake and
+are taken as qualified data.
+
+Resets
+------
+
+Each domain has an active-low reset pin, asserted asynchronously into a
+reset synchronizer of two flops. Two plain flops of the domain follow it and
+force the domain's handshake outputs low, so those outputs change only at an
+edge of their own clock. The rest of the domain is then reset synchronously
+through a tree of register copies, each with at most 24 loads, and the tree
+is released before the handshake outputs are enabled again. ASAP7 has no
+scan flip-flop with an asynchronous reset, so only the synchronizer flops
+have one, and they are kept off the scan chains. The synchronized reset is
+ORed into the enable of every clock gate whose registers it resets.
+
+Modes
+-----
+
+=====  ==========================  ===========================================
+mode   settings                    clocks
+=====  ==========================  ===========================================
+func   scan_en 0, test_mode 0      clk_core 893 ps, clk_cfg 4 ns
+shift  scan_en 1, test_mode 1      both 10 ns, in phase from the tester
+=====  ==========================  ===========================================
+
+In ``shift`` the reset pins bypass the synchronizers, every clock gate is
+open, and the 16 chains shift. The one chain that holds both ``clk_cfg`` and
+``clk_core`` flops has a lockup latch where it passes from one to the other.
+
+Floorplan
+---------
+
+The macro is a rectangle of about 1.6:1, long side east-west, at 54%
+utilization over cells and banks. The residual pins are on the west edge,
+the decision pins on the east edge and the register port on the south edge,
+east half. Scan and test pins are on the south edge, west half, and the
+clocks and resets at the southwest corner.
+
+The four banks (33.25 x 46.8 um each) form a 2x2 cluster flush with the
+north edge, from about x = 30 um to x = 127 um. The west pair is mirrored so
+that its pins face east, the east pair faces west, and the channel of about
+30 um between them holds the bank interface with room for the hold buffers of
+the bank inputs. The row unit lies west of the cluster, the column lanes and
+scorers east of it with the staging nearest the channel, the survivor lane
+in the strip south of the cluster, and the quantize-rate unit and output
+queue on the east side, next to the decision pins and the register port.
+
+Signals use M1 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps with M5 over the banks to
+reach their M4 supply pins, and M8 and M9 straps. The block's supply pins are
+on M9. The static drop budget is 2% of the supply on each rail, with 3 mW in
+each bank.
+
+Clock tree
+----------
+
+The ``clk_core`` tree starts at the southwest corner with a trunk on M6 and
+M7 under a rule of double width and double spacing, runs to the centroid of
+the sinks, and feeds the bank clock pins and the register groups from there.
+The bank clock pins are balanced early within the skew limit, because every
+bank input needs 50 ps of hold and the SRAM read path has time to spare.
+Clock gates sit with their register groups.
