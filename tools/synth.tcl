@@ -1,0 +1,40 @@
+# gatesyn tools/synth.tcl OUT_DIR SDC THREADS LIBERTY_FILES RTL_FILES
+lassign $argv out_dir sdc_file threads liberty_files rtl_files
+file mkdir $out_dir
+set_thread_count $threads
+
+# slow corner cells first, they set the units, bank view last
+read_liberty $liberty_files
+
+# cells the layout does not take
+# DFFHQx4 and DFFLQx4 have no scan twin. Latches and scan flops come only
+# from the layout (lockup latches, scan swap), and the small fractional cells
+# stay out as in the kit's own flow, to ease routing.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* DHL* DLL*]
+
+# registers as written
+# Fanout copies and pipeline registers of the RTL must reach the layout by
+# name, so equal and constant registers are not joined or dropped.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_reset_inputs [list rst_core_n rst_cfg_n]
+
+read_rtl -top txs {*}$rtl_files
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/stages
+
+# reports
+puts "== results"
+report_results
+puts "== cells"
+report_cell_usage
+puts "== paths"
+report_checks -path_count 20 -format end
+report_checks -path_count 5
+puts "== estimate"
+report_estimate -path_count 4
+
+write_netlist $out_dir/txs.v
+write_register_record $out_dir/registers.tsv
