@@ -1,0 +1,128 @@
+module txs_dct8
+  import txs_pkg::*;
+#(
+  parameter int IN_W = 16,
+  parameter int POINTS = 8,
+  parameter int POSTSHIFT = 0,
+  localparam int OUT_W = IN_W + ((POINTS == 8) ? 3 : 2) - POSTSHIFT
+) (
+  input  logic                    clk,
+  input  logic signed [IN_W-1:0]  x [POINTS],
+  output logic signed [OUT_W-1:0] y [POINTS]
+);
+
+  // POSTSHIFT folds a later rs(y, POSTSHIFT) into the last rounding:
+  // rs(rs(v, 12), p) equals (v + 2**11 + 2**(11 + p)) >> (12 + p) exactly.
+  localparam int WORK_W = 32;
+  localparam int HALF = 1 << (COS_BIT - 1);
+  localparam int LAST_SHIFT = COS_BIT + POSTSHIFT;
+  localparam int LAST_HALF = HALF + ((POSTSHIFT > 0) ? (1 << (LAST_SHIFT - 1)) : 0);
+
+  logic signed [WORK_W-1:0] wide [POINTS];
+
+  always_comb begin
+    for (int n = 0; n < POINTS; n++) begin
+      wide[n] = WORK_W'(x[n]);
+    end
+  end
+
+  if (POINTS == 8) begin : g_eight
+
+    localparam int B_W = IN_W + 2;
+
+    logic signed [B_W-1:0] b [8];
+    logic signed [B_W-1:0] late_b [4:7];
+    logic signed [OUT_W-1:0] even_y [4];
+    logic signed [WORK_W-1:0] b_wide [8];
+    logic signed [WORK_W-1:0] late_wide [4:7];
+
+    // stage 1: a and b, with the c32 rotation of a5 and a6
+    always_ff @(posedge clk) begin
+      b[0] <= B_W'(wide[0] + wide[7] + wide[3] + wide[4]);
+      b[1] <= B_W'(wide[1] + wide[6] + wide[2] + wide[5]);
+      b[2] <= B_W'(wide[1] + wide[6] - wide[2] - wide[5]);
+      b[3] <= B_W'(wide[0] + wide[7] - wide[3] - wide[4]);
+      b[4] <= B_W'(wide[3] - wide[4]);
+      b[5] <= B_W'((COSPI32 * (wide[1] - wide[6] - wide[2] + wide[5]) + HALF) >>> COS_BIT);
+      b[6] <= B_W'((COSPI32 * (wide[1] - wide[6] + wide[2] - wide[5]) + HALF) >>> COS_BIT);
+      b[7] <= B_W'(wide[0] - wide[7]);
+    end
+
+    always_comb begin
+      for (int n = 0; n < 8; n++) begin
+        b_wide[n] = WORK_W'(b[n]);
+      end
+    end
+
+    // stage 2: even outputs
+    always_ff @(posedge clk) begin
+      even_y[0] <= OUT_W'((COSPI32 * (b_wide[0] + b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
+      even_y[1] <= OUT_W'((COSPI48 * b_wide[2] + COSPI16 * b_wide[3] + LAST_HALF) >>> LAST_SHIFT);
+      even_y[2] <= OUT_W'((COSPI32 * (b_wide[0] - b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
+      even_y[3] <= OUT_W'((COSPI48 * b_wide[3] - COSPI16 * b_wide[2] + LAST_HALF) >>> LAST_SHIFT);
+      for (int n = 4; n < 8; n++) begin
+        late_b[n] <= b[n];
+      end
+    end
+
+    always_comb begin
+      for (int n = 4; n < 8; n++) begin
+        late_wide[n] = WORK_W'(late_b[n]);
+      end
+    end
+
+    // stage 3: d4 to d7 and the odd outputs
+    always_ff @(posedge clk) begin
+      y[0] <= even_y[0];
+      y[2] <= even_y[1];
+      y[4] <= even_y[2];
+      y[6] <= even_y[3];
+      y[1] <= OUT_W'((COSPI56 * (late_wide[4] + late_wide[5])
+                      + COSPI8 * (late_wide[7] + late_wide[6]) + LAST_HALF) >>> LAST_SHIFT);
+      y[5] <= OUT_W'((COSPI24 * (late_wide[4] - late_wide[5])
+                      + COSPI40 * (late_wide[7] - late_wide[6]) + LAST_HALF) >>> LAST_SHIFT);
+      y[3] <= OUT_W'((COSPI24 * (late_wide[7] - late_wide[6])
+                      - COSPI40 * (late_wide[4] - late_wide[5]) + LAST_HALF) >>> LAST_SHIFT);
+      y[7] <= OUT_W'((COSPI56 * (late_wide[7] + late_wide[6])
+                      - COSPI8 * (late_wide[4] + late_wide[5]) + LAST_HALF) >>> LAST_SHIFT);
+    end
+
+  end else begin : g_four
+
+    // the even half of DCT8 with x4 to x7 at zero, which is DCT4
+    localparam int B_W = IN_W + 1;
+
+    logic signed [B_W-1:0] b [4];
+    logic signed [OUT_W-1:0] early_y [4];
+    logic signed [WORK_W-1:0] b_wide [4];
+
+    // stage 1
+    always_ff @(posedge clk) begin
+      b[0] <= B_W'(wide[0] + wide[3]);
+      b[1] <= B_W'(wide[1] + wide[2]);
+      b[2] <= B_W'(wide[1] - wide[2]);
+      b[3] <= B_W'(wide[0] - wide[3]);
+    end
+
+    always_comb begin
+      for (int n = 0; n < 4; n++) begin
+        b_wide[n] = WORK_W'(b[n]);
+      end
+    end
+
+    // stage 2
+    always_ff @(posedge clk) begin
+      early_y[0] <= OUT_W'((COSPI32 * (b_wide[0] + b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
+      early_y[1] <= OUT_W'((COSPI48 * b_wide[2] + COSPI16 * b_wide[3] + LAST_HALF) >>> LAST_SHIFT);
+      early_y[2] <= OUT_W'((COSPI32 * (b_wide[0] - b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
+      early_y[3] <= OUT_W'((COSPI48 * b_wide[3] - COSPI16 * b_wide[2] + LAST_HALF) >>> LAST_SHIFT);
+    end
+
+    // stage 3
+    always_ff @(posedge clk) begin
+      y <= early_y;
+    end
+
+  end
+
+endmodule
