@@ -1,0 +1,95 @@
+module txs_reset_ctrl #(
+  parameter int CORE_COPIES = 1,
+  parameter int CFG_COPIES = 1
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic                   clk_cfg,
+  input  logic                   rst_cfg_n,
+  input  logic                   test_mode,
+  output logic                   core_block,
+  output logic [CORE_COPIES-1:0] core_rst_n,
+  output logic                   cfg_block,
+  output logic [CFG_COPIES-1:0]  cfg_rst_n
+);
+
+  localparam int LEAVES_PER_ROOT = 20;
+  localparam int CORE_ROOTS = (CORE_COPIES + LEAVES_PER_ROOT - 1) / LEAVES_PER_ROOT;
+
+  // core domain
+  logic                  core_sync_n;
+  logic                  core_hold1;
+  logic                  core_hold2;
+  logic [CORE_ROOTS-1:0] core_root_n;
+  logic                  core_tail1_n;
+  logic                  core_tail2_n;
+
+  txs_reset_sync u_core_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_sync_n(core_sync_n)
+  );
+
+  // handshake blocking
+  always_ff @(posedge clk_core) begin
+    core_hold1 <= ~core_sync_n;
+    core_hold2 <= core_hold1 | ~core_tail2_n;
+  end
+
+  assign core_block = core_hold2;
+
+  // reset tree
+  always_ff @(posedge clk_core) begin
+    core_root_n <= {CORE_ROOTS{core_sync_n}};
+    for (int i = 0; i < CORE_COPIES; i++) begin
+      core_rst_n[i] <= core_root_n[i / LEAVES_PER_ROOT];
+    end
+  end
+
+  // the tail sits one level below the leaves and holds the handshake outputs
+  // blocked one cycle longer, so a unit may take its own copies from a leaf
+  always_ff @(posedge clk_core) begin
+    core_tail1_n <= core_root_n[0];
+    core_tail2_n <= core_tail1_n;
+  end
+
+  // register port domain, reset by either pin
+  logic cfg_sync_n;
+  logic core_cfg_sync_n;
+  logic cfg_any_n;
+  logic cfg_hold1;
+  logic cfg_hold2;
+  logic cfg_tail1_n;
+  logic cfg_tail2_n;
+
+  txs_reset_sync u_cfg_sync (
+    .clk(clk_cfg),
+    .rst_n(rst_cfg_n),
+    .test_mode(test_mode),
+    .rst_sync_n(cfg_sync_n)
+  );
+
+  txs_reset_sync u_core_cfg_sync (
+    .clk(clk_cfg),
+    .rst_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_sync_n(core_cfg_sync_n)
+  );
+
+  assign cfg_any_n = cfg_sync_n & core_cfg_sync_n;
+
+  always_ff @(posedge clk_cfg) begin
+    cfg_hold1 <= ~cfg_any_n;
+    cfg_hold2 <= cfg_hold1 | ~cfg_tail2_n;
+  end
+
+  assign cfg_block = cfg_hold2;
+
+  always_ff @(posedge clk_cfg) begin
+    cfg_rst_n <= {CFG_COPIES{cfg_any_n}};
+    cfg_tail1_n <= cfg_any_n;
+    cfg_tail2_n <= cfg_tail1_n;
+  end
+
+endmodule
