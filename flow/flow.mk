@@ -1,0 +1,69 @@
+FLOW_DESIGN ?= txs
+FLOW_BUILD ?= build/$(FLOW_DESIGN)
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+FLOW_SDC ?= constraints/$(FLOW_DESIGN)_func.sdc
+FLOW_THREADS ?= 6
+export FLOW_DESIGN FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_HOOKS
+
+flow_files = $(FLOW_BUILD)/$(1)/$(FLOW_DESIGN).$(2)
+FLOW_COMMON := flow/lib/flow.tcl flow/$(FLOW_DESIGN)/setup.tcl $(FLOW_SDC) $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+# inputs of each stage; a stage runs again when the content of one changes
+FLOW_INPUTS_floorplan := $(FLOW_NETLIST) flow/stages/floorplan.tcl \
+  $(addprefix flow/$(FLOW_DESIGN)/,floorplan.tcl scan_swap.tcl pdn.tcl)
+FLOW_INPUTS_place := $(call flow_files,floorplan,odb) flow/stages/place.tcl flow/$(FLOW_DESIGN)/scan_stitch.tcl
+FLOW_INPUTS_cts := $(call flow_files,place,odb) flow/stages/cts.tcl \
+  $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl eco.tcl)
+FLOW_INPUTS_route := $(call flow_files,cts,odb) flow/stages/route.tcl \
+  $(addprefix flow/$(FLOW_DESIGN)/,trunk.tcl eco.tcl)
+FLOW_INPUTS_final := $(call flow_files,route,odb) flow/stages/finish.tcl
+
+# stage folder, stage script
+define flow_stage
+$(FLOW_BUILD)/stamps/flow-$(1).sha: $(filter $(FLOW_BUILD)/%,$(FLOW_INPUTS_$(1))) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(FLOW_COMMON) $(FLOW_INPUTS_$(1)); echo '$(PNR_CMD)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call flow_files,$(1),odb): $(FLOW_BUILD)/stamps/flow-$(1).sha
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	$(PNR_CMD) flow/stages/$(2).tcl > $(FLOW_BUILD)/$(1)/flow.log 2>&1 \
+	  || { rm -f $$@; tail -n 30 $(FLOW_BUILD)/$(1)/flow.log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/summary.txt
+
+$(call flow_files,$(1),def) $(call flow_files,$(1),v): $(call flow_files,$(1),odb) ;
+
+$(2): $(call flow_files,$(1),odb)
+endef
+
+$(eval $(call flow_stage,floorplan,floorplan))
+$(eval $(call flow_stage,place,place))
+$(eval $(call flow_stage,cts,cts))
+$(eval $(call flow_stage,route,route))
+$(eval $(call flow_stage,final,finish))
+
+# GDS, from the final DEF with the kit's layer map
+$(call flow_files,final,gds): $(call flow_files,final,odb) flow/lib/gds_merge.py
+	$(STREAM_CMD) flow/lib/gds_merge.py $(FLOW_BUILD)/final/stream.txt $(call flow_files,final,def) $@ $(FLOW_DESIGN) \
+	  > $(FLOW_BUILD)/final/stream.log 2>&1 || { rm -f $@; tail -n 20 $(FLOW_BUILD)/final/stream.log; exit 1; }
+	@cat $(FLOW_BUILD)/final/stream.log
+
+gds: $(call flow_files,final,gds)
+
+# pictures of the placed and the final layout
+$(FLOW_BUILD)/pictures/%.png: $(FLOW_BUILD)/%/$(FLOW_DESIGN).def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ $(VIEW_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/pictures/$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/pictures/$*.log; exit 1; }
+
+pictures: $(FLOW_BUILD)/pictures/place.png
+
+PLACED_DEF := $(call flow_files,place,def)
+PLACED_NETLIST := $(call flow_files,place,v)
+FINAL_DEF := $(call flow_files,final,def)
+FINAL_GDS := $(call flow_files,final,gds)
+CHECK_FLOORPLAN_CMD = FLOW_CHECK_DEF=$(PLACED_DEF) $(VIEW_CMD) scripts/check_floorplan.tcl
+OWN_CHECKS += check-floorplan
+
+.PHONY: floorplan place cts route finish gds pictures
+FORCE:

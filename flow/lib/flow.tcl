@@ -1,0 +1,201 @@
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc flow_hook {name} {
+  set hooks [flow_env FLOW_HOOKS]
+  if {$hooks ne "" && [file exists $hooks/$name.tcl]} {
+    puts "flow: hook $name"
+    uplevel #0 [list source $hooks/$name.tcl]
+  }
+}
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {built} {
+  set ::clock_tree_built $built
+  read_sdc $::sdc_file
+
+  # the functional constraints hold the scan enable at 0. it is freed here,
+  # so the shift paths into every scan input are timed and get hold repair
+  if {[llength [get_ports -quiet $::scan_enable_port]] > 0} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+  }
+
+  # where a chain changes clock the functional clocks are unrelated, and in
+  # shift mode both come from the tester in phase, so those paths are cut
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs] > 0} {
+    foreach launch [all_clocks] {
+      foreach capture [all_clocks] {
+        if {$launch ne $capture} {
+          set_false_path -from $launch -to $capture -through $scan_inputs
+        }
+      }
+    }
+  }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {previous} {
+  read_libraries
+  read_db $::build_dir/$previous/$::design.odb
+  read_constraints [expr {$previous ni {floorplan place}}]
+}
+
+proc save_stage {} {
+  file mkdir $::stage_dir
+  write_db $::stage_dir/$::design.odb
+  write_def $::stage_dir/$::design.def
+  write_verilog $::stage_dir/$::design.v
+}
+
+proc report_stage {} {
+  set report $::stage_dir/timing.rpt
+  set slow [lindex [dict keys $::corner_libs] 0]
+  set fast [lindex [dict keys $::corner_libs] end]
+  set block [ord::get_db_block]
+  set cells 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[$master isSequential]} {
+      incr flops
+    }
+  }
+  set lines [list \
+    "stage $::flow_stage" \
+    "cells $cells" \
+    "sequential $flops" \
+    "setup_wns_slow [format %.1f [sta::worst_slack -max -corner $slow]]" \
+    "setup_tns_slow [format %.1f [sta::total_negative_slack -max -corner $slow]]" \
+    "hold_wns_fast [format %.1f [sta::worst_slack -min -corner $fast]]" \
+    "hold_wns_slow [format %.1f [sta::worst_slack -min -corner $slow]]"]
+  set summary [open $::stage_dir/summary.txt w]
+  puts $summary [join $lines \n]
+  close $summary
+  puts [join $lines \n]
+  report_design_area
+  report_checks -path_delay max -corner $slow -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay min -corner $fast -group_path_count 5 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::stage_dir/electrical.rpt
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc instances_of {predicate} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[{*}$predicate $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_bank {inst} {
+  expr {[[$inst getMaster] getName] eq $::bank_master}
+}
+
+proc microns {dbu} {
+  expr {$dbu / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDefUnits])}
+}
+
+proc is_port {object} {
+  string match *dbBTerm $object
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# the port or register behind a net, through buffers, inverters and clock gates
+proc trace_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_port $driver]} {
+      return $driver
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set clock [$inst findITerm CLK]
+    set inputs [signal_inputs $inst]
+    if {$clock ne "NULL" && [$master isSequential] && [$master getName] ne $::bank_master
+        && [$inst findITerm GCLK] ne "NULL"} {
+      set net [$clock getNet]
+    } elseif {[llength $inputs] == 1 && ![$master isSequential]} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return $driver
+    }
+  }
+  return NULL
+}
+
+proc clock_domain {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return ""
+  }
+  set source [trace_source [$clock getNet]]
+  if {$source eq "NULL" || ![is_port $source]} {
+    return ""
+  }
+  return [$source getName]
+}

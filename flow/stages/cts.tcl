@@ -1,0 +1,21 @@
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+set flow_stage cts
+source $flow_root/lib/flow.tcl
+source $flow_root/[flow_env FLOW_DESIGN txs]/setup.tcl
+
+load_stage place
+source $flow_root/$design/clock.tcl
+detailed_placement
+
+# port budgets follow the tree, so the constraints are read again with it
+read_constraints 1
+estimate_parasitics -placement
+report_clock_skew > $stage_dir/clock.rpt
+report_clock_latency >> $stage_dir/clock.rpt
+source $flow_root/$design/eco.tcl
+detailed_placement
+check_placement
+
+save_stage
+estimate_parasitics -placement
+report_stage

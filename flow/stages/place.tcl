@@ -1,0 +1,24 @@
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+set flow_stage place
+source $flow_root/lib/flow.tcl
+source $flow_root/[flow_env FLOW_DESIGN txs]/setup.tcl
+
+load_stage floorplan
+flow_hook place
+
+global_placement -timing_driven -routability_driven -density $place_density
+source $flow_root/$design/scan_stitch.tcl
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+save_stage
+estimate_parasitics -placement
+report_stage

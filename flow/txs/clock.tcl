@@ -1,0 +1,100 @@
+# the banks leave the tree builder, which would give them a macro tree of
+# their own well ahead of the registers, and are hung on the register tree
+set block [ord::get_db_block]
+set bank_clock_nets [dict create]
+foreach bank [instances_of is_bank] {
+  set pin [$bank findITerm clk]
+  dict set bank_clock_nets $bank [$pin getNet]
+  $pin disconnect
+}
+
+set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -balance_levels -repair_clock_nets]
+flow_hook cts
+clock_tree_synthesis {*}$cts_options
+
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  expr {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL"
+        && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"
+        && [[$inst getMaster] isSequential]}
+}
+
+# leaf buffers under a net: buffers and inverters of the tree whose output
+# reaches register clock pins
+proc leaf_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register_clock $iterm]} {
+        incr registers
+      } elseif {[llength [signal_inputs $inst]] == 1 && ![[$inst getMaster] isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set driver [net_driver $net]
+    if {$registers > 0 && $driver ne "NULL" && ![is_port $driver]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+# each bank clock pin gets a buffer of its own beside the nearest leaf
+# buffer, fed from the same net, so the bank is clocked one cell earlier than
+# the registers next to it; its inputs need 50 ps of hold and its read path
+# has time to spare
+dict for {bank net} $bank_clock_nets {
+  set pin [$bank findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    $pin connect $net
+    puts "clock: [$bank getName] stays on [$net getName]"
+    continue
+  }
+  set feed [[lindex [signal_inputs $nearest] 0] getNet]
+  set name "[string map {\\ {} [ _ ] _ . _} [$bank getName]]_clock"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+  set bank_net [odb::dbNet_create $block $name]
+  $bank_net setSigType CLOCK
+  [lindex [signal_inputs $buffer] 0] connect $feed
+  foreach output [$buffer getITerms] {
+    if {[$output isOutputSignal]} {
+      $output connect $bank_net
+    }
+  }
+  $pin connect $bank_net
+  if {[$bank getOrient] eq "MY"} {
+    set x [expr {$pin_x + [dbu 1.0]}]
+  } else {
+    set x [expr {$pin_x - [dbu 1.0] - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [$bank getName] fed beside [$nearest getName] from [$feed getName]"
+}

@@ -1,0 +1,90 @@
+# core size from the synthesized area
+set block [ord::get_db_block]
+set cell_area 0.0
+set bank_area 0.0
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_of is_bank]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set bank_area [expr {$bank_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $banks] != 4} {
+  error "floorplan: expected four $bank_master instances, found [llength $banks]"
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set core_area [expr {($cell_area + $bank_area) / $target_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+
+# a row count that is a multiple of 8 keeps the core top on the M4 pitch, so the
+# bank pins, flush with the north edge, land on tracks
+set rows [expr {8 * int(ceil($core_height / $row_height / 8.0))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, banks %.1f um2, at %.0f%% gives a core of %.1f um2" \
+  $cell_area $bank_area [expr {100 * $target_utilization}] $core_area]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.2f, utilization %.1f%%" \
+  $core_width $core_height $rows $sites [expr {$core_width / $core_height}] \
+  [expr {100 * ($cell_area + $bank_area) / ($core_width * $core_height)}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# bank cluster
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set west_x [expr {$core_x0 + $site_width * round(($bank_west_x - $core_x0) / $site_width)}]
+set east_x [expr {$core_x0 + $site_width * round(($west_x + $bank_width + $bank_channel - $core_x0) / $site_width)}]
+set north_y [expr {$core_y1 - $bank_height}]
+
+# the banks of a pair stand apart by whole M4 pitches and rows, so the pins
+# at the ends of each pin edge keep their spacing to the other bank
+set south_y [expr {$north_y - $bank_height - $bank_gap}]
+set cluster [list \
+  [lindex $banks 0] $west_x $north_y MY \
+  [lindex $banks 1] $west_x $south_y MY \
+  [lindex $banks 2] $east_x $north_y R0 \
+  [lindex $banks 3] $east_x $south_y R0]
+foreach {inst x y orient} $cluster {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
+}
+set channel_x0 [expr {$west_x + $bank_width}]
+set channel_x1 $east_x
+set cluster_x1 [expr {$east_x + $bank_width}]
+
+# rows, taps and keep-outs
+tapcell -distance 24 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width 14
+
+# pins
+set half [expr {$core_x1 / 2.0 + $core_margin / 2.0}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set_io_pin_constraint -pin_names [port_names {res_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {dec_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region bottom:2-8
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:10-[expr {$half - 4}]
+set_io_pin_constraint -pin_names [port_names {clk_cfg rst_cfg_n}] -region bottom:[expr {$half}]-[expr {$half + 6}]
+set_io_pin_constraint -pin_names [port_names {cfg_*}] -region bottom:[expr {$half + 8}]-[expr {$die_x1 - 2}]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+set_routing_layers -signal $signal_layers -clock $clock_layers

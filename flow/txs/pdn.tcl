@@ -1,0 +1,30 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, supply pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the default via arrays above M6 break the cut spacing rules of V6 and V8
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# banks: M5 straps cross the horizontal M4 supply pins
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -halo $bank_halo
+add_pdn_stripe -grid banks -layer M5 -width [dict get $strap_bank_m5 width] \
+  -spacing [dict get $strap_bank_m5 spacing] -pitch [dict get $strap_bank_m5 pitch] \
+  -offset [dict get $strap_bank_m5 offset]
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
