@@ -11,3 +11,7 @@ EQUIV_CMD = tools/equiv.sh
 
 # place and route
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# layout pictures and own checks (OpenROAD), GDS merge (KLayout's Python module)
+VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+STREAM_CMD = python3
