@@ -1,0 +1,75 @@
+include = "signoff/txs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/txs/synth/txs.v"
+def = "build/txs/final/txs.def"
+gds = "build/txs/final/txs.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/fakeram7_64x256.sv"]
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_q*"]
+to = ["u_cfg_port.u_req_sync.stage1*"]
+reason = "the registered request enters clk_core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.core_ack*"]
+to = ["u_cfg_port.u_ack_sync.stage1*"]
+gated_by = ["u_reset_ctrl.cfg_rst_n*"]
+reason = "the core acknowledge enters clk_cfg through two flops, cleared by the register port reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.field_*"]
+reason = "the request fields are held while the request is up and are captured behind a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_rdata*"]
+reason = "the read data is held until the acknowledge falls and is loaded behind a clock gate that the synchronized acknowledge opens"
+
+# resets and test pins
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift the reset pins bypass their synchronizers and the tester drives them in step with both clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, and rst_core_n into one of clk_cfg too"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "the tester sets both pins before a mode starts and holds them through it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the 16 chains; the RTL leaves scan_in unread and ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+[routing]
+top_supply_layer = "M9"
