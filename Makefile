@@ -1,0 +1,148 @@
+SHELL := /bin/bash
+TOP := txs
+BUILD := build/$(TOP)
+STAMPS := $(BUILD)/stamps
+THREADS := 6
+PERIOD_NS := 0.893
+
+# build/ is normally a link to a cache, made by hand; a fresh checkout gets a folder
+$(shell test -e build || { test -L build && mkdir -p "$$(readlink build)"; } || mkdir -p build)
+
+include tools/tools.mk
+
+# sources, from design.json
+design_field = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
+RTL_FILES := $(call design_field,["files"])
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+SIM_MODELS := sim/ICGx1_ASAP7_75t_L.sv
+BANK_MODEL := sim/fakeram7_64x256.sv
+
+# kit views at the slow corner
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set; it names the installed flow with the ASAP7 platform)
+endif
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_GROUPS := INVBUF_@_SS_nldm_220122.lib.gz SIMPLE_@_SS_nldm_211120.lib.gz \
+               AO_@_SS_nldm_211120.lib.gz OA_@_SS_nldm_211120.lib.gz SEQ_@_SS_nldm_220123.lib
+cell_libs = $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(foreach vt,$(1),$(subst @,$(vt),$(CELL_GROUPS))))
+BANK_LIB := $(KIT_LIB)/fakeram7_64x256.lib
+SYNTH_LIBERTY := $(call cell_libs,LVT) $(BANK_LIB)
+EQ_LIBERTY := $(call cell_libs,LVT SLVT RVT) $(BANK_LIB)
+
+# constraints by mode
+SDC_FUNC := constraints/txs_func.sdc
+SDC_SHIFT := constraints/txs_shift.sdc
+
+# synthesis results
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/txs.v
+
+# physical flow, with the paths it hands back
+export FLOW_BUILD := $(BUILD)
+export FLOW_NETLIST := $(SYNTH_NETLIST)
+export FLOW_SDC := $(SDC_FUNC)
+export FLOW_THREADS := $(THREADS)
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+PLACED_DEF ?= $(BUILD)/place/txs.def
+PLACED_NETLIST ?= $(BUILD)/place/txs.v
+FINAL_GDS ?= $(BUILD)/final/txs.gds
+OWN_CHECKS ?=
+CHECK_FLOORPLAN_CMD ?=
+
+.PHONY: all lint sim synth eq eq-synth early ci-flow check-floorplan final signoff clean FORCE
+all: synth
+
+# a stamp is rewritten only when the content of its inputs or its settings change
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+lint:
+	$(LINT_CMD) --ours $(SIM_MODELS) --ours $(BANK_MODEL) $(RTL_FILES)
+
+# bench, every run of design.json
+SIM_DIR := $(BUILD)/sim
+SIM_BIN := $(SIM_DIR)/$(BENCH_TOP)
+BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+$(STAMPS)/sim.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS),$(SIM_BUILD_CMD))
+
+$(SIM_BIN): $(STAMPS)/sim.sha
+	@mkdir -p $(SIM_DIR)
+	$(SIM_BUILD_CMD) -Mdir $(SIM_DIR) --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_BIN)
+	@passed=0; failed=0; \
+	while read -r words; do \
+	  log=$(SIM_DIR)/$$(echo "$$words" | tr -d '+' | tr ' =' ',_').log; \
+	  timeout 300 $(SIM_BIN) $$words +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$words"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$words  ($$log)"; \
+	  fi; \
+	done < <($(BENCH_RUNS)); \
+	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_LIBERTY),$(SYNTH_CMD) $(THREADS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(THREADS) '$(SYNTH_LIBERTY)' '$(RTL_FILES)' \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence against the RTL
+EQ_DIR := $(BUILD)/eq
+EQ_REFERENCE := $(EQ_DIR)/reference.v
+EQ_NETLIST ?= $(PLACED_NETLIST)
+
+$(STAMPS)/reference.sha: FORCE
+	$(call stamp,$(RTL_FILES),$(SYNTH_REF_CMD))
+
+$(EQ_REFERENCE): $(STAMPS)/reference.sha
+	@mkdir -p $(EQ_DIR)
+	$(SYNTH_REF_CMD) $(addprefix --lib ,$(SYNTH_LIBERTY)) --findings $(EQ_DIR)/findings.txt \
+	  -o $@ $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 30 $(EQ_DIR)/reference.log; exit 1; }
+
+eq-synth: $(SYNTH_NETLIST) $(EQ_REFERENCE)
+	$(EQUIV_CMD) $(EQ_DIR)/synth $(EQ_REFERENCE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+
+eq: $(EQ_NETLIST) $(EQ_REFERENCE)
+	$(EQUIV_CMD) $(EQ_DIR)/last $(EQ_REFERENCE) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+
+# layout, through the physical flow
+ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)
+
+check-floorplan: $(PLACED_DEF)
+	$(if $(CHECK_FLOORPLAN_CMD),$(CHECK_FLOORPLAN_CMD),@echo "flow/flow.mk gives no CHECK_FLOORPLAN_CMD"; exit 1)
+
+early: $(PLACED_DEF)
+	signoff run signoff/txs.toml --early $(PLACED_DEF)
+
+final: $(FINAL_GDS)
+
+# sign-off from a clean build
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final
+	status=0; signoff run signoff/txs.toml || status=1; \
+	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
