@@ -120,9 +120,9 @@ module txs_input
     end
   end
 
-  // transfer register, loaded in every cycle that res_ready is high so that
-  // the gate enable is a register and not the input path; res_ready is low
-  // in the cycle after an accept, so a transfer is held for two cycles
+  // transfer register, loaded in every cycle that res_ready is high so the
+  // gate enable is a register and not the input path; res_ready is low in
+  // the cycle after an accept, which holds a transfer for two cycles
   logic xfer_clk;
 
   txs_clock_gate u_xfer_gate (
