@@ -1,0 +1,293 @@
+module txs_bank_if
+  import txs_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               xfer_valid,
+  input  logic                               xfer_half,
+  input  logic [1:0]                         xfer_group,
+  input  logic [1:0]                         xfer_bank,
+  input  logic [1:0]                         xfer_slot,
+  input  logic                               p0_valid,
+  input  logic [SAMPLES*ROW_W-1:0]           row_dct,
+  input  logic [SAMPLES*ROW_W-1:0]           row_adst,
+  input  logic [SAMPLES*ROW_W-1:0]           row_idt,
+  input  logic                               p1_valid,
+  input  logic [SAMPLES*ROW_W-1:0]           row_flip,
+  input  logic                               col_valid,
+  input  logic [1:0]                         col_bank,
+  input  logic [BANK_ADDR_W-1:0]             col_addr,
+  input  logic                               surv_valid,
+  input  logic [1:0]                         surv_bank,
+  input  logic [BANK_ADDR_W-1:0]             surv_addr,
+  output logic [BANKS-1:0]                   bank_ce,
+  output logic [BANKS-1:0]                   bank_we,
+  output logic [BANKS-1:0][BANK_ADDR_W-1:0]  bank_addr,
+  output logic [BANKS-1:0][WORD_W-1:0]       bank_wdata,
+  input  logic [BANKS-1:0][WORD_W-1:0]       bank_rdata,
+  output logic [WORD_W-1:0]                  col_word,
+  output logic [WORD_W-1:0]                  surv_word
+);
+
+  localparam int HALF_W = SAMPLES * ROW_W;
+
+  typedef struct packed {
+    logic [1:0] bank;
+    logic [1:0] slot;
+    logic [1:0] group;
+  } place_t;
+
+  // transfer pipeline, stage k in cycle k after the transfer
+  logic   valid1;
+  logic   valid2;
+  logic   valid3;
+  logic   valid4;
+  logic   half1;
+  logic   half2;
+  logic   half3;
+  logic   half4;
+  place_t place1;
+  place_t place2;
+  place_t place3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      valid4 <= 1'b0;
+    end else begin
+      valid1 <= xfer_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+      valid4 <= valid3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half1 <= xfer_half;
+    half2 <= half1;
+    half3 <= half2;
+    half4 <= half3;
+    place1 <= '{bank: xfer_bank, slot: xfer_slot, group: xfer_group};
+    place2 <= place1;
+    place3 <= place2;
+  end
+
+  // write register
+  logic              lo_clk;
+  logic              hi_clk;
+  logic              lo_flip_clk;
+  logic              hi_flip_clk;
+  logic [HALF_W-1:0] lo_dct;
+  logic [HALF_W-1:0] lo_adst;
+  logic [HALF_W-1:0] lo_idt;
+  logic [HALF_W-1:0] lo_flip;
+  logic [HALF_W-1:0] hi_adst;
+  logic [HALF_W-1:0] hi_idt;
+  logic [HALF_W-1:0] hi_flip;
+
+  txs_clock_gate u_lo_gate (
+    .clk(clk),
+    .enable(valid3 & ~half3),
+    .test_enable(scan_en),
+    .gated_clk(lo_clk)
+  );
+
+  txs_clock_gate u_hi_gate (
+    .clk(clk),
+    .enable(valid3 & half3),
+    .test_enable(scan_en),
+    .gated_clk(hi_clk)
+  );
+
+  txs_clock_gate u_lo_flip_gate (
+    .clk(clk),
+    .enable(valid4 & ~half4),
+    .test_enable(scan_en),
+    .gated_clk(lo_flip_clk)
+  );
+
+  txs_clock_gate u_hi_flip_gate (
+    .clk(clk),
+    .enable(valid4 & half4),
+    .test_enable(scan_en),
+    .gated_clk(hi_flip_clk)
+  );
+
+  always_ff @(posedge lo_clk) begin
+    lo_dct <= row_dct;
+    lo_adst <= row_adst;
+    lo_idt <= row_idt;
+  end
+
+  always_ff @(posedge hi_clk) begin
+    hi_adst <= row_adst;
+    hi_idt <= row_idt;
+  end
+
+  always_ff @(posedge lo_flip_clk) begin
+    lo_flip <= row_flip;
+  end
+
+  always_ff @(posedge hi_flip_clk) begin
+    hi_flip <= row_flip;
+  end
+
+  // write sequence, the DCT word straight from the row unit and the other
+  // three from the write register
+  logic                   first_write;
+  logic [3:1]             write_step;
+  place_t                 write_place;
+  logic                   write_now;
+  logic [1:0]             write_bank;
+  logic [1:0]             write_type;
+  logic [BANK_ADDR_W-1:0] write_addr;
+
+  assign first_write = valid3 & half3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_step <= '0;
+    end else begin
+      write_step <= {write_step[2:1], first_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_write) begin
+      write_place <= place3;
+    end
+  end
+
+  always_comb begin
+    case (1'b1)
+      write_step[1]: write_type = KERN_ADST;
+      write_step[2]: write_type = KERN_IDTX;
+      default:       write_type = KERN_FLIPADST;
+    endcase
+  end
+
+  assign write_now = first_write | (|write_step);
+  assign write_bank = first_write ? place3.bank : write_place.bank;
+  assign write_addr = first_write ? {place3.slot, KERN_DCT, place3.group} : {write_place.slot, write_type, write_place.group};
+
+  // write word, one select copy per coefficient
+  logic [3:0]        write_pick [WORD_COEFS];
+  logic [WORD_W-1:0] write_word;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WORD_COEFS; k++) begin
+      write_pick[k] <= {write_pick[k][2:0], valid2 & half2};
+    end
+  end
+
+  for (genvar k = 0; k < WORD_COEFS; k++) begin : g_write_word
+    localparam int J = k % SAMPLES;
+    logic [COEF_W-1:0] step0;
+    logic [COEF_W-1:0] step1;
+    logic [COEF_W-1:0] step2;
+    logic [COEF_W-1:0] step3;
+
+    if (k < SAMPLES) begin : g_low
+      assign step0 = lo_dct[COEF_W*J +: COEF_W];
+      assign step1 = lo_adst[COEF_W*J +: COEF_W];
+      assign step2 = lo_idt[COEF_W*J +: COEF_W];
+      assign step3 = lo_flip[COEF_W*J +: COEF_W];
+    end else begin : g_high
+      assign step0 = row_dct[COEF_W*J +: COEF_W];
+      assign step1 = hi_adst[COEF_W*J +: COEF_W];
+      assign step2 = hi_idt[COEF_W*J +: COEF_W];
+      assign step3 = hi_flip[COEF_W*J +: COEF_W];
+    end
+
+    assign write_word[COEF_W*k +: COEF_W] = ({COEF_W{write_pick[k][0]}} & step0)
+                                          | ({COEF_W{write_pick[k][1]}} & step1)
+                                          | ({COEF_W{write_pick[k][2]}} & step2)
+                                          | ({COEF_W{write_pick[k][3]}} & step3);
+  end
+
+  // bank input registers
+  logic [BANKS-1:0] write_here;
+  logic [BANKS-1:0] col_here;
+  logic [BANKS-1:0] surv_here;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic wdata_clk;
+
+    assign write_here[b] = write_now & (write_bank == 2'(b));
+    assign col_here[b] = col_valid & (col_bank == 2'(b));
+    assign surv_here[b] = surv_valid & (surv_bank == 2'(b));
+
+    always_ff @(posedge clk) begin
+      if (write_here[b]) begin
+        bank_addr[b] <= write_addr;
+      end else if (col_here[b]) begin
+        bank_addr[b] <= col_addr;
+      end else if (surv_here[b]) begin
+        bank_addr[b] <= surv_addr;
+      end
+    end
+
+    txs_clock_gate u_wdata_gate (
+      .clk(clk),
+      .enable(write_here[b]),
+      .test_enable(scan_en),
+      .gated_clk(wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      bank_wdata[b] <= write_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      bank_ce <= write_here | col_here | surv_here;
+      bank_we <= write_here;
+    end
+  end
+
+  // read selects for the data cycle, one copy per coefficient
+  logic [BANKS-1:0] col_read;
+  logic [BANKS-1:0] surv_read;
+  logic [BANKS-1:0] col_pick [WORD_COEFS];
+  logic [BANKS-1:0] surv_pick [WORD_COEFS];
+
+  always_ff @(posedge clk) begin
+    col_read <= col_here;
+    surv_read <= surv_here;
+    for (int k = 0; k < WORD_COEFS; k++) begin
+      col_pick[k] <= col_read;
+      surv_pick[k] <= surv_read;
+    end
+  end
+
+  always_comb begin
+    col_word = '0;
+    surv_word = '0;
+    for (int k = 0; k < WORD_COEFS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        col_word[COEF_W*k +: COEF_W] = col_word[COEF_W*k +: COEF_W] | ({COEF_W{col_pick[k][b]}} & bank_rdata[b][COEF_W*k +: COEF_W]);
+        surv_word[COEF_W*k +: COEF_W] = surv_word[COEF_W*k +: COEF_W] | ({COEF_W{surv_pick[k][b]}} & bank_rdata[b][COEF_W*k +: COEF_W]);
+      end
+    end
+  end
+
+  // the schedule keeps writes, column reads and survivor reads on three
+  // different banks, and the row unit's valid bits follow the transfer
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write_here & col_here) == '0);
+      assert ((write_here & surv_here) == '0);
+      assert ((col_here & surv_here) == '0);
+      assert (p0_valid == valid3);
+      assert (p1_valid == valid4);
+    end
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+module txs_sequencer
+  import txs_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   block_valid,
+  input  block_tag_t             block_tag,
+  input  logic                   surv_valid,
+  input  block_tag_t             surv_tag,
+  input  logic [1:0]             surv_rowtype0,
+  input  logic [1:0]             surv_kernel0,
+  input  logic [3:0]             surv_type0,
+  input  logic [1:0]             surv_rowtype1,
+  input  logic [1:0]             surv_kernel1,
+  input  logic [3:0]             surv_type1,
+  output logic                   col_valid,
+  output logic [1:0]             col_bank,
+  output logic [BANK_ADDR_W-1:0] col_addr,
+  output logic                   sv_valid,
+  output logic [1:0]             sv_bank,
+  output logic [BANK_ADDR_W-1:0] sv_addr,
+  output logic [COL_LANES-1:0]   col_load_valid,
+  output logic                   col_load_tile,
+  output logic [1:0]             col_load_group,
+  output logic                   col_load_last,
+  output block_tag_t             col_load_tag,
+  output logic [1:0]             col_load_rowtype,
+  output logic                   sv_load_valid,
+  output logic                   sv_load_tile,
+  output logic [1:0]             sv_load_group,
+  output logic                   sv_load_last,
+  output block_tag_t             sv_load_tag,
+  output logic [1:0]             sv_load_kernel,
+  output logic [7:0]             sv_load_types
+);
+
+  // first column read command in cycle 7 after the last transfer
+  localparam int START_DELAY = 6;
+  localparam logic [4:0] COL_LAST_STEP = COL_LANES == 2 ? 5'd15 : 5'd27;
+
+  logic [START_DELAY-1:0] start_delay;
+  logic                   col_active;
+  logic [4:0]             col_step;
+  block_tag_t             col_tag;
+  logic [1:0]             col_tile;
+  logic [1:0]             col_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      col_active <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[START_DELAY-2:0], block_valid};
+      if (start_delay[START_DELAY-1]) begin
+        col_active <= 1'b1;
+      end else if (col_step == COL_LAST_STEP) begin
+        col_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_delay[START_DELAY-1]) begin
+      col_step <= '0;
+      col_tag <= block_tag;
+    end else if (col_active) begin
+      col_step <= col_step + 5'd1;
+    end
+  end
+
+  // tile t word g at step 4t+g, or 8t+g at one lane
+  always_comb begin
+    if (COL_LANES == 2) begin
+      col_tile = col_step[3:2];
+      col_valid = col_active;
+    end else begin
+      col_tile = col_step[4:3];
+      col_valid = col_active & ~col_step[2];
+    end
+  end
+
+  assign col_group = col_step[1:0];
+  assign col_bank = col_tag.bank;
+  assign col_addr = {col_tag.slot, col_tile, col_group};
+
+  // column lane loads, in the data cycle two cycles after the command
+  logic       col_valid1;
+  logic [1:0] col_tile1;
+  logic [1:0] col_group1;
+  block_tag_t col_tag1;
+  logic [0:0] col_lane;
+  logic       col_buffer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      col_valid1 <= 1'b0;
+      col_load_valid <= '0;
+    end else begin
+      col_valid1 <= col_valid;
+      for (int lane = 0; lane < COL_LANES; lane++) begin
+        col_load_valid[lane] <= col_valid1 & (col_lane == 1'(lane));
+      end
+    end
+  end
+
+  always_comb begin
+    if (COL_LANES == 2) begin
+      col_lane = col_tile1[0];
+      col_buffer = col_tile1[1];
+    end else begin
+      col_lane = 1'b0;
+      col_buffer = col_tile1[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    col_tile1 <= col_tile;
+    col_group1 <= col_group;
+    col_tag1 <= col_tag;
+    col_load_tile <= col_buffer;
+    col_load_group <= col_group1;
+    col_load_last <= col_group1 == 2'd3;
+    col_load_tag <= col_tag1;
+    col_load_rowtype <= col_tile1;
+  end
+
+  // survivor reads, the first command straight from the pruner's registers
+  // and the other seven from the copies taken here
+  logic       sv_active;
+  logic [2:0] sv_step;
+  logic [2:0] sv_index;
+  block_tag_t sv_tag;
+  logic [1:0] sv_rowtype0;
+  logic [1:0] sv_rowtype1;
+  logic [1:0] sv_kernel0;
+  logic [1:0] sv_kernel1;
+  logic [3:0] sv_type0;
+  logic [3:0] sv_type1;
+  logic [1:0] sv_rowtype;
+  logic [1:0] sv_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sv_active <= 1'b0;
+    end else if (surv_valid) begin
+      sv_active <= 1'b1;
+    end else if (sv_step == 3'd7) begin
+      sv_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (surv_valid) begin
+      sv_step <= 3'd1;
+      sv_tag <= surv_tag;
+      sv_rowtype0 <= surv_rowtype0;
+      sv_rowtype1 <= surv_rowtype1;
+      sv_kernel0 <= surv_kernel0;
+      sv_kernel1 <= surv_kernel1;
+      sv_type0 <= surv_type0;
+      sv_type1 <= surv_type1;
+    end else if (sv_active) begin
+      sv_step <= sv_step + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (surv_valid) begin
+      sv_index = 3'd0;
+      sv_rowtype = surv_rowtype0;
+      sv_bank = surv_tag.bank;
+      sv_slot = surv_tag.slot;
+    end else begin
+      sv_index = sv_step;
+      sv_rowtype = sv_step[2] ? sv_rowtype1 : sv_rowtype0;
+      sv_bank = sv_tag.bank;
+      sv_slot = sv_tag.slot;
+    end
+  end
+
+  assign sv_valid = surv_valid | sv_active;
+  assign sv_addr = {sv_slot, sv_rowtype, sv_index[1:0]};
+
+  // survivor lane loads, in the data cycle
+  logic       sv_valid1;
+  logic [2:0] sv_index1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sv_valid1 <= 1'b0;
+      sv_load_valid <= 1'b0;
+    end else begin
+      sv_valid1 <= sv_valid;
+      sv_load_valid <= sv_valid1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sv_index1 <= sv_index;
+    sv_load_tile <= sv_index1[2];
+    sv_load_group <= sv_index1[1:0];
+    sv_load_last <= sv_index1[1:0] == 2'd3;
+    sv_load_kernel <= sv_index1[2] ? sv_kernel1 : sv_kernel0;
+  end
+
+  assign sv_load_tag = sv_tag;
+  assign sv_load_types = {sv_type1, sv_type0};
+
+endmodule
