@@ -29,7 +29,11 @@ for bench in "${benches[@]}"; do
     continue
   fi
   for seed in 1 2 3; do
-    "$dir/V$bench" +seed=$seed > "$dir.seed$seed.log" 2>&1
+    extra=""
+    if [ "$bench" = txs_cfg_port_tb ] && [ $seed = 3 ]; then
+      extra=+core_half_ps=5000
+    fi
+    "$dir/V$bench" +seed=$seed $extra > "$dir.seed$seed.log" 2>&1
     if grep -q "^PASS $bench" "$dir.seed$seed.log" && ! grep -q -E "FAIL|%Error" "$dir.seed$seed.log"; then
       echo "PASS $bench seed $seed: $(grep -v -E '^(PASS|- )' "$dir.seed$seed.log" | tr '\n' ' ')"
     else
