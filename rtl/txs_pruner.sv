@@ -1,0 +1,177 @@
+module txs_pruner
+  import txs_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [COL_LANES-1:0]           score_valid,
+  input  block_tag_t [COL_LANES-1:0]     score_tag,
+  input  logic [2*COL_LANES-1:0]         score_rowtype,
+  input  logic [4*SCORE_W*COL_LANES-1:0] score,
+  output logic                           surv_valid,
+  output block_tag_t                     surv_tag,
+  output logic [1:0]                     surv_rowtype0,
+  output logic [1:0]                     surv_kernel0,
+  output logic [3:0]                     surv_type0,
+  output logic [1:0]                     surv_rowtype1,
+  output logic [1:0]                     surv_kernel1,
+  output logic [3:0]                     surv_type1
+);
+
+  localparam int KERNELS = 4;
+  localparam int KEY_W = SCORE_W + 4;
+  localparam int LAST_LANE = 3 % COL_LANES;
+
+  typedef struct packed {
+    logic [SCORE_W-1:0] sum;
+    logic [3:0] av1_type;
+  } key_t;
+
+  typedef struct packed {
+    key_t key;
+    logic [1:0] kernel;
+    logic [1:0] rowtype;
+  } candidate_t;
+
+  // tiles of a block arrive as row types 0 to 3, tile t on lane t mod
+  // COL_LANES, one at a time; the row type is counted here
+  logic fresh;
+  logic [1:0] tile;
+  logic [KERNELS*SCORE_W-1:0] tile_score;
+
+  assign fresh = |score_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile <= 2'd0;
+      surv_valid <= 1'b0;
+    end else begin
+      tile <= tile + 2'(fresh);
+      surv_valid <= fresh & (tile == 2'd3);
+    end
+  end
+
+  if (COL_LANES == 2) begin : g_two_lanes
+
+    // lane picks, one copy per kernel's sum
+    logic [KERNELS-1:0] second_lane;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_lane <= '0;
+      end else if (fresh) begin
+        second_lane <= ~second_lane;
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < KERNELS; k++) begin
+        tile_score[SCORE_W*k +: SCORE_W] = second_lane[k]
+            ? score[KERNELS*SCORE_W + SCORE_W*k +: SCORE_W]
+            : score[SCORE_W*k +: SCORE_W];
+      end
+    end
+
+  end else begin : g_one_lane
+
+    assign tile_score = score[KERNELS*SCORE_W-1:0];
+
+  end
+
+  // candidates: the tile's four keys and the held pair, which is empty while
+  // the first tile of a block comes in
+  candidate_t fresh_candidate [KERNELS];
+  candidate_t held [2];
+  logic held_valid;
+
+  assign held_valid = tile != 2'd0;
+
+  always_comb begin
+    for (int k = 0; k < KERNELS; k++) begin
+      fresh_candidate[k].key.sum = tile_score[SCORE_W*k +: SCORE_W];
+      fresh_candidate[k].key.av1_type = AV1_TYPE[4*k + int'(tile)];
+      fresh_candidate[k].kernel = 2'(k);
+      fresh_candidate[k].rowtype = tile;
+    end
+  end
+
+  // ranks: keys are distinct, because the AV1 type is part of each, and the
+  // held pair is already in order
+  logic fresh_below [KERNELS][KERNELS];
+  logic held_below [2][KERNELS];
+  logic [KERNELS-1:0] first_pick;
+  logic [KERNELS-1:0] second_pick;
+  logic held0_first;
+  logic held0_second;
+  logic held1_second;
+  int fresh_rank;
+  int below_held0;
+  int below_held1;
+
+  always_comb begin
+    for (int j = 0; j < KERNELS; j++) begin
+      for (int k = 0; k < KERNELS; k++) begin
+        fresh_below[j][k] = KEY_W'(fresh_candidate[j].key) < KEY_W'(fresh_candidate[k].key);
+      end
+      for (int i = 0; i < 2; i++) begin
+        held_below[i][j] = held_valid && (KEY_W'(held[i].key) < KEY_W'(fresh_candidate[j].key));
+      end
+    end
+
+    below_held0 = 0;
+    below_held1 = 0;
+    for (int j = 0; j < KERNELS; j++) begin
+      fresh_rank = int'(held_below[0][j]) + int'(held_below[1][j]);
+      for (int k = 0; k < KERNELS; k++) begin
+        if (k != j) begin
+          fresh_rank += int'(fresh_below[k][j]);
+        end
+      end
+      first_pick[j] = fresh && fresh_rank == 0;
+      second_pick[j] = fresh && fresh_rank == 1;
+      below_held0 += int'(fresh && !held_below[0][j]);
+      below_held1 += int'(fresh && !held_below[1][j]);
+    end
+    held0_first = !fresh || (held_valid && below_held0 == 0);
+    held0_second = fresh && held_valid && below_held0 == 1;
+    held1_second = !fresh || (held_valid && below_held1 == 0);
+  end
+
+  // the held pair loads every cycle, and keeps itself while no tile comes
+  candidate_t next_held [2];
+
+  always_comb begin
+    next_held[0] = held0_first ? held[0] : '0;
+    next_held[1] = held0_second ? held[0] : '0;
+    next_held[1] |= held1_second ? held[1] : '0;
+    for (int j = 0; j < KERNELS; j++) begin
+      next_held[0] |= first_pick[j] ? fresh_candidate[j] : '0;
+      next_held[1] |= second_pick[j] ? fresh_candidate[j] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held <= next_held;
+    if (fresh && tile == 2'd3) begin
+      surv_tag <= score_tag[LAST_LANE];
+    end
+  end
+
+  assign surv_rowtype0 = held[0].rowtype;
+  assign surv_kernel0 = held[0].kernel;
+  assign surv_type0 = held[0].key.av1_type;
+  assign surv_rowtype1 = held[1].rowtype;
+  assign surv_kernel1 = held[1].kernel;
+  assign surv_type1 = held[1].key.av1_type;
+
+  // the counted row type must be the one that came with the scores
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < COL_LANES; lane++) begin
+      if (rst_n && score_valid[lane]) begin
+        assert (score_rowtype[2*lane +: 2] == tile && 2'(lane) == 2'(int'(tile) % COL_LANES))
+          else $error("txs_pruner: lane %0d brought row type %0d, expected %0d", lane,
+                      score_rowtype[2*lane +: 2], tile);
+      end
+    end
+  end
+
+endmodule
