@@ -60,6 +60,7 @@ module txs_reset_ctrl #(
   logic cfg_any_n;
   logic cfg_hold1;
   logic cfg_hold2;
+  logic cfg_root_n;
   logic cfg_tail1_n;
   logic cfg_tail2_n;
 
@@ -87,8 +88,9 @@ module txs_reset_ctrl #(
   assign cfg_block = cfg_hold2;
 
   always_ff @(posedge clk_cfg) begin
-    cfg_rst_n <= {CFG_COPIES{cfg_any_n}};
-    cfg_tail1_n <= cfg_any_n;
+    cfg_root_n <= cfg_any_n;
+    cfg_rst_n <= {CFG_COPIES{cfg_root_n}};
+    cfg_tail1_n <= cfg_root_n;
     cfg_tail2_n <= cfg_tail1_n;
   end
 
