@@ -214,7 +214,8 @@ module txs_bank_if
   logic [BANKS-1:0] surv_here;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic wdata_clk;
+    logic              wdata_clk;
+    logic [WORD_W-1:0] wdata;
 
     assign write_here[b] = write_now & (write_bank == 2'(b));
     assign col_here[b] = col_valid & (col_bank == 2'(b));
@@ -238,8 +239,10 @@ module txs_bank_if
     );
 
     always_ff @(posedge wdata_clk) begin
-      bank_wdata[b] <= write_word;
+      wdata <= write_word;
     end
+
+    assign bank_wdata[b] = wdata;
   end
 
   always_ff @(posedge clk) begin

@@ -128,8 +128,8 @@ module txs_cfg_port
 
   assign start = ~busy & req_sync;
 
-  assign setting_region = field_addr[7:3] == 5'd0;
-  assign rate_region = field_addr[7:6] == 2'b01;
+  assign setting_region = field_addr[7:3] == ADDR_QSTEP[7:3];
+  assign rate_region = field_addr[7:6] == ADDR_RATE_BASE[7:6];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -148,7 +148,11 @@ module txs_cfg_port
   always_ff @(posedge capture_clk) begin
     op_we <= field_we;
     op_read <= ~field_we;
-    op_setting <= {5{setting_region}} & low_decode[4:0];
+    op_setting[0] <= setting_region & low_decode[ADDR_QSTEP[2:0]];
+    op_setting[1] <= setting_region & low_decode[ADDR_QSCALE[2:0]];
+    op_setting[2] <= setting_region & low_decode[ADDR_QROUND[2:0]];
+    op_setting[3] <= setting_region & low_decode[ADDR_LAMBDA[2:0]];
+    op_setting[4] <= setting_region & low_decode[ADDR_APPLY[2:0]];
     op_low <= low_decode;
     op_high <= high_decode;
     for (int c = 0; c < DATA_COPIES; c++) begin

@@ -50,8 +50,9 @@ module txs_input
   always_comb begin
     case (size)
       SIZE_4X4: last_index = 3'd1;
-      SIZE_8X8: last_index = 3'd7;
-      default:  last_index = 3'd3;
+      SIZE_4X8: last_index = 3'd3;
+      SIZE_8X4: last_index = 3'd3;
+      default:  last_index = 3'd7;
     endcase
   end
 

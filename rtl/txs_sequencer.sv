@@ -34,8 +34,9 @@ module txs_sequencer
   output logic [7:0]             sv_load_types
 );
 
-  // first column read command in cycle 7 after the last transfer
-  localparam int START_DELAY = 6;
+  // the last row group is written at edges ROW_LAT+1 to ROW_LAT+4, and the
+  // first column read command follows in the cycle after
+  localparam int START_DELAY = ROW_LAT + 3;
   localparam logic [4:0] COL_LAST_STEP = COL_LANES == 2 ? 5'd15 : 5'd27;
 
   logic [START_DELAY-1:0] start_delay;
