@@ -65,5 +65,13 @@ FINAL_GDS := $(call flow_files,final,gds)
 CHECK_FLOORPLAN_CMD = FLOW_CHECK_DEF=$(PLACED_DEF) $(VIEW_CMD) scripts/check_floorplan.tcl
 OWN_CHECKS += check-floorplan
 
-.PHONY: floorplan place cts route finish gds pictures
+# the floorplan check must reject a layout with a turned bank, a cell in a
+# keep-out, a short row, a pin on the wrong edge and no chains
+check-floorplan-case:
+	@if FLOW_CHECK_DEF=tests/cases/floorplan_misplaced.def $(VIEW_CMD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/check_floorplan_case.log 2>&1; then \
+	  echo "the floorplan check passed a misplaced layout"; exit 1; \
+	else grep -E '^FAIL|failed$$' $(FLOW_BUILD)/check_floorplan_case.log; fi
+
+.PHONY: floorplan place cts route finish gds pictures check-floorplan-case
 FORCE:

@@ -74,6 +74,7 @@ set scan_enable_port scan_en
 
 # placement
 set place_density 0.62
+set max_utilization 0.68
 set setup_margin 0.0
 set hold_margin 5.0
 
