@@ -36,13 +36,14 @@ module txs_quant_rate
   localparam int RESET_BIAS = RATE_COPIES + 1;
   localparam int RESET_QSTEP = RATE_COPIES + 3;
   localparam int RESET_LAMBDA = RATE_COPIES + 4;
-  localparam int RESET_CONTROL = RATE_COPIES + 5;
+  localparam int RESET_LOAD = RATE_COPIES + 5;
   localparam int RESET_COPIES = RATE_COPIES + 6;
   localparam logic [BIAS_W-1:0] BIAS_RESET = BIAS_W'(QROUND_RESET * QSCALE_RESET);
   localparam logic [SQUARE_W-1:0] DIST_LIMIT = SQUARE_W'(65535 * 65535);
 
-  // reset tree: every settings bit takes its reset value through a copy
-  // that drives at most 24 loads
+  // reset tree for the settings: every settings bit takes its reset value
+  // through a copy that drives at most 24 loads; control state is reset by
+  // rst_n itself, so the unit tracks blocks from the first cycle after reset
   logic [1:0] reset_root_n;
   logic [RESET_COPIES-1:0] reset_n;
 
@@ -65,11 +66,11 @@ module txs_quant_rate
   always_comb begin
     busy_next = busy | (in_valid & in_first & ~in_surv);
     busy_next &= ~(in_valid & in_last & in_surv);
-    place = apply_req & ~apply_taken & ~busy_next;
+    place = apply_req & ~apply_taken & ~busy_next & reset_n[RESET_LOAD];
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n[RESET_CONTROL]) begin
+    if (!rst_n) begin
       busy <= 1'b0;
       apply_taken <= 1'b0;
       marker <= '0;
@@ -118,15 +119,15 @@ module txs_quant_rate
   logic [LAMBDA_W-1:0] lambda;
 
   always_ff @(posedge clk) begin
-    if (place || !reset_n[RESET_CONTROL]) begin
+    if (place || !reset_n[RESET_LOAD]) begin
       qscale <= '{default: qscale_source};
       bias <= bias_source;
     end
-    if (marker[0] || !reset_n[RESET_CONTROL]) begin
+    if (marker[0] || !reset_n[RESET_LOAD]) begin
       qstep <= '{default: qstep_source};
       rate <= rate_source;
     end
-    if (marker[3] || !reset_n[RESET_CONTROL]) begin
+    if (marker[3] || !reset_n[RESET_LOAD]) begin
       lambda <= lambda_source;
     end
   end
@@ -242,7 +243,7 @@ module txs_quant_rate
   logic cost_surv;
 
   always_ff @(posedge clk) begin
-    if (!reset_n[RESET_CONTROL]) begin
+    if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;

@@ -37,6 +37,7 @@ module txs_quant_rate_tb;
   int saturated = 0;
   int apply_raised = -1;
   int apply_dropped = -100;
+  int settings_ready = 0;
 
   initial begin
     clk = 1'b0;
@@ -179,6 +180,7 @@ module txs_quant_rate_tb;
       tick();
     end
     rst_n = 1'b1;
+    settings_ready = cycle + 2;
 
     for (int index = 0; index < BLOCKS; index++) begin
 
@@ -198,6 +200,16 @@ module txs_quant_rate_tb;
         due_cycle.delete();
         active = default_settings();
         seq = 0;
+
+        // an apply in the first cycle after the reset and a block in the
+        // next: the settings copies leave reset two cycles after rst_n, so
+        // the block keeps the reset values and the next one takes the apply
+        settings_ready = cycle + 2;
+        pending = random_settings(1);
+        set_shadow(pending);
+        apply_req = 1'b1;
+        apply_raised = cycle;
+        waiting = 1'b1;
         tick();
       end
 
@@ -205,7 +217,8 @@ module txs_quant_rate_tb;
       first_cycle = cycle;
 
       // an apply raised before this block's first column takes effect on it
-      if (apply_raised >= 0 && apply_raised < first_cycle && waiting) begin
+      if (apply_raised >= 0 && apply_raised < first_cycle && settings_ready < first_cycle
+          && waiting) begin
         active = pending;
         applies++;
         waiting = 1'b0;
