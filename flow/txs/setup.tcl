@@ -89,6 +89,7 @@ set bank_hold_margin 50.0
 # routing
 set route_adjustment 0.25
 set trunk_levels 2
+set trunk_layers M6-M7
 set antenna_iterations 3
 set route_iterations 64
 
