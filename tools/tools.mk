@@ -15,3 +15,6 @@ PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # layout pictures and own checks (OpenROAD), GDS merge (KLayout's Python module)
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 STREAM_CMD = python3
+
+# laypnr's own commands, sourced by the layout scripts at their hooks
+FLOW_HOOKS = tools/hooks
