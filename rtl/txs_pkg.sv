@@ -1,7 +1,7 @@
 package txs_pkg;
 
   // lane count
-  localparam int COL_LANES = 2;
+  localparam int COL_LANES = 1;
   localparam int SLOT_CYCLES = 32 / COL_LANES;
 
   // widths
