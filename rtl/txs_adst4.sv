@@ -15,15 +15,18 @@ module txs_adst4
   localparam int LAST_SHIFT = COS_BIT + POSTSHIFT;
   localparam int LAST_HALF = (1 << (COS_BIT - 1)) + ((POSTSHIFT > 0) ? (1 << (LAST_SHIFT - 1)) : 0);
   localparam int Q_W = IN_W + 2;
-  localparam int U_W = IN_W + 15;
+  localparam int U_W = IN_W + 14;
 
   logic signed [WORK_W-1:0] wide [4];
-  logic signed [IN_W-1:0] held_x [4];
+  logic signed [U_W-1:0] u0;
+  logic signed [U_W-1:0] u2;
+  logic signed [U_W-1:0] u3;
   logic signed [Q_W-1:0] q;
-  logic signed [WORK_W-1:0] held_wide [4];
-  logic signed [WORK_W-1:0] q_wide;
-  logic signed [U_W-1:0] sum [4];
-  logic signed [WORK_W-1:0] sum_wide [4];
+  logic signed [WORK_W-1:0] u0_wide;
+  logic signed [WORK_W-1:0] u2_wide;
+  logic signed [WORK_W-1:0] u3_wide;
+  logic signed [WORK_W-1:0] u1_wide;
+  logic signed [OUT_W-1:0] early_y [4];
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
@@ -31,41 +34,32 @@ module txs_adst4
     end
   end
 
-  // stage 1: q
+  // stage 1: u0, u2, u3 and q
   always_ff @(posedge clk) begin
-    held_x <= x;
+    u0 <= U_W'(SINPI1 * wide[0] + SINPI2 * wide[1] + SINPI4 * wide[3]);
+    u2 <= U_W'(SINPI4 * wide[0] - SINPI1 * wide[1] + SINPI2 * wide[3]);
+    u3 <= U_W'(SINPI3 * wide[2]);
     q <= Q_W'(wide[0] + wide[1] - wide[3]);
   end
 
+  // stage 2: u1, the output sums and their rounding
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      held_wide[n] = WORK_W'(held_x[n]);
-    end
-    q_wide = WORK_W'(q);
+    u0_wide = WORK_W'(u0);
+    u1_wide = SINPI3 * WORK_W'(q);
+    u2_wide = WORK_W'(u2);
+    u3_wide = WORK_W'(u3);
   end
 
-  // stage 2: products, summed into u0 + u3, u1, u2 - u3 and u2 - u0 + u3
   always_ff @(posedge clk) begin
-    sum[0] <= U_W'(SINPI1 * held_wide[0] + SINPI2 * held_wide[1] + SINPI4 * held_wide[3]
-                   + SINPI3 * held_wide[2]);
-    sum[1] <= U_W'(SINPI3 * q_wide);
-    sum[2] <= U_W'(SINPI4 * held_wide[0] - SINPI1 * held_wide[1] + SINPI2 * held_wide[3]
-                   - SINPI3 * held_wide[2]);
-    sum[3] <= U_W'((SINPI4 - SINPI1) * held_wide[0] - (SINPI1 + SINPI2) * held_wide[1]
-                   + SINPI3 * held_wide[2] + (SINPI2 - SINPI4) * held_wide[3]);
+    early_y[0] <= OUT_W'((u0_wide + u3_wide + LAST_HALF) >>> LAST_SHIFT);
+    early_y[1] <= OUT_W'((u1_wide + LAST_HALF) >>> LAST_SHIFT);
+    early_y[2] <= OUT_W'((u2_wide - u3_wide + LAST_HALF) >>> LAST_SHIFT);
+    early_y[3] <= OUT_W'((u2_wide - u0_wide + u3_wide + LAST_HALF) >>> LAST_SHIFT);
   end
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      sum_wide[n] = WORK_W'(sum[n]);
-    end
-  end
-
-  // stage 3: rounding
+  // stage 3
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      y[n] <= OUT_W'((sum_wide[n] + LAST_HALF) >>> LAST_SHIFT);
-    end
+    y <= early_y;
   end
 
 endmodule

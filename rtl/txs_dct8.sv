@@ -31,20 +31,20 @@ module txs_dct8
     localparam int B_W = IN_W + 2;
 
     logic signed [B_W-1:0] b [8];
-    logic signed [B_W-1:0] late_b [4:7];
+    logic signed [B_W:0] d [4:7];
     logic signed [OUT_W-1:0] even_y [4];
     logic signed [WORK_W-1:0] b_wide [8];
-    logic signed [WORK_W-1:0] late_wide [4:7];
+    logic signed [WORK_W-1:0] d_wide [4:7];
 
-    // stage 1: a and b, with the c32 rotation of a5 and a6
+    // stage 1: a and b, with a6 - a5 and a6 + a5 in place of b5 and b6
     always_ff @(posedge clk) begin
       b[0] <= B_W'(wide[0] + wide[7] + wide[3] + wide[4]);
       b[1] <= B_W'(wide[1] + wide[6] + wide[2] + wide[5]);
       b[2] <= B_W'(wide[1] + wide[6] - wide[2] - wide[5]);
       b[3] <= B_W'(wide[0] + wide[7] - wide[3] - wide[4]);
       b[4] <= B_W'(wide[3] - wide[4]);
-      b[5] <= B_W'((COSPI32 * (wide[1] - wide[6] - wide[2] + wide[5]) + HALF) >>> COS_BIT);
-      b[6] <= B_W'((COSPI32 * (wide[1] - wide[6] + wide[2] - wide[5]) + HALF) >>> COS_BIT);
+      b[5] <= B_W'(wide[1] - wide[6] - wide[2] + wide[5]);
+      b[6] <= B_W'(wide[1] - wide[6] + wide[2] - wide[5]);
       b[7] <= B_W'(wide[0] - wide[7]);
     end
 
@@ -54,37 +54,42 @@ module txs_dct8
       end
     end
 
-    // stage 2: even outputs
+    // stage 2: even outputs, and d4 to d7 after the c32 rotation
+    logic signed [WORK_W-1:0] rotated5;
+    logic signed [WORK_W-1:0] rotated6;
+
+    always_comb begin
+      rotated5 = (COSPI32 * b_wide[5] + HALF) >>> COS_BIT;
+      rotated6 = (COSPI32 * b_wide[6] + HALF) >>> COS_BIT;
+    end
+
     always_ff @(posedge clk) begin
       even_y[0] <= OUT_W'((COSPI32 * (b_wide[0] + b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
       even_y[1] <= OUT_W'((COSPI48 * b_wide[2] + COSPI16 * b_wide[3] + LAST_HALF) >>> LAST_SHIFT);
       even_y[2] <= OUT_W'((COSPI32 * (b_wide[0] - b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
       even_y[3] <= OUT_W'((COSPI48 * b_wide[3] - COSPI16 * b_wide[2] + LAST_HALF) >>> LAST_SHIFT);
-      for (int n = 4; n < 8; n++) begin
-        late_b[n] <= b[n];
-      end
+      d[4] <= (B_W+1)'(b_wide[4] + rotated5);
+      d[5] <= (B_W+1)'(b_wide[4] - rotated5);
+      d[6] <= (B_W+1)'(b_wide[7] - rotated6);
+      d[7] <= (B_W+1)'(b_wide[7] + rotated6);
     end
 
     always_comb begin
       for (int n = 4; n < 8; n++) begin
-        late_wide[n] = WORK_W'(late_b[n]);
+        d_wide[n] = WORK_W'(d[n]);
       end
     end
 
-    // stage 3: d4 to d7 and the odd outputs
+    // stage 3: odd outputs
     always_ff @(posedge clk) begin
       y[0] <= even_y[0];
       y[2] <= even_y[1];
       y[4] <= even_y[2];
       y[6] <= even_y[3];
-      y[1] <= OUT_W'((COSPI56 * (late_wide[4] + late_wide[5])
-                      + COSPI8 * (late_wide[7] + late_wide[6]) + LAST_HALF) >>> LAST_SHIFT);
-      y[5] <= OUT_W'((COSPI24 * (late_wide[4] - late_wide[5])
-                      + COSPI40 * (late_wide[7] - late_wide[6]) + LAST_HALF) >>> LAST_SHIFT);
-      y[3] <= OUT_W'((COSPI24 * (late_wide[7] - late_wide[6])
-                      - COSPI40 * (late_wide[4] - late_wide[5]) + LAST_HALF) >>> LAST_SHIFT);
-      y[7] <= OUT_W'((COSPI56 * (late_wide[7] + late_wide[6])
-                      - COSPI8 * (late_wide[4] + late_wide[5]) + LAST_HALF) >>> LAST_SHIFT);
+      y[1] <= OUT_W'((COSPI56 * d_wide[4] + COSPI8 * d_wide[7] + LAST_HALF) >>> LAST_SHIFT);
+      y[5] <= OUT_W'((COSPI24 * d_wide[5] + COSPI40 * d_wide[6] + LAST_HALF) >>> LAST_SHIFT);
+      y[3] <= OUT_W'((COSPI24 * d_wide[6] - COSPI40 * d_wide[5] + LAST_HALF) >>> LAST_SHIFT);
+      y[7] <= OUT_W'((COSPI56 * d_wide[7] - COSPI8 * d_wide[4] + LAST_HALF) >>> LAST_SHIFT);
     end
 
   end else begin : g_four
