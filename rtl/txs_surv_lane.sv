@@ -232,7 +232,7 @@ module txs_surv_lane
   logic column_first;
   logic column_last;
   logic [ROWS-1:0] column_mask;
-  logic [ROWS-1:0] column_tall;
+  logic [3:0] column_tall;
   logic [1:0] column_kernel;
 
   always_ff @(posedge clk) begin
@@ -249,7 +249,7 @@ module txs_surv_lane
     column_first <= first_column;
     column_last <= last_column;
     column_mask <= mask_next;
-    column_tall <= {ROWS{tall}};
+    column_tall <= {4{tall}};
     column_kernel <= kernel;
   end
 
@@ -280,11 +280,13 @@ module txs_surv_lane
   localparam int IDT_SHIFT = COS_BIT + COL_POSTSHIFT;
   localparam int IDT_HALF = (1 << (COS_BIT - 1)) + (1 << (IDT_SHIFT - 1));
 
+  // rows 4 to 7 of a four-high column are zero, so they take the
+  // eight-point formula alone
   coef_t idt [3][ROWS];
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (column_tall[r]) begin
+      if (r >= 4 || column_tall[r % 4]) begin
         idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
       end else begin
         idt[0][r] <= coef_t'((SQRT2 * WORK_W'(column_x[r]) + IDT_HALF) >>> IDT_SHIFT);
