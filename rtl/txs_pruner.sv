@@ -128,8 +128,8 @@ module txs_pruner
       end
       first_pick[j] = fresh && fresh_rank == 0;
       second_pick[j] = fresh && fresh_rank == 1;
-      below_held0 += int'(fresh && !held_below[0][j]);
-      below_held1 += int'(fresh && !held_below[1][j]);
+      below_held0 += int'(!held_below[0][j]);
+      below_held1 += int'(!held_below[1][j]);
     end
     held0_first = !fresh || (held_valid && below_held0 == 0);
     held0_second = fresh && held_valid && below_held0 == 1;
