@@ -141,8 +141,10 @@ package txs_model_pkg;
     return (x < 0) ? -x : x;
   endfunction
 
-  // kernels
+  // kernels and the search are kept out of line because inlined copies made
+  // the Verilator build of a bench take over half an hour
   function automatic void dct4(input longint x [8], output longint y [8]);
+    /* verilator no_inline_task */
     longint a0, a1, a2, a3;
     y = '{default: 0};
     a0 = x[0] + x[3];
@@ -156,6 +158,7 @@ package txs_model_pkg;
   endfunction
 
   function automatic void dct8(input longint x [8], output longint y [8]);
+    /* verilator no_inline_task */
     longint a [8];
     longint b [8];
     longint d4, d5, d6, d7;
@@ -190,6 +193,7 @@ package txs_model_pkg;
   endfunction
 
   function automatic void adst4(input longint x [8], output longint y [8]);
+    /* verilator no_inline_task */
     longint p0, p1, p2, p3, p4, p5, p6, q;
     longint u0, u1, u2, u3;
     y = '{default: 0};
@@ -212,6 +216,7 @@ package txs_model_pkg;
   endfunction
 
   function automatic void adst8(input longint x [8], output longint y [8]);
+    /* verilator no_inline_task */
     longint a [8];
     longint b [8];
     longint d [8];
@@ -285,6 +290,7 @@ package txs_model_pkg;
   // one kernel at 4 or 8 points; inputs beyond the point count are ignored
   function automatic void kernel(input int code, input int points, input longint x [8],
                                  output longint y [8]);
+    /* verilator no_inline_task */
     longint source [8];
     source = '{default: 0};
     for (int n = 0; n < points; n++) begin
@@ -334,6 +340,7 @@ package txs_model_pkg;
   // full search of one block
   function automatic void search(input block_t block, input settings_t settings,
                                  input int seq, output trace_t trace);
+    /* verilator no_inline_task */
     int width;
     int height;
     longint x [8];
