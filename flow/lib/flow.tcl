@@ -199,3 +199,47 @@ proc clock_domain {inst} {
   }
   return [$source getName]
 }
+
+# cells of the fast flavour with the most slack go back to the slower one
+# until the fast flavour's share of the cells is within its limit
+proc limit_flavour {fast slow share margin} {
+  set cells 0
+  set candidates {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set name [$master getName]
+    if {![string match *_$fast $name]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set slack 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    lappend candidates [list $inst $twin $slack]
+  }
+  set excess [expr {[llength $candidates] - int($share * $cells)}]
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    lassign $candidate inst twin slack
+    if {$swapped >= $excess || $slack < $margin} {
+      break
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  set count [expr {[llength $candidates] - $swapped}]
+  puts [format "flavour: %d of %d cells in %s (%.1f%%), %d moved to %s" \
+    $count $cells $fast [expr {100.0 * $count / max($cells, 1)}] $swapped $slow]
+}

@@ -16,6 +16,11 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# the SLVT share stays under the limit, so the repair runs again on the paths
+# that the swap back to LVT made late
+limit_flavour $fast_flavour $slow_flavour $fast_share $flavour_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

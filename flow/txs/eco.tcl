@@ -4,8 +4,10 @@ if {$flow_stage eq "route"} {
   estimate_parasitics -placement
 }
 
-# setup first, then hold at both corners; the banks' own 50 ps hold on every
-# input comes from their library, so the margin here is the same for all
+# setup, the slvt share, then hold at both corners. the banks' own 50 ps hold
+# on every input comes from their library, so one margin serves every end
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+limit_flavour $fast_flavour $slow_flavour $fast_share $flavour_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -77,6 +77,10 @@ set place_density 0.62
 set max_utilization 0.68
 set setup_margin 0.0
 set hold_margin 5.0
+set fast_flavour ASAP7_75t_SL
+set slow_flavour ASAP7_75t_L
+set fast_share 0.24
+set flavour_margin 40.0
 
 # clock
 set clock_wire_layer M5
