@@ -1,0 +1,1751 @@
+module txs_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import txs_model_pkg::*;
+
+  localparam int LATENCY = (txs_pkg::COL_LANES == 1) ? 80 : 68;
+  localparam int SLOT = (txs_pkg::COL_LANES == 1) ? 32 : 16;
+  localparam int QUEUE_DEPTH = 8;
+  localparam real CFG_PERIOD = 4.0;
+  localparam realtime NEVER = 1.0e15;
+  localparam int ACCESS_BOUND = 8;
+  localparam int APPLY_WAIT_CYCLES = 60;
+  localparam int RESET_ACCESS_BOUND = 24;
+  localparam int ACCESS_LIMIT = 400;
+  localparam int RESET_LOW_EDGE = 2;
+  localparam int MAX_ERRORS = 8;
+  localparam int WATCHDOG_CYCLES = 5000;
+  localparam realtime RUN_LIMIT = 2.0e6;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic rst_core_n;
+  logic clk_cfg = 1'b0;
+  logic rst_cfg_n;
+  logic res_valid;
+  logic res_ready;
+  logic res_first;
+  logic [1:0] res_size;
+  logic [87:0] res_data;
+  logic dec_valid;
+  logic dec_ready;
+  logic [95:0] dec_data;
+  logic cfg_req;
+  logic cfg_we;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  txs dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_cfg(clk_cfg),
+    .rst_cfg_n(rst_cfg_n),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_first(res_first),
+    .res_size(res_size),
+    .res_data(res_data),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 0.893;
+  real core_high;
+  real core_low;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    forever begin
+      #(core_low) clk_core = 1'b1;
+      #(core_high) clk_core = 1'b0;
+    end
+  end
+
+  // clk_cfg starts at an odd phase to clk_core
+  initial begin
+    #1.371;
+    forever begin
+      #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+    end
+  end
+
+  // run status
+  string test_name = "workload";
+  int errors = 0;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("txs bench failed");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns, test %s: %s", $realtime, test_name, message);
+    if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endfunction
+
+  // residual generator
+  typedef struct {
+    bit first;
+    logic [1:0] size;
+    logic [87:0] data;
+    int gap;
+  } transfer_t;
+
+  transfer_t send_queue [$];
+  bit presenting = 0;
+  bit gap_loaded = 0;
+  int gap_left = 0;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 50;
+
+  // settings seen by the search: versions of the active set in order
+  typedef struct {
+    settings_t settings;
+    realtime request_time;
+    realtime ack_time;
+  } version_t;
+
+  version_t versions [$];
+  int version_floor = 0;
+  settings_t shadow;
+  settings_t shadow_at_fall;
+  bit shadow_unknown = 0;
+  logic [7:0] unknown_address;
+  longint unknown_value;
+
+  // blocks on their way
+  typedef struct {
+    block_t block;
+    int number;
+    int seq;
+    realtime first_time;
+    longint last_cycle;
+  } pending_t;
+
+  pending_t expected_queue [$];
+
+  // input framing as the interface chapter states it
+  bit in_block = 0;
+  block_t frame;
+  int frame_count = 0;
+  realtime frame_first_time;
+  int reserved = 0;
+  int seq_count = 0;
+  bit have_last = 0;
+  longint last_cycle = 0;
+  bit accepted_previous = 0;
+
+  // core reset tracking
+  typedef enum int {CORE_RUNNING, CORE_RESET, CORE_WAKING} core_state_t;
+  core_state_t core_state = CORE_RESET;
+  int core_edges_after_fall = 0;
+  int core_resets = 0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
+  bit hold_checkable = 0;
+  bit power_up = 1;
+
+  // register port tracking
+  typedef enum int {CFG_RUNNING, CFG_RESET} cfg_state_t;
+  cfg_state_t cfg_state = CFG_RESET;
+  int cfg_edges_after_fall = 0;
+  int cfg_resets = 0;
+  realtime cfg_rise_time = 0.0;
+  bit core_window = 1;
+  int cfg_edges_after_core_fall = 0;
+  bit cfg_busy = 0;
+  bit cfg_reading = 0;
+  realtime ack_rise_time = 0.0;
+
+  // counters and figures
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint ready_low_cycle = -1;
+  int blocks_completed = 0;
+  int blocks_started = 0;
+  int blocks_replaced = 0;
+  int blocks_reset = 0;
+  int strays = 0;
+  int records = 0;
+  int latency_checked = 0;
+  int latency_min = 1 << 30;
+  int latency_max = 0;
+  int interval_first = -1;
+  int interval_last = -1;
+  longint interval_start_cycle = 0;
+  longint interval_end_cycle = 0;
+  int accesses = 0;
+  int applies = 0;
+  int longest_access = 0;
+  int longest_apply = 0;
+  int ambiguous_records = 0;
+  int late_settings = 0;
+  int score_ties = 0;
+  int cost_ties = 0;
+  int row_saturations = 0;
+  int cost_saturations = 0;
+  int error_clamps = 0;
+
+  // register map
+  function automatic longint register_value(settings_t settings, logic [7:0] address);
+    case (address)
+      8'h00: return settings.qstep;
+      8'h01: return settings.qscale;
+      8'h02: return settings.qround;
+      8'h03: return settings.lambda;
+      default: begin
+        if (address >= 8'h40 && address <= 8'h7F) begin
+          return settings.rate[address - 8'h40];
+        end
+        return 0;
+      end
+    endcase
+  endfunction
+
+  function automatic void register_write(ref settings_t settings, input logic [7:0] address,
+                                         input longint value);
+    case (address)
+      8'h00: settings.qstep = value & 12'hFFF;
+      8'h01: settings.qscale = value & 16'hFFFF;
+      8'h02: settings.qround = value & 12'hFFF;
+      8'h03: settings.lambda = value & 16'hFFFF;
+      default: begin
+        if (address >= 8'h40 && address <= 8'h7F) begin
+          settings.rate[address - 8'h40] = value & 8'hFF;
+        end
+      end
+    endcase
+  endfunction
+
+  // block generators, kept out of line to keep the Verilator build short
+  function automatic longint random_residual(int kind);
+    /* verilator no_inline_task */
+    int amplitude;
+    case (kind)
+      0: begin
+        amplitude = $urandom_range((1 << $urandom_range(6)) - 1);
+        return $urandom_range(1) ? -longint'(amplitude) : longint'(amplitude);
+      end
+      1: return longint'($urandom_range(2047)) - 1024;
+      default: return $urandom_range(1) ? 1023 : -1024;
+    endcase
+  endfunction
+
+  typedef enum int {
+    PATTERN_TYPICAL, PATTERN_UNIFORM, PATTERN_EXTREME, PATTERN_ZERO, PATTERN_CONSTANT,
+    PATTERN_MIRROR_ROWS, PATTERN_MIRROR_COLUMNS, PATTERN_MIRROR_BOTH, PATTERN_HIGH,
+    PATTERN_LOW, PATTERN_CHECKER, PATTERN_STRIPES, PATTERN_MIXED
+  } pattern_t;
+
+  function automatic block_t make_block(int size, pattern_t pattern);
+    /* verilator no_inline_task */
+    block_t block;
+    int width;
+    int height;
+    longint value;
+    width = block_width(size);
+    height = block_height(size);
+    block.size = size;
+    block.residual = '{default: '{default: 0}};
+    value = random_residual(1);
+    for (int i = 0; i < height; i++) begin
+      for (int j = 0; j < width; j++) begin
+        case (pattern)
+          PATTERN_TYPICAL: block.residual[i][j] = random_residual(0);
+          PATTERN_UNIFORM: block.residual[i][j] = random_residual(1);
+          PATTERN_EXTREME: block.residual[i][j] = random_residual(2);
+          PATTERN_ZERO: block.residual[i][j] = 0;
+          PATTERN_CONSTANT: block.residual[i][j] = value;
+          PATTERN_HIGH: block.residual[i][j] = 1023;
+          PATTERN_LOW: block.residual[i][j] = -1024;
+          PATTERN_CHECKER: block.residual[i][j] = ((i + j) % 2 == 0) ? 1023 : -1024;
+          PATTERN_STRIPES: block.residual[i][j] = (i % 2 == 0) ? 1023 : -1024;
+          default: block.residual[i][j] = random_residual(($urandom_range(3) == 0) ? 1 : 0);
+        endcase
+      end
+    end
+
+    // mirrored halves give equal flipped and plain ADST sums
+    if (pattern == PATTERN_MIRROR_ROWS || pattern == PATTERN_MIRROR_BOTH) begin
+      for (int i = 0; i < height; i++) begin
+        for (int j = width / 2; j < width; j++) begin
+          block.residual[i][j] = block.residual[i][width - 1 - j];
+        end
+      end
+    end
+    if (pattern == PATTERN_MIRROR_COLUMNS || pattern == PATTERN_MIRROR_BOTH) begin
+      for (int i = height / 2; i < height; i++) begin
+        for (int j = 0; j < width; j++) begin
+          block.residual[i][j] = block.residual[height - 1 - i][j];
+        end
+      end
+    end
+    return block;
+  endfunction
+
+  function automatic logic [87:0] pack_transfer(block_t block, int index);
+    /* verilator no_inline_task */
+    logic [87:0] data;
+    for (int n = 0; n < 8; n++) begin
+      if (block_width(block.size) == 8) begin
+        data[11 * n +: 11] = 11'(block.residual[index][n]);
+      end else begin
+        data[11 * n +: 11] = 11'(block.residual[2 * index + n / 4][n % 4]);
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic void send_transfers(block_t block, int count, int gap_max);
+    transfer_t transfer;
+    for (int index = 0; index < count; index++) begin
+      transfer.first = (index == 0);
+      transfer.size = 2'(block.size);
+      transfer.data = pack_transfer(block, index);
+      transfer.gap = (gap_max > 0) ? $urandom_range(gap_max) : 0;
+      send_queue.push_back(transfer);
+    end
+  endfunction
+
+  function automatic void send_block(block_t block, int gap_max);
+    send_transfers(block, transfer_count(block.size), gap_max);
+  endfunction
+
+  function automatic void send_stray(int count, int gap_max);
+    transfer_t transfer;
+    for (int index = 0; index < count; index++) begin
+      transfer.first = 0;
+      transfer.size = 2'($urandom());
+      transfer.data = {$urandom(), $urandom(), $urandom()};
+      transfer.gap = (gap_max > 0) ? $urandom_range(gap_max) : 0;
+      send_queue.push_back(transfer);
+    end
+  endfunction
+
+  function automatic string block_text(block_t block);
+    string text;
+    text = "  residuals";
+    for (int i = 0; i < block_height(block.size); i++) begin
+      text = {text, (i == 0) ? " " : " /"};
+      for (int j = 0; j < block_width(block.size); j++) begin
+        text = {text, $sformatf(" %0d", block.residual[i][j])};
+      end
+    end
+    return text;
+  endfunction
+
+  // scoreboard
+  function automatic void accept_transfer(logic first, logic [1:0] size, logic [87:0] data);
+    longint sample;
+    pending_t entry;
+    if ($isunknown({first, size, data})) begin
+      fail("bench drove an unknown transfer");
+    end
+    if (first) begin
+      if (in_block) begin
+        blocks_replaced++;
+      end else begin
+        reserved++;
+        blocks_started++;
+      end
+      in_block = 1;
+      frame.size = size;
+      frame.residual = '{default: '{default: 0}};
+      frame_count = 0;
+      frame_first_time = $realtime;
+    end else if (!in_block) begin
+      strays++;
+      return;
+    end
+    for (int n = 0; n < 8; n++) begin
+      sample = longint'($signed(data[11 * n +: 11]));
+      if (block_width(frame.size) == 8) begin
+        frame.residual[frame_count][n] = sample;
+      end else begin
+        frame.residual[2 * frame_count + n / 4][n % 4] = sample;
+      end
+    end
+    frame_count++;
+    if (frame_count == transfer_count(frame.size)) begin
+      entry.block = frame;
+      entry.number = blocks_completed;
+      entry.seq = seq_count % 256;
+      entry.first_time = frame_first_time;
+      entry.last_cycle = cycle;
+      expected_queue.push_back(entry);
+      blocks_completed++;
+      seq_count++;
+      in_block = 0;
+      have_last = 1;
+      last_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void accept_record(logic [95:0] data);
+    pending_t entry;
+    record_t actual;
+    trace_t trace;
+    trace_t first_trace;
+    int low;
+    int high;
+    int matched;
+    int latency;
+    bit differ;
+
+    actual = data;
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("record without a block: %s", record_text(actual)));
+      return;
+    end
+    entry = expected_queue.pop_front();
+    records++;
+    reserved--;
+
+    // settings candidates by the rules of the interface chapter
+    low = 0;
+    high = 0;
+    for (int v = 0; v < versions.size(); v++) begin
+      if (versions[v].ack_time < entry.first_time) begin
+        low = v;
+      end
+      if (versions[v].request_time <= $realtime) begin
+        high = v;
+      end
+    end
+    if (low < version_floor) begin
+      low = version_floor;
+    end
+    matched = -1;
+    differ = 0;
+    for (int v = low; v <= high; v++) begin
+      search(entry.block, versions[v].settings, entry.seq, trace);
+      if (v == low) begin
+        first_trace = trace;
+      end else if (trace.record != first_trace.record) begin
+        differ = 1;
+      end
+      if (matched < 0 && trace.record == actual) begin
+        matched = v;
+        score_ties += trace.score_tie;
+        cost_ties += trace.cost_tie;
+        row_saturations += trace.row_saturations;
+        cost_saturations += trace.cost_saturated;
+        error_clamps += trace.error_clamped;
+      end
+    end
+    if (differ) begin
+      ambiguous_records++;
+    end
+    if (matched < 0) begin
+      fail($sformatf({"block %0d (size %0d, seq %0d) record mismatch\n  expected %s%s\n",
+                      "  actual   %s\n  survivor types %0d and %0d, scores %0d and %0d, ",
+                      "costs %0d and %0d\n%s"},
+                     entry.number, entry.block.size, entry.seq, record_text(first_trace.record),
+                     (high > low) ? $sformatf(" (or one of %0d later settings sets)", high - low) : "",
+                     record_text(actual), first_trace.survivor_type[0],
+                     first_trace.survivor_type[1],
+                     first_trace.score[first_trace.survivor_row[0]][first_trace.survivor_col[0]],
+                     first_trace.score[first_trace.survivor_row[1]][first_trace.survivor_col[1]],
+                     first_trace.cost[0], first_trace.cost[1], block_text(entry.block)));
+    end else begin
+      if (matched > low) begin
+        late_settings++;
+      end
+      version_floor = matched;
+    end
+
+    // latency
+    latency = int'(cycle - entry.last_cycle);
+    if (latency < LATENCY) begin
+      fail($sformatf("block %0d record after %0d cycles, before the fixed latency of %0d",
+                     entry.number, latency, LATENCY));
+    end
+    if (ready_low_cycle < entry.last_cycle) begin
+      latency_checked++;
+      if (latency != LATENCY) begin
+        fail($sformatf("block %0d latency %0d cycles with dec_ready high, expected %0d",
+                       entry.number, latency, LATENCY));
+      end
+    end
+    if (latency < latency_min) begin
+      latency_min = latency;
+    end
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (entry.number == interval_first) begin
+      interval_start_cycle = cycle;
+    end
+    if (entry.number == interval_last) begin
+      interval_end_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void flush_core();
+    version_t reset_version;
+    blocks_reset += expected_queue.size() + (in_block ? 1 : 0);
+    expected_queue.delete();
+    in_block = 0;
+    frame_count = 0;
+    reserved = 0;
+    seq_count = 0;
+    have_last = 0;
+    accepted_previous = 0;
+    reset_version.settings = default_settings();
+    reset_version.request_time = $realtime;
+    reset_version.ack_time = $realtime;
+    versions.push_back(reset_version);
+    version_floor = versions.size() - 1;
+  endfunction
+
+  // resets seen by the bench
+  always @(negedge rst_core_n) begin
+    core_state = CORE_RESET;
+    core_edges_after_fall = 0;
+    core_window = 1;
+    cfg_edges_after_core_fall = 0;
+    core_resets++;
+    core_fall_time = $realtime;
+    hold_checkable = 0;
+    shadow_at_fall = shadow;
+    shadow = default_settings();
+    shadow_unknown = 0;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_state = CFG_RESET;
+    cfg_edges_after_fall = 0;
+    cfg_resets++;
+    cfg_req = 1'b0;
+    cfg_busy = 0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    cfg_rise_time = $realtime;
+  end
+
+  always @(posedge cfg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  // core side: checks, scoreboard and drivers at every clk_core edge
+  logic previous_valid_out = 1'b0;
+  logic previous_ready_out = 1'b0;
+  logic [95:0] previous_data_out;
+
+  always @(posedge clk_core) begin : core_side
+    logic valid;
+    logic ready;
+    logic first;
+    logic [1:0] size;
+    logic [87:0] data;
+    logic valid_out;
+    logic ready_out;
+    logic [95:0] data_out;
+    bit checking;
+    bit accepted;
+    bit last_next;
+    transfer_t head;
+
+    valid = res_valid;
+    ready = res_ready;
+    first = res_first;
+    size = res_size;
+    data = res_data;
+    valid_out = dec_valid;
+    ready_out = dec_ready;
+    data_out = dec_data;
+    cycle++;
+
+    // reset window
+    checking = (core_state == CORE_RUNNING);
+    if (core_state == CORE_RESET) begin
+      core_edges_after_fall++;
+      if (core_edges_after_fall >= RESET_LOW_EDGE) begin
+        if (ready !== 1'b0) begin
+          fail($sformatf("res_ready not low at clk_core edge %0d of a core reset",
+                       core_edges_after_fall));
+        end
+        if (valid_out !== 1'b0) begin
+          fail($sformatf("dec_valid not low at clk_core edge %0d of a core reset",
+                         core_edges_after_fall));
+        end
+        if (rst_core_n === 1'b1) begin
+          core_state = CORE_WAKING;
+        end
+      end
+    end else if (core_state == CORE_WAKING) begin
+      if (valid_out !== 1'b0) begin
+        fail("dec_valid high before the core has left reset");
+      end
+      if (ready === 1'b1) begin
+        core_state = CORE_RUNNING;
+        checking = 1;
+      end else if (ready !== 1'b0) begin
+        fail("res_ready unknown after a core reset");
+      end
+    end
+
+    if (checking) begin
+      if ($isunknown(ready) || $isunknown(valid_out)) begin
+        fail("res_ready or dec_valid unknown");
+      end
+      if (valid_out === 1'b1 && $isunknown(data_out)) begin
+        fail("dec_data unknown while dec_valid is high");
+      end
+
+      // record held under back-pressure
+      if (hold_checkable && previous_valid_out === 1'b1 && previous_ready_out === 1'b0) begin
+        if (valid_out !== 1'b1) begin
+          fail("dec_valid fell before its record was accepted");
+        end else if (data_out !== previous_data_out) begin
+          fail("dec_data changed while dec_valid was high and dec_ready low");
+        end
+      end
+
+      // res_ready rules
+      last_next = in_block && frame_count == transfer_count(frame.size) - 1;
+      if (accepted_previous) begin
+        if (ready !== 1'b0) begin
+          fail("res_ready high in the cycle after an accepted transfer");
+        end
+      end else if (!in_block && reserved >= QUEUE_DEPTH) begin
+        if (ready !== 1'b0) begin
+          fail($sformatf("res_ready high outside a block with %0d queue entries reserved",
+                         reserved));
+        end
+      end else if (last_next && have_last && cycle - last_cycle < SLOT) begin
+        if (ready !== 1'b0) begin
+          fail($sformatf("res_ready high for a last transfer %0d cycles after the previous one",
+                         cycle - last_cycle));
+        end
+      end else if (ready !== 1'b1) begin
+        fail($sformatf("res_ready low without a cause (in block %0d, reserved %0d)",
+                       in_block, reserved));
+      end
+    end
+
+    // records
+    if (valid_out === 1'b1 && ready_out === 1'b1) begin
+      if (checking || (core_state == CORE_RESET && core_edges_after_fall < RESET_LOW_EDGE && !power_up)) begin
+        accept_record(data_out);
+        last_progress = cycle;
+      end
+    end
+    if (ready_out !== 1'b1) begin
+      ready_low_cycle = cycle;
+    end
+
+    // transfers
+    accepted = (valid === 1'b1 && ready === 1'b1);
+    if (accepted) begin
+      last_progress = cycle;
+      if (checking) begin
+        accept_transfer(first, size, data);
+      end
+    end
+    accepted_previous = accepted && checking;
+    if (core_state == CORE_RESET && core_edges_after_fall == RESET_LOW_EDGE - 1) begin
+      flush_core();
+    end
+    previous_valid_out = valid_out;
+    previous_ready_out = ready_out;
+    previous_data_out = data_out;
+    hold_checkable = checking;
+
+    // residual driver
+    if (accepted) begin
+      void'(send_queue.pop_front());
+      presenting = 0;
+      gap_loaded = 0;
+    end
+    if (!presenting && send_queue.size() > 0) begin
+      if (!gap_loaded) begin
+        gap_left = send_queue[0].gap;
+        gap_loaded = 1;
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        presenting = 1;
+      end
+    end
+    if (presenting) begin
+      head = send_queue[0];
+      res_valid <= 1'b1;
+      res_first <= head.first;
+      res_size <= head.size;
+      res_data <= head.data;
+    end else begin
+      res_valid <= 1'b0;
+      res_first <= 1'($urandom());
+      res_size <= 2'($urandom());
+      res_data <= {$urandom(), $urandom(), $urandom()};
+    end
+
+    // output receiver
+    case (ready_mode)
+      READY_HIGH: dec_ready <= 1'b1;
+      READY_LOW: dec_ready <= 1'b0;
+      default: dec_ready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  // register port side: checks at every clk_cfg edge
+  logic previous_ack = 1'b0;
+  logic previous_request = 1'b0;
+  logic [31:0] previous_rdata;
+  int previous_resets = 0;
+
+  always @(posedge clk_cfg) begin : cfg_side
+    logic ack;
+    logic request;
+    logic [31:0] rdata;
+    bit quiet;
+
+    ack = cfg_ack;
+    request = cfg_req;
+    rdata = cfg_rdata;
+
+    // reset windows
+    if (cfg_state == CFG_RESET) begin
+      cfg_edges_after_fall++;
+      if (cfg_edges_after_fall >= RESET_LOW_EDGE && ack !== 1'b0) begin
+        fail($sformatf("cfg_ack not low at clk_cfg edge %0d of a register port reset",
+                       cfg_edges_after_fall));
+      end
+      if (cfg_edges_after_fall >= RESET_LOW_EDGE && rst_cfg_n === 1'b1) begin
+        cfg_state = CFG_RUNNING;
+      end
+    end
+    if (core_window) begin
+      cfg_edges_after_core_fall++;
+      if (cfg_edges_after_core_fall >= RESET_LOW_EDGE && ack !== 1'b0) begin
+        fail($sformatf("cfg_ack not low at clk_cfg edge %0d of a core reset",
+                       cfg_edges_after_core_fall));
+      end
+      if (cfg_edges_after_core_fall >= RESET_LOW_EDGE && rst_core_n === 1'b1) begin
+        core_window = 0;
+      end
+    end
+
+    // handshake
+    quiet = (cfg_state == CFG_RUNNING) && (cfg_edges_after_fall >= RESET_LOW_EDGE)
+         && (previous_resets == core_resets + cfg_resets);
+    if (quiet) begin
+      if ($isunknown(ack)) begin
+        fail("cfg_ack unknown");
+      end
+      if (ack === 1'b1 && !cfg_busy) begin
+        fail("cfg_ack high without an access");
+      end
+      if (ack === 1'b1 && cfg_reading && $isunknown(rdata)) begin
+        fail("cfg_rdata unknown while cfg_ack is high");
+      end
+      if (previous_ack === 1'b1 && ack === 1'b0 && previous_request === 1'b1
+          && request === 1'b1 && !core_window) begin
+        fail("cfg_ack fell while cfg_req was still high");
+      end
+      if (previous_ack === 1'b1 && ack === 1'b1 && cfg_reading && rdata !== previous_rdata) begin
+        fail("cfg_rdata changed while cfg_ack was high");
+      end
+    end
+    previous_ack = ack;
+    previous_request = request;
+    previous_rdata = rdata;
+    previous_resets = core_resets + cfg_resets;
+    if (ack === 1'b1) begin
+      last_progress = cycle;
+    end
+  end
+
+  // register port master, four-phase, one access at a time in request order
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    longint value;
+    int hold;
+    bit immediate;
+  } cfg_request_t;
+
+  cfg_request_t cfg_requests [$];
+  int cfg_issued = 0;
+  int cfg_completed = 0;
+  bit result_done [int];
+  logic [31:0] result_rdata [int];
+  int result_waited [int];
+  event cfg_request_event;
+  event cfg_done_event;
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input longint value,
+                            input int hold, input bit immediate, output bit done,
+                            output logic [31:0] rdata, output int waited);
+    cfg_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.value = value;
+    request.hold = hold;
+    request.immediate = immediate;
+    cfg_requests.push_back(request);
+    cfg_issued++;
+    ticket = cfg_issued;
+    -> cfg_request_event;
+    while (cfg_completed < ticket) begin
+      @(cfg_done_event);
+    end
+    done = result_done[ticket];
+    rdata = result_rdata[ticket];
+    waited = result_waited[ticket];
+  endtask
+
+  initial begin : cfg_master
+    cfg_request_t request;
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    forever begin
+      while (cfg_requests.size() == 0) begin
+        @(cfg_request_event);
+      end
+      request = cfg_requests.pop_front();
+      perform_access(request.write, request.address, request.value, request.hold,
+                     request.immediate, done, rdata, waited);
+      cfg_completed++;
+      result_done[cfg_completed] = done;
+      result_rdata[cfg_completed] = rdata;
+      result_waited[cfg_completed] = waited;
+      -> cfg_done_event;
+    end
+  end
+
+  task automatic perform_access(input bit write, input logic [7:0] address, input longint value,
+                                input int hold, input bit immediate, output bit done,
+                                output logic [31:0] rdata, output int waited);
+    int core_resets_start;
+    int cfg_resets_start;
+    int apply_index;
+    int bound;
+    int falling;
+    bit apply;
+    bit before_reset;
+    bit recent_reset;
+    longint expected;
+    longint alternative;
+    bit alternative_valid;
+    settings_t written;
+    version_t version;
+    realtime start;
+    realtime reference;
+
+    done = 0;
+    rdata = '0;
+    waited = 0;
+    apply = write && address == 8'h04;
+    if (!immediate) begin
+      @(posedge clk_cfg);
+    end
+    while (rst_cfg_n !== 1'b1) begin
+      @(posedge clk_cfg);
+    end
+    if (apply && shadow_unknown) begin
+      fail("bench error: APPLY with an unresolved shadow value");
+    end
+    core_resets_start = core_resets;
+    cfg_resets_start = cfg_resets;
+    start = $realtime;
+    if (immediate) begin
+      cfg_we = write;
+      cfg_addr = address;
+      cfg_wdata = 32'(value);
+      cfg_req = 1'b1;
+    end else begin
+      cfg_we <= write;
+      cfg_addr <= address;
+      cfg_wdata <= 32'(value);
+      cfg_req <= 1'b1;
+    end
+    cfg_busy = 1;
+    cfg_reading = !write;
+    accesses++;
+    if (apply) begin
+      version.settings = shadow;
+      version.request_time = $realtime;
+      version.ack_time = NEVER;
+      versions.push_back(version);
+      apply_index = versions.size() - 1;
+      applies++;
+    end
+
+    // request until acknowledge
+    while (1) begin
+      @(posedge clk_cfg);
+      if (cfg_resets != cfg_resets_start) begin
+        if (write && !apply) begin
+          shadow_unknown = 1;
+          unknown_address = address;
+          unknown_value = value;
+        end
+        return;
+      end
+      waited++;
+      if (cfg_ack === 1'b1) begin
+        break;
+      end
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("no acknowledge for %s of 0x%02h after %0d clk_cfg cycles",
+                       write ? "write" : "read", address, waited));
+        finish_run();
+      end
+    end
+    rdata = cfg_rdata;
+
+    // time to acknowledge
+    reference = start;
+    if (core_rise_time > reference) begin
+      reference = core_rise_time;
+    end
+    if (cfg_rise_time > reference) begin
+      reference = cfg_rise_time;
+    end
+    recent_reset = (core_resets != core_resets_start) || (core_state != CORE_RUNNING)
+                || (start - core_rise_time < 16 * CFG_PERIOD)
+                || (start - cfg_rise_time < 16 * CFG_PERIOD);
+    if (!recent_reset) begin
+      if (apply && waited > longest_apply) begin
+        longest_apply = waited;
+      end
+      if (!apply && waited > longest_access) begin
+        longest_access = waited;
+      end
+      bound = ACCESS_BOUND;
+      if (apply) begin
+        bound += int'($ceil(APPLY_WAIT_CYCLES * period_ns / CFG_PERIOD));
+      end
+      if (waited > bound) begin
+        fail($sformatf("%s of 0x%02h acknowledged after %0d clk_cfg cycles, bound %0d",
+                       write ? "write" : "read", address, waited, bound));
+      end
+    end else if ($realtime - reference > (RESET_ACCESS_BOUND + (apply ? 14 : 0)) * CFG_PERIOD) begin
+      fail($sformatf("%s of 0x%02h acknowledged %0.1f ns after a reset ended",
+                     write ? "write" : "read", address, $realtime - reference));
+    end
+
+    // an acknowledge seen before cfg_ack is forced low rose before the core reset, and the
+    // access counts as done and wiped, or as in progress and performed again
+    before_reset = (core_resets != core_resets_start)
+                && ($realtime - core_fall_time <= (RESET_LOW_EDGE - 1) * CFG_PERIOD);
+    if (write) begin
+      if (apply) begin
+        versions[apply_index].ack_time = ack_rise_time;
+      end else if (before_reset) begin
+        shadow_unknown = 1;
+        unknown_address = address;
+        unknown_value = value;
+      end else begin
+        register_write(shadow, address, value);
+        if (shadow_unknown && address == unknown_address) begin
+          shadow_unknown = 0;
+        end
+      end
+    end else begin
+      expected = register_value(shadow, address);
+      alternative_valid = 0;
+      if (before_reset) begin
+        alternative = register_value(shadow_at_fall, address);
+        alternative_valid = 1;
+      end else if (shadow_unknown && address == unknown_address) begin
+        written = shadow;
+        register_write(written, address, unknown_value);
+        alternative = register_value(written, address);
+        alternative_valid = 1;
+      end
+      if (rdata === 32'(expected)) begin
+        if (shadow_unknown && address == unknown_address) begin
+          shadow_unknown = 0;
+        end
+      end else if (alternative_valid && rdata === 32'(alternative)) begin
+        if (shadow_unknown && address == unknown_address) begin
+          register_write(shadow, address, unknown_value);
+          shadow_unknown = 0;
+        end
+      end else begin
+        fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h%s", address, rdata,
+                       32'(expected),
+                       alternative_valid ? $sformatf(" or 0x%08h", 32'(alternative)) : ""));
+      end
+    end
+    done = 1;
+
+    // release
+    repeat (hold) begin
+      @(posedge clk_cfg);
+      if (cfg_resets != cfg_resets_start) begin
+        return;
+      end
+    end
+    cfg_req <= 1'b0;
+    cfg_we <= 1'($urandom());
+    cfg_addr <= 8'($urandom());
+    cfg_wdata <= $urandom();
+    falling = 0;
+    while (1) begin
+      @(posedge clk_cfg);
+      if (cfg_resets != cfg_resets_start) begin
+        return;
+      end
+      if (cfg_ack === 1'b0) begin
+        break;
+      end
+      falling++;
+      if (falling > ACCESS_LIMIT) begin
+        fail($sformatf("acknowledge of 0x%02h did not fall", address));
+        finish_run();
+      end
+    end
+    if (falling > ACCESS_BOUND && core_resets == core_resets_start) begin
+      fail($sformatf("acknowledge of 0x%02h fell %0d clk_cfg cycles after cfg_req",
+                     address, falling));
+    end
+    cfg_busy = 0;
+    cfg_reading = 0;
+  endtask
+
+  task automatic cfg_write(input logic [7:0] address, input longint value);
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    cfg_access(1, address, value, 0, 0, done, rdata, waited);
+  endtask
+
+  task automatic cfg_read(input logic [7:0] address);
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    cfg_access(0, address, 0, 0, 0, done, rdata, waited);
+  endtask
+
+  task automatic cfg_apply(output int waited);
+    bit done;
+    logic [31:0] rdata;
+    cfg_access(1, 8'h04, 0, 0, 0, done, rdata, waited);
+  endtask
+
+  function automatic settings_t random_settings();
+    /* verilator no_inline_task */
+    settings_t settings;
+    settings.qstep = $urandom_range(4095, 1);
+    settings.qscale = (65536 / settings.qstep) + $urandom_range(16) - 8;
+    if (settings.qscale > 65535) begin
+      settings.qscale = 65535;
+    end
+    if (settings.qscale < 0) begin
+      settings.qscale = 0;
+    end
+    settings.qround = $urandom_range(settings.qstep);
+    settings.lambda = $urandom_range(65535);
+    for (int n = 0; n < 64; n++) begin
+      settings.rate[n] = $urandom_range(255);
+    end
+    return settings;
+  endfunction
+
+  task automatic write_settings(settings_t settings, int rate_entries);
+    cfg_write(8'h00, settings.qstep);
+    cfg_write(8'h01, settings.qscale);
+    cfg_write(8'h02, settings.qround);
+    cfg_write(8'h03, settings.lambda);
+    for (int n = 0; n < rate_entries; n++) begin
+      cfg_write(8'h40 + 8'(n), settings.rate[n]);
+    end
+  endtask
+
+  task automatic apply_settings(settings_t settings, int rate_entries);
+    int waited;
+    write_settings(settings, rate_entries);
+    cfg_apply(waited);
+  endtask
+
+  // waits
+  task automatic wait_core(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_cfg(int count);
+    repeat (count) begin
+      @(posedge clk_cfg);
+    end
+  endtask
+
+  task automatic wait_running();
+    int waited;
+    waited = 0;
+    while (core_state != CORE_RUNNING) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200) begin
+        fail("res_ready did not rise after a core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0 || presenting || expected_queue.size() > 0 || cfg_busy) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("not drained: %0d transfers to send, %0d records outstanding",
+                       send_queue.size(), expected_queue.size()));
+        finish_run();
+      end
+    end
+    wait_core(LATENCY + 32);
+  endtask
+
+  task automatic wait_transfers_sent();
+    while (send_queue.size() > 0 || presenting) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic core_reset_pulse(int cycles, real phase);
+    #(phase * period_ns);
+    rst_core_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    #(phase * period_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles, real phase);
+    #(phase * CFG_PERIOD);
+    rst_cfg_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk_cfg);
+    end
+    #(phase * CFG_PERIOD);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  function automatic pattern_t random_pattern();
+    case ($urandom_range(9))
+      0: return PATTERN_UNIFORM;
+      1: return PATTERN_EXTREME;
+      2: return PATTERN_ZERO;
+      3: return PATTERN_MIRROR_BOTH;
+      4, 5: return PATTERN_MIXED;
+      default: return PATTERN_TYPICAL;
+    endcase
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    int size;
+
+    // sustained 8x8 blocks back to back
+    interval_first = blocks_completed;
+    interval_last = blocks_completed + 239;
+    for (int b = 0; b < 240; b++) begin
+      send_block(make_block(3, PATTERN_TYPICAL), 0);
+    end
+    wait_transfers_sent();
+
+    // every size, back to back and with gaps
+    for (int b = 0; b < 160; b++) begin
+      size = $urandom_range(3);
+      send_block(make_block(size, (b % 5 == 4) ? PATTERN_UNIFORM : PATTERN_TYPICAL),
+                 (b < 120) ? 0 : 3);
+    end
+    drain();
+  endtask
+
+  task automatic run_backpressure();
+    for (int b = 0; b < 6; b++) begin
+      send_block(make_block(b % 4, PATTERN_TYPICAL), 0);
+    end
+    drain();
+
+    // long stop: the queue fills and the input stops
+    ready_mode = READY_LOW;
+    for (int b = 0; b < 24; b++) begin
+      send_block(make_block($urandom_range(3), random_pattern()), 0);
+    end
+    wait_core(900);
+    if (reserved != QUEUE_DEPTH || in_block) begin
+      fail($sformatf("input did not stop at %0d reserved entries under back-pressure (%0d)",
+                     QUEUE_DEPTH, reserved));
+    end
+    if (records != 6) begin
+      fail($sformatf("%0d records accepted while dec_ready was low", records - 6));
+    end
+    ready_mode = READY_HIGH;
+    wait_core(400);
+
+    // short stops and random readiness
+    ready_mode = READY_LOW;
+    wait_core(150);
+    ready_mode = READY_HIGH;
+    wait_core(3);
+    ready_mode = READY_LOW;
+    wait_core(40);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    for (int b = 0; b < 40; b++) begin
+      send_block(make_block($urandom_range(3), random_pattern()), $urandom_range(1) ? 0 : 4);
+    end
+    wait_transfers_sent();
+    ready_percent = 80;
+    for (int b = 0; b < 20; b++) begin
+      send_block(make_block($urandom_range(3), PATTERN_TYPICAL), 0);
+    end
+    wait_transfers_sent();
+    ready_mode = READY_HIGH;
+    drain();
+  endtask
+
+  function automatic void queue_blocks(int blocks, int gap_max);
+    for (int b = 0; b < blocks; b++) begin
+      send_block(make_block($urandom_range(3), random_pattern()), gap_max);
+    end
+  endfunction
+
+  task automatic traffic(int blocks, int gap_max);
+    for (int b = 0; b < blocks; b++) begin
+      send_block(make_block($urandom_range(3), random_pattern()), gap_max);
+      while (send_queue.size() > 16) begin
+        @(negedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic run_settings();
+    settings_t settings;
+    int waited;
+
+    fork
+      traffic(260, 2);
+      begin
+        for (int round = 0; round < 10; round++) begin
+          settings = random_settings();
+          write_settings(settings, (round % 3 == 0) ? 64 : 6);
+          cfg_read(8'h00);
+          cfg_read(8'h03);
+          cfg_read(8'h45);
+          wait_cfg($urandom_range(30));
+          if (round != 4) begin
+            cfg_apply(waited);
+          end
+          if (round == 7) begin
+            cfg_apply(waited);
+          end
+          wait_cfg($urandom_range(60, 10));
+        end
+      end
+    join
+    drain();
+
+    // an APPLY with no block in flight
+    apply_settings(random_settings(), 4);
+    traffic(12, 0);
+    drain();
+    if (ambiguous_records == 0 || applies < 10) begin
+      fail("settings run did not exercise changing settings");
+    end
+  endtask
+
+  task automatic run_apply_idle();
+    int waited;
+
+    // first access after reset, before any traffic
+    write_settings(random_settings(), 64);
+    cfg_apply(waited);
+    if (waited > ACCESS_BOUND) begin
+      fail($sformatf("idle APPLY after reset acknowledged after %0d clk_cfg cycles", waited));
+    end
+    traffic(12, 0);
+    drain();
+
+    // pipeline drained into the queue under back-pressure
+    ready_mode = READY_LOW;
+    queue_blocks(12, 0);
+    while (reserved < QUEUE_DEPTH || in_block || cycle - last_cycle < LATENCY + 8) begin
+      @(negedge clk_core);
+    end
+    write_settings(random_settings(), 8);
+    cfg_apply(waited);
+    if (waited > ACCESS_BOUND) begin
+      fail($sformatf("APPLY with the pipeline drained acknowledged after %0d clk_cfg cycles",
+                     waited));
+    end
+    ready_mode = READY_HIGH;
+    drain();
+    traffic(8, 0);
+    drain();
+  endtask
+
+  task automatic run_core_reset();
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+
+    apply_settings(random_settings(), 64);
+
+    // mid-block, with the generator still sending
+    traffic(6, 0);
+    send_block(make_block(3, PATTERN_TYPICAL), 0);
+    while (!(in_block && frame.size == 3 && frame_count == 3)) begin
+      @(negedge clk_core);
+    end
+    fork
+      core_reset_pulse(9, 0.37);
+      begin
+        wait_core(6);
+        send_block(make_block(1, PATTERN_TYPICAL), 0);
+      end
+      begin
+        @(posedge rst_core_n);
+        cfg_access(0, 8'h03, 0, 0, 1, done, rdata, waited);
+      end
+    join
+    traffic(10, 1);
+    drain();
+
+    // a write in flight
+    apply_settings(random_settings(), 8);
+    traffic(4, 0);
+    fork
+      cfg_write(8'h03, 16'h1234);
+      begin
+        wait_cfg(2);
+        core_reset_pulse(12, 0.61);
+      end
+    join
+    cfg_read(8'h03);
+    cfg_read(8'h00);
+    traffic(6, 0);
+    drain();
+
+    // records queued and one offered under back-pressure
+    ready_mode = READY_LOW;
+    queue_blocks(10, 0);
+    while (reserved < QUEUE_DEPTH || in_block || cycle - last_cycle < LATENCY + 4) begin
+      @(negedge clk_core);
+    end
+    core_reset_pulse(8, 0.2);
+    wait_core(3);
+    ready_mode = READY_HIGH;
+    wait_transfers_sent();
+    drain();
+
+    // just before and just after the edge that takes a last transfer
+    traffic(3, 0);
+    send_block(make_block(0, PATTERN_TYPICAL), 0);
+    while (!(in_block && frame.size == 0 && frame_count == 1 && presenting && res_ready === 1'b1)) begin
+      @(negedge clk_core);
+    end
+    core_reset_pulse(10, 0.1);
+    traffic(3, 0);
+    send_block(make_block(2, PATTERN_TYPICAL), 0);
+    wait (in_block && frame.size == 2 && frame_count == 3);
+    wait (!in_block);
+    @(negedge clk_core);
+    core_reset_pulse(8, 0.3);
+    traffic(4, 0);
+    drain();
+
+    // an APPLY in flight under traffic
+    write_settings(random_settings(), 4);
+    fork
+      traffic(8, 0);
+      begin
+        fork
+          cfg_apply(waited);
+          begin
+            wait_cfg(3);
+            core_reset_pulse(10, 0.77);
+          end
+        join
+      end
+    join
+    drain();
+
+    // idle, then both resets together
+    core_reset_pulse(8, 0.5);
+    wait_running();
+    apply_settings(random_settings(), 2);
+    traffic(4, 0);
+    fork
+      cfg_reset_pulse(9, 0.25);
+      core_reset_pulse(40, 0.45);
+    join
+    cfg_read(8'h00);
+    traffic(6, 0);
+    drain();
+  endtask
+
+  task automatic run_cfg_reset();
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    settings_t settings;
+
+    apply_settings(random_settings(), 8);
+    fork
+      traffic(120, 1);
+      begin
+        // mid-write, before the acknowledge
+        fork
+          cfg_write(8'h03, 16'hBEEF);
+          begin
+            wait_cfg(2);
+            cfg_reset_pulse(9, 0.3);
+            cfg_access(0, 8'h03, 0, 0, 1, done, rdata, waited);
+          end
+        join
+
+        // with the acknowledge high and the request held
+        fork
+          cfg_access(1, 8'h45, 8'h5A, 6, 0, done, rdata, waited);
+          begin
+            wait (cfg_ack === 1'b1);
+            wait_cfg(1);
+            cfg_reset_pulse(8, 0.6);
+            cfg_access(0, 8'h45, 0, 0, 1, done, rdata, waited);
+          end
+        join
+
+        // mid-read
+        fork
+          cfg_read(8'h01);
+          begin
+            wait_cfg(3);
+            cfg_reset_pulse(10, 0.45);
+            cfg_access(1, 8'h02, 8'h77, 0, 1, done, rdata, waited);
+          end
+        join
+
+        // waiting for the acknowledge to fall
+        fork
+          cfg_write(8'h46, 8'h33);
+          begin
+            wait (cfg_ack === 1'b1);
+            wait (cfg_req === 1'b0);
+            cfg_reset_pulse(8, 0.15);
+            cfg_access(0, 8'h46, 0, 0, 1, done, rdata, waited);
+          end
+        join
+
+        // idle
+        wait_cfg(5);
+        cfg_reset_pulse(12, 0.8);
+        cfg_access(0, 8'h02, 0, 0, 1, done, rdata, waited);
+
+        // the port still applies settings
+        settings = random_settings();
+        apply_settings(settings, 4);
+      end
+    join
+    drain();
+  endtask
+
+  task automatic run_short_core_reset();
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+
+    // sweep the reset start across the write's handshake
+    for (int offset = 0; offset < 28; offset++) begin
+      fork
+        cfg_write(8'h03, 1000 + offset);
+        begin
+          @(posedge cfg_req);
+          #(offset * period_ns);
+          @(posedge clk_core);
+          core_reset_pulse(8, 0.12);
+        end
+      join
+      cfg_read(8'h03);
+      wait_running();
+      traffic(1, 0);
+    end
+
+    // a rate entry, then a block that shows which value took
+    cfg_write(8'h40, 8'h11);
+    fork
+      cfg_write(8'h40, 8'hC3);
+      begin
+        @(posedge cfg_req);
+        #(9 * period_ns);
+        @(posedge clk_core);
+        core_reset_pulse(8, 0.12);
+      end
+    join
+    cfg_read(8'h40);
+    cfg_apply(waited);
+    wait_running();
+    traffic(4, 0);
+    drain();
+  endtask
+
+  task automatic run_ties();
+    pattern_t patterns [5] = '{PATTERN_ZERO, PATTERN_CONSTANT, PATTERN_MIRROR_ROWS,
+                               PATTERN_MIRROR_COLUMNS, PATTERN_MIRROR_BOTH};
+    for (int p = 0; p < 5; p++) begin
+      for (int size = 0; size < 4; size++) begin
+        for (int b = 0; b < 4; b++) begin
+          send_block(make_block(size, patterns[p]), 0);
+        end
+      end
+    end
+    drain();
+
+    // zero cost table: every survivor costs its distortion alone
+    apply_settings('{qstep: 40, qscale: 65535, qround: 0, lambda: 0, rate: '{default: 0}}, 64);
+    for (int size = 0; size < 4; size++) begin
+      for (int b = 0; b < 4; b++) begin
+        send_block(make_block(size, patterns[b % 5]), 0);
+      end
+    end
+    drain();
+    if (score_ties == 0 || cost_ties == 0) begin
+      fail($sformatf("ties run reached %0d score ties and %0d cost ties", score_ties, cost_ties));
+    end
+  endtask
+
+  task automatic run_extremes();
+    pattern_t patterns [6] = '{PATTERN_HIGH, PATTERN_LOW, PATTERN_CHECKER, PATTERN_STRIPES,
+                               PATTERN_EXTREME, PATTERN_UNIFORM};
+    settings_t settings [3];
+
+    settings[0] = default_settings();
+    settings[1] = '{qstep: 4095, qscale: 0, qround: 4095, lambda: 65535, rate: '{default: 255}};
+    settings[2] = '{qstep: 4095, qscale: 65535, qround: 4095, lambda: 65535,
+                    rate: '{default: 255}};
+    for (int s = 0; s < 3; s++) begin
+      if (s > 0) begin
+        apply_settings(settings[s], 64);
+      end
+      for (int p = 0; p < 6; p++) begin
+        for (int size = 0; size < 4; size++) begin
+          send_block(make_block(size, patterns[p]), 0);
+        end
+      end
+      drain();
+    end
+    if (row_saturations == 0 || cost_saturations == 0 || error_clamps == 0) begin
+      fail($sformatf("extremes run reached %0d saturated rows, %0d saturated costs, %0d clamps",
+                     row_saturations, cost_saturations, error_clamps));
+    end
+  endtask
+
+  task automatic run_random();
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    bit stop;
+    int size;
+    logic [7:0] address;
+
+    stop = 0;
+    fork
+      begin
+        for (int b = 0; b < 700; b++) begin
+          case ($urandom_range(15))
+            0: begin
+              size = $urandom_range(3);
+              send_transfers(make_block(size, random_pattern()),
+                             $urandom_range(transfer_count(size) - 1, 1), $urandom_range(3));
+            end
+            1: send_stray($urandom_range(3, 1), $urandom_range(3));
+            default: ;
+          endcase
+          send_block(make_block($urandom_range(3), random_pattern()),
+                     ($urandom_range(3) == 0) ? $urandom_range(12) : 0);
+          while (send_queue.size() > 12) begin
+            @(negedge clk_core);
+          end
+        end
+        wait_transfers_sent();
+        stop = 1;
+      end
+
+      // receiver readiness in phases
+      while (!stop) begin
+        ready_mode = ready_mode_t'($urandom_range(2));
+        ready_percent = $urandom_range(95, 5);
+        wait_core((ready_mode == READY_LOW) ? $urandom_range(300, 20) : $urandom_range(800, 100));
+      end
+
+      // register traffic
+      while (!stop) begin
+        case ($urandom_range(9))
+          0, 1, 2: begin
+            address = ($urandom_range(1)) ? 8'h40 + 8'($urandom_range(63)) : 8'($urandom_range(3));
+            cfg_access(1, address, $urandom(), $urandom_range(2), 0, done, rdata, waited);
+          end
+          3, 4, 5: begin
+            address = ($urandom_range(3) == 0) ? 8'($urandom()) : 8'($urandom_range(4));
+            cfg_access(0, address, 0, $urandom_range(2), 0, done, rdata, waited);
+          end
+          6: begin
+            address = 8'($urandom());
+            cfg_access(1, address, $urandom(), 0, 0, done, rdata, waited);
+          end
+          7: cfg_apply(waited);
+          default: wait_cfg($urandom_range(40));
+        endcase
+      end
+    join
+    ready_mode = READY_HIGH;
+    drain();
+  endtask
+
+  // watchdog
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if ((send_queue.size() > 0 || expected_queue.size() > 0 || cfg_busy)
+          && cycle - last_progress > WATCHDOG_CYCLES) begin
+        fail($sformatf("watchdog: no transfer, record or acknowledge for %0d cycles",
+                       WATCHDOG_CYCLES));
+        finish_run();
+      end
+      if ($realtime > RUN_LIMIT) begin
+        fail("watchdog: run time limit");
+        finish_run();
+      end
+    end
+  end
+
+  // main
+  initial begin
+    int seed;
+    version_t initial_version;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    res_valid = 1'b0;
+    res_first = 1'b0;
+    res_size = '0;
+    res_data = '0;
+    dec_ready = 1'b1;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    shadow = default_settings();
+    initial_version.settings = default_settings();
+    initial_version.request_time = 0.0;
+    initial_version.ack_time = 0.0;
+    versions.push_back(initial_version);
+
+    // power-up reset, both domains, with a real falling edge for every simulator
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (10) begin
+      @(posedge clk_cfg);
+    end
+    #0.3;
+    rst_cfg_n = 1'b1;
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    rst_core_n = 1'b1;
+    wait_running();
+    power_up = 0;
+
+    case (test_name)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "settings": run_settings();
+      "apply_idle": run_apply_idle();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "short_core_reset": run_short_core_reset();
+      "ties": run_ties();
+      "extremes": run_extremes();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+
+    $display("blocks %0d started, %0d completed, %0d replaced, %0d lost to resets, %0d stray transfers",
+             blocks_started, blocks_completed, blocks_replaced, blocks_reset, strays);
+    $display("records %0d, latency %0d to %0d cycles, %0d checked at %0d",
+             records, latency_min, latency_max, latency_checked, LATENCY);
+    $display("register accesses %0d, applies %0d, records open to two settings sets %0d, %0d took the later",
+             accesses, applies, ambiguous_records, late_settings);
+    $display("longest access %0d clk_cfg cycles, longest APPLY %0d, outside resets",
+             longest_access, longest_apply);
+    $display("score ties %0d, cost ties %0d, saturated rows %0d, saturated costs %0d, clamps %0d",
+             score_ties, cost_ties, row_saturations, cost_saturations, error_clamps);
+    if (records == 0) begin
+      fail("no record was checked");
+    end
+    if (test_name == "workload") begin
+      if (interval_end_cycle <= interval_start_cycle) begin
+        fail("sustained run gave no interval");
+      end else begin
+        $display("FIGURE block_interval_cycles %0.2f",
+                 real'(interval_end_cycle - interval_start_cycle) / (interval_last - interval_first));
+        if (interval_end_cycle - interval_start_cycle > SLOT * (interval_last - interval_first)) begin
+          fail("sustained 8x8 blocks slower than one per slot");
+        end
+      end
+      $display("FIGURE latency_min_cycles %0d", latency_min);
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+    end
+    finish_run();
+  end
+
+endmodule
