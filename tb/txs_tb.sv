@@ -227,7 +227,7 @@ module txs_tb;
       8'h03: return settings.lambda;
       default: begin
         if (address >= 8'h40 && address <= 8'h7F) begin
-          return settings.rate[address - 8'h40];
+          return settings.rate[6'(address - 8'h40)];
         end
         return 0;
       end
@@ -237,13 +237,13 @@ module txs_tb;
   function automatic void register_write(ref settings_t settings, input logic [7:0] address,
                                          input longint value);
     case (address)
-      8'h00: settings.qstep = value & 12'hFFF;
-      8'h01: settings.qscale = value & 16'hFFFF;
-      8'h02: settings.qround = value & 12'hFFF;
-      8'h03: settings.lambda = value & 16'hFFFF;
+      8'h00: settings.qstep = value & 64'hFFF;
+      8'h01: settings.qscale = value & 64'hFFFF;
+      8'h02: settings.qround = value & 64'hFFF;
+      8'h03: settings.lambda = value & 64'hFFFF;
       default: begin
         if (address >= 8'h40 && address <= 8'h7F) begin
-          settings.rate[address - 8'h40] = value & 8'hFF;
+          settings.rate[6'(address - 8'h40)] = value & 64'hFF;
         end
       end
     endcase
@@ -256,10 +256,10 @@ module txs_tb;
     case (kind)
       0: begin
         amplitude = $urandom_range((1 << $urandom_range(6)) - 1);
-        return $urandom_range(1) ? -longint'(amplitude) : longint'(amplitude);
+        return ($urandom_range(1) == 1) ? -longint'(amplitude) : longint'(amplitude);
       end
       1: return longint'($urandom_range(2047)) - 1024;
-      default: return $urandom_range(1) ? 1023 : -1024;
+      default: return ($urandom_range(1) == 1) ? 1023 : -1024;
     endcase
   endfunction
 
@@ -348,7 +348,7 @@ module txs_tb;
     for (int index = 0; index < count; index++) begin
       transfer.first = 0;
       transfer.size = 2'($urandom());
-      transfer.data = {$urandom(), $urandom(), $urandom()};
+      transfer.data = 88'({$urandom(), $urandom(), $urandom()});
       transfer.gap = (gap_max > 0) ? $urandom_range(gap_max) : 0;
       send_queue.push_back(transfer);
     end
@@ -381,7 +381,7 @@ module txs_tb;
         blocks_started++;
       end
       in_block = 1;
-      frame.size = size;
+      frame.size = int'(size);
       frame.residual = '{default: '{default: 0}};
       frame_count = 0;
       frame_first_time = $realtime;
@@ -716,7 +716,7 @@ module txs_tb;
       res_valid <= 1'b0;
       res_first <= 1'($urandom());
       res_size <= 2'($urandom());
-      res_data <= {$urandom(), $urandom(), $urandom()};
+      res_data <= 88'({$urandom(), $urandom(), $urandom()});
     end
 
     // output receiver
@@ -1233,7 +1233,7 @@ module txs_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 30;
     for (int b = 0; b < 40; b++) begin
-      send_block(make_block($urandom_range(3), random_pattern()), $urandom_range(1) ? 0 : 4);
+      send_block(make_block($urandom_range(3), random_pattern()), ($urandom_range(1) == 1) ? 0 : 4);
     end
     wait_transfers_sent();
     ready_percent = 80;
