@@ -2,15 +2,17 @@ module txs_adst4
   import txs_pkg::*;
 #(
   parameter int IN_W = 16,
+  parameter int PRESHIFT = 0,
   parameter int POSTSHIFT = 0,
-  localparam int OUT_W = IN_W + 2 - POSTSHIFT
+  localparam int OUT_W = IN_W + PRESHIFT + 2 - POSTSHIFT
 ) (
   input  logic                    clk,
   input  logic signed [IN_W-1:0]  x [4],
   output logic signed [OUT_W-1:0] y [4]
 );
 
-  // the single rounding takes POSTSHIFT as well
+  // The kernel works on x * 2**PRESHIFT; the stage 1 sums are kept unscaled.
+  // The single rounding takes POSTSHIFT as well.
   localparam int WORK_W = 32;
   localparam int LAST_SHIFT = COS_BIT + POSTSHIFT;
   localparam int LAST_HALF = (1 << (COS_BIT - 1)) + ((POSTSHIFT > 0) ? (1 << (LAST_SHIFT - 1)) : 0);
@@ -20,12 +22,12 @@ module txs_adst4
   logic signed [WORK_W-1:0] wide [4];
   logic signed [U_W-1:0] u0;
   logic signed [U_W-1:0] u2;
-  logic signed [U_W-1:0] u3;
+  logic signed [IN_W-1:0] x2;
   logic signed [Q_W-1:0] q;
   logic signed [WORK_W-1:0] u0_wide;
+  logic signed [WORK_W-1:0] u1_wide;
   logic signed [WORK_W-1:0] u2_wide;
   logic signed [WORK_W-1:0] u3_wide;
-  logic signed [WORK_W-1:0] u1_wide;
   logic signed [OUT_W-1:0] early_y [4];
 
   always_comb begin
@@ -34,20 +36,21 @@ module txs_adst4
     end
   end
 
-  // stage 1: u0, u2, u3 and q
+  // stage 1: u0, u2 and q; x2 waits, because s3 = 16 * 209 would leave four
+  // constant bits in u3
   always_ff @(posedge clk) begin
     u0 <= U_W'(SINPI1 * wide[0] + SINPI2 * wide[1] + SINPI4 * wide[3]);
     u2 <= U_W'(SINPI4 * wide[0] - SINPI1 * wide[1] + SINPI2 * wide[3]);
-    u3 <= U_W'(SINPI3 * wide[2]);
+    x2 <= x[2];
     q <= Q_W'(wide[0] + wide[1] - wide[3]);
   end
 
-  // stage 2: u1, the output sums and their rounding
+  // stage 2: u1, u3, the output sums and their rounding
   always_comb begin
-    u0_wide = WORK_W'(u0);
-    u1_wide = SINPI3 * WORK_W'(q);
-    u2_wide = WORK_W'(u2);
-    u3_wide = WORK_W'(u3);
+    u0_wide = WORK_W'(u0) <<< PRESHIFT;
+    u1_wide = SINPI3 * (WORK_W'(q) <<< PRESHIFT);
+    u2_wide = WORK_W'(u2) <<< PRESHIFT;
+    u3_wide = SINPI3 * (WORK_W'(x2) <<< PRESHIFT);
   end
 
   always_ff @(posedge clk) begin

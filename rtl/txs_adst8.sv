@@ -2,21 +2,23 @@ module txs_adst8
   import txs_pkg::*;
 #(
   parameter int IN_W = 16,
+  parameter int PRESHIFT = 0,
   parameter int POSTSHIFT = 0,
-  localparam int OUT_W = IN_W + 3 - POSTSHIFT
+  localparam int OUT_W = IN_W + PRESHIFT + 3 - POSTSHIFT
 ) (
   input  logic                    clk,
   input  logic signed [IN_W-1:0]  x [8],
   output logic signed [OUT_W-1:0] y [8]
 );
 
-  // POSTSHIFT folds a later rs(y, POSTSHIFT) into the last rounding
+  // the kernel works on x * 2**PRESHIFT; POSTSHIFT folds a later
+  // rs(y, POSTSHIFT) into the last rounding
   localparam int WORK_W = 32;
   localparam int HALF = 1 << (COS_BIT - 1);
   localparam int LAST_SHIFT = COS_BIT + POSTSHIFT;
   localparam int LAST_HALF = HALF + ((POSTSHIFT > 0) ? (1 << (LAST_SHIFT - 1)) : 0);
-  localparam int D_W = IN_W + 2;
-  localparam int F_W = IN_W + 3;
+  localparam int D_W = IN_W + PRESHIFT + 2;
+  localparam int F_W = IN_W + PRESHIFT + 3;
 
   logic signed [WORK_W-1:0] wide [8];
   logic signed [WORK_W-1:0] b [8];
@@ -28,7 +30,7 @@ module txs_adst8
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      wide[n] = WORK_W'(x[n]);
+      wide[n] = WORK_W'(x[n]) <<< PRESHIFT;
     end
   end
 

@@ -3,16 +3,19 @@ module txs_dct8
 #(
   parameter int IN_W = 16,
   parameter int POINTS = 8,
+  parameter int PRESHIFT = 0,
   parameter int POSTSHIFT = 0,
-  localparam int OUT_W = IN_W + ((POINTS == 8) ? 3 : 2) - POSTSHIFT
+  localparam int OUT_W = IN_W + PRESHIFT + ((POINTS == 8) ? 3 : 2) - POSTSHIFT
 ) (
   input  logic                    clk,
   input  logic signed [IN_W-1:0]  x [POINTS],
   output logic signed [OUT_W-1:0] y [POINTS]
 );
 
-  // POSTSHIFT folds a later rs(y, POSTSHIFT) into the last rounding:
-  // rs(rs(v, 12), p) equals (v + 2**11 + 2**(11 + p)) >> (12 + p) exactly.
+  // The kernel works on x * 2**PRESHIFT; sums of x are kept unscaled, so no
+  // register holds constant low bits. POSTSHIFT folds a later
+  // rs(y, POSTSHIFT) into the last rounding: rs(rs(v, 12), p) equals
+  // (v + 2**11 + 2**(11 + p)) >> (12 + p) exactly.
   localparam int WORK_W = 32;
   localparam int HALF = 1 << (COS_BIT - 1);
   localparam int LAST_SHIFT = COS_BIT + POSTSHIFT;
@@ -31,7 +34,7 @@ module txs_dct8
     localparam int B_W = IN_W + 2;
 
     logic signed [B_W-1:0] b [8];
-    logic signed [B_W:0] d [4:7];
+    logic signed [B_W+PRESHIFT:0] d [4:7];
     logic signed [OUT_W-1:0] even_y [4];
     logic signed [WORK_W-1:0] b_wide [8];
     logic signed [WORK_W-1:0] d_wide [4:7];
@@ -50,7 +53,7 @@ module txs_dct8
 
     always_comb begin
       for (int n = 0; n < 8; n++) begin
-        b_wide[n] = WORK_W'(b[n]);
+        b_wide[n] = WORK_W'(b[n]) <<< PRESHIFT;
       end
     end
 
@@ -68,10 +71,10 @@ module txs_dct8
       even_y[1] <= OUT_W'((COSPI48 * b_wide[2] + COSPI16 * b_wide[3] + LAST_HALF) >>> LAST_SHIFT);
       even_y[2] <= OUT_W'((COSPI32 * (b_wide[0] - b_wide[1]) + LAST_HALF) >>> LAST_SHIFT);
       even_y[3] <= OUT_W'((COSPI48 * b_wide[3] - COSPI16 * b_wide[2] + LAST_HALF) >>> LAST_SHIFT);
-      d[4] <= (B_W+1)'(b_wide[4] + rotated5);
-      d[5] <= (B_W+1)'(b_wide[4] - rotated5);
-      d[6] <= (B_W+1)'(b_wide[7] - rotated6);
-      d[7] <= (B_W+1)'(b_wide[7] + rotated6);
+      d[4] <= (B_W+PRESHIFT+1)'(b_wide[4] + rotated5);
+      d[5] <= (B_W+PRESHIFT+1)'(b_wide[4] - rotated5);
+      d[6] <= (B_W+PRESHIFT+1)'(b_wide[7] - rotated6);
+      d[7] <= (B_W+PRESHIFT+1)'(b_wide[7] + rotated6);
     end
 
     always_comb begin
@@ -111,7 +114,7 @@ module txs_dct8
 
     always_comb begin
       for (int n = 0; n < 4; n++) begin
-        b_wide[n] = WORK_W'(b[n]);
+        b_wide[n] = WORK_W'(b[n]) <<< PRESHIFT;
       end
     end
 

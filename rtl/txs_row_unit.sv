@@ -13,8 +13,7 @@ module txs_row_unit
   output logic [SAMPLES*ROW_W-1:0] row_flip
 );
 
-  localparam int IN_W = SAMPLE_W + ROW_PRESHIFT;
-  localparam int WIDE_W = IN_W + 3;
+  localparam int WIDE_W = SAMPLE_W + ROW_PRESHIFT + 3;
   localparam int IDT_COPIES = SAMPLES;
   localparam int OUT_COPIES = 2 * SAMPLES;
   localparam int IDENTITY_SCALE = SQRT2 << ROW_PRESHIFT;
@@ -30,22 +29,20 @@ module txs_row_unit
   assign p0_valid = valid_delay[2];
   assign p1_valid = valid_delay[3];
 
-  // samples
-  logic signed [SAMPLE_W-1:0] sample [SAMPLES];
-  logic signed [IN_W-1:0] x [SAMPLES];
+  // samples; the kernels scale them by 8 themselves
+  logic signed [SAMPLE_W-1:0] x [SAMPLES];
 
   always_comb begin
     for (int n = 0; n < SAMPLES; n++) begin
-      sample[n] = in_data[SAMPLE_W*n +: SAMPLE_W];
-      x[n] = {sample[n], ROW_PRESHIFT'(0)};
+      x[n] = in_data[SAMPLE_W*n +: SAMPLE_W];
     end
   end
 
   // the second cycle of a transfer runs the ADST datapath on reversed rows;
   // one phase copy per sample position
   logic [SAMPLES-1:0] second_phase;
-  logic signed [IN_W-1:0] adst8_x [SAMPLES];
-  logic signed [IN_W-1:0] adst4_x [SAMPLES];
+  logic signed [SAMPLE_W-1:0] adst8_x [SAMPLES];
+  logic signed [SAMPLE_W-1:0] adst4_x [SAMPLES];
 
   always_ff @(posedge clk) begin
     second_phase <= {SAMPLES{in_valid}};
@@ -66,37 +63,37 @@ module txs_row_unit
   logic signed [WIDE_W-2:0] adst4_low_y [4];
   logic signed [WIDE_W-2:0] adst4_high_y [4];
 
-  txs_dct8 #(.IN_W(IN_W)) u_dct8 (
+  txs_dct8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_dct8 (
     .clk(clk),
     .x(x),
     .y(dct8_y)
   );
 
-  txs_dct8 #(.IN_W(IN_W), .POINTS(4)) u_dct4_low (
+  txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_low (
     .clk(clk),
     .x(x[0:3]),
     .y(dct4_low_y)
   );
 
-  txs_dct8 #(.IN_W(IN_W), .POINTS(4)) u_dct4_high (
+  txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_high (
     .clk(clk),
     .x(x[4:7]),
     .y(dct4_high_y)
   );
 
-  txs_adst8 #(.IN_W(IN_W)) u_adst8 (
+  txs_adst8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst8 (
     .clk(clk),
     .x(adst8_x),
     .y(adst8_y)
   );
 
-  txs_adst4 #(.IN_W(IN_W)) u_adst4_low (
+  txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_low (
     .clk(clk),
     .x(adst4_x[0:3]),
     .y(adst4_low_y)
   );
 
-  txs_adst4 #(.IN_W(IN_W)) u_adst4_high (
+  txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_high (
     .clk(clk),
     .x(adst4_x[4:7]),
     .y(adst4_high_y)

@@ -6,7 +6,7 @@ module txs_adst8_tb;
   localparam int LATENCY = 3;
 
   logic clk;
-  logic signed [13:0] row_x [8];
+  logic signed [10:0] row_x [8];
   logic signed [15:0] column_x [8];
   logic signed [16:0] row_y [8];
   logic signed [15:0] column_y [8];
@@ -22,8 +22,8 @@ module txs_adst8_tb;
     forever #5 clk = ~clk;
   end
 
-  // row configuration, 14-bit inputs and full-precision outputs
-  txs_adst8 #(.IN_W(14)) u_row (
+  // row configuration: 11-bit samples, scaled by 8 inside, full precision out
+  txs_adst8 #(.IN_W(11), .PRESHIFT(3)) u_row (
     .clk(clk),
     .x(row_x),
     .y(row_y)
@@ -68,9 +68,12 @@ module txs_adst8_tb;
 
     for (int index = 0; index < VECTORS; index++) begin
       for (int n = 0; n < 8; n++) begin
-        x[n] = sample(index, n, 14);
+        x[n] = sample(index, n, 11);
       end
       row_in[index] = x;
+      for (int n = 0; n < 8; n++) begin
+        x[n] = 8 * x[n];
+      end
       kernel(ADST, 8, x, y);
       row_want[index] = y;
       for (int n = 0; n < 8; n++) begin
@@ -86,7 +89,7 @@ module txs_adst8_tb;
     for (int index = 0; index < VECTORS + LATENCY - 1; index++) begin
       if (index < VECTORS) begin
         for (int n = 0; n < 8; n++) begin
-          row_x[n] = 14'(row_in[index][n]);
+          row_x[n] = 11'(row_in[index][n]);
           column_x[n] = 16'(column_in[index][n]);
         end
       end

@@ -6,9 +6,9 @@ module txs_dct8_tb;
   localparam int LATENCY = 3;
 
   logic clk;
-  logic signed [13:0] row_x [8];
+  logic signed [10:0] row_x [8];
   logic signed [15:0] column_x [8];
-  logic signed [13:0] half_x [4];
+  logic signed [10:0] half_x [4];
   logic signed [16:0] row_y [8];
   logic signed [15:0] column_y [8];
   logic signed [15:0] half_y [4];
@@ -25,8 +25,8 @@ module txs_dct8_tb;
     forever #5 clk = ~clk;
   end
 
-  // row configuration, 14-bit inputs and full-precision outputs
-  txs_dct8 #(.IN_W(14)) u_row (
+  // row configuration: 11-bit samples, scaled by 8 inside, full precision out
+  txs_dct8 #(.IN_W(11), .PRESHIFT(3)) u_row (
     .clk(clk),
     .x(row_x),
     .y(row_y)
@@ -40,7 +40,7 @@ module txs_dct8_tb;
   );
 
   // DCT4 variant
-  txs_dct8 #(.IN_W(14), .POINTS(4)) u_half (
+  txs_dct8 #(.IN_W(11), .POINTS(4), .PRESHIFT(3)) u_half (
     .clk(clk),
     .x(half_x),
     .y(half_y)
@@ -78,9 +78,12 @@ module txs_dct8_tb;
 
     for (int index = 0; index < VECTORS; index++) begin
       for (int n = 0; n < 8; n++) begin
-        x[n] = sample(index, n, 14);
+        x[n] = sample(index, n, 11);
       end
       row_in[index] = x;
+      for (int n = 0; n < 8; n++) begin
+        x[n] = 8 * x[n];
+      end
       kernel(DCT, 8, x, y);
       row_want[index] = y;
       kernel(DCT, 4, x, y);
@@ -98,11 +101,11 @@ module txs_dct8_tb;
     for (int index = 0; index < VECTORS + LATENCY - 1; index++) begin
       if (index < VECTORS) begin
         for (int n = 0; n < 8; n++) begin
-          row_x[n] = 14'(row_in[index][n]);
+          row_x[n] = 11'(row_in[index][n]);
           column_x[n] = 16'(column_in[index][n]);
         end
         for (int n = 0; n < 4; n++) begin
-          half_x[n] = 14'(row_in[index][n]);
+          half_x[n] = 11'(row_in[index][n]);
         end
       end
       @(posedge clk);
