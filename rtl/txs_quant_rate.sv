@@ -132,9 +132,12 @@ module txs_quant_rate
     end
   end
 
-  // stage 1: (|x| + QROUND) * QSCALE, with |x| as (x ^ s) + s
-  logic [LANES-1:0] s1_sign;
-  logic [COEF_W-2:0] s1_folded [LANES];
+  // stage 1: (|x| + QROUND) * QSCALE as radix-4 Booth rows of x, the sign
+  // of x taken into each row's negation, so |x| is never formed here and the
+  // input reaches the rows through the Booth windows alone
+  localparam int PRODUCT_W = 34;
+
+  logic [COEF_W-1:0] s1_x [LANES];
   logic [QSCALE_W-1:0] s1_level [LANES];
   logic [LANES-1:0] s1_mask;
   logic s1_valid;
@@ -144,14 +147,30 @@ module txs_quant_rate
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < LANES; m++) begin
-      logic sign;
-      logic [COEF_W-2:0] folded;
-      sign = in_coef[COEF_W*m+COEF_W-1];
-      folded = in_coef[COEF_W*m +: COEF_W-1] ^ {(COEF_W-1){sign}};
-      s1_sign[m] <= sign;
-      s1_folded[m] <= folded;
-      s1_level[m] <= QSCALE_W'((32'(folded) * 32'(qscale[m]) + (sign ? 32'(qscale[m]) : 32'd0)
-                               + 32'(bias)) >> 16);
+      logic [COEF_W-1:0] x;
+      logic [COEF_W:0] window;
+      logic [PRODUCT_W-1:0] product;
+      x = in_coef[COEF_W*m +: COEF_W];
+      window = {x, 1'b0};
+      product = PRODUCT_W'(bias);
+      for (int i = 0; i < COEF_W / 2; i++) begin
+        logic [2:0] bits;
+        logic one;
+        logic two;
+        logic negative;
+        logic [QSCALE_W:0] multiple;
+        logic [PRODUCT_W-1:0] row;
+        bits = window[2*i +: 3];
+        one = bits[1] ^ bits[0];
+        two = (bits == 3'b100) || (bits == 3'b011);
+        negative = bits[2] ^ x[COEF_W-1];
+        multiple = one ? {1'b0, qscale[m]} : (two ? {qscale[m], 1'b0} : '0);
+        row = PRODUCT_W'(multiple ^ {(QSCALE_W+1){negative}});
+        row[PRODUCT_W-1:QSCALE_W+1] = {(PRODUCT_W-QSCALE_W-1){negative}};
+        product += (row + PRODUCT_W'(negative)) << (2 * i);
+      end
+      s1_x[m] <= x;
+      s1_level[m] <= product[31:16];
     end
     s1_mask <= in_mask;
     s1_first <= in_first;
@@ -172,10 +191,14 @@ module txs_quant_rate
     for (int m = 0; m < LANES; m++) begin
       logic [LEVEL_W-1:0] level;
       logic [5:0] index;
+      logic sign;
+      logic [COEF_W-2:0] folded;
       level = (|s1_level[m][QSCALE_W-1:LEVEL_W]) ? '1 : s1_level[m][LEVEL_W-1:0];
       index = (|s1_level[m][QSCALE_W-1:6]) ? '1 : s1_level[m][5:0];
       s2_bits[m] <= s1_mask[m] ? rate[index] : '0;
-      s2_error[m] <= ERROR_W'(int'(s1_folded[m]) + int'(s1_sign[m]) - int'(level) * int'(qstep[m]));
+      sign = s1_x[m][COEF_W-1];
+      folded = s1_x[m][COEF_W-2:0] ^ {(COEF_W-1){sign}};
+      s2_error[m] <= ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
     end
     for (int m = 0; m < LANES; m++) begin
       s2_keep[m] <= {2{s1_mask[m]}};
@@ -186,26 +209,40 @@ module txs_quant_rate
   end
 
   // stage 3: squared error, clamped as min(|err|, 65535) squared
-  logic [SQUARE_W-1:0] s3_dist [LANES];
+  // bit 1 of a square is always zero (x * x mod 4 is 0 or 1), and so is bit
+  // 1 of 65535 * 65535, so it is not stored
+  logic [SQUARE_W-2:0] s3_dist [LANES];
   logic [BIT_SUM_W-1:0] s3_bit_sum;
   logic s3_valid;
   logic [2:0] s3_first;
   logic s3_last;
   logic s3_surv;
 
+  logic [SQUARE_W-1:0] clamped [LANES];
+
+  always_comb begin
+    for (int m = 0; m < LANES; m++) begin
+      logic signed [16:0] short_error;
+      logic over;
+      short_error = s2_error[m][16:0];
+      over = (s2_error[m] > ERROR_W'(65535)) || (s2_error[m] < -ERROR_W'(65535));
+      if (over) begin
+        clamped[m] = DIST_LIMIT;
+      end else begin
+        clamped[m] = SQUARE_W'(34'(short_error) * 34'(short_error));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [BIT_SUM_W-1:0] bit_sum;
     for (int m = 0; m < LANES; m++) begin
-      logic signed [16:0] short_error;
-      logic [SQUARE_W-1:0] square;
-      logic over;
-      logic [SQUARE_W-1:0] clamped;
-      short_error = s2_error[m][16:0];
-      square = SQUARE_W'(34'(short_error) * 34'(short_error));
-      over = (s2_error[m] > ERROR_W'(65535)) || (s2_error[m] < -ERROR_W'(65535));
-      clamped = over ? DIST_LIMIT : square;
-      s3_dist[m][SQUARE_W/2-1:0] <= clamped[SQUARE_W/2-1:0] & {(SQUARE_W/2){s2_keep[m][0]}};
-      s3_dist[m][SQUARE_W-1:SQUARE_W/2] <= clamped[SQUARE_W-1:SQUARE_W/2] & {(SQUARE_W/2){s2_keep[m][1]}};
+      s3_dist[m][SQUARE_W/2-2:0] <= {clamped[m][SQUARE_W/2-1:2], clamped[m][0]}
+                                    & {(SQUARE_W/2-1){s2_keep[m][0]}};
+      s3_dist[m][SQUARE_W-2:SQUARE_W/2-1] <= clamped[m][SQUARE_W-1:SQUARE_W/2]
+                                             & {(SQUARE_W/2){s2_keep[m][1]}};
+      assert (!clamped[m][1])
+        else $error("txs_quant_rate: bit 1 of a squared error is set");
     end
     bit_sum = '0;
     for (int m = 0; m < LANES; m++) begin
@@ -228,7 +265,7 @@ module txs_quant_rate
     logic [DIST_W-1:0] kept;
     column_dist = '0;
     for (int m = 0; m < LANES; m++) begin
-      column_dist += DIST_W'(s3_dist[m]);
+      column_dist += DIST_W'({s3_dist[m][SQUARE_W-2:1], 1'b0, s3_dist[m][0]});
     end
     kept = distortion;
     kept[DIST_W/2-1:0] &= {(DIST_W/2){~s3_first[0]}};

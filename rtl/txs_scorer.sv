@@ -32,12 +32,9 @@ module txs_scorer
     end
   end
 
-  // column sums of magnitudes; the lane delivers zero outside the block, so
-  // no mask is applied here
-  function automatic logic [COEF_W:0] magnitude(logic signed [COEF_W-1:0] value);
-    return value[COEF_W-1] ? -(COEF_W+1)'(value) : (COEF_W+1)'(value);
-  endfunction
-
+  // column sums of magnitudes, |x| = (x ^ s) + s with every s added in the
+  // same tree; the lane delivers zero outside the block, so no mask is
+  // applied here
   logic [SCORE_W-1:0] column_sum [KERNELS];
   logic [SCORE_W-1:0] sum [KERNELS];
 
@@ -45,7 +42,12 @@ module txs_scorer
     for (int k = 0; k < KERNELS; k++) begin
       column_sum[k] = '0;
       for (int m = 0; m < SAMPLES; m++) begin
-        column_sum[k] += SCORE_W'(magnitude(in_coef[COEF_W*(SAMPLES*k+m) +: COEF_W]));
+        logic [COEF_W-1:0] value;
+        logic sign;
+        value = in_coef[COEF_W*(SAMPLES*k+m) +: COEF_W];
+        sign = value[COEF_W-1];
+        column_sum[k] += SCORE_W'(value[COEF_W-2:0] ^ {(COEF_W-1){sign}});
+        column_sum[k] += SCORE_W'(sign);
       end
     end
   end
