@@ -25,14 +25,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.893, "target_ns": 0.893},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.893,
+      "target_ns": 0.893
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "txs_tb",
-    "files": ["sim/fakeram7_64x256.sv", "tb/txs_model_pkg.sv", "tb/txs_tb.sv"],
+    "files": [
+      "sim/fakeram7_64x256.sv",
+      "tb/txs_model_pkg.sv",
+      "tb/txs_bench_pkg.sv",
+      "tb/txs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,13 +71,27 @@
       "+test=extremes",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/txs_model_pkg.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/txs_func.sdc"]},
-  "goal": {"figure": "bench_block_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/txs_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

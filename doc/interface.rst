@@ -71,8 +71,8 @@ low:
 * inside a block, when the next transfer would be the block's last and fewer
   than 16 cycles (32 at one lane) have passed since the edge that accepted
   the previous block's last transfer;
-* from the second ``clk_core`` edge after ``rst_core_n`` falls until the core
-  has left reset.
+* in every cycle after the second ``clk_core`` edge that follows the fall of
+  ``rst_core_n``, until the core has left reset.
 
 A transfer with ``res_first`` offered inside a block while the third rule
 holds waits like any other transfer.
@@ -156,22 +156,29 @@ domain, and must be held for at least eight cycles of its clock.
 
 ``rst_core_n`` alone:
 
-* ``res_ready`` and ``dec_valid`` are low from the second ``clk_core`` edge
-  after the reset falls. A transfer accepted before then is discarded with
-  its block.
+* ``res_ready`` and ``dec_valid`` are low in every cycle after the second
+  ``clk_core`` edge that follows the fall of the reset. The reset passes a
+  synchronizer and two plain flops before it reaches them, so they change
+  only at an edge of their own clock. A transfer accepted at either of those
+  two edges is discarded with its block, and a record accepted at either of
+  them is lost.
 * Every block in flight is discarded without a record, the record queue is
   emptied and all reservations are freed. ``SEQ`` starts again at 0.
 * Shadow and active settings return to their reset values.
-* ``cfg_ack`` is forced low on the ``clk_cfg`` side from the second
-  ``clk_cfg`` edge after the reset falls, and the request is not forwarded to
-  the core until the core has left reset and its acknowledge is seen low. An
-  access in progress is therefore performed again, in full, after the reset.
+* ``cfg_ack`` is forced low on the ``clk_cfg`` side in every cycle after the
+  second ``clk_cfg`` edge that follows the fall of the reset, and the request
+  is not forwarded to the core until the core has left reset and its
+  acknowledge is seen low. An access still waiting for its acknowledge is
+  therefore performed again, in full, after the reset. An acknowledge
+  presented before then may belong to a write that the reset then returns to
+  its reset value.
 * The first ``clk_core`` cycle in which ``res_ready`` is high again, a
   transfer can be accepted, and it is handled as after power-up.
 
 ``rst_cfg_n`` alone:
 
-* ``cfg_ack`` is low from the second ``clk_cfg`` edge after the reset falls.
+* ``cfg_ack`` is low in every cycle after the second ``clk_cfg`` edge that
+  follows the fall of the reset.
 * The core sees no request while the reset lasts. A write that the core has
   already performed stays performed. Settings, blocks and records are not
   touched.
