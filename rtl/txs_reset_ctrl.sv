@@ -23,6 +23,7 @@ module txs_reset_ctrl #(
   logic [CORE_ROOTS-1:0] core_root_n;
   logic                  core_tail1_n;
   logic                  core_tail2_n;
+  logic                  core_tail3_n;
 
   txs_reset_sync u_core_sync (
     .clk(clk_core),
@@ -34,7 +35,7 @@ module txs_reset_ctrl #(
   // handshake blocking
   always_ff @(posedge clk_core) begin
     core_hold1 <= ~core_sync_n;
-    core_hold2 <= core_hold1 | ~core_tail2_n;
+    core_hold2 <= core_hold1 | ~core_tail3_n;
   end
 
   assign core_block = core_hold2;
@@ -47,11 +48,13 @@ module txs_reset_ctrl #(
     end
   end
 
-  // the tail sits one level below the leaves and holds the handshake outputs
-  // blocked one cycle longer, so a unit may take its own copies from a leaf
+  // the tail runs two levels below the leaves and holds the handshake
+  // outputs blocked that much longer, so a unit may add two levels of its
+  // own copies under its leaf
   always_ff @(posedge clk_core) begin
     core_tail1_n <= core_root_n[0];
     core_tail2_n <= core_tail1_n;
+    core_tail3_n <= core_tail2_n;
   end
 
   // register port domain, reset by either pin
