@@ -121,33 +121,33 @@ module txs
   );
 
   // sequencer
-  logic                   col_valid;
-  logic [1:0]             col_bank;
-  logic [BANK_ADDR_W-1:0] col_addr;
-  logic                   sv_valid;
-  logic [1:0]             sv_bank;
-  logic [BANK_ADDR_W-1:0] sv_addr;
-  logic [COL_LANES-1:0]   col_load_valid;
-  logic                   col_load_tile;
-  logic [1:0]             col_load_group;
-  logic                   col_load_last;
-  block_tag_t             col_load_tag;
-  logic [1:0]             col_load_rowtype;
-  logic                   sv_load_valid;
-  logic                   sv_load_tile;
-  logic [1:0]             sv_load_group;
-  logic                   sv_load_last;
-  block_tag_t             sv_load_tag;
-  logic [1:0]             sv_load_kernel;
-  logic [7:0]             sv_load_types;
-  logic                   surv_valid;
-  block_tag_t             surv_tag;
-  logic [1:0]             surv_rowtype0;
-  logic [1:0]             surv_kernel0;
-  logic [3:0]             surv_type0;
-  logic [1:0]             surv_rowtype1;
-  logic [1:0]             surv_kernel1;
-  logic [3:0]             surv_type1;
+  logic                       col_valid;
+  logic [1:0]                 col_bank;
+  logic [BANK_ADDR_W-1:0]     col_addr;
+  logic                       sv_valid;
+  logic [1:0]                 sv_bank;
+  logic [BANK_ADDR_W-1:0]     sv_addr;
+  logic [COL_LANES-1:0]       col_load_valid;
+  logic [COL_LANES-1:0]       col_load_tile;
+  logic [COL_LANES-1:0][1:0]  col_load_group;
+  logic [COL_LANES-1:0]       col_load_last;
+  block_tag_t [COL_LANES-1:0] col_load_tag;
+  logic [COL_LANES-1:0][1:0]  col_load_rowtype;
+  logic                       sv_load_valid;
+  logic                       sv_load_tile;
+  logic [1:0]                 sv_load_group;
+  logic                       sv_load_last;
+  block_tag_t                 sv_load_tag;
+  logic [1:0]                 sv_load_kernel;
+  logic [7:0]                 sv_load_types;
+  logic                       surv_valid;
+  block_tag_t                 surv_tag;
+  logic [1:0]                 surv_rowtype0;
+  logic [1:0]                 surv_kernel0;
+  logic [3:0]                 surv_type0;
+  logic [1:0]                 surv_rowtype1;
+  logic [1:0]                 surv_kernel1;
+  logic [3:0]                 surv_type1;
 
   txs_sequencer u_sequencer (
     .clk(clk_core),
@@ -253,12 +253,12 @@ module txs
       .rst_n(core_rst_n[RST_LANES + lane]),
       .scan_en(scan_en),
       .load_valid(col_load_valid[lane]),
-      .load_tile(col_load_tile),
-      .load_group(col_load_group),
-      .load_last(col_load_last),
+      .load_tile(col_load_tile[lane]),
+      .load_group(col_load_group[lane]),
+      .load_last(col_load_last[lane]),
       .load_word(col_word),
-      .load_tag(col_load_tag),
-      .load_rowtype(col_load_rowtype),
+      .load_tag(col_load_tag[lane]),
+      .load_rowtype(col_load_rowtype[lane]),
       .out_valid(out_valid),
       .out_first(out_first),
       .out_last(out_last),

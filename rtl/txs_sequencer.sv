@@ -1,37 +1,37 @@
 module txs_sequencer
   import txs_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   block_valid,
-  input  block_tag_t             block_tag,
-  input  logic                   surv_valid,
-  input  block_tag_t             surv_tag,
-  input  logic [1:0]             surv_rowtype0,
-  input  logic [1:0]             surv_kernel0,
-  input  logic [3:0]             surv_type0,
-  input  logic [1:0]             surv_rowtype1,
-  input  logic [1:0]             surv_kernel1,
-  input  logic [3:0]             surv_type1,
-  output logic                   col_valid,
-  output logic [1:0]             col_bank,
-  output logic [BANK_ADDR_W-1:0] col_addr,
-  output logic                   sv_valid,
-  output logic [1:0]             sv_bank,
-  output logic [BANK_ADDR_W-1:0] sv_addr,
-  output logic [COL_LANES-1:0]   col_load_valid,
-  output logic                   col_load_tile,
-  output logic [1:0]             col_load_group,
-  output logic                   col_load_last,
-  output block_tag_t             col_load_tag,
-  output logic [1:0]             col_load_rowtype,
-  output logic                   sv_load_valid,
-  output logic                   sv_load_tile,
-  output logic [1:0]             sv_load_group,
-  output logic                   sv_load_last,
-  output block_tag_t             sv_load_tag,
-  output logic [1:0]             sv_load_kernel,
-  output logic [7:0]             sv_load_types
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       block_valid,
+  input  block_tag_t                 block_tag,
+  input  logic                       surv_valid,
+  input  block_tag_t                 surv_tag,
+  input  logic [1:0]                 surv_rowtype0,
+  input  logic [1:0]                 surv_kernel0,
+  input  logic [3:0]                 surv_type0,
+  input  logic [1:0]                 surv_rowtype1,
+  input  logic [1:0]                 surv_kernel1,
+  input  logic [3:0]                 surv_type1,
+  output logic                       col_valid,
+  output logic [1:0]                 col_bank,
+  output logic [BANK_ADDR_W-1:0]     col_addr,
+  output logic                       sv_valid,
+  output logic [1:0]                 sv_bank,
+  output logic [BANK_ADDR_W-1:0]     sv_addr,
+  output logic [COL_LANES-1:0]       col_load_valid,
+  output logic [COL_LANES-1:0]       col_load_tile,
+  output logic [COL_LANES-1:0][1:0]  col_load_group,
+  output logic [COL_LANES-1:0]       col_load_last,
+  output block_tag_t [COL_LANES-1:0] col_load_tag,
+  output logic [COL_LANES-1:0][1:0]  col_load_rowtype,
+  output logic                       sv_load_valid,
+  output logic                       sv_load_tile,
+  output logic [1:0]                 sv_load_group,
+  output logic                       sv_load_last,
+  output block_tag_t                 sv_load_tag,
+  output logic [1:0]                 sv_load_kernel,
+  output logic [7:0]                 sv_load_types
 );
 
   // the last row group is written at edges ROW_LAT+1 to ROW_LAT+4, and the
@@ -84,7 +84,8 @@ module txs_sequencer
   assign col_bank = col_tag.bank;
   assign col_addr = {col_tag.slot, col_tile, col_group};
 
-  // column lane loads, in the data cycle two cycles after the command
+  // column lane loads, in the data cycle two cycles after the command, with
+  // one copy of the controls for each lane
   logic       col_valid1;
   logic [1:0] col_tile1;
   logic [1:0] col_group1;
@@ -118,11 +119,13 @@ module txs_sequencer
     col_tile1 <= col_tile;
     col_group1 <= col_group;
     col_tag1 <= col_tag;
-    col_load_tile <= col_buffer;
-    col_load_group <= col_group1;
-    col_load_last <= col_group1 == 2'd3;
-    col_load_tag <= col_tag1;
-    col_load_rowtype <= col_tile1;
+    for (int lane = 0; lane < COL_LANES; lane++) begin
+      col_load_tile[lane] <= col_buffer;
+      col_load_group[lane] <= col_group1;
+      col_load_last[lane] <= col_group1 == 2'd3;
+      col_load_tag[lane] <= col_tag1;
+      col_load_rowtype[lane] <= col_tile1;
+    end
   end
 
   // survivor reads, the first command straight from the pruner's registers
