@@ -10,11 +10,12 @@ common=("$rtl/txs_pkg.sv" "$rtl/txs_clock_gate.sv" "$rtl/txs_sync.sv" "$rtl/txs_
 declare -A files
 files[txs_input_tb]="$rtl/txs_input.sv"
 files[txs_cfg_port_tb]="$rtl/txs_reset_ctrl.sv $rtl/txs_cfg_port.sv"
+files[txs_schedule_tb]="$rtl/txs_input.sv $rtl/txs_bank_if.sv $rtl/txs_bank.sv $rtl/txs_sequencer.sv $root/sim/fakeram7_64x256.sv"
 files[txs_reset_tb]="$rtl/txs_reset_ctrl.sv $rtl/txs_input.sv $rtl/txs_out_queue.sv $rtl/txs_cfg_port.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(txs_input_tb txs_cfg_port_tb txs_reset_tb)
+  benches=(txs_input_tb txs_cfg_port_tb txs_reset_tb txs_schedule_tb)
 fi
 
 status=0
