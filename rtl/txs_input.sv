@@ -98,7 +98,9 @@ module txs_input
         in_block <= 1'b0;
       end
 
-      if (completes) begin
+      // counted a cycle late, off the input path; the next block's first
+      // transfer comes two cycles after the last one at the earliest
+      if (block_valid) begin
         number <= number + 8'd1;
       end
 
