@@ -22,23 +22,29 @@ module txs_out_queue
   logic [PTR_W-1:0] read_ptr;
   logic             empty;
 
-  logic             bypass;
-  logic             push;
-  logic             pop;
-  logic [PTR_W:0]   count_next;
-  logic [PTR_W-1:0] read_ptr_next;
-  logic             empty_next;
-
   // handshake
   assign dec_valid = ~block & (rec_valid | ~empty);
   assign record_taken = dec_valid & dec_ready;
-  assign bypass = empty & record_taken;
-  assign push = rec_valid & ~bypass;
-  assign pop = ~empty & record_taken;
 
-  assign count_next = count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
-  assign read_ptr_next = read_ptr + PTR_W'(pop);
-  assign empty_next = count_next == '0;
+  // next state both ways, chosen by record_taken last so that dec_ready
+  // reaches the registers through one level of logic
+  logic [PTR_W:0]   count_kept;
+  logic [PTR_W:0]   count_taken;
+  logic [PTR_W-1:0] write_ptr_kept;
+  logic [PTR_W-1:0] write_ptr_taken;
+  logic [PTR_W-1:0] read_ptr_taken;
+  logic             empty_kept;
+  logic             empty_taken;
+
+  assign count_kept = count + (PTR_W + 1)'(rec_valid);
+  assign write_ptr_kept = write_ptr + PTR_W'(rec_valid);
+  assign empty_kept = empty & ~rec_valid;
+
+  // a record taken while the queue is empty is the one passing through
+  assign count_taken = empty ? count : count - (PTR_W + 1)'(1) + (PTR_W + 1)'(rec_valid);
+  assign write_ptr_taken = empty ? write_ptr : write_ptr_kept;
+  assign read_ptr_taken = empty ? read_ptr : read_ptr + PTR_W'(1);
+  assign empty_taken = empty | ((count == (PTR_W + 1)'(1)) & ~rec_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,10 +53,10 @@ module txs_out_queue
       read_ptr <= '0;
       empty <= 1'b1;
     end else begin
-      count <= count_next;
-      write_ptr <= write_ptr + PTR_W'(push);
-      read_ptr <= read_ptr_next;
-      empty <= empty_next;
+      count <= record_taken ? count_taken : count_kept;
+      write_ptr <= record_taken ? write_ptr_taken : write_ptr_kept;
+      read_ptr <= record_taken ? read_ptr_taken : read_ptr;
+      empty <= record_taken ? empty_taken : empty_kept;
     end
   end
 
@@ -80,12 +86,20 @@ module txs_out_queue
   logic                   pick_record [FIELDS];
   logic [QUEUE_DEPTH-1:0] pick_entry [FIELDS];
 
+  logic [QUEUE_DEPTH-1:0] entry_kept;
+  logic [QUEUE_DEPTH-1:0] entry_taken;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry_kept[i] = ~empty_kept & (read_ptr == PTR_W'(i));
+      entry_taken[i] = ~empty_taken & (read_ptr_taken == PTR_W'(i));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int f = 0; f < FIELDS; f++) begin
-      pick_record[f] <= empty_next;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        pick_entry[f][i] <= ~empty_next & (read_ptr_next == PTR_W'(i));
-      end
+      pick_record[f] <= record_taken ? empty_taken : empty_kept;
+      pick_entry[f] <= record_taken ? entry_taken : entry_kept;
     end
   end
 
