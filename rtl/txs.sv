@@ -187,7 +187,7 @@ module txs
   logic [BANKS-1:0]                  bank_ce;
   logic [BANKS-1:0]                  bank_we;
   logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_addr;
-  logic [BANKS-1:0][WORD_W-1:0]      bank_wdata;
+  logic [WORD_W-1:0]                 bank_wdata;
   logic [BANKS-1:0][WORD_W-1:0]      bank_rdata;
   logic [WORD_W-1:0]                 col_word;
   logic [WORD_W-1:0]                 surv_word;
@@ -228,7 +228,7 @@ module txs
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_addr[b]),
-      .wdata(bank_wdata[b]),
+      .wdata(bank_wdata),
       .rdata(bank_rdata[b])
     );
   end

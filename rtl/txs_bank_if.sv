@@ -24,7 +24,7 @@ module txs_bank_if
   output logic [BANKS-1:0]                   bank_ce,
   output logic [BANKS-1:0]                   bank_we,
   output logic [BANKS-1:0][BANK_ADDR_W-1:0]  bank_addr,
-  output logic [BANKS-1:0][WORD_W-1:0]       bank_wdata,
+  output logic [WORD_W-1:0]                  bank_wdata,
   input  logic [BANKS-1:0][WORD_W-1:0]       bank_rdata,
   output logic [WORD_W-1:0]                  col_word,
   output logic [WORD_W-1:0]                  surv_word
@@ -214,9 +214,6 @@ module txs_bank_if
   logic [BANKS-1:0] surv_here;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic              wdata_clk;
-    logic [WORD_W-1:0] wdata;
-
     assign write_here[b] = write_now & (write_bank == 2'(b));
     assign col_here[b] = col_valid & (col_bank == 2'(b));
     assign surv_here[b] = surv_valid & (surv_bank == 2'(b));
@@ -230,19 +227,21 @@ module txs_bank_if
         bank_addr[b] <= surv_addr;
       end
     end
+  end
 
-    txs_clock_gate u_wdata_gate (
-      .clk(clk),
-      .enable(write_here[b]),
-      .test_enable(scan_en),
-      .gated_clk(wdata_clk)
-    );
+  // one write data register serves all four banks, since only one is written
+  // at a time and all their pins face the channel
+  logic wdata_clk;
 
-    always_ff @(posedge wdata_clk) begin
-      wdata <= write_word;
-    end
+  txs_clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
 
-    assign bank_wdata[b] = wdata;
+  always_ff @(posedge wdata_clk) begin
+    bank_wdata <= write_word;
   end
 
   always_ff @(posedge clk) begin

@@ -103,7 +103,7 @@ module txs_schedule_tb;
   logic [BANKS-1:0]                  bank_ce;
   logic [BANKS-1:0]                  bank_we;
   logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_addr;
-  logic [BANKS-1:0][WORD_W-1:0]      bank_wdata;
+  logic [WORD_W-1:0]                 bank_wdata;
   logic [BANKS-1:0][WORD_W-1:0]      bank_rdata;
   logic [WORD_W-1:0]                 col_word;
   logic [WORD_W-1:0]                 surv_word;
@@ -178,7 +178,7 @@ module txs_schedule_tb;
       .ce(bank_ce[b]),
       .we(bank_we[b]),
       .addr(bank_addr[b]),
-      .wdata(bank_wdata[b]),
+      .wdata(bank_wdata),
       .rdata(bank_rdata[b])
     );
   end
