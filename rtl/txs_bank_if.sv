@@ -173,39 +173,47 @@ module txs_bank_if
   assign write_bank = first_write ? place3.bank : write_place.bank;
   assign write_addr = first_write ? {place3.slot, KERN_DCT, place3.group} : {write_place.slot, write_type, write_place.group};
 
-  // write word, one select copy per coefficient
-  logic [3:0]        write_pick [WORD_COEFS];
+  // write word, one select copy per byte; each copy is fed from one of two
+  // copies a stage earlier
+  localparam int PICK_W = 8;
+  localparam int PICKS = WORD_W / PICK_W;
+  localparam int FEEDS = 2;
+  localparam int HALF_PICKS = PICKS / 2;
+
+  logic [FEEDS-1:0]  pair2;
+  logic [3:0]        write_pick [PICKS];
   logic [WORD_W-1:0] write_word;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < WORD_COEFS; k++) begin
-      write_pick[k] <= {write_pick[k][2:0], valid2 & half2};
+    pair2 <= {FEEDS{valid1 & half1}};
+    for (int k = 0; k < PICKS; k++) begin
+      write_pick[k] <= {write_pick[k][2:0], pair2[k / (PICKS / FEEDS)]};
     end
   end
 
-  for (genvar k = 0; k < WORD_COEFS; k++) begin : g_write_word
-    localparam int J = k % SAMPLES;
-    logic [COEF_W-1:0] step0;
-    logic [COEF_W-1:0] step1;
-    logic [COEF_W-1:0] step2;
-    logic [COEF_W-1:0] step3;
+  for (genvar k = 0; k < PICKS; k++) begin : g_write_word
+    localparam int OFFSET = PICK_W * (k % HALF_PICKS);
+    logic [PICK_W-1:0] step0;
+    logic [PICK_W-1:0] step1;
+    logic [PICK_W-1:0] step2;
+    logic [PICK_W-1:0] step3;
 
-    if (k < SAMPLES) begin : g_low
-      assign step0 = lo_dct[COEF_W*J +: COEF_W];
-      assign step1 = lo_adst[COEF_W*J +: COEF_W];
-      assign step2 = lo_idt[COEF_W*J +: COEF_W];
-      assign step3 = lo_flip[COEF_W*J +: COEF_W];
+    if (k < HALF_PICKS) begin : g_low
+      assign step0 = lo_dct[OFFSET +: PICK_W];
+      assign step1 = lo_adst[OFFSET +: PICK_W];
+      assign step2 = lo_idt[OFFSET +: PICK_W];
+      assign step3 = lo_flip[OFFSET +: PICK_W];
     end else begin : g_high
-      assign step0 = row_dct[COEF_W*J +: COEF_W];
-      assign step1 = hi_adst[COEF_W*J +: COEF_W];
-      assign step2 = hi_idt[COEF_W*J +: COEF_W];
-      assign step3 = hi_flip[COEF_W*J +: COEF_W];
+      assign step0 = row_dct[OFFSET +: PICK_W];
+      assign step1 = hi_adst[OFFSET +: PICK_W];
+      assign step2 = hi_idt[OFFSET +: PICK_W];
+      assign step3 = hi_flip[OFFSET +: PICK_W];
     end
 
-    assign write_word[COEF_W*k +: COEF_W] = ({COEF_W{write_pick[k][0]}} & step0)
-                                          | ({COEF_W{write_pick[k][1]}} & step1)
-                                          | ({COEF_W{write_pick[k][2]}} & step2)
-                                          | ({COEF_W{write_pick[k][3]}} & step3);
+    assign write_word[PICK_W*k +: PICK_W] = ({PICK_W{write_pick[k][0]}} & step0)
+                                          | ({PICK_W{write_pick[k][1]}} & step1)
+                                          | ({PICK_W{write_pick[k][2]}} & step2)
+                                          | ({PICK_W{write_pick[k][3]}} & step3);
   end
 
   // bank input registers
@@ -254,28 +262,30 @@ module txs_bank_if
     end
   end
 
-  // read selects for the data cycle, one copy per coefficient
-  logic [BANKS-1:0] col_read;
-  logic [BANKS-1:0] surv_read;
-  logic [BANKS-1:0] col_pick [WORD_COEFS];
-  logic [BANKS-1:0] surv_pick [WORD_COEFS];
+  // read selects for the data cycle, one copy per byte
+  logic [BANKS-1:0] col_read [FEEDS];
+  logic [BANKS-1:0] surv_read [FEEDS];
+  logic [BANKS-1:0] col_pick [PICKS];
+  logic [BANKS-1:0] surv_pick [PICKS];
 
   always_ff @(posedge clk) begin
-    col_read <= col_here;
-    surv_read <= surv_here;
-    for (int k = 0; k < WORD_COEFS; k++) begin
-      col_pick[k] <= col_read;
-      surv_pick[k] <= surv_read;
+    for (int c = 0; c < FEEDS; c++) begin
+      col_read[c] <= col_here;
+      surv_read[c] <= surv_here;
+    end
+    for (int k = 0; k < PICKS; k++) begin
+      col_pick[k] <= col_read[k / (PICKS / FEEDS)];
+      surv_pick[k] <= surv_read[k / (PICKS / FEEDS)];
     end
   end
 
   always_comb begin
     col_word = '0;
     surv_word = '0;
-    for (int k = 0; k < WORD_COEFS; k++) begin
+    for (int k = 0; k < PICKS; k++) begin
       for (int b = 0; b < BANKS; b++) begin
-        col_word[COEF_W*k +: COEF_W] = col_word[COEF_W*k +: COEF_W] | ({COEF_W{col_pick[k][b]}} & bank_rdata[b][COEF_W*k +: COEF_W]);
-        surv_word[COEF_W*k +: COEF_W] = surv_word[COEF_W*k +: COEF_W] | ({COEF_W{surv_pick[k][b]}} & bank_rdata[b][COEF_W*k +: COEF_W]);
+        col_word[PICK_W*k +: PICK_W] = col_word[PICK_W*k +: PICK_W] | ({PICK_W{col_pick[k][b]}} & bank_rdata[b][PICK_W*k +: PICK_W]);
+        surv_word[PICK_W*k +: PICK_W] = surv_word[PICK_W*k +: PICK_W] | ({PICK_W{surv_pick[k][b]}} & bank_rdata[b][PICK_W*k +: PICK_W]);
       end
     end
   end
