@@ -39,7 +39,8 @@ module txs_sequencer
   localparam int START_DELAY = ROW_LAT + 3;
   localparam logic [4:0] COL_LAST_STEP = COL_LANES == 2 ? 5'd15 : 5'd27;
 
-  logic [START_DELAY-1:0] start_delay;
+  logic [START_DELAY-2:0] start_delay;
+  logic [2:0]             col_start;
   logic                   col_active;
   logic [4:0]             col_step;
   block_tag_t             col_tag;
@@ -49,10 +50,12 @@ module txs_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_delay <= '0;
+      col_start <= '0;
       col_active <= 1'b0;
     end else begin
-      start_delay <= {start_delay[START_DELAY-2:0], block_valid};
-      if (start_delay[START_DELAY-1]) begin
+      start_delay <= {start_delay[START_DELAY-3:0], block_valid};
+      col_start <= {3{start_delay[START_DELAY-2]}};
+      if (col_start[0]) begin
         col_active <= 1'b1;
       end else if (col_step == COL_LAST_STEP) begin
         col_active <= 1'b0;
@@ -61,11 +64,21 @@ module txs_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (start_delay[START_DELAY-1]) begin
+    if (col_start[0]) begin
       col_step <= '0;
-      col_tag <= block_tag;
     end else if (col_active) begin
       col_step <= col_step + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_start[1]) begin
+      col_tag.seq <= block_tag.seq;
+    end
+    if (col_start[2]) begin
+      col_tag.size <= block_tag.size;
+      col_tag.slot <= block_tag.slot;
+      col_tag.bank <= block_tag.bank;
     end
   end
 
