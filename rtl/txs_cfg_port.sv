@@ -101,6 +101,7 @@ module txs_cfg_port
   logic busy;
   logic start;
   logic start_q;
+  logic exec_q;
   logic dropped;
   logic done;
 
@@ -114,8 +115,9 @@ module txs_cfg_port
   // decoded access, taken from the held fields
   logic                    capture_clk;
   logic                    op_we;
-  logic                    op_read;
+  logic [1:0]              op_read;
   logic [4:0]              op_setting;
+  logic [3:0]              op_setting_high;
   logic [7:0]              op_low;
   logic [7:0]              op_high;
   logic [RATE_ENTRY_W-1:0] op_rate_data [DATA_COPIES];
@@ -147,12 +149,16 @@ module txs_cfg_port
 
   always_ff @(posedge capture_clk) begin
     op_we <= field_we;
-    op_read <= ~field_we;
+    op_read <= {2{~field_we}};
     op_setting[0] <= setting_region & low_decode[ADDR_QSTEP[2:0]];
     op_setting[1] <= setting_region & low_decode[ADDR_QSCALE[2:0]];
     op_setting[2] <= setting_region & low_decode[ADDR_QROUND[2:0]];
     op_setting[3] <= setting_region & low_decode[ADDR_LAMBDA[2:0]];
     op_setting[4] <= setting_region & low_decode[ADDR_APPLY[2:0]];
+    op_setting_high[0] <= setting_region & low_decode[ADDR_QSTEP[2:0]];
+    op_setting_high[1] <= setting_region & low_decode[ADDR_QSCALE[2:0]];
+    op_setting_high[2] <= setting_region & low_decode[ADDR_QROUND[2:0]];
+    op_setting_high[3] <= setting_region & low_decode[ADDR_LAMBDA[2:0]];
     op_low <= low_decode;
     op_high <= high_decode;
     for (int c = 0; c < DATA_COPIES; c++) begin
@@ -162,7 +168,7 @@ module txs_cfg_port
   end
 
   assign op_apply = op_we & (op_setting == 5'b10000);
-  assign done = (start_q & ~op_apply) | (apply_req & apply_done);
+  assign done = (exec_q & ~op_apply) | (apply_req & apply_done);
 
   // access sequence; a request that fell while the core was busy gets no
   // acknowledge, so a new request raised after a register port reset is
@@ -171,11 +177,13 @@ module txs_cfg_port
     if (!core_rst_n[0]) begin
       busy <= 1'b0;
       start_q <= 1'b0;
+      exec_q <= 1'b0;
       dropped <= 1'b0;
       apply_req <= 1'b0;
       core_ack <= 1'b0;
     end else begin
       start_q <= start;
+      exec_q <= start_q;
 
       if (start) begin
         busy <= 1'b1;
@@ -184,7 +192,7 @@ module txs_cfg_port
         dropped <= 1'b1;
       end
 
-      if (start_q & op_apply) begin
+      if (exec_q & op_apply) begin
         apply_req <= 1'b1;
       end else if (apply_done) begin
         apply_req <= 1'b0;
@@ -203,19 +211,35 @@ module txs_cfg_port
     end
   end
 
+  // table entry selects, registered so that no decode register drives more
+  // than its eight selects
+  logic                    select_clk;
+  logic [RATE_ENTRIES-1:0] rate_select;
+
+  txs_clock_gate u_select_gate (
+    .clk(clk_core),
+    .enable(start_q),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int n = 0; n < RATE_ENTRIES; n++) begin
+      rate_select[n] <= op_high[n / 8] & op_low[n % 8];
+    end
+  end
+
   // shadow settings
   logic                    write_go;
-  logic [RATE_ENTRIES-1:0] rate_select;
   logic [RATE_ENTRY_W-1:0] rate [RATE_ENTRIES];
 
-  assign write_go = start_q & op_we;
+  assign write_go = exec_q & op_we;
 
   for (genvar n = 0; n < RATE_ENTRIES; n++) begin : g_rate
     logic                    entry_clk;
     logic                    entry_rst_n;
     logic [RATE_ENTRY_W-1:0] entry;
 
-    assign rate_select[n] = op_high[n / 8] & op_low[n % 8];
     assign entry_rst_n = core_rst_n[5 + n / 2];
 
     txs_clock_gate u_entry_gate (
@@ -302,30 +326,38 @@ module txs_cfg_port
     end
   end
 
-  // read data, zero for a write
+  // read data, zero for a write; the high byte has its own setting selects
+  localparam int BYTE_W = READ_W / 2;
+
   logic              rdata_core_clk;
   logic [READ_W-1:0] read_value;
+  logic [READ_W-1:0] setting_value [4];
+
+  assign setting_value[0] = READ_W'(shadow_qstep);
+  assign setting_value[1] = shadow_qscale;
+  assign setting_value[2] = READ_W'(shadow_qround);
+  assign setting_value[3] = shadow_lambda;
 
   always_comb begin
     read_value = '0;
     for (int n = 0; n < RATE_ENTRIES; n++) begin
       read_value[RATE_ENTRY_W-1:0] = read_value[RATE_ENTRY_W-1:0] | ({RATE_ENTRY_W{rate_select[n]}} & rate[n]);
     end
-    read_value = read_value | ({READ_W{op_setting[0]}} & READ_W'(shadow_qstep));
-    read_value = read_value | ({READ_W{op_setting[1]}} & READ_W'(shadow_qscale));
-    read_value = read_value | ({READ_W{op_setting[2]}} & READ_W'(shadow_qround));
-    read_value = read_value | ({READ_W{op_setting[3]}} & READ_W'(shadow_lambda));
+    for (int i = 0; i < 4; i++) begin
+      read_value[BYTE_W-1:0] = read_value[BYTE_W-1:0] | ({BYTE_W{op_setting[i]}} & setting_value[i][BYTE_W-1:0]);
+      read_value[READ_W-1:BYTE_W] = read_value[READ_W-1:BYTE_W] | ({BYTE_W{op_setting_high[i]}} & setting_value[i][READ_W-1:BYTE_W]);
+    end
   end
 
   txs_clock_gate u_rdata_core_gate (
     .clk(clk_core),
-    .enable(start_q),
+    .enable(exec_q),
     .test_enable(scan_en),
     .gated_clk(rdata_core_clk)
   );
 
   always_ff @(posedge rdata_core_clk) begin
-    core_rdata <= {READ_W{op_read}} & read_value;
+    core_rdata <= {{BYTE_W{op_read[1]}}, {BYTE_W{op_read[0]}}} & read_value;
   end
 
 endmodule

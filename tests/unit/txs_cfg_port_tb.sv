@@ -139,7 +139,7 @@ module txs_cfg_port_tb;
   int  apply_count = 0;
   bit  apply_pending = 0;
   int  apply_wait;
-  bit  apply_allowed = 0;
+  int  apply_credit = 0;
   logic [15:0] apply_snapshot [256];
 
   always @(negedge clk_core) begin
@@ -163,8 +163,10 @@ module txs_cfg_port_tb;
         apply_wait--;
       end
     end else if (apply_req) begin
-      if (!apply_allowed) begin
+      if (apply_credit == 0) begin
         fail("apply_req without a write to APPLY");
+      end else begin
+        apply_credit--;
       end
       apply_pending = 1;
       apply_wait = $urandom % 71;
@@ -215,7 +217,9 @@ module txs_cfg_port_tb;
     cfg_wdata = data;
     repeat ($urandom % 2) @(negedge clk_cfg);
     cfg_req = 1;
-    apply_allowed = we && addr == ADDR_APPLY;
+    if (we && addr == ADDR_APPLY) begin
+      apply_credit++;
+    end
     cycles = 0;
     while (!cfg_ack) begin
       @(negedge clk_cfg);
@@ -251,7 +255,9 @@ module txs_cfg_port_tb;
     while (cfg_ack) begin
       @(negedge clk_cfg);
     end
-    apply_allowed = 0;
+    // the core serves one access at a time, so any apply of an earlier
+    // access cut short by a reset has been issued by now
+    apply_credit = 0;
   endtask
 
   function automatic logic [7:0] random_addr();
