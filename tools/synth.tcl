@@ -26,15 +26,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -stages $out_dir/stages
 
 # reports
-puts "== results"
-report_results
-puts "== cells"
-report_cell_usage
-puts "== paths"
-report_checks -path_count 20 -format end
-report_checks -path_count 5
-puts "== estimate"
-report_estimate -path_count 4
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 20 -format end > $out_dir/paths.txt
+report_checks -path_count 5 >> $out_dir/paths.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 
 write_netlist $out_dir/txs.v
 write_register_record $out_dir/registers.tsv
