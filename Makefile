@@ -101,7 +101,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(THREADS) '$(SYNTH_LIBERTY)' '$(RTL_FILES)' \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@grep '\[FLOW-040\]' $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
 

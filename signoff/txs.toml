@@ -68,6 +68,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the 16 chains; the RTL leaves scan_in unread and ties scan_out low"
 
+# register port width
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are at most 16 bits wide, so the upper half of the write data is not read"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "reads return the 16-bit registers zero-extended to 32 bits"
+
 [power]
 workload = "test=workload"
 
