@@ -34,6 +34,8 @@ module txs_input
   logic [7:0]          number;
   logic [TIMER_W-1:0]  timer;
   logic [3:0]          reserved;
+  logic                freed;
+  logic [3:0]          held;
 
   logic       accept;
   logic       starts;
@@ -64,7 +66,9 @@ module txs_input
   assign reserves = starts & ~in_block;
   assign take_row = starts | continues;
 
-  // admission
+  // admission; a record taken at an edge is counted off a cycle later, so
+  // dec_ready reaches only res_ready and one register
+  assign held = reserved - {3'd0, freed};
   assign next_is_last = count == last_index;
   assign slot_open = timer >= TIMER_OPEN;
 
@@ -74,7 +78,7 @@ module txs_input
     end else if (in_block) begin
       ready_next = ~next_is_last | slot_open;
     end else begin
-      ready_next = (reserved != QUEUE_FULL) | record_taken;
+      ready_next = (held != QUEUE_FULL) | record_taken;
     end
   end
 
@@ -85,6 +89,7 @@ module txs_input
       number <= '0;
       timer <= TIMER_FULL;
       reserved <= '0;
+      freed <= 1'b0;
       row_valid <= 1'b0;
       block_valid <= 1'b0;
     end else begin
@@ -110,7 +115,8 @@ module txs_input
         timer <= timer + 1'b1;
       end
 
-      reserved <= reserved + {3'd0, reserves} - {3'd0, record_taken};
+      freed <= record_taken;
+      reserved <= held + {3'd0, reserves};
     end
   end
 
