@@ -349,6 +349,7 @@ module txs_tb;
     int matched;
     int latency;
     bit differ;
+    string message;
 
     actual = data;
     if (expected_queue.size() == 0) begin
@@ -395,16 +396,21 @@ module txs_tb;
       ambiguous_records++;
     end
     if (matched < 0) begin
-      fail($sformatf({"block %0d (size %0d, seq %0d) record mismatch\n  expected %s%s\n",
-                      "  actual   %s\n  survivor types %0d and %0d, scores %0d and %0d, ",
-                      "costs %0d and %0d\n%s"},
-                     entry.number, entry.block.size, entry.seq, record_text(first_trace.record),
-                     (high > low) ? $sformatf(" (or one of %0d later settings sets)", high - low) : "",
-                     record_text(actual), first_trace.survivor_type[0],
-                     first_trace.survivor_type[1],
-                     first_trace.score[first_trace.survivor_row[0]][first_trace.survivor_col[0]],
-                     first_trace.score[first_trace.survivor_row[1]][first_trace.survivor_col[1]],
-                     first_trace.cost[0], first_trace.cost[1], block_text(entry.block)));
+      message = $sformatf("block %0d (size %0d, seq %0d) record mismatch\n", entry.number,
+                          entry.block.size, entry.seq);
+      message = {message, $sformatf("  expected %s", record_text(first_trace.record))};
+      if (high > low) begin
+        message = {message, $sformatf(" (or one of %0d later settings sets)", high - low)};
+      end
+      message = {message, $sformatf("\n  actual   %s\n", record_text(actual))};
+      message = {message, $sformatf("  survivor types %0d and %0d, ",
+                                    first_trace.survivor_type[0], first_trace.survivor_type[1])};
+      message = {message, $sformatf("scores %0d and %0d, ",
+          first_trace.score[first_trace.survivor_row[0]][first_trace.survivor_col[0]],
+          first_trace.score[first_trace.survivor_row[1]][first_trace.survivor_col[1]])};
+      message = {message, $sformatf("costs %0d and %0d\n", first_trace.cost[0],
+                                    first_trace.cost[1])};
+      fail({message, block_text(entry.block)});
     end else begin
       if (matched > low) begin
         late_settings++;
