@@ -172,8 +172,9 @@ domain, and must be held for at least eight cycles of its clock.
   therefore performed again, in full, after the reset. An acknowledge
   presented before then may belong to a write that the reset then returns to
   its reset value.
-* The first ``clk_core`` cycle in which ``res_ready`` is high again, a
-  transfer can be accepted, and it is handled as after power-up.
+* ``res_ready`` rises again at the seventh ``clk_core`` edge after
+  ``rst_core_n`` rises (the fifth with ``test_mode`` at 1), and the first
+  transfer accepted after that is handled as after power-up.
 
 ``rst_cfg_n`` alone:
 
@@ -185,6 +186,12 @@ domain, and must be held for at least eight cycles of its clock.
 * ``cfg_rdata`` is not reset.
 
 Both resets may be asserted together, with the same results.
+
+After a reset, the register port takes a request that is already high at the
+eighth ``clk_cfg`` edge after the last rise of either reset pin (the sixth
+with ``test_mode`` at 1), and the access then runs as any other, so a read or
+a plain write to an idle core sees ``cfg_ack`` rise three or four
+``clk_cfg`` edges later.
 
 Test mode
 ---------

@@ -16,6 +16,13 @@ module txs_tb;
   localparam int RESET_ACCESS_BOUND = 24;
   localparam int ACCESS_LIMIT = 400;
   localparam int RESET_LOW_EDGE = 3;
+  localparam int CORE_RELEASE_EDGE = 7;
+  localparam int CFG_TAKE_EDGE = 8;
+  localparam int SYNC_STAGES = 2;
+  localparam int ACCESS_EDGES_MIN = 3;
+  localparam int ACCESS_EDGES_MAX = 4;
+  localparam real CFG_START = 1.371;
+  localparam real EDGE_CLEARANCE = 0.1;
   localparam int MAX_ERRORS = 8;
   localparam int WATCHDOG_CYCLES = 5000;
   localparam realtime RUN_LIMIT = 2.0e6;
@@ -86,7 +93,7 @@ module txs_tb;
 
   // clk_cfg starts at an odd phase to clk_core
   initial begin
-    #1.371;
+    #(CFG_START);
     forever begin
       #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
     end
@@ -177,6 +184,13 @@ module txs_tb;
   realtime core_rise_time = 0.0;
   bit hold_checkable = 0;
   bit power_up = 1;
+
+  // reset release, counted in edges of the domain's clock from the rise of the pin
+  bit core_release_open = 0;
+  int core_release_edges = 0;
+  int core_release_expected = 0;
+  int core_releases = 0;
+  int cfg_releases = 0;
 
   // register port tracking
   typedef enum int {CFG_RUNNING, CFG_RESET} cfg_state_t;
@@ -474,10 +488,14 @@ module txs_tb;
     shadow_at_fall = shadow;
     shadow = default_settings();
     shadow_unknown = 0;
+    core_release_open = 0;
   end
 
   always @(posedge rst_core_n) begin
     core_rise_time = $realtime;
+    core_release_open = 1;
+    core_release_edges = 0;
+    core_release_expected = CORE_RELEASE_EDGE - (test_mode ? SYNC_STAGES : 0);
   end
 
   always @(negedge rst_cfg_n) begin
@@ -524,6 +542,19 @@ module txs_tb;
     ready_out = dec_ready;
     data_out = dec_data;
     cycle++;
+
+    // res_ready rises at a fixed edge after rst_core_n rises
+    if (core_release_open) begin
+      core_release_edges++;
+      if (ready === 1'b1) begin
+        core_release_open = 0;
+        core_releases++;
+        if (core_release_edges - 1 != core_release_expected) begin
+          fail($sformatf("res_ready rose at clk_core edge %0d after rst_core_n rose, expected %0d",
+                         core_release_edges - 1, core_release_expected));
+        end
+      end
+    end
 
     // reset window
     checking = (core_state == CORE_RUNNING);
@@ -795,9 +826,12 @@ module txs_tb;
     int apply_index;
     int bound;
     int falling;
+    int take_edge;
     bit apply;
     bit before_reset;
     bit recent_reset;
+    bit at_release;
+    bit release_test_mode;
     longint expected;
     longint alternative;
     bit alternative_valid;
@@ -822,6 +856,8 @@ module txs_tb;
     core_resets_start = core_resets;
     cfg_resets_start = cfg_resets;
     start = $realtime;
+    at_release = immediate && rst_core_n === 1'b1 && rst_cfg_n === 1'b1;
+    release_test_mode = (test_mode === 1'b1);
     if (immediate) begin
       cfg_we = write;
       cfg_addr = address;
@@ -867,6 +903,18 @@ module txs_tb;
       end
     end
     rdata = cfg_rdata;
+
+    // a request raised as the later reset pin rises is taken at a fixed clk_cfg edge
+    if (at_release && core_resets == core_resets_start && cfg_resets == cfg_resets_start
+        && (start == core_rise_time || start == cfg_rise_time)) begin
+      take_edge = CFG_TAKE_EDGE - (release_test_mode ? SYNC_STAGES : 0);
+      cfg_releases++;
+      if (waited - 1 < take_edge + ACCESS_EDGES_MIN
+          || waited - 1 > take_edge + ACCESS_EDGES_MAX) begin
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d after a reset pin rose, expected %0d or %0d",
+                       waited - 1, take_edge + ACCESS_EDGES_MIN, take_edge + ACCESS_EDGES_MAX));
+      end
+    end
 
     // time to acknowledge
     reference = start;
@@ -1063,6 +1111,17 @@ module txs_tb;
     end
   endtask
 
+  // rst_core_n also enters a clk_cfg synchronizer, so its release is moved off a clk_cfg
+  // edge to keep the edge counts exact
+  task automatic clear_of_cfg_edge();
+    real offset;
+    offset = $realtime - CFG_START - CFG_PERIOD / 2.0;
+    offset = offset - CFG_PERIOD * $floor(offset / CFG_PERIOD);
+    if (offset < EDGE_CLEARANCE || offset > CFG_PERIOD - EDGE_CLEARANCE) begin
+      #(2.0 * EDGE_CLEARANCE);
+    end
+  endtask
+
   task automatic core_reset_pulse(int cycles, real phase);
     #(phase * period_ns);
     rst_core_n = 1'b0;
@@ -1070,6 +1129,7 @@ module txs_tb;
       @(posedge clk_core);
     end
     #(phase * period_ns);
+    clear_of_cfg_edge();
     rst_core_n = 1'b1;
   endtask
 
@@ -1337,6 +1397,41 @@ module txs_tb;
     cfg_read(8'h00);
     traffic(6, 0);
     drain();
+
+    // test mode with each reset pin released last, then functional mode again; test_mode
+    // changes only while both resets are low
+    for (int step = 0; step < 3; step++) begin
+      wait_core(4);
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      wait_cfg(2);
+      #(0.3 * CFG_PERIOD);
+      test_mode = (step < 2);
+      wait_cfg(8);
+      if (step == 1) begin
+        @(negedge clk_core);
+        clear_of_cfg_edge();
+        rst_core_n = 1'b1;
+        wait_cfg(2);
+        #(0.4 * CFG_PERIOD);
+        rst_cfg_n = 1'b1;
+      end else begin
+        #(0.4 * CFG_PERIOD);
+        rst_cfg_n = 1'b1;
+        wait_cfg(2);
+        @(negedge clk_core);
+        clear_of_cfg_edge();
+        rst_core_n = 1'b1;
+      end
+      cfg_access(0, 8'h00, 0, 0, 1, done, rdata, waited);
+      wait_running();
+      apply_settings(random_settings(), 4);
+      traffic(6, 0);
+      drain();
+    end
+    if (cfg_releases < 4) begin
+      fail($sformatf("core reset run timed %0d register accesses at a release", cfg_releases));
+    end
   endtask
 
   task automatic run_cfg_reset();
@@ -1402,6 +1497,9 @@ module txs_tb;
       end
     join
     drain();
+    if (cfg_releases < 5) begin
+      fail($sformatf("register port reset run timed %0d accesses at a release", cfg_releases));
+    end
   endtask
 
   task automatic run_short_core_reset();
@@ -1614,6 +1712,7 @@ module txs_tb;
     rst_cfg_n = 1'b1;
     @(posedge clk_core);
     #(0.3 * period_ns);
+    clear_of_cfg_edge();
     rst_core_n = 1'b1;
     wait_running();
     power_up = 0;
@@ -1643,6 +1742,8 @@ module txs_tb;
              longest_access, longest_apply);
     $display("score ties %0d, cost ties %0d, saturated rows %0d, saturated costs %0d, clamps %0d",
              score_ties, cost_ties, row_saturations, cost_saturations, error_clamps);
+    $display("reset releases timed: %0d at res_ready, %0d at cfg_ack", core_releases,
+             cfg_releases);
     if (records == 0) begin
       fail("no record was checked");
     end
