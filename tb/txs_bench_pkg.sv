@@ -101,4 +101,25 @@ package txs_bench_pkg;
     return settings;
   endfunction
 
+  // rate table entries read for the survivors of one search
+  function automatic logic [63:0] rate_entries_read(block_t block, trace_t trace,
+                                                    settings_t settings);
+    /* verilator no_inline_task */
+    logic [63:0] entries;
+    longint magnitude_value;
+    longint level;
+    entries = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 0; m < block_height(block.size); m++) begin
+        for (int k = 0; k < block_width(block.size); k++) begin
+          magnitude_value
+              = magnitude(trace.coef[trace.survivor_row[s]][trace.survivor_col[s]][m][k]);
+          level = ((magnitude_value + settings.qround) * settings.qscale) >> 16;
+          entries[(level > 63) ? 63 : int'(level)] = 1'b1;
+        end
+      end
+    end
+    return entries;
+  endfunction
+
 endpackage

@@ -25,6 +25,7 @@ module txs_tb;
   localparam real EDGE_CLEARANCE = 0.1;
   localparam int MAX_ERRORS = 8;
   localparam int WATCHDOG_CYCLES = 5000;
+  localparam int RATE_BATCHES = 8;
   localparam realtime RUN_LIMIT = 2.0e6;
 
   // ports
@@ -232,6 +233,8 @@ module txs_tb;
   int row_saturations = 0;
   int cost_saturations = 0;
   int error_clamps = 0;
+  bit rate_tracking = 0;
+  logic [63:0] rate_reached = '0;
 
   // register map
   function automatic longint register_value(settings_t settings, logic [7:0] address);
@@ -399,6 +402,9 @@ module txs_tb;
       end
       if (matched < 0 && trace.record == actual) begin
         matched = v;
+        if (rate_tracking) begin
+          rate_reached |= rate_entries_read(entry.block, trace, versions[v].settings);
+        end
         score_ties += trace.score_tie;
         cost_ties += trace.cost_tie;
         row_saturations += trace.row_saturations;
@@ -1266,6 +1272,50 @@ module txs_tb;
     drain();
     if (ambiguous_records == 0 || applies < 10) begin
       fail("settings run did not exercise changing settings");
+    end
+
+    run_rate_table();
+  endtask
+
+  // QSTEP 1, QSCALE 65535 and QROUND 1 make every level equal to its magnitude and every
+  // distortion zero, so each cost is the bit count and every rate entry that a survivor's
+  // coefficient reaches shows in the record; each pass writes values unlike the last ones
+  task automatic run_rate_table();
+    settings_t settings;
+    int waited;
+    int batches;
+
+    settings = default_settings();
+    settings.qstep = 1;
+    settings.qscale = 65535;
+    settings.qround = 1;
+    settings.lambda = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 64; n++) begin
+        settings.rate[n] = ((37 * n + 101) % 256) ^ ((pass == 1) ? 255 : 0);
+      end
+      write_settings(settings, 64);
+      for (int n = 0; n < 64; n++) begin
+        cfg_read(8'h40 + 8'(n));
+      end
+      cfg_apply(waited);
+
+      rate_reached = '0;
+      rate_tracking = 1;
+      batches = 0;
+      while (!(&rate_reached) && batches < RATE_BATCHES) begin
+        for (int b = 0; b < 16; b++) begin
+          send_block(make_block($urandom_range(3), PATTERN_TYPICAL), 0);
+        end
+        drain();
+        batches++;
+      end
+      rate_tracking = 0;
+      $display("rate table pass %0d: %0d of 64 entries reached in %0d blocks", pass,
+               $countones(rate_reached), 16 * batches);
+      if (!(&rate_reached)) begin
+        fail($sformatf("rate table pass %0d reached only entries %016h", pass, rate_reached));
+      end
     end
   endtask
 
