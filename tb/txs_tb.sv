@@ -26,6 +26,8 @@ module txs_tb;
   localparam int MAX_ERRORS = 8;
   localparam int WATCHDOG_CYCLES = 5000;
   localparam int RATE_BATCHES = 8;
+  localparam int SWEEP_ROUNDS = 2;
+  localparam int SWEEP_TRIES = 400;
   localparam realtime RUN_LIMIT = 2.0e6;
 
   // ports
@@ -1275,6 +1277,7 @@ module txs_tb;
     end
 
     run_rate_table();
+    run_apply_sweep();
   endtask
 
   // QSTEP 1, QSCALE 65535 and QROUND 1 make every level equal to its magnitude and every
@@ -1317,6 +1320,80 @@ module txs_tb;
         fail($sformatf("rate table pass %0d reached only entries %016h", pass, rate_reached));
       end
     end
+  endtask
+
+  // APPLY requests taken at every clk_core phase of the slot, in each round, while blocks come
+  // back to back; the two sets differ in every scalar, so a block that mixes them matches
+  // neither
+  task automatic run_apply_sweep();
+    settings_t sets [2];
+    logic [SLOT-1:0] swept;
+    bit stop;
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    int index;
+    int phase;
+    int tries;
+    int requests;
+    longint edges;
+    realtime edge_time;
+
+    sets[0] = default_settings();
+    sets[1] = default_settings();
+    sets[1].qstep = 6;
+    sets[1].qscale = 10923;
+    sets[1].qround = 2;
+    sets[1].lambda = 900;
+    apply_settings(sets[0], 0);
+    index = 0;
+    requests = 0;
+    stop = 0;
+    fork
+      begin
+        while (!stop) begin
+          send_block(make_block(3, PATTERN_UNIFORM), 0);
+          while (send_queue.size() > 16 && !stop) begin
+            @(negedge clk_core);
+          end
+        end
+      end
+      begin
+        wait_core(4 * SLOT);
+        for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+          swept = '0;
+          while (!(&swept)) begin
+            index = 1 - index;
+            write_settings(sets[index], 0);
+
+            // raise the request between clock edges, once the next clk_cfg edge falls on a
+            // phase that this round has not taken yet
+            tries = 0;
+            do begin
+              @(posedge clk_cfg);
+              edge_time = $realtime;
+              #(1.0);
+              @(negedge clk_core);
+              edges = longint'($floor((edge_time + CFG_PERIOD - core_low) / period_ns))
+                    - longint'($floor(($realtime - core_low) / period_ns));
+              phase = int'((cycle + edges - last_cycle) % SLOT);
+              tries++;
+              if (tries > SWEEP_TRIES) begin
+                fail($sformatf("APPLY sweep found no clk_cfg edge at phases %08h", ~swept));
+                finish_run();
+              end
+            end while (swept[phase]);
+            swept[phase] = 1'b1;
+            cfg_access(1, 8'h04, 0, 0, 1, done, rdata, waited);
+            requests++;
+          end
+        end
+        stop = 1;
+      end
+    join
+    drain();
+    $display("APPLY sweep: %0d requests over %0d rounds of %0d phases", requests, SWEEP_ROUNDS,
+             SLOT);
   endtask
 
   task automatic run_apply_idle();
