@@ -5,6 +5,7 @@ source $flow_root/[flow_env FLOW_DESIGN txs]/setup.tcl
 
 load_stage place
 source $flow_root/$design/clock.tcl
+source $flow_root/$design/scan_reorder.tcl
 detailed_placement
 
 # port budgets follow the tree, so the constraints are read again with it
@@ -12,6 +13,10 @@ read_constraints 1
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/clock.rpt
 report_clock_latency >> $stage_dir/clock.rpt
+foreach bank [instances_of is_bank] {
+  report_checks -path_delay min -to [get_pins [get_full_name [sta::db_to_sta_inst $bank]]/addr_in[0]] \
+    -format full_clock_expanded >> $stage_dir/clock.rpt
+}
 source $flow_root/$design/eco.tcl
 detailed_placement
 check_placement

@@ -53,10 +53,9 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# each bank clock pin gets a buffer of its own beside the nearest leaf
-# buffer, fed from the same net, so the bank is clocked one cell earlier than
-# the registers next to it; its inputs need 50 ps of hold and its read path
-# has time to spare
+# each bank clock pin gets a buffer of its own, fed from the tree some levels
+# above the nearest leaf, so the bank is clocked ahead of the registers next
+# to it. its inputs need 50 ps of hold and its read path has time to spare
 dict for {bank net} $bank_clock_nets {
   set pin [$bank findITerm clk]
   set box [$pin getBBox]
@@ -78,8 +77,17 @@ dict for {bank net} $bank_clock_nets {
     continue
   }
   set feed [[lindex [signal_inputs $nearest] 0] getNet]
+  set template $nearest
+  for {set level 1} {$level < $bank_clock_lead} {incr level} {
+    set driver [net_driver $feed]
+    if {$driver eq "NULL" || [is_port $driver]
+        || [[[$driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+      break
+    }
+    set feed [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+  }
   set name "[string map {\\ {} [ _ ] _ . _} [$bank getName]]_clock"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [$template getMaster] ${name}_buffer]
   set bank_net [odb::dbNet_create $block $name]
   $bank_net setSigType CLOCK
   [lindex [signal_inputs $buffer] 0] connect $feed
@@ -96,5 +104,5 @@ dict for {bank net} $bank_clock_nets {
   }
   $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
   $buffer setPlacementStatus PLACED
-  puts "clock: [$bank getName] fed beside [$nearest getName] from [$feed getName]"
+  puts "clock: [$bank getName] fed from [$feed getName], $level levels above the leaf [$nearest getName]"
 }

@@ -76,7 +76,7 @@ set scan_enable_port scan_en
 set place_density 0.62
 set max_utilization 0.68
 set setup_margin 0.0
-set hold_margin 5.0
+set hold_margin 10.0
 set fast_flavour ASAP7_75t_SL
 set slow_flavour ASAP7_75t_L
 set fast_share 0.24
@@ -88,7 +88,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_insertion_target 350.0
 set clock_skew_target 80.0
-set bank_hold_margin 50.0
+set bank_clock_lead 2
 
 # routing
 set route_adjustment 0.25
