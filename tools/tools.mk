@@ -5,6 +5,11 @@ LINT_CMD = gatesyn lint --top $(TOP) --rules chip --portable --threads $(THREADS
 
 # simulator
 SIM_BUILD_CMD = poppy verilate --binary --timing --build-jobs $(THREADS) -Wno-fatal
+# four states, compiled and run in one step
+# runs from an unknown start drop the RTL's assertions, which fail on the
+# unknowns that the unreset datapath holds
+SIM_RUN_CMD = poppy sim --threads $(THREADS) --build-threads $(THREADS)
+SIM_NO_ASSERT = --no-assert
 
 # equivalence
 EQUIV_CMD = tools/equiv.sh
