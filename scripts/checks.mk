@@ -1,0 +1,71 @@
+# own checks of the targets that sign-off does not measure, each with a bad
+# input in tests/cases that it must fail on; they read the newest layout
+# under $(BUILD) and never rebuild it
+REPORT_DIR := build/rp
+REPORT_THREADS := 4
+REPORT_LIBERTY = $(call cell_libs,LVT SLVT RVT)
+REPORT_TARGETS :=
+OWN_CHECKS += reports
+
+# run a check into its log and show the lines it prints itself; a third
+# argument names a line that the log must hold
+define run_check
+@mkdir -p $(dir $(2))
+@( $(1) ) > $(2) 2>&1; status=$$?; \
+  grep -vE '^\[(INFO|WARNING) |: warning: |^$$' $(2); \
+  $(if $(3),grep -q '$(3)' $(2) || { echo "no '$(3)' in $(2)"; status=1; };) \
+  echo "log: $(2)"; exit $$status
+endef
+
+# a bad input must fail, and on the named check
+define expect_failure
+@mkdir -p $(REPORT_DIR)/cases
+@( $(1) ) > $(REPORT_DIR)/cases/$(2).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] $(if $(4),&& grep -q '$(4)' $(REPORT_DIR)/cases/$(2).log); then \
+    echo "$(2): a bad input passed ($(REPORT_DIR)/cases/$(2).log)"; exit 1; fi; \
+  if grep -E '$(3)' $(REPORT_DIR)/cases/$(2).log; then echo "$(2): failed as expected"; \
+  else echo "$(2): failed without '$(3)' ($(REPORT_DIR)/cases/$(2).log)"; exit 1; fi
+endef
+
+# scan shift through every chain of the final netlist, or the placed one
+SCAN_DIR = $(REPORT_DIR)/scan
+SCAN_NETLIST = $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(BUILD)/place/$(TOP).v)
+BANK_MASTER := fakeram7_64x256
+scan_models = python3 scripts/cell_models.py $(1) $(SCAN_DIR)/$(2)cells.v $(REPORT_LIBERTY) --skip $(BANK_MASTER)
+scan_chains = python3 scripts/scan_chains.py $(1) $(SCAN_DIR)/$(2)txs_scan_chains_pkg.sv $(REPORT_LIBERTY)
+scan_run = $(SIM_RUN_CMD) --top-module txs_scan_tb $(SCAN_DIR)/$(2)cells.v $(BANK_MODEL) $(1) \
+  $(SCAN_DIR)/$(2)txs_scan_chains_pkg.sv tb/txs_scan_tb.sv
+REPORT_TARGETS += scan-shift
+
+scan-shift:
+	@echo "netlist: $(SCAN_NETLIST)"
+	$(call run_check,$(call scan_models,$(SCAN_NETLIST)),$(SCAN_DIR)/models.log)
+	$(call run_check,$(call scan_chains,$(SCAN_NETLIST)),$(SCAN_DIR)/chains.log)
+	$(call run_check,$(call scan_run,$(SCAN_NETLIST)),$(SCAN_DIR)/shift.log,^SCAN PASS)
+
+scan-shift-case:
+	@mkdir -p $(SCAN_DIR)
+	$(call expect_failure,$(call scan_models,tests/cases/scan_gate_closed.v,case_) \
+	  && $(call scan_chains,tests/cases/scan_gate_closed.v,case_) \
+	  && $(call scan_run,tests/cases/scan_gate_closed.v,case_),scan_shift,SCAN FAIL,^SCAN PASS)
+
+# every check, and every bad input, carrying on past a failure
+REPORT_CASES := $(addsuffix -case,$(REPORT_TARGETS))
+.PHONY: reports reports-cases $(REPORT_TARGETS) $(REPORT_CASES)
+$(REPORT_TARGETS) $(REPORT_CASES): THREADS = $(REPORT_THREADS)
+
+reports:
+	@failed=""; \
+	for target in $(REPORT_TARGETS); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi; \
+	echo "reports: all passed"
+
+reports-cases:
+	@failed=""; \
+	for target in $(REPORT_CASES); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "cases that did not fail as expected:$$failed"; exit 1; fi; \
+	echo "reports-cases: every bad input failed"
