@@ -146,3 +146,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/checks.mk
