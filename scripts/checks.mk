@@ -49,6 +49,18 @@ scan-shift-case:
 	  && $(call scan_chains,tests/cases/scan_gate_closed.v,case_) \
 	  && $(call scan_run,tests/cases/scan_gate_closed.v,case_),scan_shift,SCAN FAIL,^SCAN PASS)
 
+# four-state RTL run from an unknown start, with no unknown control output
+# after reset
+XPROP_DIR = $(REPORT_DIR)/xprop
+xprop_run = $(SIM_RUN_CMD) $(SIM_NO_ASSERT) --top-module txs_xprop_tb $(1) tb/txs_xprop_tb.sv
+REPORT_TARGETS += xprop
+
+xprop:
+	$(call run_check,$(call xprop_run,$(SIM_MODELS) $(BANK_MODEL) $(RTL_FILES)),$(XPROP_DIR)/xprop.log,^XPROP PASS)
+
+xprop-case:
+	$(call expect_failure,$(call xprop_run,tests/cases/xprop_unreset.sv),xprop,XPROP FAIL: a control output,^XPROP PASS)
+
 # every check, and every bad input, carrying on past a failure
 REPORT_CASES := $(addsuffix -case,$(REPORT_TARGETS))
 .PHONY: reports reports-cases $(REPORT_TARGETS) $(REPORT_CASES)
