@@ -61,6 +61,16 @@ xprop:
 xprop-case:
 	$(call expect_failure,$(call xprop_run,tests/cases/xprop_unreset.sv),xprop,XPROP FAIL: a control output,^XPROP PASS)
 
+# bench figures against the specification at the package's lane count
+REPORT_BENCH_LOG = $(SIM_DIR)/test_workload.log
+REPORT_TARGETS += report-latency
+
+report-latency:
+	$(call run_check,python3 scripts/report_latency.py $(REPORT_BENCH_LOG) rtl/txs_pkg.sv,$(REPORT_DIR)/latency.log)
+
+report-latency-case:
+	$(call expect_failure,python3 scripts/report_latency.py tests/cases/bench_latency_bad.log rtl/txs_pkg.sv,latency,^FAIL  (interval|latency))
+
 # every check, and every bad input, carrying on past a failure
 REPORT_CASES := $(addsuffix -case,$(REPORT_TARGETS))
 .PHONY: reports reports-cases $(REPORT_TARGETS) $(REPORT_CASES)
