@@ -152,6 +152,10 @@ module txs_tb;
   int version_floor = 0;
   settings_t shadow;
   settings_t shadow_at_fall;
+  bit unknown_at_fall = 0;
+  logic [7:0] unknown_address_at_fall;
+  longint unknown_value_at_fall;
+  int reads_before_reset = 0;
   bit shadow_unknown = 0;
   logic [7:0] unknown_address;
   longint unknown_value;
@@ -494,6 +498,9 @@ module txs_tb;
     core_fall_time = $realtime;
     hold_checkable = 0;
     shadow_at_fall = shadow;
+    unknown_at_fall = shadow_unknown;
+    unknown_address_at_fall = unknown_address;
+    unknown_value_at_fall = unknown_value;
     shadow = default_settings();
     shadow_unknown = 0;
     core_release_open = 0;
@@ -973,23 +980,33 @@ module txs_tb;
         end
       end
     end else begin
-      expected = register_value(shadow, address);
       alternative_valid = 0;
       if (before_reset) begin
-        alternative = register_value(shadow_at_fall, address);
-        alternative_valid = 1;
-      end else if (shadow_unknown && address == unknown_address) begin
-        written = shadow;
-        register_write(written, address, unknown_value);
-        alternative = register_value(written, address);
-        alternative_valid = 1;
+        // no access is performed while the core is in reset, so a read acknowledged this
+        // early was performed before it and returns the value at the fall
+        reads_before_reset++;
+        expected = register_value(shadow_at_fall, address);
+        if (unknown_at_fall && address == unknown_address_at_fall) begin
+          written = shadow_at_fall;
+          register_write(written, address, unknown_value_at_fall);
+          alternative = register_value(written, address);
+          alternative_valid = 1;
+        end
+      end else begin
+        expected = register_value(shadow, address);
+        if (shadow_unknown && address == unknown_address) begin
+          written = shadow;
+          register_write(written, address, unknown_value);
+          alternative = register_value(written, address);
+          alternative_valid = 1;
+        end
       end
       if (rdata === 32'(expected)) begin
-        if (shadow_unknown && address == unknown_address) begin
+        if (!before_reset && shadow_unknown && address == unknown_address) begin
           shadow_unknown = 0;
         end
       end else if (alternative_valid && rdata === 32'(alternative)) begin
-        if (shadow_unknown && address == unknown_address) begin
+        if (!before_reset && shadow_unknown && address == unknown_address) begin
           register_write(shadow, address, unknown_value);
           shadow_unknown = 0;
         end
@@ -1650,6 +1667,24 @@ module txs_tb;
       traffic(1, 0);
     end
 
+    // the same sweep across a read of a value unlike the reset value
+    for (int offset = 0; offset < 28; offset++) begin
+      cfg_write(8'h03, 4000 + offset);
+      fork
+        cfg_read(8'h03);
+        begin
+          @(posedge cfg_req);
+          #(offset * period_ns);
+          @(posedge clk_core);
+          core_reset_pulse(8, 0.12);
+        end
+      join
+      wait_running();
+    end
+    if (reads_before_reset == 0) begin
+      fail("no read was acknowledged between a core reset and its blocking of cfg_ack");
+    end
+
     // a rate entry, then a block that shows which value took
     cfg_write(8'h40, 8'h11);
     fork
@@ -1871,6 +1906,7 @@ module txs_tb;
              score_ties, cost_ties, row_saturations, cost_saturations, error_clamps);
     $display("reset releases timed: %0d at res_ready, %0d at cfg_ack", core_releases,
              cfg_releases);
+    $display("reads acknowledged as a core reset began %0d", reads_before_reset);
     if (records == 0) begin
       fail("no record was checked");
     end
