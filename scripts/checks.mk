@@ -1,14 +1,14 @@
 # own checks of the targets that sign-off does not measure, each with a bad
-# input in tests/cases that it must fail on; they read the newest layout
-# under $(BUILD) and never rebuild it
+# input in tests/cases that it must fail on
+# they read the newest layout under $(BUILD) and never rebuild it
 REPORT_DIR := build/rp
 REPORT_THREADS := 4
 REPORT_LIBERTY = $(call cell_libs,LVT SLVT RVT)
 REPORT_TARGETS :=
 OWN_CHECKS += reports
 
-# run a check into its log and show the lines it prints itself; a third
-# argument names a line that the log must hold
+# run a check into its log and show the lines it prints itself, with a
+# third argument naming a line that the log must hold
 define run_check
 @mkdir -p $(dir $(2))
 @( $(1) ) > $(2) 2>&1; status=$$?; \
@@ -70,6 +70,36 @@ report-latency:
 
 report-latency-case:
 	$(call expect_failure,python3 scripts/report_latency.py tests/cases/bench_latency_bad.log rtl/txs_pkg.sv,latency,^FAIL  (interval|latency))
+
+# layout reports, each script in a session of its own with its inputs in
+# the environment
+REPORT_PLACED_DEF = $(BUILD)/place/$(TOP).def
+REPORT_FINAL_DEF = $(BUILD)/final/$(TOP).def
+REPORT_FINAL_SPEF = $(BUILD)/final/$(TOP).spef
+REPORT_FINAL = REPORT_DEF=$(REPORT_FINAL_DEF) REPORT_SPEF=$(REPORT_FINAL_SPEF) REPORT_SDC=$(SDC_FUNC)
+BAD_LAYOUT = REPORT_DEF=tests/cases/report_bad.def REPORT_SDC=tests/cases/report_bad.sdc
+layout_report = mkdir -p $(REPORT_DIR) && FLOW_BUILD=$(REPORT_DIR) FLOW_THREADS=$(REPORT_THREADS) $(2) \
+  $(VIEW_CMD) scripts/$(1).tcl
+REPORT_TARGETS += report-slvt report-fanout report-utilization
+
+report-slvt:
+	$(call run_check,$(call layout_report,report_slvt,$(REPORT_FINAL)),$(REPORT_DIR)/slvt.log)
+
+report-slvt-case:
+	$(call expect_failure,$(call layout_report,report_slvt,$(BAD_LAYOUT)),slvt,^FAIL  slvt/share)
+
+report-fanout:
+	$(call run_check,$(call layout_report,report_fanout,$(REPORT_FINAL)),$(REPORT_DIR)/fanout.log)
+
+report-fanout-case:
+	$(call expect_failure,$(call layout_report,report_fanout,$(BAD_LAYOUT)),fanout,^FAIL  fanout/registers)
+
+report-utilization:
+	$(call run_check,$(call layout_report,report_utilization,REPORT_STAGE=place REPORT_DEF=$(REPORT_PLACED_DEF)),$(REPORT_DIR)/utilization_place.log)
+	$(call run_check,$(call layout_report,report_utilization,REPORT_STAGE=final REPORT_DEF=$(REPORT_FINAL_DEF)),$(REPORT_DIR)/utilization_final.log)
+
+report-utilization-case:
+	$(call expect_failure,$(call layout_report,report_utilization,REPORT_STAGE=place $(BAD_LAYOUT)),utilization,^FAIL  utilization/start)
 
 # every check, and every bad input, carrying on past a failure
 REPORT_CASES := $(addsuffix -case,$(REPORT_TARGETS))

@@ -1,0 +1,89 @@
+source [file join [file dirname [info script]] report_common.tcl]
+
+set def [required_file REPORT_DEF]
+read_slow_libraries
+set block [read_layout $def]
+set limit 24
+
+# buffers and inverters, as Liberty marks them, are looked through
+set repeaters [dict create]
+foreach cell [get_lib_cells */*] {
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    dict set repeaters [get_name $cell] 1
+  }
+}
+puts "read  [dict size $repeaters] buffer and inverter masters from Liberty"
+
+# the loads behind a net are input pins of anything but a repeater, and ports
+proc count_loads {net visited} {
+  upvar $visited seen
+  set loads 0
+  set scan 0
+  if {$net eq "NULL" || [info exists seen($net)]} {
+    return [list 0 0]
+  }
+  set seen($net) 1
+  incr loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::repeaters [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lassign [count_loads [$output getNet] seen] more more_scan
+          incr loads $more
+          incr scan $more_scan
+        }
+      }
+    } else {
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        incr scan
+      }
+    }
+  }
+  return [list $loads $scan]
+}
+
+set results {}
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [is_clock_gate $master] || [$master isBlock]} {
+    continue
+  }
+  incr registers
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    unset -nocomplain seen
+    lassign [count_loads [$iterm getNet] seen] loads scan
+    set name [string map {\\ {}} [$inst getName]]
+    lappend results [list $name/[[$iterm getMTerm] getName] $loads $scan]
+  }
+}
+if {$registers == 0} {
+  report_fail fanout/registers "no register found in the layout"
+  report_end "fanout"
+}
+
+set results [lsort -integer -decreasing -index 1 $results]
+puts "$registers registers, [llength $results] register outputs"
+puts "loads  scan  register output (worst 20, counted through buffers and inverters)"
+foreach item [lrange $results 0 19] {
+  lassign $item name loads scan
+  puts [format "%5d  %4d  %s" $loads $scan $name]
+}
+set over 0
+foreach item $results {
+  if {[lindex $item 1] > $limit} {
+    incr over
+  }
+}
+report_check fanout/registers [expr {$over == 0}] \
+  "$over register outputs over $limit loads, the largest [lindex $results 0 1]"
+
+report_end "fanout at [flow_env REPORT_STAGE final]"
