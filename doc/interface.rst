@@ -172,8 +172,8 @@ domain, and must be held for at least eight cycles of its clock.
   therefore performed again, in full, after the reset. An acknowledge
   presented before then may belong to a write that the reset then returns to
   its reset value.
-* ``res_ready`` rises again at the seventh ``clk_core`` edge after
-  ``rst_core_n`` rises (the fifth with ``test_mode`` at 1), and the first
+* ``res_ready`` rises again at the ninth ``clk_core`` edge after
+  ``rst_core_n`` rises (the seventh with ``test_mode`` at 1), and the first
   transfer accepted after that is handled as after power-up.
 
 ``rst_cfg_n`` alone:
@@ -188,7 +188,7 @@ domain, and must be held for at least eight cycles of its clock.
 Both resets may be asserted together, with the same results.
 
 After a reset, the register port takes a request that is already high at the
-eighth ``clk_cfg`` edge after the last rise of either reset pin (the sixth
+tenth ``clk_cfg`` edge after the last rise of either reset pin (the eighth
 with ``test_mode`` at 1), and the access then runs as any other, so a read or
 a plain write to an idle core sees ``cfg_ack`` rise three or four
 ``clk_cfg`` edges later.

@@ -21,9 +21,7 @@ module txs_reset_ctrl #(
   logic                  core_hold1;
   logic                  core_hold2;
   logic [CORE_ROOTS-1:0] core_root_n;
-  logic                  core_tail1_n;
-  logic                  core_tail2_n;
-  logic                  core_tail3_n;
+  logic [4:0]            core_tail_n;
 
   txs_reset_sync u_core_sync (
     .clk(clk_core),
@@ -32,29 +30,30 @@ module txs_reset_ctrl #(
     .rst_sync_n(core_sync_n)
   );
 
-  // handshake blocking
+  // two plain flops after the synchronizer; its output falls between
+  // edges, so only the first of them samples it and feeds the second alone
   always_ff @(posedge clk_core) begin
-    core_hold1 <= ~core_sync_n;
-    core_hold2 <= core_hold1 | ~core_tail3_n;
+    core_hold1 <= core_sync_n;
+    core_hold2 <= core_hold1;
   end
 
-  assign core_block = core_hold2;
+  // handshake blocking
+  assign core_block = ~core_hold2 | ~core_tail_n[4];
 
   // reset tree
   always_ff @(posedge clk_core) begin
-    core_root_n <= {CORE_ROOTS{core_sync_n}};
+    core_root_n <= {CORE_ROOTS{core_hold2}};
     for (int i = 0; i < CORE_COPIES; i++) begin
       core_rst_n[i] <= core_root_n[i / LEAVES_PER_ROOT];
     end
   end
 
-  // the tail runs two levels below the leaves and holds the handshake
-  // outputs blocked that much longer, so a unit may add two levels of its
-  // own copies under its leaf
+  // the tail keeps the handshake outputs blocked until one edge after a
+  // unit's second level of its own copies under its leaf has left reset;
+  // it clears at once with the second flop, so that a reset shorter than
+  // the tree leaves no gap
   always_ff @(posedge clk_core) begin
-    core_tail1_n <= core_root_n[0];
-    core_tail2_n <= core_tail1_n;
-    core_tail3_n <= core_tail2_n;
+    core_tail_n <= {core_tail_n[3:0], core_hold2} & {5{core_hold2}};
   end
 
   // register port domain, reset by either pin
@@ -64,8 +63,7 @@ module txs_reset_ctrl #(
   logic cfg_hold1;
   logic cfg_hold2;
   logic cfg_root_n;
-  logic cfg_tail1_n;
-  logic cfg_tail2_n;
+  logic [3:0] cfg_tail_n;
 
   txs_reset_sync u_cfg_sync (
     .clk(clk_cfg),
@@ -84,17 +82,16 @@ module txs_reset_ctrl #(
   assign cfg_any_n = cfg_sync_n & core_cfg_sync_n;
 
   always_ff @(posedge clk_cfg) begin
-    cfg_hold1 <= ~cfg_any_n;
-    cfg_hold2 <= cfg_hold1 | ~cfg_tail2_n;
+    cfg_hold1 <= cfg_any_n;
+    cfg_hold2 <= cfg_hold1;
   end
 
-  assign cfg_block = cfg_hold2;
+  assign cfg_block = ~cfg_hold2 | ~cfg_tail_n[3];
 
   always_ff @(posedge clk_cfg) begin
-    cfg_root_n <= cfg_any_n;
+    cfg_root_n <= cfg_hold2;
     cfg_rst_n <= {CFG_COPIES{cfg_root_n}};
-    cfg_tail1_n <= cfg_root_n;
-    cfg_tail2_n <= cfg_tail1_n;
+    cfg_tail_n <= {cfg_tail_n[2:0], cfg_hold2} & {4{cfg_hold2}};
   end
 
 endmodule
