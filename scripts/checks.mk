@@ -80,7 +80,7 @@ REPORT_FINAL = REPORT_DEF=$(REPORT_FINAL_DEF) REPORT_SPEF=$(REPORT_FINAL_SPEF) R
 BAD_LAYOUT = REPORT_DEF=tests/cases/report_bad.def REPORT_SDC=tests/cases/report_bad.sdc
 layout_report = mkdir -p $(REPORT_DIR) && FLOW_BUILD=$(REPORT_DIR) FLOW_THREADS=$(REPORT_THREADS) $(2) \
   $(VIEW_CMD) scripts/$(1).tcl
-REPORT_TARGETS += report-slvt report-fanout report-utilization
+REPORT_TARGETS += report-slvt report-fanout report-utilization report-clock report-stage-use
 
 report-slvt:
 	$(call run_check,$(call layout_report,report_slvt,$(REPORT_FINAL)),$(REPORT_DIR)/slvt.log)
@@ -100,6 +100,18 @@ report-utilization:
 
 report-utilization-case:
 	$(call expect_failure,$(call layout_report,report_utilization,REPORT_STAGE=place $(BAD_LAYOUT)),utilization,^FAIL  utilization/start)
+
+report-clock:
+	$(call run_check,$(call layout_report,report_clock,$(REPORT_FINAL)),$(REPORT_DIR)/clock.log)
+
+report-clock-case:
+	$(call expect_failure,$(call layout_report,report_clock,$(BAD_LAYOUT)),clock,^FAIL  clk_core/(skew|insertion))
+
+report-stage-use:
+	$(call run_check,$(call layout_report,report_stage_use,$(REPORT_FINAL)),$(REPORT_DIR)/stage_use.log)
+
+report-stage-use-case:
+	$(call expect_failure,$(call layout_report,report_stage_use,$(BAD_LAYOUT)),stage_use,^FAIL  stage/)
 
 # every check, and every bad input, carrying on past a failure
 REPORT_CASES := $(addsuffix -case,$(REPORT_TARGETS))
