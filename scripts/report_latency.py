@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-# specification, by column lanes: cycles per 8x8 block and the latency limit
+# cycles per 8x8 block and latency limit of the specification, by column lanes
 INTERVAL = {1: 32.0, 2: 16.0}
 LATENCY_LIMIT = {1: 88, 2: 72}
 NAMES = ('block_interval_cycles', 'latency_min_cycles', 'latency_max_cycles')

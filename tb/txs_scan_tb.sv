@@ -55,7 +55,7 @@ module txs_scan_tb;
     .scan_out(scan_out)
   );
 
-  // pattern: a 16-bit LFSR per chain, each from its own seed
+  // a 16-bit LFSR per chain, each from its own seed
   logic [15:0] lfsr [CHAINS];
   logic sent [CHAINS][EDGES+1];
 
@@ -77,7 +77,7 @@ module txs_scan_tb;
     end
     scan_in = '0;
 
-    // bit k is offered before edge k; after edge k a chain of length L
+    // bit k is offered before edge k, and after edge k a chain of length L
     // shows bit k - L + 1 at its output
     for (int edge_index = 1; edge_index <= EDGES; edge_index++) begin
       for (int n = 0; n < CHAINS; n++) begin
