@@ -62,11 +62,13 @@ set_output_delay {*}$cfg_edge -max 1800 $register_out
 set_output_delay {*}$cfg_edge -min 0 $register_out
 
 # scan ports
-# The chains are stitched in this mode too and their inputs stay timed, but
-# the pins carry nothing. Half a period each way keeps every path bounded
-# without claiming a budget the specification does not give.
-set_input_delay {*}$core_edge -max 446 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
+# The chains are stitched in this mode too, but scan_en is 0, so a scan input
+# reaches only the scan input of a chain's first flop, which takes its D.
+# Chain 12 starts on clk_cfg flops, so the inputs are bounded like the other
+# asynchronous inputs rather than timed against one clock.
+set_max_delay 893 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan inputs: not sampled in this mode, so hold has no meaning
+set_false_path -hold -from [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 446 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
@@ -102,3 +104,11 @@ set_false_path -hold -from [get_cells {u_cfg_port.core_ack*}] -to [get_clocks cl
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.core_rdata*}] -to [get_clocks clk_cfg]
 # read data: held until the acknowledge falls, so hold has no meaning
 set_false_path -hold -from [get_cells {u_cfg_port.core_rdata*}] -to [get_clocks clk_cfg]
+
+# scan lockup latch
+# The latch passes chain 12 from its clk_cfg flops to its clk_core flops and
+# reaches only a scan input, which scan_en at 0 ignores in this mode. It is
+# bounded like the register port crossings.
+set_max_delay 893 -ignore_clock_latency -from [get_cells {scan_lockup_*}]
+# lockup latch: not sampled in this mode, so hold has no meaning
+set_false_path -hold -from [get_cells {scan_lockup_*}]

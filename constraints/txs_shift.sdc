@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # the tester holds test_mode high, so the reset pins bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while the chains shift, so no reset
+# edge meets a clock edge in this mode
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_cfg_n]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -40,7 +44,7 @@ set core_edge [at_mean_arrival clk_core]
 set cfg_edge [at_mean_arrival clk_cfg]
 
 # residual, decision and test ports on clk_core
-set core_in [get_ports {res_valid res_first res_size[*] res_data[*] dec_ready rst_core_n scan_en test_mode scan_in[*]}]
+set core_in [get_ports {res_valid res_first res_size[*] res_data[*] dec_ready scan_en test_mode scan_in[*]}]
 set core_out [get_ports {res_ready dec_valid dec_data[*] scan_out[*]}]
 set_input_delay {*}$core_edge -max 4000 $core_in
 set_input_delay {*}$core_edge -min 0 $core_in
@@ -48,7 +52,7 @@ set_output_delay {*}$core_edge -max 4000 $core_out
 set_output_delay {*}$core_edge -min 0 $core_out
 
 # register port and its reset on clk_cfg
-set register_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] rst_cfg_n}]
+set register_in [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set register_out [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$cfg_edge -max 4000 $register_in
 set_input_delay {*}$cfg_edge -min 0 $register_in
