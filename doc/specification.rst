@@ -47,16 +47,29 @@ static IR drop                   at most 2% per rail, 3 mW per bank
 Sizing
 ------
 
-The number of column lanes, ``COL_LANES`` in the package, is 2. Each block
-then takes a slot of 16 cycles and its record is accepted 68 cycles after its
-last transfer, which leaves 4 cycles of the 72-cycle limit for stages that
-timing closure may add. At one lane the slot is 32 cycles and the latency 80
-of 88.
+The number of column lanes, ``COL_LANES`` in the package, is 1. The first
+synthesis counted 146,640 cells at two lanes and 105,273 at one, and the
+lane count is the one whose placed count lies nearest the planned 50,000.
+At one lane each block takes a slot of 32 cycles, and its record is accepted
+80 cycles after its last transfer, which leaves 8 cycles of the 88-cycle
+limit for stages that timing closure may add. The RTL supports two lanes
+unchanged (slot of 16 cycles, latency 68 of 72).
 
 The widened survivor lane and quantize-rate unit (16 coefficients a cycle,
 about 13,000 more cells) would save eight cycles of latency. The RTL meets
-the latency limit with three-stage kernels and eight coefficients a cycle,
-so the widened datapath is not built.
+the latency limit at either lane count with three-stage kernels and eight
+coefficients a cycle, so the widened datapath is not built.
+
+Outline
+-------
+
+The outline is derived from the synthesized area. The standard cells of the
+synthesized netlist take 14,187 um2 and the four banks 6,224 um2, so a core
+of 37,798 um2 gives 54% utilization. At an aspect ratio of about 1.6 the
+core is 243.05 um by 155.52 um (576 rows of 4,501 sites, aspect 1.56), and
+the die, with a margin of 2.16 um on every side for the supply rings' vias
+and the pins, is 247.37 um by 159.84 um. Scan flops, the clock tree, hold
+buffers and timing repair raise the placed utilization to about 58%.
 
 Clocks
 ------
