@@ -15,8 +15,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the default via arrays above M6 break the cut spacing rules of V6 and V8
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m8
+# M8 runs parallel to M6, so the upper grid meets the lower one where M8
+# crosses the M5 straps. the default via arrays above M5 break the cut
+# spacing rules of V6 and V8, hence the wider cut pitches, and the stack's
+# M6 landing stays under the 0.64 um that M6 allows across its direction
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # banks: M5 straps cross the horizontal M4 supply pins

@@ -59,7 +59,8 @@ set strap_bank_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m8 {width 1.6 spacing 1.2 pitch 20.0 offset 4.0}
 set strap_m9 {width 1.6 spacing 1.2 pitch 20.0 offset 4.0}
-set cut_pitch_m6_m8 0.078
+set cut_pitch_m5_m8 0.078
+set stack_rows_m5_m8 6
 set cut_pitch_m8_m9 0.114
 
 # scan
@@ -88,7 +89,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_insertion_target 350.0
 set clock_skew_target 80.0
-set bank_clock_lead 2
+set bank_clock_lead 50.0
 
 # routing
 set route_adjustment 0.25
