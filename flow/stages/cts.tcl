@@ -13,9 +13,8 @@ read_constraints 1
 estimate_parasitics -placement
 report_clock_skew > $stage_dir/clock.rpt
 report_clock_latency >> $stage_dir/clock.rpt
-foreach bank [instances_of is_bank] {
-  report_checks -path_delay min -to [get_pins [get_full_name [sta::db_to_sta_inst $bank]]/addr_in[0]] \
-    -format full_clock_expanded >> $stage_dir/clock.rpt
+foreach bank [get_cells -filter "ref_name == $bank_master" *] {
+  report_checks -path_delay min -to $bank -format full_clock_expanded >> $stage_dir/clock.rpt
 }
 source $flow_root/$design/eco.tcl
 detailed_placement

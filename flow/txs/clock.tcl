@@ -53,9 +53,15 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# each bank clock pin gets a buffer of its own, fed from the tree some levels
-# above the nearest leaf, so the bank is clocked ahead of the registers next
-# to it. its inputs need 50 ps of hold and its read path has time to spare
+proc rise_arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# each bank clock pin gets a buffer of its own, fed from the net along the
+# path of the nearest leaf that clocks the bank closest to its lead ahead of
+# the registers beside it. its inputs need 50 ps of hold and its read path
+# has time to spare
+estimate_parasitics -placement
 dict for {bank net} $bank_clock_nets {
   set pin [$bank findITerm clk]
   set box [$pin getBBox]
@@ -76,18 +82,34 @@ dict for {bank net} $bank_clock_nets {
     puts "clock: [$bank getName] stays on [$net getName]"
     continue
   }
-  set feed [[lindex [signal_inputs $nearest] 0] getNet]
-  set template $nearest
-  for {set level 1} {$level < $bank_clock_lead} {incr level} {
+
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_output [[$iterm getMTerm] getName]
+    }
+  }
+  set leaf_input [lindex [signal_inputs $nearest] 0]
+  set register_arrival [rise_arrival $nearest $leaf_output]
+  set stage_delay [expr {$register_arrival - [rise_arrival $nearest [[$leaf_input getMTerm] getName]]}]
+  set target [expr {$register_arrival - $bank_clock_lead}]
+  set feed [$leaf_input getNet]
+  set arrival $register_arrival
+  while 1 {
     set driver [net_driver $feed]
     if {$driver eq "NULL" || [is_port $driver]
         || [[[$driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
       break
     }
-    set feed [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+    set input [lindex [signal_inputs [$driver getInst]] 0]
+    set above [expr {[rise_arrival [$driver getInst] [[$input getMTerm] getName]] + $stage_delay}]
+    if {abs($above - $target) >= abs($arrival - $target)} {
+      break
+    }
+    set feed [$input getNet]
+    set arrival $above
   }
   set name "[string map {\\ {} [ _ ] _ . _} [$bank getName]]_clock"
-  set buffer [odb::dbInst_create $block [$template getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
   set bank_net [odb::dbNet_create $block $name]
   $bank_net setSigType CLOCK
   [lindex [signal_inputs $buffer] 0] connect $feed
@@ -104,5 +126,6 @@ dict for {bank net} $bank_clock_nets {
   }
   $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
   $buffer setPlacementStatus PLACED
-  puts "clock: [$bank getName] fed from [$feed getName], $level levels above the leaf [$nearest getName]"
+  puts [format "clock: %s fed from %s, about %.0f ps against %.0f ps at the leaf %s" \
+    [$bank getName] [$feed getName] $arrival $register_arrival [$nearest getName]]
 }
