@@ -90,10 +90,23 @@ proc report_stage {} {
     "stage $::flow_stage" \
     "cells $cells" \
     "sequential $flops" \
+    "utilization [format %.1f [expr {100.0 * [rsz::utilization]}]]" \
     "setup_wns_slow [format %.1f [sta::worst_slack -max -corner $slow]]" \
     "setup_tns_slow [format %.1f [sta::total_negative_slack -max -corner $slow]]" \
     "hold_wns_fast [format %.1f [sta::worst_slack -min -corner $fast]]" \
     "hold_wns_slow [format %.1f [sta::worst_slack -min -corner $slow]]"]
+  if {$::clock_tree_built} {
+    set arrivals {}
+    foreach pin [all_registers -clock $::main_clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    lappend lines "clock_insertion_slow [format %.1f [lindex $arrivals end]] (target $::clock_insertion_target)" \
+      "clock_skew_slow [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] (target $::clock_skew_target)"
+  }
   set summary [open $::stage_dir/summary.txt w]
   puts $summary [join $lines \n]
   close $summary

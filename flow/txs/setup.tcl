@@ -4,7 +4,7 @@ set build_dir [flow_env FLOW_BUILD build/txs]
 set stage_dir $build_dir/[string map {finish final} $flow_stage]
 file mkdir $stage_dir
 set netlist [flow_env FLOW_NETLIST $build_dir/synth/txs.v]
-set sdc_file [flow_env FLOW_SDC constraints/txs.sdc]
+set sdc_file [flow_env FLOW_SDC constraints/txs_func.sdc]
 set_thread_count [flow_env FLOW_THREADS 6]
 
 # libraries
@@ -36,7 +36,6 @@ foreach {corner pvt} {slow SS fast FF} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set tie_low TIELOx1_ASAP7_75t_L
 set buffer_cell BUFx4_ASAP7_75t_L
 
 # floorplan
@@ -84,6 +83,7 @@ set fast_share 0.24
 set flavour_margin 40.0
 
 # clock
+set main_clock clk_core
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
