@@ -15,8 +15,11 @@ def drop(text, top, ports):
     kept = ",\n    ".join(name for name in names if name not in ports)
     text = text[:match.start(2)] + kept + text[match.end(2):]
     for port in ports:
-        declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
-        text, count = declaration.subn(r"\1wire\2" + port + ";", text, count=1)
+        declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;\n", re.M)
+        net = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+        # some writers declare the net beside the port, which then stays alone
+        replacement = "" if net.search(text) else r"\1wire\2" + port + ";\n"
+        text, count = declaration.subn(replacement, text, count=1)
         if count != 1:
             sys.exit(f"drop_ports: no output declaration of {port}")
     return text
