@@ -49,10 +49,10 @@ endif
 PLACED_DEF ?= $(BUILD)/place/txs.def
 PLACED_NETLIST ?= $(BUILD)/place/txs.v
 FINAL_GDS ?= $(BUILD)/final/txs.gds
-OWN_CHECKS ?=
+OWN_CHECKS += eq-synth eq-final
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim synth eq eq-synth early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim synth eq eq-synth eq-final early ci-flow check-floorplan final signoff clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -95,7 +95,7 @@ sim: $(SIM_BIN)
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_LIBERTY),$(SYNTH_CMD) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_LIBERTY),$(SYNTH_CMD))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -105,10 +105,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 
 synth: $(SYNTH_NETLIST)
 
-# equivalence against the RTL
+# equivalence
+# The synthesized netlist is proved against the RTL, and every later netlist
+# against the synthesized one, which takes seconds where the first takes hours.
 EQ_DIR := $(BUILD)/eq
 EQ_REFERENCE := $(EQ_DIR)/reference.v
 EQ_NETLIST ?= $(PLACED_NETLIST)
+FINAL_NETLIST ?= $(BUILD)/final/txs.v
 
 $(STAMPS)/reference.sha: FORCE
 	$(call stamp,$(RTL_FILES),$(SYNTH_REF_CMD))
@@ -119,10 +122,13 @@ $(EQ_REFERENCE): $(STAMPS)/reference.sha
 	  -o $@ $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 30 $(EQ_DIR)/reference.log; exit 1; }
 
 eq-synth: $(SYNTH_NETLIST) $(EQ_REFERENCE)
-	$(EQUIV_CMD) $(EQ_DIR)/synth $(EQ_REFERENCE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+	$(EQUIV_CMD) rtl $(EQ_DIR)/synth $(EQ_REFERENCE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
 
-eq: $(EQ_NETLIST) $(EQ_REFERENCE)
-	$(EQUIV_CMD) $(EQ_DIR)/last $(EQ_REFERENCE) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+eq: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD) netlist $(EQ_DIR)/last $(SYNTH_NETLIST) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+
+eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD) netlist $(EQ_DIR)/final $(SYNTH_NETLIST) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
 
 # layout, through the physical flow
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -140,7 +146,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
 	status=0; signoff run signoff/txs.toml || status=1; \
-	$(if $(OWN_CHECKS),$(MAKE) $(OWN_CHECKS) || status=1;) exit $$status
+	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status
 
 clean:
 	rm -rf $(BUILD)

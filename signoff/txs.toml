@@ -20,6 +20,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/fakeram7_64x256.sv"]
 
+# scan outputs in functional mode
+# The chains stay stitched in func, but the pins carry nothing there; the
+# constraints give the outputs half a period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.446]
+
 # register port
 [[crossing]]
 scheme = "synchroniser"
