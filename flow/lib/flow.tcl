@@ -36,18 +36,6 @@ proc read_constraints {built} {
     unset_case_analysis [get_ports $::scan_enable_port]
   }
 
-  # where a chain changes clock the functional clocks are unrelated, and in
-  # shift mode both come from the tester in phase, so those paths are cut
-  set scan_inputs [get_pins -quiet -hierarchical */SI]
-  if {[llength $scan_inputs] > 0} {
-    foreach launch [all_clocks] {
-      foreach capture [all_clocks] {
-        if {$launch ne $capture} {
-          set_false_path -from $launch -to $capture -through $scan_inputs
-        }
-      }
-    }
-  }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -9,6 +9,9 @@ flow_hook place
 global_placement -timing_driven -routability_driven -density $place_density
 source $flow_root/$design/scan_stitch.tcl
 
+# the constraints name the lockup latch, which exists only from here on
+read_constraints 0
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
