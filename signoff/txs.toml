@@ -57,7 +57,7 @@ reason = "the read data is held until the acknowledge falls and is loaded behind
 scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
-reason = "in shift the reset pins bypass their synchronizers and the tester drives them in step with both clocks"
+reason = "in shift the reset pins bypass their synchronizers and the tester holds them inactive"
 
 [[crossing]]
 scheme = "reset"
