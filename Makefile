@@ -106,8 +106,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # equivalence
-# The synthesized netlist is proved against the RTL, and every later netlist
-# against the synthesized one, which takes seconds where the first takes hours.
+# The synthesized netlist is proved against the RTL, which runs longer than CI
+# allows, and every later netlist against the synthesized one, in under a minute.
 EQ_DIR := $(BUILD)/eq
 EQ_REFERENCE := $(EQ_DIR)/reference.v
 EQ_NETLIST ?= $(PLACED_NETLIST)
