@@ -27,6 +27,14 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# every supply pin, the new cells' too, on a grid in one piece
+global_connect
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -error_file $stage_dir/$net.grid.rpt]} {
+    error "place: supply net $net is not connected"
+  }
+}
+
 save_stage
 estimate_parasitics -placement
 report_stage

@@ -68,9 +68,27 @@ foreach {inst x y orient} $cluster {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
 }
-set channel_x0 [expr {$west_x + $bank_width}]
-set channel_x1 $east_x
-set cluster_x1 [expr {$east_x + $bank_width}]
+
+# the banks lie in the core, apart, on the manufacturing grid
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set placed {}
+foreach {inst x y orient} $cluster {
+  set box [$inst getBBox]
+  if {[$box xMin] < [dbu $core_x0] || [$box yMin] < [dbu $core_y0]
+      || [$box xMax] > [dbu $core_x1] || [$box yMax] > [dbu $core_y1]} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set o [$other getBBox]
+    if {[$box xMin] < [$o xMax] && [$o xMin] < [$box xMax] && [$box yMin] < [$o yMax] && [$o yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
 
 # rows, taps and keep-outs
 tapcell -distance 24 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,8 +1,8 @@
-# the clk_core trunk, from the southwest pin to the sinks' centroid, gets
+# the main clock's trunk, from the southwest pin towards the sinks, gets
 # double width and spacing on its upper levels
 create_ndr -name clock_trunk -width [list [string map {- :} $clock_layers] *2] -spacing [list [string map {- :} $clock_layers] *2]
 set block [ord::get_db_block]
-set level [list [[$block findBTerm clk_core] getNet]]
+set level [list [[$block findBTerm $main_clock] getNet]]
 set trunk_nets {}
 for {set depth 0} {$depth <= $trunk_levels} {incr depth} {
   set next {}
