@@ -76,6 +76,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops and stitches the 16 chains; the RTL leaves scan_in unread and ties scan_out low"
 
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout puts a lockup latch where chain 12 passes from its clk_cfg flops to its clk_core flops"
+
 # register port width
 [[allow]]
 what = "unread_input"
