@@ -11,7 +11,12 @@ run   stage reached               commit      WNS (ps)   TNS (ps)   hold (ps)  o
 R01   synthesis, both lane counts 7be99ef     -81, -77   n/a        n/a        n/a       n/a     26,340 / 20,918    r01_lane_count.rst
 R02   GDS, partial sign-off       06283ea*    -725       -725       -125       0         router  15,806 cells,      r02_first_full_pass.rst
                                                                                                  39,329 die
+R03   GDS, sign-off without      d5f2fec*    +28.2      0          +18.4      0         0       15,892 cells,      r03_second_full_pass.rst
+      function and logic checks                          (shift     func,                         39,540 die
+                                                         -39.1)
+R04   GDS, own reports           97700f4     n/a        n/a        n/a        n/a       n/a     105,867 placed     r03_second_full_pass.rst
 ====  ==========================  ==========  =========  =========  =========  ========  ======  =================  ============================
 
-``*`` The R02 layout was built from the RTL of that commit with flow scripts
-that were committed later, so it does not rebuild exactly from one commit.
+``*`` The R02 and R03 layouts were built from the RTL of that commit with
+flow scripts that were committed later, so they do not rebuild exactly from
+one commit.
