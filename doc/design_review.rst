@@ -49,12 +49,15 @@ Plan review
      - serious
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
-     - reset trees in the RTL, register fanout report on the routed netlist
+     - reset trees in the RTL; the register fanout report of the second
+       full pass lists no reset copy among the registers over 24 loads,
+       though 325 other register outputs are over (open)
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
-     - ``workload`` latency figures, stage-use report
+     - ``workload`` latency figures (80 cycles for every block at the one
+       lane built), stage-use report (83% to 90% after routing)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -74,7 +77,8 @@ Plan review
        period.
      - serious
      - Two stages, with the distortion folded into the cost adder.
-     - stage-use report
+     - stage-use report (cost stage 87.4%, record stage 83.2% after
+       routing)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.
@@ -97,13 +101,14 @@ Plan review
        of the period.
      - minor
      - They are bank-interface stages, reported apart.
-     - stage-use report
+     - stage-use report, bank-interface stages listed apart
    * - M5
      - Hold buffers at 1,056 bank inputs may move the cell count by
        thousands.
      - minor
      - Lane count set from the placed count; bank clock pins balanced early.
-     - cell counts at synthesis and placement (runs)
+     - cell counts at synthesis and placement (runs R01 to R03): one lane,
+       105,867 placed cells
    * - M6
      - The configuration estimate could not hold shadow and active table
        copies.
