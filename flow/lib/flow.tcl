@@ -84,14 +84,7 @@ proc report_stage {} {
     "hold_wns_fast [format %.1f [sta::worst_slack -min -corner $fast]]" \
     "hold_wns_slow [format %.1f [sta::worst_slack -min -corner $slow]]"]
   if {$::clock_tree_built} {
-    set arrivals {}
-    foreach pin [all_registers -clock $::main_clock -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        lappend arrivals $arrival
-      }
-    }
-    set arrivals [lsort -real $arrivals]
+    set arrivals [lsort -real [lmap entry [clock_arrivals $::main_clock] {lindex $entry 1}]]
     lappend lines "clock_insertion_slow [format %.1f [lindex $arrivals end]] (target $::clock_insertion_target)" \
       "clock_skew_slow [format %.1f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] (target $::clock_skew_target)"
   }
@@ -243,4 +236,50 @@ proc limit_flavour {fast slow share margin} {
   set count [expr {[llength $candidates] - $swapped}]
   puts [format "flavour: %d of %d cells in %s (%.1f%%), %d moved to %s" \
     $count $cells $fast [expr {100.0 * $count / max($cells, 1)}] $swapped $slow]
+}
+
+# register clock pins of a clock with their slow arrival
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  return $arrivals
+}
+
+# the register clock pin nearest the mean arrival of its clock
+proc mean_clock_pin {clock} {
+  set arrivals [clock_arrivals $clock]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]
+  }]] 0 0]
+  return $nearest
+}
+
+# inputs that the port buffering left out or the repairs stripped, such as
+# the resets, get a buffer of their own that later repairs keep
+proc buffer_bare_inputs {cell} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet -of_objects $port]
+    if {$name in $clock_ports || $net eq ""} {
+      continue
+    }
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set label input_[string map {[ _ ] _} $name]
+      set_dont_touch [insert_buffer -net $net -buffer_cell $cell -buffer_name $label -net_name $label]
+      puts "flow: input buffer on $name"
+    }
+  }
 }

@@ -14,6 +14,7 @@ read_constraints 0
 
 estimate_parasitics -placement
 buffer_ports
+
 repair_design
 detailed_placement
 
@@ -24,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin
 # that the swap back to LVT made late
 limit_flavour $fast_flavour $slow_flavour $fast_share $flavour_margin
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_inputs $buffer_cell
 detailed_placement
 check_placement
 

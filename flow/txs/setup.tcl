@@ -71,6 +71,7 @@ set scan_swap {
 }
 set scan_lockup DLLx1_ASAP7_75t_L
 set scan_enable_port scan_en
+set scan_input_ports {scan_in[*]}
 
 # placement
 set place_density 0.62
