@@ -58,9 +58,11 @@ Open, each listed in `signoff/pending`:
 * clock skew: 80.5 ps when the 5% derates are applied to the earliest and
   the latest sink (44.7 ps without);
 * the two locked goals, which state the two-lane figures (see below);
-* equivalence of the synthesized netlist against the RTL, which ended
-  undecided after 90 minutes with 2,477 compare points open in the
-  arithmetic. CI proves the placed netlist against the synthesized one.
+* equivalence of the synthesized netlist against the RTL, which gave no
+  answer after 90 minutes and again after 3 hours, with the 136 points of
+  the quantizer's hand-written Booth products open (the quantize-rate unit
+  alone proves in 12 minutes). CI proves the placed netlist against the
+  synthesized one, which takes under a minute.
 
 Not run yet: gate-level simulation and sign-off's own equivalence and RTL
 checks on a routed database, and a whole `make signoff` from a clean
