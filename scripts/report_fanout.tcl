@@ -77,10 +77,22 @@ foreach item [lrange $results 0 19] {
   lassign $item name loads scan
   puts [format "%5d  %4d  %s" $loads $scan $name]
 }
+# registers over the limit, by name with the bit indices taken off
 set over 0
+set groups [dict create]
 foreach item $results {
-  if {[lindex $item 1] > $limit} {
+  lassign $item name loads
+  if {$loads > $limit} {
     incr over
+    regsub -all {\[[0-9]+\]} [lindex [split $name {$}] 0] {[]} group
+    dict lappend groups $group $loads
+  }
+}
+if {$over > 0} {
+  puts "outputs  largest  register group over $limit loads"
+  foreach group [lsort [dict keys $groups]] {
+    set counts [dict get $groups $group]
+    puts [format "%7d  %7d  %s" [llength $counts] [tcl::mathfunc::max {*}$counts] $group]
   }
 }
 report_check fanout/registers [expr {$over == 0}] \
