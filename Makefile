@@ -142,10 +142,13 @@ early: $(PLACED_DEF)
 final: $(FINAL_GDS)
 
 # sign-off from a clean build
+# a whole sign-off at this size needs about 30 GB, so it runs on a share of the cores
+SIGNOFF_JOBS := 4
+
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) final
-	status=0; signoff run signoff/txs.toml || status=1; \
+	$(MAKE) final handoff
+	status=0; signoff run signoff/txs.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status
 
 clean:

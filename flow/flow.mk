@@ -75,3 +75,20 @@ check-floorplan-case:
 
 .PHONY: floorplan place cts route finish gds pictures check-floorplan-case
 FORCE:
+
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the
+# constraints of both modes, gathered in one folder
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.lib: $(call flow_files,final,odb) flow/stages/handoff.tcl
+	@mkdir -p $(@D)
+	FLOW_CORNER=$* $(PNR_CMD) flow/stages/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).lib) $(call flow_files,final,gds)
+	cp $(call flow_files,final,gds) $(call flow_files,final,v) $(call flow_files,final,spef) $(HANDOFF_DIR)/
+	cp constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+.PHONY: handoff

@@ -108,6 +108,7 @@ the GDS merge and simulation builds. The ASAP7 platform is read from
 | `make sim` | the testbench in Verilator |
 | `make synth` | synthesis at the slow corner |
 | `make final` | the layout to GDS |
+| `make handoff` | the hand-off views in `build/txs/handoff`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and the SDC of both modes |
 | `make signoff` | a clean rebuild of every stage and the whole sign-off, then the project's own checks |
 
 `build/` holds every generated file and is never committed; make it a link to
