@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $strap_m8 M9 $strap_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
@@ -15,11 +15,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M8 runs parallel to M6, so the upper grid meets the lower one where M8
-# crosses the M5 straps. the default via arrays above M5 break the cut
-# spacing rules of V6 and V8, hence the wider cut pitches, and the stack's
-# M6 landing stays under the 0.64 um that M6 allows across its direction
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $stack_rows_m5_m8
+# each layer from M5 up meets the next one where they cross. the default
+# via arrays above M6 break the deck's cut spacing, hence the wider pitches
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # banks: M5 straps cross the horizontal M4 supply pins
@@ -30,4 +29,11 @@ add_pdn_stripe -grid banks -layer M5 -width [dict get $strap_bank_m5 width] \
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
-pdngen
+# pdngen drops a via that it cannot place and goes on, which leaves a strap
+# unfed, so the floorplan stops on any
+set failed_vias $stage_dir/failed_vias.rpt
+file delete $failed_vias
+pdngen -failed_via_report $failed_vias
+if {[file exists $failed_vias]} {
+  error "pdn: grid vias that could not be placed are listed in $failed_vias"
+}

@@ -56,10 +56,11 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_bank_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.656 pitch 16.2 offset 1.0}
 set strap_m8 {width 1.6 spacing 1.2 pitch 20.0 offset 4.0}
 set strap_m9 {width 1.6 spacing 1.2 pitch 20.0 offset 4.0}
-set cut_pitch_m5_m8 0.078
-set stack_rows_m5_m8 6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
 # scan
