@@ -14,8 +14,9 @@ module txs_row_unit
 );
 
   localparam int WIDE_W = SAMPLE_W + ROW_PRESHIFT + 3;
-  localparam int IDT_COPIES = SAMPLES;
-  localparam int OUT_COPIES = 2 * SAMPLES;
+  localparam int IDT_COPIES = 2 * SAMPLES;
+  localparam int LOW_W = SAMPLE_W / 2;
+  localparam int BYTE_W = ROW_W / 2;
   localparam int IDENTITY_SCALE = SQRT2 << ROW_PRESHIFT;
 
   // the valid pipeline needs no reset: in_valid is low through a reset,
@@ -29,8 +30,11 @@ module txs_row_unit
   assign p0_valid = valid_delay[2];
   assign p1_valid = valid_delay[3];
 
+  typedef logic signed [SAMPLE_W-1:0] sample_t;
+  typedef logic signed [ROW_W-1:0] row_t;
+
   // samples; the kernels scale them by 8 themselves
-  logic signed [SAMPLE_W-1:0] x [SAMPLES];
+  sample_t x [SAMPLES];
 
   always_comb begin
     for (int n = 0; n < SAMPLES; n++) begin
@@ -38,20 +42,24 @@ module txs_row_unit
     end
   end
 
-  // the second cycle of a transfer runs the ADST datapath on reversed rows;
-  // one phase copy per sample position
-  logic [SAMPLES-1:0] second_phase;
-  logic signed [SAMPLE_W-1:0] adst8_x [SAMPLES];
-  logic signed [SAMPLE_W-1:0] adst4_x [SAMPLES];
+  // The second cycle of a transfer runs the ADST datapath on the reversed
+  // transfer, with a phase copy for each half of a sample. The four-point
+  // kernels take the same reversed samples, so in that cycle each of them
+  // holds the other row, and their outputs cross over below. All these
+  // copies load from in_valid, which must stay within the fanout limit.
+  logic [1:0] second_phase [SAMPLES];
+  sample_t adst_x [SAMPLES];
 
   always_ff @(posedge clk) begin
-    second_phase <= {SAMPLES{in_valid}};
+    for (int n = 0; n < SAMPLES; n++) begin
+      second_phase[n] <= {2{in_valid}};
+    end
   end
 
   always_comb begin
     for (int n = 0; n < SAMPLES; n++) begin
-      adst8_x[n] = second_phase[n] ? x[SAMPLES-1-n] : x[n];
-      adst4_x[n] = second_phase[n] ? x[(n & 4) + 3 - (n & 3)] : x[n];
+      adst_x[n][LOW_W-1:0] = second_phase[n][0] ? x[SAMPLES-1-n][LOW_W-1:0] : x[n][LOW_W-1:0];
+      adst_x[n][SAMPLE_W-1:LOW_W] = second_phase[n][1] ? x[SAMPLES-1-n][SAMPLE_W-1:LOW_W] : x[n][SAMPLE_W-1:LOW_W];
     end
   end
 
@@ -66,36 +74,40 @@ module txs_row_unit
   txs_dct8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_dct8 (
     .clk(clk),
     .x(x),
-    .y(dct8_y)
+    .y(dct8_y),
+    .y_sign()
   );
 
   txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_low (
     .clk(clk),
     .x(x[0:3]),
-    .y(dct4_low_y)
+    .y(dct4_low_y),
+    .y_sign()
   );
 
   txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_high (
     .clk(clk),
     .x(x[4:7]),
-    .y(dct4_high_y)
+    .y(dct4_high_y),
+    .y_sign()
   );
 
   txs_adst8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst8 (
     .clk(clk),
-    .x(adst8_x),
-    .y(adst8_y)
+    .x(adst_x),
+    .y(adst8_y),
+    .y_sign()
   );
 
   txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_low (
     .clk(clk),
-    .x(adst4_x[0:3]),
+    .x(adst_x[0:3]),
     .y(adst4_low_y)
   );
 
   txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_high (
     .clk(clk),
-    .x(adst4_x[4:7]),
+    .x(adst_x[4:7]),
     .y(adst4_high_y)
   );
 
@@ -103,32 +115,51 @@ module txs_row_unit
   logic [XFER_W-1:0] held_data;
   logic width_first;
   logic [IDT_COPIES-1:0] width_idt;
-  logic width_middle;
-  logic [OUT_COPIES-1:0] width_out;
-  logic signed [SAMPLE_W-1:0] held_sample [SAMPLES];
-  logic signed [ROW_W-1:0] idt [SAMPLES];
+  logic [1:0] width_middle;
+  logic [SAMPLES-1:0] width_out;
+  logic [SAMPLES-1:0] adst_eight;
+  logic [SAMPLES-1:0] adst_straight;
+  logic [SAMPLES-1:0] adst_crossed;
+  sample_t held_sample [SAMPLES];
+  row_t idt [SAMPLES];
+  row_t idt_eight [SAMPLES];
+  row_t idt_four [SAMPLES];
 
   always_ff @(posedge clk) begin
     held_data <= in_data;
     width_first <= in_width8;
     width_idt <= {IDT_COPIES{width_first}};
-    width_middle <= width_first;
-    width_out <= {OUT_COPIES{width_middle}};
+    width_middle <= {2{width_first}};
+    width_out <= {SAMPLES{width_middle[0]}};
   end
 
-  // 2 * 8r for eight points, rs(8r * 5793, 12) for four
+  // ADST output selects, one-hot: eight-point, four-point, and four-point
+  // crossed over in the second phase's output cycle, which follows the
+  // cycle of p0_valid
+  always_ff @(posedge clk) begin
+    adst_eight <= {SAMPLES{width_middle[1]}};
+    adst_straight <= {SAMPLES{~width_middle[1] & ~valid_delay[2]}};
+    adst_crossed <= {SAMPLES{~width_middle[1] & valid_delay[2]}};
+  end
+
+  // 2 * 8r for eight points, rs(8r * 5793, 12) for four, with a width copy
+  // for each byte
   always_comb begin
     for (int n = 0; n < SAMPLES; n++) begin
       held_sample[n] = held_data[SAMPLE_W*n +: SAMPLE_W];
+      idt_eight[n] = ROW_W'(2 * (int'(held_sample[n]) <<< ROW_PRESHIFT));
+      idt_four[n] = ROW_W'((IDENTITY_SCALE * int'(held_sample[n]) + (1 << (COS_BIT - 1))) >>> COS_BIT);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < SAMPLES; n++) begin
-      if (width_idt[n]) begin
-        idt[n] <= ROW_W'(2 * (int'(held_sample[n]) <<< ROW_PRESHIFT));
-      end else begin
-        idt[n] <= ROW_W'((IDENTITY_SCALE * int'(held_sample[n]) + (1 << (COS_BIT - 1))) >>> COS_BIT);
+      for (int half = 0; half < 2; half++) begin
+        if (width_idt[2*n+half]) begin
+          idt[n][BYTE_W*half +: BYTE_W] <= idt_eight[n][BYTE_W*half +: BYTE_W];
+        end else begin
+          idt[n][BYTE_W*half +: BYTE_W] <= idt_four[n][BYTE_W*half +: BYTE_W];
+        end
       end
     end
   end
@@ -143,22 +174,27 @@ module txs_row_unit
     return top[WIDE_W-ROW_W] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
+  row_t in_place [SAMPLES];
+  row_t crossed [SAMPLES];
+
   always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      in_place[n] = adst4_low_y[n];
+      in_place[n+4] = adst4_high_y[n];
+      crossed[n] = adst4_high_y[n];
+      crossed[n+4] = adst4_low_y[n];
+    end
     for (int n = 0; n < SAMPLES; n++) begin
-      if (width_out[2*n]) begin
+      if (width_out[n]) begin
         row_dct[ROW_W*n +: ROW_W] = saturate(dct8_y[n]);
       end else if (n < 4) begin
         row_dct[ROW_W*n +: ROW_W] = dct4_low_y[n % 4];
       end else begin
         row_dct[ROW_W*n +: ROW_W] = dct4_high_y[n % 4];
       end
-      if (width_out[2*n+1]) begin
-        row_adst[ROW_W*n +: ROW_W] = saturate(adst8_y[n]);
-      end else if (n < 4) begin
-        row_adst[ROW_W*n +: ROW_W] = adst4_low_y[n % 4];
-      end else begin
-        row_adst[ROW_W*n +: ROW_W] = adst4_high_y[n % 4];
-      end
+      row_adst[ROW_W*n +: ROW_W] = (saturate(adst8_y[n]) & {ROW_W{adst_eight[n]}})
+                                 | (in_place[n] & {ROW_W{adst_straight[n]}})
+                                 | (crossed[n] & {ROW_W{adst_crossed[n]}});
       row_idt[ROW_W*n +: ROW_W] = idt[n];
     end
   end
