@@ -25,9 +25,11 @@ module txs_surv_lane
   localparam int TILES = 2;
   localparam int GROUPS = 4;
   localparam int ROWS = SAMPLES;
-  localparam int LOW_COPIES = ROWS;
-  localparam int HIGH_COPIES = ROWS / 2;
+  localparam int SHORT_ROWS = 4;
+  localparam int LOW_COPIES = 2 * ROWS;
+  localparam int HIGH_COPIES = ROWS;
   localparam int PICK_COPIES = LOW_COPIES + HIGH_COPIES;
+  localparam int BYTE_W = COEF_W / 2;
   localparam int WORK_W = 32;
 
   typedef logic signed [COEF_W-1:0] coef_t;
@@ -63,6 +65,15 @@ module txs_surv_lane
     return load_word[COEF_W*(8*(p%2)+c) +: COEF_W];
   endfunction
 
+  // a select copy for each byte of a coefficient
+  function automatic coef_t gate(logic [1:0] enable, coef_t value);
+    return {value[COEF_W-1:BYTE_W] & {BYTE_W{enable[1]}}, value[BYTE_W-1:0] & {BYTE_W{enable[0]}}};
+  endfunction
+
+  function automatic coef_t choose(logic [1:0] select, coef_t one, coef_t zero);
+    return gate(select, one) | gate(~select, zero);
+  endfunction
+
   // local reset copies
   logic [1:0] reset_n;
 
@@ -76,7 +87,7 @@ module txs_surv_lane
   logic active;
   logic [3:0] position;
   logic [1:0] stream_size;
-  logic wide_gate;
+  logic [3:0] wide_gate;
   logic [1:0] second_kernel;
   logic [1:0] stream_kernel;
   block_tag_t stream_tag;
@@ -101,7 +112,7 @@ module txs_surv_lane
     if (start) begin
       position <= 4'd1;
       stream_size <= load_tag.size;
-      wide_gate <= load_tag.size[1];
+      wide_gate <= {4{load_tag.size[1]}};
       stream_kernel <= load_kernel;
       stream_tag <= load_tag;
       stream_types <= load_types;
@@ -114,7 +125,8 @@ module txs_surv_lane
   end
 
   // one-hot picks, copies as in the column lane: survivor 0 columns 1 to 7,
-  // survivor 1 columns 0 to 7
+  // survivor 1 columns 0 to 7; each half of the copies has its own
+  // wide_gate
   logic [PICK_COPIES-1:0] first_pick [1:7];
   logic [PICK_COPIES-1:0] second_pick [8];
 
@@ -122,7 +134,7 @@ module txs_surv_lane
     first_pick[1] <= {PICK_COPIES{reset_n[1] & start}};
     first_pick[2] <= first_pick[1];
     first_pick[3] <= first_pick[2];
-    first_pick[4] <= first_pick[3] & {PICK_COPIES{wide_gate}};
+    first_pick[4] <= first_pick[3] & {{(PICK_COPIES/2){wide_gate[1]}}, {(PICK_COPIES/2){wide_gate[0]}}};
     first_pick[5] <= first_pick[4];
     first_pick[6] <= first_pick[5];
     first_pick[7] <= first_pick[6];
@@ -130,7 +142,7 @@ module txs_surv_lane
     second_pick[1] <= second_pick[0];
     second_pick[2] <= second_pick[1];
     second_pick[3] <= second_pick[2];
-    second_pick[4] <= second_pick[3] & {PICK_COPIES{wide_gate}};
+    second_pick[4] <= second_pick[3] & {{(PICK_COPIES/2){wide_gate[3]}}, {(PICK_COPIES/2){wide_gate[2]}}};
     second_pick[5] <= second_pick[4];
     second_pick[6] <= second_pick[5];
     second_pick[7] <= second_pick[6];
@@ -155,20 +167,20 @@ module txs_surv_lane
       low[p] = ({COEF_W{first_arriving[p/2]}} & arriving(p, 0))
              | ({COEF_W{first_stored[p/2]}} & stored(1'b0, p, 0));
       for (int c = 1; c < 8; c++) begin
-        low[p] |= {COEF_W{first_pick[c][p]}} & stored(1'b0, p, c);
+        low[p] |= gate(first_pick[c][2*p +: 2], stored(1'b0, p, c));
       end
       for (int c = 0; c < 8; c++) begin
-        low[p] |= {COEF_W{second_pick[c][p]}} & stored(1'b1, p, c);
+        low[p] |= gate(second_pick[c][2*p +: 2], stored(1'b1, p, c));
       end
     end
     for (int p = 0; p < ROWS / 2; p++) begin
       high[p] = ({COEF_W{first_arriving[p/2]}} & arriving(p, 4))
               | ({COEF_W{first_stored[p/2]}} & stored(1'b0, p, 4));
       for (int c = 1; c < 4; c++) begin
-        high[p] |= {COEF_W{first_pick[c][LOW_COPIES+p]}} & stored(1'b0, p, 4 + c);
+        high[p] |= gate(first_pick[c][LOW_COPIES+2*p +: 2], stored(1'b0, p, 4 + c));
       end
       for (int c = 0; c < 4; c++) begin
-        high[p] |= {COEF_W{second_pick[c][LOW_COPIES+p]}} & stored(1'b1, p, 4 + c);
+        high[p] |= gate(second_pick[c][LOW_COPIES+2*p +: 2], stored(1'b1, p, 4 + c));
       end
     end
   end
@@ -225,14 +237,17 @@ module txs_surv_lane
     end
   end
 
-  // column register
+  // column register, with copies of rows 0 to 3 for the four-point ADST
+  // kernel and for the identity
   coef_t column_x [ROWS];
+  coef_t short_x [SHORT_ROWS];
+  coef_t identity_x [SHORT_ROWS];
   logic column_valid;
   logic column_surv;
   logic column_first;
   logic column_last;
   logic [ROWS-1:0] column_mask;
-  logic [3:0] column_tall;
+  logic [2*SHORT_ROWS:0] column_tall;
   logic [1:0] column_kernel;
 
   always_ff @(posedge clk) begin
@@ -245,11 +260,13 @@ module txs_surv_lane
 
   always_ff @(posedge clk) begin
     column_x <= column_next;
+    short_x <= column_next[0:SHORT_ROWS-1];
+    identity_x <= column_next[0:SHORT_ROWS-1];
     column_surv <= pick_surv;
     column_first <= first_column;
     column_last <= last_column;
     column_mask <= mask_next;
-    column_tall <= {4{tall}};
+    column_tall <= {(2*SHORT_ROWS+1){tall}};
     column_kernel <= kernel;
   end
 
@@ -261,18 +278,20 @@ module txs_surv_lane
   txs_dct8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_dct8 (
     .clk(clk),
     .x(column_x),
-    .y(dct_y)
+    .y(dct_y),
+    .y_sign()
   );
 
   txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst8 (
     .clk(clk),
     .x(column_x),
-    .y(adst8_y)
+    .y(adst8_y),
+    .y_sign()
   );
 
   txs_adst4 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst4 (
     .clk(clk),
-    .x(column_x[0:3]),
+    .x(short_x),
     .y(adst4_y)
   );
 
@@ -285,12 +304,13 @@ module txs_surv_lane
   coef_t idt [3][ROWS];
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (r >= 4 || column_tall[r % 4]) begin
-        idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
-      end else begin
-        idt[0][r] <= coef_t'((SQRT2 * WORK_W'(column_x[r]) + IDT_HALF) >>> IDT_SHIFT);
-      end
+    for (int r = 0; r < SHORT_ROWS; r++) begin
+      idt[0][r] <= choose(column_tall[2*r +: 2],
+                          coef_t'((WORK_W'(identity_x[r]) + 2) >>> 2),
+                          coef_t'((SQRT2 * WORK_W'(identity_x[r]) + IDT_HALF) >>> IDT_SHIFT));
+    end
+    for (int r = SHORT_ROWS; r < ROWS; r++) begin
+      idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
     end
     idt[1] <= idt[0];
     idt[2] <= idt[1];
@@ -320,10 +340,10 @@ module txs_surv_lane
   logic [ROWS-1:0] identity;
 
   always_comb begin
-    column_choice.dct_tall = column_kernel == KERN_DCT && column_tall[0];
-    column_choice.dct_short = column_kernel == KERN_DCT && !column_tall[0];
-    column_choice.adst_tall = column_kernel[1] != column_kernel[0] && column_tall[0];
-    column_choice.adst_short = column_kernel[1] != column_kernel[0] && !column_tall[0];
+    column_choice.dct_tall = column_kernel == KERN_DCT && column_tall[2*SHORT_ROWS];
+    column_choice.dct_short = column_kernel == KERN_DCT && !column_tall[2*SHORT_ROWS];
+    column_choice.adst_tall = column_kernel[1] != column_kernel[0] && column_tall[2*SHORT_ROWS];
+    column_choice.adst_short = column_kernel[1] != column_kernel[0] && !column_tall[2*SHORT_ROWS];
     column_choice.identity = column_kernel == KERN_IDTX;
   end
 
