@@ -140,7 +140,7 @@ module txs
   block_tag_t                 sv_load_tag;
   logic [1:0]                 sv_load_kernel;
   logic [7:0]                 sv_load_types;
-  logic                       surv_valid;
+  logic [5:0]                 surv_valid;
   block_tag_t                 surv_tag;
   logic [1:0]                 surv_rowtype0;
   logic [1:0]                 surv_kernel0;
@@ -285,7 +285,9 @@ module txs
     );
   end
 
-  txs_pruner u_pruner (
+  txs_pruner #(
+    .VALID_COPIES(6)
+  ) u_pruner (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_PRUNER]),
     .score_valid(score_valid),

@@ -1,13 +1,15 @@
 module txs_pruner
   import txs_pkg::*;
-(
+#(
+  parameter int VALID_COPIES = 1
+) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic [COL_LANES-1:0]           score_valid,
   input  block_tag_t [COL_LANES-1:0]     score_tag,
   input  logic [2*COL_LANES-1:0]         score_rowtype,
   input  logic [4*SCORE_W*COL_LANES-1:0] score,
-  output logic                           surv_valid,
+  output logic [VALID_COPIES-1:0]        surv_valid,
   output block_tag_t                     surv_tag,
   output logic [1:0]                     surv_rowtype0,
   output logic [1:0]                     surv_kernel0,
@@ -33,9 +35,11 @@ module txs_pruner
   } candidate_t;
 
   // tiles of a block arrive as row types 0 to 3, tile t on lane t mod
-  // COL_LANES, one at a time; the row type is counted here
+  // COL_LANES, one at a time; the row type is counted here, in tile for
+  // the control and in a copy for each pair of candidates
   logic fresh;
   logic [1:0] tile;
+  logic [1:0] rowtype [2];
   logic [KERNELS*SCORE_W-1:0] tile_score;
 
   assign fresh = |score_valid;
@@ -43,10 +47,12 @@ module txs_pruner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile <= 2'd0;
-      surv_valid <= 1'b0;
+      rowtype <= '{2'd0, 2'd0};
+      surv_valid <= '0;
     end else begin
       tile <= tile + 2'(fresh);
-      surv_valid <= fresh & (tile == 2'd3);
+      rowtype <= '{tile + 2'(fresh), tile + 2'(fresh)};
+      surv_valid <= {VALID_COPIES{fresh & (tile == 2'd3)}};
     end
   end
 
@@ -88,14 +94,15 @@ module txs_pruner
   always_comb begin
     for (int k = 0; k < KERNELS; k++) begin
       fresh_candidate[k].key.sum = tile_score[SCORE_W*k +: SCORE_W];
-      fresh_candidate[k].key.av1_type = AV1_TYPE[4*k + int'(tile)];
+      fresh_candidate[k].key.av1_type = AV1_TYPE[4*k + int'(rowtype[k/2])];
       fresh_candidate[k].kernel = 2'(k);
-      fresh_candidate[k].rowtype = tile;
+      fresh_candidate[k].rowtype = rowtype[k/2];
     end
   end
 
-  // ranks: keys are distinct, because the AV1 type is part of each, and the
-  // held pair is already in order
+  // ranks: keys are distinct, because the AV1 type is part of each, so
+  // each pair of fresh keys is compared once; the held pair is already in
+  // order
   logic fresh_below [KERNELS][KERNELS];
   logic held_below [2][KERNELS];
   logic [KERNELS-1:0] first_pick;
@@ -110,7 +117,13 @@ module txs_pruner
   always_comb begin
     for (int j = 0; j < KERNELS; j++) begin
       for (int k = 0; k < KERNELS; k++) begin
-        fresh_below[j][k] = KEY_W'(fresh_candidate[j].key) < KEY_W'(fresh_candidate[k].key);
+        if (j < k) begin
+          fresh_below[j][k] = KEY_W'(fresh_candidate[j].key) < KEY_W'(fresh_candidate[k].key);
+        end else if (j > k) begin
+          fresh_below[j][k] = !fresh_below[k][j];
+        end else begin
+          fresh_below[j][k] = 1'b0;
+        end
       end
       for (int i = 0; i < 2; i++) begin
         held_below[i][j] = held_valid && (KEY_W'(held[i].key) < KEY_W'(fresh_candidate[j].key));

@@ -5,7 +5,7 @@ module txs_sequencer
   input  logic                       rst_n,
   input  logic                       block_valid,
   input  block_tag_t                 block_tag,
-  input  logic                       surv_valid,
+  input  logic [5:0]                 surv_valid,
   input  block_tag_t                 surv_tag,
   input  logic [1:0]                 surv_rowtype0,
   input  logic [1:0]                 surv_kernel0,
@@ -142,7 +142,15 @@ module txs_sequencer
   end
 
   // survivor reads, the first command straight from the pruner's registers
-  // and the other seven from the copies taken here
+  // and the other seven from the copies taken here; the pruner sends a copy
+  // of its valid for each group of registers below
+  localparam int VALID_ADDRESS = 0;
+  localparam int VALID_BANK = 1;
+  localparam int VALID_SEQ = 2;
+  localparam int VALID_PLACE = 3;
+  localparam int VALID_FIRST = 4;
+  localparam int VALID_SECOND = 5;
+
   logic       sv_active;
   logic [2:0] sv_step;
   logic [2:0] sv_index;
@@ -159,7 +167,7 @@ module txs_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sv_active <= 1'b0;
-    end else if (surv_valid) begin
+    end else if (surv_valid[VALID_BANK]) begin
       sv_active <= 1'b1;
     end else if (sv_step == 3'd7) begin
       sv_active <= 1'b0;
@@ -167,35 +175,49 @@ module txs_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (surv_valid) begin
+    if (surv_valid[VALID_BANK]) begin
       sv_step <= 3'd1;
-      sv_tag <= surv_tag;
-      sv_rowtype0 <= surv_rowtype0;
-      sv_rowtype1 <= surv_rowtype1;
-      sv_kernel0 <= surv_kernel0;
-      sv_kernel1 <= surv_kernel1;
-      sv_type0 <= surv_type0;
-      sv_type1 <= surv_type1;
     end else if (sv_active) begin
       sv_step <= sv_step + 3'd1;
+    end
+    if (surv_valid[VALID_SEQ]) begin
+      sv_tag.seq <= surv_tag.seq;
+    end
+    if (surv_valid[VALID_PLACE]) begin
+      sv_tag.size <= surv_tag.size;
+      sv_tag.slot <= surv_tag.slot;
+      sv_tag.bank <= surv_tag.bank;
+    end
+    if (surv_valid[VALID_FIRST]) begin
+      sv_rowtype0 <= surv_rowtype0;
+      sv_kernel0 <= surv_kernel0;
+      sv_type0 <= surv_type0;
+    end
+    if (surv_valid[VALID_SECOND]) begin
+      sv_rowtype1 <= surv_rowtype1;
+      sv_kernel1 <= surv_kernel1;
+      sv_type1 <= surv_type1;
     end
   end
 
   always_comb begin
-    if (surv_valid) begin
+    if (surv_valid[VALID_ADDRESS]) begin
       sv_index = 3'd0;
       sv_rowtype = surv_rowtype0;
-      sv_bank = surv_tag.bank;
-      sv_slot = surv_tag.slot;
     end else begin
       sv_index = sv_step;
       sv_rowtype = sv_step[2] ? sv_rowtype1 : sv_rowtype0;
+    end
+    if (surv_valid[VALID_BANK]) begin
+      sv_bank = surv_tag.bank;
+      sv_slot = surv_tag.slot;
+    end else begin
       sv_bank = sv_tag.bank;
       sv_slot = sv_tag.slot;
     end
   end
 
-  assign sv_valid = surv_valid | sv_active;
+  assign sv_valid = surv_valid[VALID_ADDRESS] | sv_active;
   assign sv_addr = {sv_slot, sv_rowtype, sv_index[1:0]};
 
   // survivor lane loads, in the data cycle
