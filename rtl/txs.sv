@@ -246,6 +246,7 @@ module txs
     block_tag_t                  out_tag;
     logic [1:0]                  out_rowtype;
     logic [4*SAMPLES*COEF_W-1:0] out_coef;
+    logic [4*SAMPLES-1:0]        out_sign;
     logic [SAMPLES-1:0]          out_mask;
 
     txs_col_lane u_col_lane (
@@ -265,6 +266,7 @@ module txs
       .out_tag(out_tag),
       .out_rowtype(out_rowtype),
       .out_coef(out_coef),
+      .out_sign(out_sign),
       .out_mask(out_mask)
     );
 
@@ -277,6 +279,7 @@ module txs
       .in_tag(out_tag),
       .in_rowtype(out_rowtype),
       .in_coef(out_coef),
+      .in_sign(out_sign),
       .in_mask(out_mask),
       .score_valid(score_valid[lane]),
       .score_tag(score_tag[lane]),

@@ -17,16 +17,19 @@ module txs_col_lane
   output block_tag_t                    out_tag,
   output logic [1:0]                    out_rowtype,
   output logic [4*SAMPLES*COEF_W-1:0]   out_coef,
+  output logic [4*SAMPLES-1:0]          out_sign,
   output logic [SAMPLES-1:0]            out_mask
 );
 
   localparam int TILES = 2;
   localparam int GROUPS = 4;
   localparam int ROWS = SAMPLES;
-  localparam int LOW_COPIES = ROWS;
-  localparam int HIGH_COPIES = ROWS / 2;
+  localparam int SHORT_ROWS = 4;
+  localparam int LOW_COPIES = 2 * ROWS;
+  localparam int HIGH_COPIES = ROWS;
   localparam int PICK_COPIES = LOW_COPIES + HIGH_COPIES;
-  localparam int TALL_COPIES = 3 * ROWS - 1;
+  localparam int TALL_COPIES = 2 * (3 * ROWS - 1);
+  localparam int BYTE_W = COEF_W / 2;
   localparam int WORK_W = 32;
 
   typedef logic signed [COEF_W-1:0] coef_t;
@@ -65,6 +68,15 @@ module txs_col_lane
     return load_word[COEF_W*(8*(p%2)+c) +: COEF_W];
   endfunction
 
+  // a select copy for each byte of a coefficient
+  function automatic coef_t gate(logic [1:0] enable, coef_t value);
+    return {value[COEF_W-1:BYTE_W] & {BYTE_W{enable[1]}}, value[BYTE_W-1:0] & {BYTE_W{enable[0]}}};
+  endfunction
+
+  function automatic coef_t choose(logic [1:0] select, coef_t one, coef_t zero);
+    return gate(select, one) | gate(~select, zero);
+  endfunction
+
   // local reset copies
   logic [1:0] reset_n;
 
@@ -79,7 +91,7 @@ module txs_col_lane
   logic active;
   logic [2:0] column;
   logic [1:0] stream_size;
-  logic wide_gate;
+  logic [2*TILES-1:0] wide_gate;
   block_tag_t stream_tag;
   logic [1:0] stream_rowtype;
 
@@ -99,7 +111,7 @@ module txs_col_lane
     if (start) begin
       column <= 3'd1;
       stream_size <= load_tag.size;
-      wide_gate <= load_tag.size[1];
+      wide_gate <= {(2*TILES){load_tag.size[1]}};
       stream_tag <= load_tag;
       stream_rowtype <= load_rowtype;
     end else begin
@@ -107,9 +119,9 @@ module txs_col_lane
     end
   end
 
-  // one-hot picks of columns 1 to 7, a copy for each physical row of the
-  // low select (copies 0 to 7) and of the high select (8 to 11); a
-  // four-wide tile stops after column 3
+  // one-hot picks of columns 1 to 7, a copy for each byte of each physical
+  // row of the low select (copies 0 to 15) and of the high select (16 to
+  // 23); a four-wide tile stops after column 3
   logic [PICK_COPIES-1:0] pick [TILES][1:7];
 
   always_ff @(posedge clk) begin
@@ -117,7 +129,7 @@ module txs_col_lane
       pick[t][1] <= {PICK_COPIES{reset_n[1] & start & (load_tile == 1'(t))}};
       pick[t][2] <= pick[t][1];
       pick[t][3] <= pick[t][2];
-      pick[t][4] <= pick[t][3] & {PICK_COPIES{wide_gate}};
+      pick[t][4] <= pick[t][3] & {{(PICK_COPIES/2){wide_gate[2*t+1]}}, {(PICK_COPIES/2){wide_gate[2*t]}}};
       pick[t][5] <= pick[t][4];
       pick[t][6] <= pick[t][5];
       pick[t][7] <= pick[t][6];
@@ -148,7 +160,7 @@ module txs_col_lane
       for (int t = 0; t < TILES; t++) begin
         low[p] |= {COEF_W{first_stored[t][p/2]}} & stored(1'(t), p, 0);
         for (int c = 1; c < 8; c++) begin
-          low[p] |= {COEF_W{pick[t][c][p]}} & stored(1'(t), p, c);
+          low[p] |= gate(pick[t][c][2*p +: 2], stored(1'(t), p, c));
         end
       end
     end
@@ -157,7 +169,7 @@ module txs_col_lane
       for (int t = 0; t < TILES; t++) begin
         high[p] |= {COEF_W{first_stored[t][p/2]}} & stored(1'(t), p, 4);
         for (int c = 1; c < 4; c++) begin
-          high[p] |= {COEF_W{pick[t][c][LOW_COPIES+p]}} & stored(1'(t), p, 4 + c);
+          high[p] |= gate(pick[t][c][LOW_COPIES+2*p +: 2], stored(1'(t), p, 4 + c));
         end
       end
     end
@@ -201,13 +213,17 @@ module txs_col_lane
     end
   end
 
-  // column register
+  // column register, with copies of rows 0 to 3 for each four-point ADST
+  // kernel and for the identity
   coef_t column_x [ROWS];
+  coef_t short_x [SHORT_ROWS];
+  coef_t short_flip_x [SHORT_ROWS];
+  coef_t identity_x [SHORT_ROWS];
   logic column_valid;
   logic column_first;
   logic column_last;
   logic [ROWS-1:0] column_mask;
-  logic [3:0] column_tall;
+  logic [2*SHORT_ROWS:0] column_tall;
 
   always_ff @(posedge clk) begin
     if (!reset_n[0]) begin
@@ -219,10 +235,15 @@ module txs_col_lane
 
   always_ff @(posedge clk) begin
     column_x <= column_next;
+    short_x <= column_next[0:SHORT_ROWS-1];
+    for (int r = 0; r < SHORT_ROWS; r++) begin
+      short_flip_x[r] <= column_next[SHORT_ROWS-1-r];
+    end
+    identity_x <= column_next[0:SHORT_ROWS-1];
     column_first <= first_column;
     column_last <= last_column;
     column_mask <= mask_next;
-    column_tall <= {4{tall}};
+    column_tall <= {(2*SHORT_ROWS+1){tall}};
   end
 
   // kernels, with rs(y, 3) folded into their last rounding
@@ -230,6 +251,9 @@ module txs_col_lane
   coef_t dct_y [ROWS];
   coef_t adst8_y [ROWS];
   coef_t flip8_y [ROWS];
+  logic [ROWS-1:0] dct_sign;
+  logic [ROWS-1:0] adst8_sign;
+  logic [ROWS-1:0] flip8_sign;
   logic signed [COEF_W-2:0] adst4_y [4];
   logic signed [COEF_W-2:0] flip4_y [4];
 
@@ -239,33 +263,36 @@ module txs_col_lane
     end
   end
 
-  txs_dct8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_dct8 (
+  txs_dct8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT), .SIGN_COPY(1'b1)) u_dct8 (
     .clk(clk),
     .x(column_x),
-    .y(dct_y)
+    .y(dct_y),
+    .y_sign(dct_sign)
   );
 
-  txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst8 (
+  txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT), .SIGN_COPY(1'b1)) u_adst8 (
     .clk(clk),
     .x(column_x),
-    .y(adst8_y)
+    .y(adst8_y),
+    .y_sign(adst8_sign)
   );
 
-  txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_flip8 (
+  txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT), .SIGN_COPY(1'b1)) u_flip8 (
     .clk(clk),
     .x(flip_x),
-    .y(flip8_y)
+    .y(flip8_y),
+    .y_sign(flip8_sign)
   );
 
   txs_adst4 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst4 (
     .clk(clk),
-    .x(column_x[0:3]),
+    .x(short_x),
     .y(adst4_y)
   );
 
   txs_adst4 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_flip4 (
     .clk(clk),
-    .x(flip_x[4:7]),
+    .x(short_flip_x),
     .y(flip4_y)
   );
 
@@ -278,12 +305,13 @@ module txs_col_lane
   coef_t idt [3][ROWS];
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (r >= 4 || column_tall[r % 4]) begin
-        idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
-      end else begin
-        idt[0][r] <= coef_t'((SQRT2 * WORK_W'(column_x[r]) + IDT_HALF) >>> IDT_SHIFT);
-      end
+    for (int r = 0; r < SHORT_ROWS; r++) begin
+      idt[0][r] <= choose(column_tall[2*r +: 2],
+                          coef_t'((WORK_W'(identity_x[r]) + 2) >>> 2),
+                          coef_t'((SQRT2 * WORK_W'(identity_x[r]) + IDT_HALF) >>> IDT_SHIFT));
+    end
+    for (int r = SHORT_ROWS; r < ROWS; r++) begin
+      idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
     end
     idt[1] <= idt[0];
     idt[2] <= idt[1];
@@ -294,7 +322,8 @@ module txs_col_lane
   logic [2:0] stage_first;
   logic [2:0] stage_last;
   logic [ROWS-1:0] stage_mask [3];
-  logic [1:0] stage_tall;
+  logic [1:0] tag_enable;
+  logic [2:0] stage_tall [2];
   logic [TALL_COPIES-1:0] output_tall;
 
   always_ff @(posedge clk) begin
@@ -311,10 +340,19 @@ module txs_col_lane
     stage_mask[0] <= column_mask;
     stage_mask[1] <= stage_mask[0];
     stage_mask[2] <= stage_mask[1];
-    stage_tall <= {stage_tall[0], column_tall[0]};
-    output_tall <= {TALL_COPIES{stage_tall[1]}};
-    if (stage_first[1]) begin
-      out_tag <= stream_tag;
+    tag_enable <= {2{stage_first[0]}};
+    stage_tall[0] <= {3{column_tall[2*SHORT_ROWS]}};
+    stage_tall[1] <= stage_tall[0];
+    for (int copy = 0; copy < TALL_COPIES; copy++) begin
+      output_tall[copy] <= stage_tall[1][copy % 3];
+    end
+    if (tag_enable[0]) begin
+      out_tag.seq <= stream_tag.seq;
+    end
+    if (tag_enable[1]) begin
+      out_tag.size <= stream_tag.size;
+      out_tag.slot <= stream_tag.slot;
+      out_tag.bank <= stream_tag.bank;
       out_rowtype <= stream_rowtype;
     end
   end
@@ -325,40 +363,54 @@ module txs_col_lane
   assign out_mask = stage_mask[2];
 
   // outputs: DCT4 sits on the even DCT8 outputs; rows at or below a height
-  // of four are zero, so every coefficient outside the block is zero
+  // of four are zero, so every coefficient outside the block is zero. Each
+  // row select has a copy for each byte, and the sign follows the high
+  // byte's. Each coefficient's sign leaves once more in out_sign, from the
+  // kernels' sign copies, so the scorer's magnitude splits its load.
   coef_t coef [4][ROWS];
+  logic [ROWS-1:0] sign [4];
+  logic [1:0] dct_tall [1:ROWS-1];
+  logic [1:0] adst_tall [ROWS];
+  logic [1:0] flip_tall [ROWS];
 
   always_comb begin
-    coef[0][0] = dct_y[0];
-    for (int r = 1; r < ROWS; r++) begin
-      if (output_tall[r-1]) begin
-        coef[0][r] = dct_y[r];
-      end else if (r < 4) begin
-        coef[0][r] = dct_y[2*r];
-      end else begin
-        coef[0][r] = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (r > 0) begin
+        dct_tall[r] = output_tall[2*(r-1) +: 2];
       end
+      adst_tall[r] = output_tall[2*(ROWS-1+r) +: 2];
+      flip_tall[r] = output_tall[2*(2*ROWS-1+r) +: 2];
+    end
+    coef[0][0] = dct_y[0];
+    sign[0][0] = dct_sign[0];
+    for (int r = 1; r < SHORT_ROWS; r++) begin
+      coef[0][r] = choose(dct_tall[r], dct_y[r], dct_y[2*r]);
+      sign[0][r] = dct_tall[r][1] ? dct_sign[r] : dct_sign[2*r];
+    end
+    for (int r = SHORT_ROWS; r < ROWS; r++) begin
+      coef[0][r] = gate(dct_tall[r], dct_y[r]);
+      sign[0][r] = dct_sign[r] & dct_tall[r][1];
+    end
+    for (int r = 0; r < SHORT_ROWS; r++) begin
+      coef[1][r] = choose(adst_tall[r], adst8_y[r], coef_t'(adst4_y[r]));
+      sign[1][r] = adst_tall[r][1] ? adst8_sign[r] : adst4_y[r][COEF_W-2];
+      coef[2][r] = choose(flip_tall[r], flip8_y[r], coef_t'(flip4_y[r]));
+      sign[2][r] = flip_tall[r][1] ? flip8_sign[r] : flip4_y[r][COEF_W-2];
+    end
+    for (int r = SHORT_ROWS; r < ROWS; r++) begin
+      coef[1][r] = gate(adst_tall[r], adst8_y[r]);
+      sign[1][r] = adst8_sign[r] & adst_tall[r][1];
+      coef[2][r] = gate(flip_tall[r], flip8_y[r]);
+      sign[2][r] = flip8_sign[r] & flip_tall[r][1];
     end
     for (int r = 0; r < ROWS; r++) begin
-      if (output_tall[ROWS-1+r]) begin
-        coef[1][r] = adst8_y[r];
-      end else if (r < 4) begin
-        coef[1][r] = coef_t'(adst4_y[r % 4]);
-      end else begin
-        coef[1][r] = '0;
-      end
-      if (output_tall[2*ROWS-1+r]) begin
-        coef[2][r] = flip8_y[r];
-      end else if (r < 4) begin
-        coef[2][r] = coef_t'(flip4_y[r % 4]);
-      end else begin
-        coef[2][r] = '0;
-      end
       coef[3][r] = idt[2][r];
+      sign[3][r] = idt[2][r][COEF_W-1];
     end
     for (int k = 0; k < 4; k++) begin
       for (int r = 0; r < ROWS; r++) begin
         out_coef[COEF_W*(ROWS*k+r) +: COEF_W] = coef[k][r];
+        out_sign[ROWS*k+r] = sign[k][r];
       end
     end
   end

@@ -9,6 +9,7 @@ module txs_scorer
   input  block_tag_t                  in_tag,
   input  logic [1:0]                  in_rowtype,
   input  logic [4*SAMPLES*COEF_W-1:0] in_coef,
+  input  logic [4*SAMPLES-1:0]        in_sign,
   input  logic [SAMPLES-1:0]          in_mask,
   output logic                        score_valid,
   output block_tag_t                  score_tag,
@@ -17,26 +18,32 @@ module txs_scorer
 );
 
   localparam int KERNELS = 4;
+  localparam int PARTS = 3;
+  localparam int PART_W = SCORE_W / PARTS;
+  localparam int BYTE_W = COEF_W / 2;
 
-  // the sums restart on the scorer's own flags, one per kernel, set after a
-  // tile's last column; in_first would have to reach all 84 sum bits
-  logic [KERNELS-1:0] restart;
+  // the sums restart on the scorer's own flags, set after a tile's last
+  // column, one for each seven bits of a sum; in_first would have to reach
+  // all 84 sum bits
+  logic [KERNELS*PARTS-1:0] restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart <= '1;
       score_valid <= 1'b0;
     end else begin
-      restart <= {KERNELS{(in_valid & in_last) | (restart[0] & ~in_valid)}};
+      restart <= {(KERNELS*PARTS){(in_valid & in_last) | (restart[0] & ~in_valid)}};
       score_valid <= in_valid & in_last;
     end
   end
 
   // column sums of magnitudes, |x| = (x ^ s) + s with every s added in the
   // same tree; the lane delivers zero outside the block, so no mask is
-  // applied here
+  // applied here. The upper bits take the sign from the lane's copy in
+  // in_sign.
   logic [SCORE_W-1:0] column_sum [KERNELS];
   logic [SCORE_W-1:0] sum [KERNELS];
+  logic [SCORE_W-1:0] total [KERNELS];
 
   always_comb begin
     for (int k = 0; k < KERNELS; k++) begin
@@ -44,20 +51,30 @@ module txs_scorer
       for (int m = 0; m < SAMPLES; m++) begin
         logic [COEF_W-1:0] value;
         logic sign;
+        logic sign_copy;
         value = in_coef[COEF_W*(SAMPLES*k+m) +: COEF_W];
         sign = value[COEF_W-1];
-        column_sum[k] += SCORE_W'(value[COEF_W-2:0] ^ {(COEF_W-1){sign}});
+        sign_copy = in_sign[SAMPLES*k+m];
+        column_sum[k] += SCORE_W'(value[COEF_W-2:0] ^ {{(COEF_W-1-BYTE_W){sign_copy}}, {BYTE_W{sign}}});
         column_sum[k] += SCORE_W'(sign);
       end
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < KERNELS; k++) begin
+      total[k] = sum[k] + column_sum[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < KERNELS; k++) begin
-      if (restart[k]) begin
-        sum[k] <= column_sum[k];
-      end else begin
-        sum[k] <= sum[k] + column_sum[k];
+      for (int part = 0; part < PARTS; part++) begin
+        if (restart[PARTS*k+part]) begin
+          sum[k][PART_W*part +: PART_W] <= column_sum[k][PART_W*part +: PART_W];
+        end else begin
+          sum[k][PART_W*part +: PART_W] <= total[k][PART_W*part +: PART_W];
+        end
       end
     end
     if (in_valid & in_last) begin
@@ -72,8 +89,8 @@ module txs_scorer
     end
   end
 
-  // lane contract: zero outside the block, and a first column only after a
-  // last one
+  // lane contract: zero outside the block, sign copies equal to the signs,
+  // and a first column only after a last one
   always_ff @(posedge clk) begin
     if (rst_n && in_valid) begin
       assert (in_first == restart[0])
@@ -82,6 +99,8 @@ module txs_scorer
         for (int m = 0; m < SAMPLES; m++) begin
           assert (in_mask[m] || in_coef[COEF_W*(SAMPLES*k+m) +: COEF_W] == '0)
             else $error("txs_scorer: kernel %0d row %0d is not zero outside the block", k, m);
+          assert (in_sign[SAMPLES*k+m] == in_coef[COEF_W*(SAMPLES*k+m)+COEF_W-1])
+            else $error("txs_scorer: kernel %0d row %0d sign copy differs from its sign", k, m);
         end
       end
     end
