@@ -123,7 +123,9 @@ valid bit, and tags travel with the data. Latencies are fixed and stated in
   ``out_valid``, ``out_first`` (column 0), ``out_last`` (column 7),
   ``out_tag`` and ``out_coef`` (four kernels by eight rows of 16 bits)
   ``COL_LAT`` cycles later, with ``out_mask`` marking the coefficients that
-  lie inside the block (row below the height, column below the width).
+  lie inside the block (row below the height, column below the width), and
+  ``out_sign`` repeating the sign bit of every coefficient from a separate
+  register.
 
 ``txs_scorer``
   Takes a lane's outputs and presents ``score_valid``, ``score_tag`` and four
@@ -131,8 +133,8 @@ valid bit, and tags travel with the data. Latencies are fixed and stated in
 
 ``txs_pruner``
   Takes both scorers' outputs and, one cycle after a block's fourth tile,
-  presents ``surv_valid``, ``surv_tag`` and for each survivor its row type,
-  column kernel and AV1 type.
+  presents ``surv_valid`` (six equal copies), ``surv_tag`` and for each
+  survivor its row type, column kernel and AV1 type.
 
 ``txs_surv_lane``
   Like a column lane, with one kernel per tile given by the load tag. After
@@ -160,3 +162,53 @@ Fanout
 No register drives more than 24 loads. Settings, tags, kernel selects and
 reset copies that reach more are duplicated in the RTL, one copy per group
 of loads, with the copies kept by synthesis.
+
+A copy has the same next-state logic as the register it copies and a fixed
+share of the loads, chosen so that synthesis gives it about 20 and the
+layout at most 24. A two-input select costs two loads per bit, the
+select and its complement, so a select that steers a 16-bit coefficient is
+copied for each byte. A sign bit spreads over the sign extension of every
+product it feeds, and over all fifteen bits of a magnitude, so the kernels
+copy the sign bits of their stage registers and outputs. The column lane
+passes the output sign copies on in ``out_sign``, and the scorer takes the
+upper seven magnitude bits from them.
+
+All copies of ``second_phase`` load from the row unit's ``in_valid``, which
+must itself stay within the limit. The four-point ADST kernels therefore
+take the eight-point kernel's reversed samples, so in the second phase each
+of them holds the other row, and the one-hot output selects cross their
+results over.
+
+The pruner compares each pair of fresh keys once and takes the other order
+as its complement, which is exact because no two keys are equal. This
+halves the comparator loads on the scorers' sums.
+
+==================  ===================================  ======  ==============================================
+unit                register                             copies  share of the loads
+==================  ===================================  ======  ==============================================
+row unit            ``second_phase``                     16      one per half sample of the ADST input select
+row unit            ``width_idt``                        16      one per byte of each identity result
+row unit            ``width_middle``                     2       DCT width selects, ADST output selects
+row unit            ``adst_eight``, ``adst_straight``,   8 each  one per sample of the one-hot ADST output
+                    ``adst_crossed``                             select
+kernels             ``b_sign``, ``f_sign``               1 each  sign of the second product of each pair
+kernels             ``d_copy``                           1 each  the second product of DCT ``d4`` to ``d7``
+column kernels      ``y_sign``                           1 each  sign for the upper seven magnitude bits in
+                                                                 the scorer
+lanes               ``short_x``, ``identity_x``          4 rows  rows 0 to 3 for the four-point ADST and for
+                                                                 the identity (``short_flip_x`` for the
+                                                                 column lane's flipped ADST)
+lanes               ``pick``, ``first_pick``,            24      one per byte of each staging select
+                    ``second_pick``
+lanes               ``wide_gate``                        4       one per half of the picks of a tile
+lanes               ``column_tall``                      9       one per byte of identity rows 0 to 3, one
+                                                                 for the output selects
+column lane         ``stage_tall``, ``output_tall``      3, 46   one per byte of each kernel row's output
+                                                                 select
+column lane         ``tag_enable``                       2       ``out_tag.seq``, the rest of the tag
+scorer              ``restart``                          12      one per seven bits of each sum
+pruner              ``surv_valid``                       6       survivor read address, bank and step,
+                                                                 tag number, tag position, survivor 0,
+                                                                 survivor 1
+pruner              ``rowtype``                          2       candidates 0 and 1, candidates 2 and 3
+==================  ===================================  ======  ==============================================
