@@ -57,10 +57,65 @@ proc rise_arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
 
-# each bank clock pin gets a buffer of its own, fed from the net along the
-# path of the nearest leaf that clocks the bank closest to its lead ahead of
-# the registers beside it. its inputs need 50 ps of hold and its read path
-# has time to spare
+# a chain of buffers from a tree net to a bank clock pin, placed beside the pin
+proc feed_bank {bank feed master stages} {
+  set block [ord::get_db_block]
+  set pin [$bank findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name "[string map {\\ {} [ _ ] _ . _} [$bank getName]]_clock"
+  set net $feed
+  set chain {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set suffix [expr {$stage == $stages ? "" : "_$stage"}]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer$suffix]
+    [lindex [signal_inputs $buffer] 0] connect $net
+    set net [odb::dbNet_create $block $name$suffix]
+    $net setSigType CLOCK
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $net
+      }
+    }
+    if {[$bank getOrient] eq "MY"} {
+      set x [expr {$pin_x + [dbu 1.0] + ($stage - 1) * [$master getWidth]}]
+    } else {
+      set x [expr {$pin_x - [dbu 1.0] - $stage * [$master getWidth]}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+  }
+  $pin connect $net
+  return $chain
+}
+
+proc unfeed_bank {bank chain} {
+  [$bank findITerm clk] disconnect
+  foreach buffer $chain {
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        set net [$output getNet]
+        $output disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+  }
+}
+
+# each bank clock pin gets one buffer of its own, or two in a row, fed from
+# a net on the path of the nearest leaf. every such feed is built and timed
+# in turn, and the one that clocks the bank closest to its lead ahead of the
+# registers beside it is kept. the tree's levels lie 50 to 70 ps apart, so a
+# single buffer alone cannot meet a lead in between. the bank inputs need
+# 50 ps of hold and the read path has time to spare
+# the feeds are timed with the extraction rules, which price a long clock
+# wire on the layers that it will be routed on. by the placement estimate
+# alone the banks came out 20 ps earlier in the routed layout than chosen.
+# the constraints are read again after this script, which ends the rules
+set_extraction_rules_file $platform/rcx_patterns.rules
 estimate_parasitics -placement
 dict for {bank net} $bank_clock_nets {
   set pin [$bank findITerm clk]
@@ -88,44 +143,34 @@ dict for {bank net} $bank_clock_nets {
       set leaf_output [[$iterm getMTerm] getName]
     }
   }
-  set leaf_input [lindex [signal_inputs $nearest] 0]
   set register_arrival [rise_arrival $nearest $leaf_output]
-  set stage_delay [expr {$register_arrival - [rise_arrival $nearest [[$leaf_input getMTerm] getName]]}]
   set target [expr {$register_arrival - $bank_clock_lead}]
-  set feed [$leaf_input getNet]
-  set arrival $register_arrival
+  set feeds {}
+  set feed [[lindex [signal_inputs $nearest] 0] getNet]
   while 1 {
+    lappend feeds $feed
     set driver [net_driver $feed]
     if {$driver eq "NULL" || [is_port $driver]
         || [[[$driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
       break
     }
-    set input [lindex [signal_inputs [$driver getInst]] 0]
-    set above [expr {[rise_arrival [$driver getInst] [[$input getMTerm] getName]] + $stage_delay}]
-    if {abs($above - $target) >= abs($arrival - $target)} {
-      break
-    }
-    set feed [$input getNet]
-    set arrival $above
+    set feed [[lindex [signal_inputs [$driver getInst]] 0] getNet]
   }
-  set name "[string map {\\ {} [ _ ] _ . _} [$bank getName]]_clock"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
-  set bank_net [odb::dbNet_create $block $name]
-  $bank_net setSigType CLOCK
-  [lindex [signal_inputs $buffer] 0] connect $feed
-  foreach output [$buffer getITerms] {
-    if {[$output isOutputSignal]} {
-      $output connect $bank_net
+
+  set choice ""
+  foreach feed $feeds {
+    foreach stages {1 2} {
+      set chain [feed_bank $bank $feed [$nearest getMaster] $stages]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
+      unfeed_bank $bank $chain
+      if {$choice eq "" || abs($arrival - $target) < abs([lindex $choice 2] - $target)} {
+        set choice [list $feed $stages $arrival]
+      }
     }
   }
-  $pin connect $bank_net
-  if {[$bank getOrient] eq "MY"} {
-    set x [expr {$pin_x + [dbu 1.0]}]
-  } else {
-    set x [expr {$pin_x - [dbu 1.0] - [[$buffer getMaster] getWidth]}]
-  }
-  $buffer setLocation $x [expr {$pin_y - [dbu 1.0]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: %s fed from %s, about %.0f ps against %.0f ps at the leaf %s" \
-    [$bank getName] [$feed getName] $arrival $register_arrival [$nearest getName]]
+  lassign $choice feed stages arrival
+  feed_bank $bank $feed [$nearest getMaster] $stages
+  puts [format "clock: %s fed from %s over %d buffer(s), %.0f ps against %.0f ps at the leaf %s" \
+    [$bank getName] [$feed getName] $stages $arrival $register_arrival [$nearest getName]]
 }

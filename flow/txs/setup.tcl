@@ -91,7 +91,7 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_insertion_target 350.0
 set clock_skew_target 80.0
-set bank_clock_lead 50.0
+set bank_clock_lead 15.0
 
 # routing
 set route_adjustment 0.25
