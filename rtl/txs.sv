@@ -40,7 +40,8 @@ module txs
   localparam int RST_PRUNER = 4;
   localparam int RST_SURV = 5;
   localparam int RST_QUANT = 6;
-  localparam int RST_LANES = 7;
+  localparam int RST_INPUT_COUNT = 7;
+  localparam int RST_LANES = 8;
   localparam int RST_SCORERS = RST_LANES + COL_LANES;
   localparam int RST_CFG_PORT = RST_SCORERS + COL_LANES;
   localparam int CORE_COPIES = RST_CFG_PORT + CFG_PORT_COPIES;
@@ -80,6 +81,7 @@ module txs
   txs_input u_input (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_INPUT]),
+    .rst_count_n(core_rst_n[RST_INPUT_COUNT]),
     .scan_en(scan_en),
     .block(core_block),
     .res_valid(res_valid),

@@ -3,6 +3,7 @@ module txs_input
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_count_n,
   input  logic              scan_en,
   input  logic              block,
   input  logic              res_valid,
@@ -86,8 +87,6 @@ module txs_input
     if (!rst_n) begin
       ready_q <= 1'b0;
       in_block <= 1'b0;
-      number <= '0;
-      timer <= TIMER_FULL;
       reserved <= '0;
       freed <= 1'b0;
       row_valid <= 1'b0;
@@ -103,6 +102,17 @@ module txs_input
         in_block <= 1'b0;
       end
 
+      freed <= record_taken;
+      reserved <= held + {3'd0, reserves};
+    end
+  end
+
+  // block number and slot timer, on a reset copy of their own
+  always_ff @(posedge clk) begin
+    if (!rst_count_n) begin
+      number <= '0;
+      timer <= TIMER_FULL;
+    end else begin
       // counted a cycle late, off the input path; the next block's first
       // transfer comes two cycles after the last one at the earliest
       if (block_valid) begin
@@ -114,9 +124,6 @@ module txs_input
       end else if (timer != TIMER_FULL) begin
         timer <= timer + 1'b1;
       end
-
-      freed <= record_taken;
-      reserved <= held + {3'd0, reserves};
     end
   end
 

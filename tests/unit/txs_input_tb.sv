@@ -24,6 +24,7 @@ module txs_input_tb;
   txs_input dut (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_count_n(rst_n),
     .scan_en(1'b0),
     .block(block),
     .res_valid(res_valid),

@@ -66,6 +66,7 @@ module txs_reset_tb;
   txs_input u_input (
     .clk(clk_core),
     .rst_n(core_rst_n[0]),
+    .rst_count_n(core_rst_n[0]),
     .scan_en(1'b0),
     .block(core_block),
     .res_valid(res_valid),

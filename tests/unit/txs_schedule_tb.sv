@@ -26,6 +26,7 @@ module txs_schedule_tb;
   txs_input u_input (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_count_n(rst_n),
     .scan_en(1'b0),
     .block(1'b0),
     .res_valid(res_valid),
@@ -113,7 +114,7 @@ module txs_schedule_tb;
     .rst_n(rst_n),
     .block_valid(block_valid),
     .block_tag(block_tag),
-    .surv_valid(surv_valid),
+    .surv_valid({6{surv_valid}}),
     .surv_tag(surv_tag),
     .surv_rowtype0(surv_rowtype[0]),
     .surv_kernel0(surv_kernel[0]),
