@@ -140,7 +140,17 @@ module txs_cfg_port_tb;
   bit  apply_pending = 0;
   int  apply_wait;
   int  apply_credit = 0;
+  bit  apply_open = 0;
   logic [15:0] apply_snapshot [256];
+
+  // A core reset also resets the port's clk_cfg side, which then forwards a
+  // request that is still high once more. The core may have performed the
+  // APPLY before the clk_cfg side saw the reset, so it may be performed twice.
+  always @(negedge clk_cfg) begin
+    if (!cfg_rst_n[0] && apply_open) begin
+      apply_credit = 1;
+    end
+  end
 
   always @(negedge clk_core) begin
     apply_done = 0;
@@ -219,6 +229,7 @@ module txs_cfg_port_tb;
     cfg_req = 1;
     if (we && addr == ADDR_APPLY) begin
       apply_credit++;
+      apply_open = 1;
     end
     cycles = 0;
     while (!cfg_ack) begin
@@ -226,6 +237,7 @@ module txs_cfg_port_tb;
       cycles++;
       if (!rst_cfg_n) begin
         cfg_req = 0;
+        apply_open = 0;
         return;
       end
       if (cycles > 400) begin
@@ -252,6 +264,7 @@ module txs_cfg_port_tb;
       end
     end
     cfg_req = 0;
+    apply_open = 0;
     while (cfg_ack) begin
       @(negedge clk_cfg);
     end
