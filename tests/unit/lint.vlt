@@ -3,3 +3,8 @@
 lint_off -rule UNUSEDPARAM -file "*txs_pkg.sv"
 // the reference model keeps record fields wider than the record
 lint_off -rule UNUSEDSIGNAL -file "*txs_model_pkg.sv"
+// the row unit and the survivor lane leave the kernels' sign copies open,
+// so they are not built
+lint_off -rule PINCONNECTEMPTY -file "*txs_row_unit.sv"
+lint_off -rule PINCONNECTEMPTY -file "*txs_surv_lane.sv"
+lint_off -rule PINCONNECTEMPTY -file "*_tb.sv"

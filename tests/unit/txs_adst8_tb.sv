@@ -26,14 +26,16 @@ module txs_adst8_tb;
   txs_adst8 #(.IN_W(11), .PRESHIFT(3)) u_row (
     .clk(clk),
     .x(row_x),
-    .y(row_y)
+    .y(row_y),
+    .y_sign()
   );
 
   // column configuration, with rs(y, 3) folded in
   txs_adst8 #(.IN_W(16), .POSTSHIFT(3)) u_column (
     .clk(clk),
     .x(column_x),
-    .y(column_y)
+    .y(column_y),
+    .y_sign()
   );
 
   // sign patterns at full scale, values near full scale, then random values

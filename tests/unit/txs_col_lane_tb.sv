@@ -55,7 +55,8 @@ module txs_col_lane_tb;
     .out_tag(out_tag),
     .out_rowtype(out_rowtype),
     .out_coef(out_coef),
-    .out_mask(out_mask)
+    .out_mask(out_mask),
+    .out_sign()
   );
 
   task automatic check(string name, longint got, longint want);

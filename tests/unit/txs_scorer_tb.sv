@@ -15,6 +15,7 @@ module txs_scorer_tb;
   logic [1:0] in_rowtype;
   logic [4*SAMPLES*COEF_W-1:0] in_coef;
   logic [SAMPLES-1:0] in_mask;
+  logic [4*SAMPLES-1:0] in_sign;
   logic score_valid;
   block_tag_t score_tag;
   logic [1:0] score_rowtype;
@@ -27,6 +28,13 @@ module txs_scorer_tb;
     forever #5 clk = ~clk;
   end
 
+  // the lane sends each coefficient's sign once more
+  always_comb begin
+    for (int n = 0; n < 4 * SAMPLES; n++) begin
+      in_sign[n] = in_coef[COEF_W*n+COEF_W-1];
+    end
+  end
+
   txs_scorer u_dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -37,6 +45,7 @@ module txs_scorer_tb;
     .in_rowtype(in_rowtype),
     .in_coef(in_coef),
     .in_mask(in_mask),
+    .in_sign(in_sign),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .score_rowtype(score_rowtype),
