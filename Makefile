@@ -52,7 +52,7 @@ FINAL_GDS ?= $(BUILD)/final/txs.gds
 OWN_CHECKS += eq-synth eq-final
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim synth eq eq-synth eq-final early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim unit synth eq eq-synth eq-final early ci-flow check-floorplan final signoff clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -92,6 +92,11 @@ sim: $(SIM_BIN)
 	done < <($(BENCH_RUNS)); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# unit benches of the datapath and of the control units
+unit:
+	$(MAKE) -C tests/unit all
+	bash tests/unit/run_control.sh
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
