@@ -139,10 +139,17 @@ Signals use M1 to M7.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps with M5 over the banks to
-reach their M4 supply pins, and M8 and M9 straps. The block's supply pins are
-on M9. The static drop budget is 2% of the supply on each rail, with 3 mW in
-each bank.
+The grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um with M5
+over the banks to reach their M4 supply pins, M7 straps of 0.544 um at
+16.2 um, and M8 and M9 straps of 1.6 um at 20 um. Each layer is joined to the
+next wherever their straps cross, so every M8 strap reaches the lower grid
+through M7. The block's supply pins are its M9 straps. The static drop
+budget is 2% of the supply on each rail, with 3 mW in each bank.
+
+A grid with M5-to-M8 via stacks in place of M7 straps lost the stacks that
+met an M6 strap of the other net, so whole M8 straps were left floating and
+the south edge dropped 11% on VDD. The floorplan stage now stops on any grid
+via that the grid generator reports as not placed.
 
 Clock tree
 ----------
@@ -150,6 +157,9 @@ Clock tree
 The ``clk_core`` tree starts at the southwest corner with a trunk on M6 and
 M7 under a rule of double width and double spacing, runs to the centroid of
 the sinks, and feeds the bank clock pins and the register groups from there.
-The bank clock pins are balanced early within the skew limit, because every
-bank input needs 50 ps of hold and the SRAM read path has time to spare.
+The bank clock pins are fed 15 ps ahead of the register tree, by one or two
+buffers from a net on the path of the nearest leaf, because every bank input
+needs hold margin and the SRAM read path has time to spare. The feeds are
+timed with the extraction rules, which foretell the routed bank arrivals to
+within a few picoseconds.
 Clock gates sit with their register groups.
