@@ -30,27 +30,30 @@ module txs_quant_rate
   localparam int ERROR_W = LEVEL_W + QSTEP_W + 1;
   localparam int SQUARE_W = 32;
   localparam int BIT_SUM_W = RATE_ENTRY_W + 3;
-  localparam int RATE_PER_COPY = 3;
+  localparam int RATE_PER_COPY = 2;
   localparam int RATE_COPIES = (RATE_ENTRIES + RATE_PER_COPY - 1) / RATE_PER_COPY;
+  localparam int BIAS_COPIES = 2;
+  localparam int QSCALE_GROUPS = 2;
+  localparam int STAGED_QSCALE = BIAS_COPIES + QSCALE_GROUPS;
   localparam int RESET_QSCALE = RATE_COPIES;
-  localparam int RESET_BIAS = RATE_COPIES + 1;
-  localparam int RESET_QSTEP = RATE_COPIES + 3;
-  localparam int RESET_LAMBDA = RATE_COPIES + 4;
-  localparam int RESET_LOAD = RATE_COPIES + 5;
-  localparam int RESET_COPIES = RATE_COPIES + 6;
-  localparam logic [BIAS_W-1:0] BIAS_RESET = BIAS_W'(QROUND_RESET * QSCALE_RESET);
+  localparam int RESET_QROUND = RESET_QSCALE + STAGED_QSCALE;
+  localparam int RESET_QSTEP = RESET_QROUND + BIAS_COPIES;
+  localparam int RESET_LAMBDA = RESET_QSTEP + 1;
+  localparam int RESET_LOAD = RESET_LAMBDA + 1;
+  localparam int RESET_COPIES = RESET_LOAD + 1;
+  localparam int RESET_ROOTS = 3;
   localparam logic [SQUARE_W-1:0] DIST_LIMIT = SQUARE_W'(65535 * 65535);
 
   // reset tree for the settings: every settings bit takes its reset value
-  // through a copy that drives at most 24 loads; control state is reset by
+  // through a copy that drives at most 16 loads; control state is reset by
   // rst_n itself, so the unit tracks blocks from the first cycle after reset
-  logic [1:0] reset_root_n;
+  logic [RESET_ROOTS-1:0] reset_root_n;
   logic [RESET_COPIES-1:0] reset_n;
 
   always_ff @(posedge clk) begin
-    reset_root_n <= {2{rst_n}};
+    reset_root_n <= {RESET_ROOTS{rst_n}};
     for (int copy = 0; copy < RESET_COPIES; copy++) begin
-      reset_n[copy] <= reset_root_n[copy % 2];
+      reset_n[copy] <= reset_root_n[copy % RESET_ROOTS];
     end
   end
 
@@ -83,21 +86,42 @@ module txs_quant_rate
     end
   end
 
-  // settings as loaded: the shadow, or the reset values in reset
-  logic [QSCALE_W-1:0] qscale_source;
+  // staged copies of the shadow, one cycle behind it, and the two biases,
+  // two cycles behind it
+  // The shadow must hold for two cycles before apply_req rises. The register
+  // port raises it many cycles after its last shadow write and writes nothing
+  // while it waits, so both are current when the marker is placed. In reset
+  // the biases follow the staged copies to their reset values, because a
+  // reset lasts longer than the two cycles between them.
+  logic [QSCALE_W-1:0] staged_qscale [STAGED_QSCALE];
+  logic [QROUND_W-1:0] staged_qround [BIAS_COPIES];
   logic [BIAS_W-1:0] bias_product;
-  logic [BIAS_W-1:0] bias_source;
+  logic [BIAS_W-1:0] bias_signed_product;
+
+  always_ff @(posedge clk) begin
+    logic [BIAS_W-1:0] sum;
+    for (int copy = 0; copy < STAGED_QSCALE; copy++) begin
+      staged_qscale[copy] <= reset_n[RESET_QSCALE + copy] ? shadow_qscale : QSCALE_RESET;
+    end
+    for (int copy = 0; copy < BIAS_COPIES; copy++) begin
+      staged_qround[copy] <= reset_n[RESET_QROUND + copy] ? shadow_qround : QROUND_RESET;
+    end
+    sum = '0;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        sum += BIAS_W'(staged_qround[j][6*i +: 6]) * BIAS_W'(staged_qscale[i][8*j +: 8]) << (6*i + 8*j);
+      end
+    end
+    bias_product <= sum;
+    bias_signed_product <= sum + BIAS_W'(staged_qscale[STAGED_QSCALE - 1]);
+  end
+
+  // QSTEP, LAMBDA and RATE as loaded: the shadow, or the reset values in reset
   logic [QSTEP_W-1:0] qstep_source;
   logic [LAMBDA_W-1:0] lambda_source;
   logic [RATE_ENTRY_W-1:0] rate_source [RATE_ENTRIES];
 
   always_comb begin
-    qscale_source = reset_n[RESET_QSCALE] ? shadow_qscale : QSCALE_RESET;
-    bias_product = BIAS_W'(shadow_qround) * BIAS_W'(shadow_qscale);
-    bias_source[BIAS_W/2-1:0] = reset_n[RESET_BIAS] ? bias_product[BIAS_W/2-1:0]
-                                                    : BIAS_RESET[BIAS_W/2-1:0];
-    bias_source[BIAS_W-1:BIAS_W/2] = reset_n[RESET_BIAS+1] ? bias_product[BIAS_W-1:BIAS_W/2]
-                                                           : BIAS_RESET[BIAS_W-1:BIAS_W/2];
     qstep_source = reset_n[RESET_QSTEP] ? shadow_qstep : QSTEP_RESET;
     lambda_source = reset_n[RESET_LAMBDA] ? shadow_lambda : LAMBDA_RESET;
     for (int n = 0; n < RATE_ENTRIES; n++) begin
@@ -109,33 +133,38 @@ module txs_quant_rate
     end
   end
 
-  // active settings, a copy of each for every stage that reads it and one
-  // per lane where a lane's multiplier alone is near the load limit;
-  // QROUND enters stage 1 as the bias QROUND * QSCALE
-  logic [QSCALE_W-1:0] qscale [LANES];
-  logic [BIAS_W-1:0] bias;
+  // active settings, a copy of each for every stage that reads it
+  // Products are cut into parts whose other factor has at most 8 bits, and
+  // each copy feeds one part, so no copy drives more than about 20 loads.
+  // QROUND enters stage 1 as the bias QROUND * QSCALE.
+  logic [QSCALE_W-1:0] qscale [LANES][2];
+  logic [BIAS_W-1:0] bias [BIAS_COPIES];
+  logic [BIAS_W-1:0] bias_signed [BIAS_COPIES];
   logic [QSTEP_W-1:0] qstep [LANES];
   logic [RATE_ENTRY_W-1:0] rate [RATE_ENTRIES];
-  logic [LAMBDA_W-1:0] lambda;
+  logic [LAMBDA_W-1:0] lambda [2];
 
   always_ff @(posedge clk) begin
     if (place || !reset_n[RESET_LOAD]) begin
-      qscale <= '{default: qscale_source};
-      bias <= bias_source;
+      for (int m = 0; m < LANES; m++) begin
+        qscale[m] <= '{default: staged_qscale[BIAS_COPIES + m * QSCALE_GROUPS / LANES]};
+      end
+      bias <= '{default: bias_product};
+      bias_signed <= '{default: bias_signed_product};
     end
     if (marker[0] || !reset_n[RESET_LOAD]) begin
       qstep <= '{default: qstep_source};
       rate <= rate_source;
     end
     if (marker[3] || !reset_n[RESET_LOAD]) begin
-      lambda <= lambda_source;
+      lambda <= '{default: lambda_source};
     end
   end
 
-  // stage 1: (|x| + QROUND) * QSCALE as radix-4 Booth rows of x, the sign
-  // of x taken into each row's negation, so |x| is never formed here and the
-  // input reaches the rows through the Booth windows alone
-  localparam int PRODUCT_W = 34;
+  // stage 1: (|x| + QROUND) * QSCALE as (x ^ sign) * QSCALE plus the bias
+  // QROUND * QSCALE, or (QROUND + 1) * QSCALE for a negative x, so no carry
+  // runs ahead of the product
+  localparam int PRODUCT_W = 32;
 
   logic [COEF_W-1:0] s1_x [LANES];
   logic [QSCALE_W-1:0] s1_level [LANES];
@@ -148,29 +177,16 @@ module txs_quant_rate
   always_ff @(posedge clk) begin
     for (int m = 0; m < LANES; m++) begin
       logic [COEF_W-1:0] x;
-      logic [COEF_W:0] window;
-      logic [PRODUCT_W-1:0] product;
+      logic sign;
+      logic [COEF_W-2:0] folded;
       x = in_coef[COEF_W*m +: COEF_W];
-      window = {x, 1'b0};
-      product = PRODUCT_W'(bias);
-      for (int i = 0; i < COEF_W / 2; i++) begin
-        logic [2:0] bits;
-        logic one;
-        logic two;
-        logic negative;
-        logic [QSCALE_W:0] multiple;
-        logic [PRODUCT_W-1:0] row;
-        bits = window[2*i +: 3];
-        one = bits[1] ^ bits[0];
-        two = (bits == 3'b100) || (bits == 3'b011);
-        negative = bits[2] ^ x[COEF_W-1];
-        multiple = one ? {1'b0, qscale[m]} : (two ? {qscale[m], 1'b0} : '0);
-        row = PRODUCT_W'(multiple ^ {(QSCALE_W+1){negative}});
-        row[PRODUCT_W-1:QSCALE_W+1] = {(PRODUCT_W-QSCALE_W-1){negative}};
-        product += (row + PRODUCT_W'(negative)) << (2 * i);
-      end
+      sign = x[COEF_W-1];
+      folded = x[COEF_W-2:0] ^ {(COEF_W-1){sign}};
       s1_x[m] <= x;
-      s1_level[m] <= product[31:16];
+      s1_level[m] <= QSCALE_W'((PRODUCT_W'(folded[7:0]) * PRODUCT_W'(qscale[m][0])
+                              + (PRODUCT_W'(folded[COEF_W-2:8]) * PRODUCT_W'(qscale[m][1]) << 8)
+                              + PRODUCT_W'(sign ? bias_signed[m * BIAS_COPIES / LANES]
+                                                : bias[m * BIAS_COPIES / LANES])) >> 16);
     end
     s1_mask <= in_mask;
     s1_first <= in_first;
@@ -178,8 +194,12 @@ module txs_quant_rate
     s1_surv <= in_surv;
   end
 
-  // stage 2: level, bit cost and a - level * QSTEP
+  // stage 2: level, bit cost and a - level * QSTEP; two copies of the low
+  // error bits feed the cross parts of its square
+  localparam int LOW_W = 16;
+
   logic signed [ERROR_W-1:0] s2_error [LANES];
+  logic [LOW_W-1:0] s2_error_copy [LANES][2];
   logic [RATE_ENTRY_W-1:0] s2_bits [LANES];
   logic [1:0] s2_keep [LANES];
   logic s2_valid;
@@ -193,12 +213,15 @@ module txs_quant_rate
       logic [5:0] index;
       logic sign;
       logic [COEF_W-2:0] folded;
+      logic [ERROR_W-1:0] error;
       level = (|s1_level[m][QSCALE_W-1:LEVEL_W]) ? '1 : s1_level[m][LEVEL_W-1:0];
       index = (|s1_level[m][QSCALE_W-1:6]) ? '1 : s1_level[m][5:0];
       s2_bits[m] <= s1_mask[m] ? rate[index] : '0;
       sign = s1_x[m][COEF_W-1];
       folded = s1_x[m][COEF_W-2:0] ^ {(COEF_W-1){sign}};
-      s2_error[m] <= ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
+      error = ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
+      s2_error[m] <= error;
+      s2_error_copy[m] <= '{default: error[LOW_W-1:0]};
     end
     for (int m = 0; m < LANES; m++) begin
       s2_keep[m] <= {2{s1_mask[m]}};
@@ -214,22 +237,38 @@ module txs_quant_rate
   logic [SQUARE_W-2:0] s3_dist [LANES];
   logic [BIT_SUM_W-1:0] s3_bit_sum;
   logic s3_valid;
-  logic [2:0] s3_first;
+  logic [3:0] s3_first;
   logic s3_last;
   logic s3_surv;
 
   logic [SQUARE_W-1:0] clamped [LANES];
 
+  // With u the low 16 bits of the error and s its bit 16, the square is
+  // u * u - s * u * 2**17 modulo 2**32. u * u is summed from three parts of
+  // u (bits 5:0, 10:6 and 15:11): their squares from the error register, and
+  // each cross product from one part of each copy.
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      logic signed [16:0] short_error;
+      logic [LOW_W-1:0] low;
+      logic [LOW_W-1:0] first;
+      logic [LOW_W-1:0] second;
+      logic [SQUARE_W-1:0] square;
       logic over;
-      short_error = s2_error[m][16:0];
+      low = s2_error[m][LOW_W-1:0];
+      first = s2_error_copy[m][0];
+      second = s2_error_copy[m][1];
+      square = SQUARE_W'(low[5:0]) * SQUARE_W'(low[5:0])
+             + (SQUARE_W'(low[10:6]) * SQUARE_W'(low[10:6]) << 12)
+             + (SQUARE_W'(low[15:11]) * SQUARE_W'(low[15:11]) << 22)
+             + (SQUARE_W'(first[5:0]) * SQUARE_W'(second[10:6]) << 7)
+             + (SQUARE_W'(first[10:6]) * SQUARE_W'(second[15:11]) << 18)
+             + (SQUARE_W'(first[15:11]) * SQUARE_W'(second[5:0]) << 12)
+             - (s2_error[m][LOW_W] ? SQUARE_W'(low) << 17 : '0);
       over = (s2_error[m] > ERROR_W'(65535)) || (s2_error[m] < -ERROR_W'(65535));
       if (over) begin
         clamped[m] = DIST_LIMIT;
       end else begin
-        clamped[m] = SQUARE_W'(34'(short_error) * 34'(short_error));
+        clamped[m] = square;
       end
     end
   end
@@ -249,14 +288,15 @@ module txs_quant_rate
       bit_sum += BIT_SUM_W'(s2_bits[m]);
     end
     s3_bit_sum <= bit_sum;
-    s3_first <= {3{s2_first}};
+    s3_first <= {4{s2_first}};
     s3_last <= s2_last;
     s3_surv <= s2_surv;
   end
 
-  // stage 4: a survivor's sums, restarted by its first column
+  // stage 4: a survivor's sums, restarted by its first column; B is kept
+  // twice, one copy for each half of LAMBDA
   logic [DIST_W-1:0] distortion;
-  logic [RATE_W-1:0] bits;
+  logic [RATE_W-1:0] bits [2];
   logic s4_final;
   logic s4_surv;
 
@@ -271,7 +311,9 @@ module txs_quant_rate
     kept[DIST_W/2-1:0] &= {(DIST_W/2){~s3_first[0]}};
     kept[DIST_W-1:DIST_W/2] &= {(DIST_W/2){~s3_first[1]}};
     distortion <= kept + column_dist;
-    bits <= (s3_first[2] ? '0 : bits) + RATE_W'(s3_bit_sum);
+    for (int copy = 0; copy < 2; copy++) begin
+      bits[copy] <= (s3_first[2 + copy] ? '0 : bits[copy]) + RATE_W'(s3_bit_sum);
+    end
     s4_surv <= s3_surv;
   end
 
@@ -297,17 +339,29 @@ module txs_quant_rate
     end
   end
 
-  // cost: LAMBDA * B here, D + LAMBDA * B in the decision stage
+  // cost: LAMBDA * B here, D + LAMBDA * B in the decision stage. The copy
+  // of LAMBDA follows the half of B, the copy of B the half of LAMBDA.
   localparam int WEIGHTED_W = LAMBDA_W + RATE_W;
+  localparam int LAMBDA_PART_W = LAMBDA_W / 2;
+  localparam int BITS_PART_W = RATE_W / 2;
 
   logic [WEIGHTED_W-1:0] cost_weighted;
   logic [DIST_W-1:0] cost_distortion;
   logic [RATE_W-1:0] cost_bits;
 
   always_ff @(posedge clk) begin
-    cost_weighted <= WEIGHTED_W'(lambda) * WEIGHTED_W'(bits);
+    logic [WEIGHTED_W-1:0] weighted;
+    weighted = '0;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        weighted += WEIGHTED_W'(lambda[j][LAMBDA_PART_W*i +: LAMBDA_PART_W])
+                  * WEIGHTED_W'(bits[i][BITS_PART_W*j +: BITS_PART_W])
+                  << (LAMBDA_PART_W*i + BITS_PART_W*j);
+      end
+    end
+    cost_weighted <= weighted;
     cost_distortion <= distortion;
-    cost_bits <= bits;
+    cost_bits <= bits[0];
     cost_surv <= s4_surv;
   end
 
