@@ -211,4 +211,18 @@ pruner              ``surv_valid``                       6       survivor read a
                                                                  tag number, tag position, survivor 0,
                                                                  survivor 1
 pruner              ``rowtype``                          2       candidates 0 and 1, candidates 2 and 3
+quantize-rate unit  ``reset_n``                          41      two RATE entries, one staged copy, QSTEP,
+                                                                 LAMBDA or the load enable each
+quantize-rate unit  ``reset_root_n``                     3       a third of ``reset_n`` each
+quantize-rate unit  ``staged_qscale``                    4       one per six bits of QROUND in the bias, one
+                                                                 per four lanes
+quantize-rate unit  ``staged_qround``                    2       one per byte of QSCALE in the bias
+quantize-rate unit  ``bias``, ``bias_signed``            2 each  lanes 0 to 3, lanes 4 to 7
+quantize-rate unit  ``qscale``                           16      two per lane, for bits 7:0 (and the sign
+                                                                 row) and bits 14:8 of the folded coefficient
+quantize-rate unit  ``lambda``                           2       one per half of B
+quantize-rate unit  ``bits``                             2       one per byte of LAMBDA
+quantize-rate unit  ``s2_error_copy``                    16      two per lane, one factor of each cross
+                                                                 product of the squared error
+quantize-rate unit  ``s3_first``                         4       each half of the distortion, each copy of B
 ==================  ===================================  ======  ==============================================
