@@ -150,6 +150,11 @@ A block has width ``w`` and height ``h`` (4 or 8 each) and residuals
      e     = min(|err|, 65535)
      dist  = e * e                                 (32 bits)
 
+   With ``s`` the sign of ``x`` and the XOR taken on bits 14:0, ``a`` is
+   ``(x XOR s) + s``, so the product in ``level`` equals
+   ``(x XOR s) * QSCALE + s * QSCALE + QROUND * QSCALE``, whose last term
+   depends on the settings alone. The RTL may use this.
+
 6. Cost. ``D_s`` is the sum of ``dist`` and ``B_s`` the sum of ``bits`` over
    the survivor's ``w*h`` coefficients (38 and 14 bits). The cost is
    ``J_s = D_s + LAMBDA * B_s`` (39 bits).
