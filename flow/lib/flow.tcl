@@ -261,7 +261,8 @@ proc mean_clock_pin {clock} {
 }
 
 # inputs that the port buffering left out or the repairs stripped, such as
-# the resets, get a buffer of their own that later repairs keep
+# the resets, get a buffer of their own, and a lone port buffer is kept as it
+# is, because the repairs after placement may otherwise remove it
 proc buffer_bare_inputs {cell} {
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   foreach port [get_ports -filter "direction == input"] {
@@ -271,10 +272,14 @@ proc buffer_bare_inputs {cell} {
       continue
     }
     set bare 0
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach pin $loads {
       if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
         set bare 1
       }
+    }
+    if {!$bare && [llength $loads] == 1} {
+      set_dont_touch [get_cells -of_objects $loads]
     }
     if {$bare} {
       set label input_[string map {[ _ ] _} $name]
