@@ -8,6 +8,11 @@ foreach bank [instances_of is_bank] {
   $pin disconnect
 }
 
+# the tree is balanced on the extraction rules, which foretell the routed
+# arrivals within 6 ps. the M5 estimate of the constraints reads 25 ps late,
+# and its error varies by 20 ps from sink to sink
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
   -balance_levels -repair_clock_nets]
@@ -111,11 +116,9 @@ proc unfeed_bank {bank chain} {
 # registers beside it is kept. the tree's levels lie 50 to 70 ps apart, so a
 # single buffer alone cannot meet a lead in between. the bank inputs need
 # 50 ps of hold and the read path has time to spare
-# the feeds are timed with the extraction rules, which price a long clock
-# wire on the layers that it will be routed on. by the placement estimate
-# alone the banks came out 20 ps earlier in the routed layout than chosen.
-# the constraints are read again after this script, which ends the rules
-set_extraction_rules_file $platform/rcx_patterns.rules
+# the feeds are timed with the same rules. by the placement estimate alone
+# the banks came out 20 ps earlier in the routed layout than chosen. the
+# constraints are read again after this script, which ends the rules
 estimate_parasitics -placement
 dict for {bank net} $bank_clock_nets {
   set pin [$bank findITerm clk]
