@@ -111,15 +111,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 synth: $(SYNTH_NETLIST)
 
 # equivalence
-# Every netlist is proved against the RTL, guided by the stages that synthesis
-# writes: the placed one in CI, the synthesized and routed ones in make signoff.
-# The budget keeps the proof inside CI's 20 minutes.
+# The synthesized netlist is proved against the RTL, which runs longer than CI
+# allows, and every later netlist against the synthesized one, in under a minute.
 EQ_DIR := $(BUILD)/eq
 EQ_REFERENCE := $(EQ_DIR)/reference.v
 EQ_NETLIST ?= $(PLACED_NETLIST)
 FINAL_NETLIST ?= $(BUILD)/final/txs.v
-EQ_BUDGET_S := 480
-eq_prove = $(EQUIV_CMD) $(EQ_DIR)/$(1) $(EQ_REFERENCE) $(2) $(SYNTH_DIR)/stages $(THREADS) $(EQ_BUDGET_S) $(EQ_LIBERTY)
 
 $(STAMPS)/reference.sha: FORCE
 	$(call stamp,$(RTL_FILES),$(SYNTH_REF_CMD))
@@ -130,13 +127,13 @@ $(EQ_REFERENCE): $(STAMPS)/reference.sha
 	  -o $@ $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || { tail -n 30 $(EQ_DIR)/reference.log; exit 1; }
 
 eq-synth: $(SYNTH_NETLIST) $(EQ_REFERENCE)
-	$(call eq_prove,synth,$(SYNTH_NETLIST))
+	$(EQUIV_CMD) rtl $(EQ_DIR)/synth $(EQ_REFERENCE) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
 
-eq: $(EQ_NETLIST) $(SYNTH_NETLIST) $(EQ_REFERENCE)
-	$(call eq_prove,last,$(EQ_NETLIST))
+eq: $(EQ_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD) netlist $(EQ_DIR)/last $(SYNTH_NETLIST) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
 
-eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQ_REFERENCE)
-	$(call eq_prove,final,$(FINAL_NETLIST))
+eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD) netlist $(EQ_DIR)/final $(SYNTH_NETLIST) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
 
 # layout, through the physical flow
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)
