@@ -1,13 +1,13 @@
 #!/bin/bash
-# tools/equiv.sh WORK_DIR REFERENCE NETLIST STAGES_DIR THREADS BUDGET_S LIBERTY..
+# tools/equiv.sh rtl|netlist WORK_DIR GOLDEN NETLIST STAGES_DIR THREADS LIBERTY..
 set -euo pipefail
 
-work=$1
-reference=$2
-netlist=$3
-stages=$4
-threads=$5
-budget=$6
+kind=$1
+work=$2
+golden=$3
+netlist=$4
+stages=$5
+threads=$6
 shift 6
 here=$(pwd)
 
@@ -20,12 +20,25 @@ mkdir -p "$work/in"
 # scan outputs are stitched by the layout and have no RTL counterpart
 python3 "$here/tools/drop_ports.py" "$netlist" "$work/in/netlist.v" txs scan_out
 
-# the RTL reference is read as Yosys's word cells, and the stages of synthesis
-# guide the search; a placed or routed netlist takes the same stages, since
-# the layout only buffers, sizes and swaps in scan flops
-cp "$reference" "$work/in/golden.v"
-cp "$reference.boxes" "$work/in/golden.v.boxes"
-cp -r "$(realpath "$stages")" "$work/in/stages"
+# the RTL reference is read as Yosys's word cells and guided by the stages
+# of synthesis; a netlist golden is compared gate for gate
+if [ "$kind" = rtl ]; then
+  cp "$golden" "$work/in/golden.v"
+  cp "$golden.boxes" "$work/in/golden.v.boxes"
+  cp -r "$(realpath "$stages")" "$work/in/stages"
+  inputs="  - ['in/golden.v', 'in/golden.v.boxes']
+  - ['in/netlist.v', 'in/golden.v.boxes']"
+  reading="golden_x: free
+coarse_cells: true
+hints: ['in/stages']"
+  budget=${EQUIV_BUDGET_S:-10800}
+else
+  python3 "$here/tools/drop_ports.py" "$golden" "$work/in/golden.v" txs scan_out
+  inputs="  - ['in/golden.v']
+  - ['in/netlist.v']"
+  reading="coarse_cells: false"
+  budget=${EQUIV_BUDGET_S:-1800}
+fi
 
 # control_rule is off because the two clocks are asynchronous: the rule has no
 # way to judge the synchronizers, which the crossing check of sign-off and the
@@ -34,15 +47,12 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
 libraries=$(printf "'%s', " "$@")
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/golden.v', 'in/golden.v.boxes']
-  - ['in/netlist.v', 'in/golden.v.boxes']
+$inputs
 verilog_design1_top: 'txs'
 verilog_design2_top: 'txs'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: free
-coarse_cells: true
-hints: ['in/stages']
+$reading
 clock: ['clk_core', 'clk_cfg']
 constants: {scan_en: 0}
 control_rule: off
