@@ -31,7 +31,7 @@ if [ "$kind" = rtl ]; then
   reading="golden_x: free
 coarse_cells: true
 hints: ['in/stages']"
-  budget=${EQUIV_BUDGET_S:-10800}
+  budget=${EQUIV_BUDGET_S:-1800}
 else
   python3 "$here/tools/drop_ports.py" "$golden" "$work/in/golden.v" txs scan_out
   inputs="  - ['in/golden.v']
