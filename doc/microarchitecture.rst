@@ -150,7 +150,10 @@ valid bit, and tags travel with the data. Latencies are fixed and stated in
   next block boundary of its input, or at once when no block is inside.
   Each stage that reads a setting loads its own copy of that setting from the
   shadow when the marker passes, and ``apply_done`` pulses when the marker
-  leaves the last such stage.
+  leaves the last such stage. The unit stages QSCALE, QROUND and their bias
+  products for two cycles behind the shadow, so the shadow must hold its
+  value for two cycles before ``apply_req`` rises. The register port always
+  leaves more, because an APPLY is an access of its own.
 
 ``txs_out_queue``
   Eight entries. While it is empty, a new record drives ``dec_valid`` and

@@ -36,6 +36,9 @@ module txs_quant_rate_tb;
   int clamped = 0;
   int saturated = 0;
   int apply_raised = -1;
+  // the unit stages the shadow settings for two cycles, so a request rises
+  // two cycles after the shadow that it applies
+  int raise_at = -1;
   int apply_dropped = -100;
   int settings_ready = 0;
 
@@ -201,15 +204,14 @@ module txs_quant_rate_tb;
         active = default_settings();
         seq = 0;
 
-        // an apply in the first cycle after the reset and a block in the
-        // next: the settings copies leave reset two cycles after rst_n, so
-        // the block keeps the reset values and the next one takes the apply
+        // an apply as soon as the staged shadow allows after the reset, and
+        // a block in the next cycle: the settings copies leave reset two
+        // cycles after rst_n, so the block keeps the reset values and the
+        // next one takes the apply
         settings_ready = cycle + 2;
         pending = random_settings(1);
         set_shadow(pending);
-        apply_req = 1'b1;
-        apply_raised = cycle;
-        waiting = 1'b1;
+        raise_at = cycle + 2;
         tick();
       end
 
@@ -252,13 +254,16 @@ module txs_quant_rate_tb;
 
         // apply requests: raised at a random column, held until apply_done,
         // dropped a few cycles later as the register port would
-        if (!waiting && apply_req == 1'b0 && release_at < 0 && cycle > apply_dropped + 4
-            && $urandom_range(40) == 0) begin
-          pending = random_settings($urandom_range(1));
-          set_shadow(pending);
+        if (raise_at >= 0 && cycle >= raise_at) begin
           apply_req = 1'b1;
           apply_raised = cycle;
           waiting = 1'b1;
+          raise_at = -1;
+        end else if (!waiting && apply_req == 1'b0 && release_at < 0 && raise_at < 0
+                     && cycle > apply_dropped + 4 && $urandom_range(40) == 0) begin
+          pending = random_settings($urandom_range(1));
+          set_shadow(pending);
+          raise_at = cycle + 2;
         end
         tick();
         if (apply_done) begin
