@@ -24,8 +24,12 @@ module txs_adst8
 
   logic signed [WORK_W-1:0] wide [8];
   logic signed [WORK_W-1:0] b [8];
+  logic signed [D_W-1:0] d_next [8];
   logic signed [D_W-1:0] d [8];
+  logic [7:4] d_sign;
+  logic signed [D_W-1:0] d_twin [8];
   logic signed [WORK_W-1:0] d_wide [8];
+  logic signed [WORK_W-1:0] d_twin_wide [8];
   logic signed [WORK_W-1:0] e [8];
   logic signed [F_W-1:0] f_next [8];
   logic signed [F_W-1:0] f [8];
@@ -52,20 +56,38 @@ module txs_adst8
     b[7] = (COSPI32 * (wide[2] + wide[5]) + HALF) >>> COS_BIT;
   end
 
+  always_comb begin
+    d_next[0] = D_W'(b[0] + b[2]);
+    d_next[1] = D_W'(b[1] + b[3]);
+    d_next[2] = D_W'(b[0] - b[2]);
+    d_next[3] = D_W'(b[1] - b[3]);
+    d_next[4] = D_W'(b[4] + b[6]);
+    d_next[5] = D_W'(b[5] + b[7]);
+    d_next[6] = D_W'(b[4] - b[6]);
+    d_next[7] = D_W'(b[5] - b[7]);
+  end
+
+  // d4 to d7 each feed two products, so the second one takes the sign from
+  // a copy, as f does below
   always_ff @(posedge clk) begin
-    d[0] <= D_W'(b[0] + b[2]);
-    d[1] <= D_W'(b[1] + b[3]);
-    d[2] <= D_W'(b[0] - b[2]);
-    d[3] <= D_W'(b[1] - b[3]);
-    d[4] <= D_W'(b[4] + b[6]);
-    d[5] <= D_W'(b[5] + b[7]);
-    d[6] <= D_W'(b[4] - b[6]);
-    d[7] <= D_W'(b[5] - b[7]);
+    for (int n = 0; n < 8; n++) begin
+      d[n] <= d_next[n];
+    end
+    for (int n = 4; n < 8; n++) begin
+      d_sign[n] <= d_next[n][D_W-1];
+    end
   end
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
+      d_twin[n] = d[n];
+    end
+    for (int n = 4; n < 8; n++) begin
+      d_twin[n] = {d_sign[n], d[n][D_W-2:0]};
+    end
+    for (int n = 0; n < 8; n++) begin
       d_wide[n] = WORK_W'(d[n]);
+      d_twin_wide[n] = WORK_W'(d_twin[n]);
     end
   end
 
@@ -75,8 +97,8 @@ module txs_adst8
       e[n] = d_wide[n];
     end
     e[4] = (COSPI16 * d_wide[4] + COSPI48 * d_wide[5] + HALF) >>> COS_BIT;
-    e[5] = (COSPI48 * d_wide[4] - COSPI16 * d_wide[5] + HALF) >>> COS_BIT;
-    e[6] = (-COSPI48 * d_wide[6] + COSPI16 * d_wide[7] + HALF) >>> COS_BIT;
+    e[5] = (COSPI48 * d_twin_wide[4] - COSPI16 * d_twin_wide[5] + HALF) >>> COS_BIT;
+    e[6] = (-COSPI48 * d_twin_wide[6] + COSPI16 * d_twin_wide[7] + HALF) >>> COS_BIT;
     e[7] = (COSPI16 * d_wide[6] + COSPI48 * d_wide[7] + HALF) >>> COS_BIT;
   end
 
