@@ -54,12 +54,6 @@ reason = "the read data is held until the acknowledge falls and is loaded behind
 
 # resets and test pins
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift the reset pins bypass their synchronizers and the tester holds them inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
