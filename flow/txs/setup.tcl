@@ -78,7 +78,9 @@ set scan_input_ports {scan_in[*]}
 set place_density 0.62
 set max_utilization 0.68
 set setup_margin 0.0
-set hold_margin 10.0
+# the hold repair runs on global routes, and hold at the fast corner read
+# up to 11 ps worse after detailed routing and extraction
+set hold_margin 20.0
 set fast_flavour ASAP7_75t_SL
 set slow_flavour ASAP7_75t_L
 set fast_share 0.24
