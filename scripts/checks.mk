@@ -65,7 +65,11 @@ xprop-case:
 REPORT_BENCH_LOG = $(SIM_DIR)/test_workload.log
 REPORT_TARGETS += report-latency
 
-report-latency:
+# the workload run, when no bench run has left its log
+$(REPORT_BENCH_LOG): $(SIM_BIN)
+	timeout 300 $(SIM_BIN) +test=workload +period_ns=$(PERIOD_NS) > $@ 2>&1
+
+report-latency: $(REPORT_BENCH_LOG)
 	$(call run_check,python3 scripts/report_latency.py $(REPORT_BENCH_LOG) rtl/txs_pkg.sv,$(REPORT_DIR)/latency.log)
 
 report-latency-case:
