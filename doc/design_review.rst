@@ -49,9 +49,9 @@ Plan review
      - serious
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
-     - reset trees in the RTL; the register fanout report of the second
-       full pass lists no reset copy among the registers over 24 loads,
-       though 325 other register outputs are over (open)
+     - reset trees in the RTL; the register fanout report of run R06 has
+       no register output over 24 loads (the largest 23), reset copies
+       included
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious

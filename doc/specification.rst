@@ -63,13 +63,20 @@ coefficients a cycle, so the widened datapath is not built.
 Outline
 -------
 
-The outline is derived from the synthesized area. The standard cells of the
-synthesized netlist take 14,187 um2 and the four banks 6,224 um2, so a core
-of 37,798 um2 gives 54% utilization. At an aspect ratio of about 1.6 the
-core is 243.05 um by 155.52 um (576 rows of 4,501 sites, aspect 1.56), and
-the die, with a margin of 2.16 um on every side for the supply rings' vias
-and the pins, is 247.37 um by 159.84 um. Scan flops, the clock tree, hold
-buffers and timing repair raise the placed utilization to about 58%.
+The RTL is frozen at commit a3144c1. From there on, every RTL change needs
+a reason from a report, a review or a failing test, and is recorded in the
+runs.
+
+The outline is derived from the synthesized area of the frozen RTL. The
+standard cells of the synthesized netlist take 14,817.2 um2 and the four
+banks 6,224.4 um2, so a core of 38,966.0 um2 gives 54% utilization. At an
+aspect ratio of about 1.6 the core is 247.158 um by 157.680 um (584 rows of
+4,577 sites, aspect 1.57), and the die, with a margin of 2.16 um on every
+side for the supply rings' vias and the pins, is 251.478 um by 162.000 um
+(40,739 um2). The row count is a multiple of eight, so the core's top edge
+lies on the M4 pitch and the bank pins, flush with the north edge, land on
+tracks. Scan flops, the clock tree, hold buffers and timing repair raise
+the placed utilization to about 61%.
 
 Clocks
 ------

@@ -15,6 +15,10 @@ R03   GDS, sign-off without      d5f2fec*    +28.2      0          +18.4      0 
       function and logic checks                          (shift     func,                         39,540 die
                                                          -39.1)
 R04   GDS, own reports           97700f4     n/a        n/a        n/a        n/a       n/a     105,867 placed     r03_second_full_pass.rst
+R05   clean make signoff         63fb354     +28.4      0          -0.2 FF    0         0       109,028 placed,    r05_clean_rebuild.rst
+                                                                                                 40,739 die
+R06   clean make signoff         095fa55     +20.4      0          +14.0 FF   0         0       119,752 placed,    r05_clean_rebuild.rst
+                                                                                                 40,739 die
 ====  ==========================  ==========  =========  =========  =========  ========  ======  =================  ============================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -9,64 +9,63 @@ decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
 ![layout of txs](doc/layout.png)
 
-The design is **not signed off**. The table below gives each target of the
-block implementation specification against the figure measured, with the run
-that measured it. Runs are described in `runs/`.
+The design is **not signed off**. A clean `make signoff` of commit 095fa55
+(run R06) ends with SIGNOFF OPEN: every check of the sign-off command passes
+except the two locked goals, which state the two-lane figures (see below),
+and every own check of a target passes. The table gives each target of the
+block implementation specification against the figure of that run. Runs are
+described in `runs/`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 at 893 ps | +28.2 / +182.0 / +229.8 ps | R03 sign-off | met |
-| hold, func, SS / FF | slack >= 0 | +18.4 / +8.2 ps | R03 sign-off | met |
-| setup and hold, shift | slack >= 0 at 10 ns | setup +596.7 ps, hold -39.1 ps at ten scan inputs (R03); slack met in both modes after the scan-input hold repair of 7b73475 (+23.7 ps setup, +6.9 ps hold) | R03 sign-off; sign-off slack run on the 7b73475 layout, not recorded in runs/ | met at 7b73475, to be recorded |
-| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | bench `workload` | met |
-| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | bench `workload` | met |
-| locked goals (two-lane figures) | 16 cycles, 72 cycles | 32, 80 | bench `workload` | open, see below |
-| clock insertion delay | at most 350 ps | 269 ps (sign-off mean arrival), 309.5 ps latest sink | R03 sign-off, R04 report | met |
-| clock skew, bank pins included | at most 80 ps | 80.5 ps with 5% derates, 44.7 ps without; sign-off 34 ps | R04 report, R03 sign-off | open (with derates) |
-| stage use after routing | at least 70% of the period | 83.2% to 90.3% over 15 stages | R04 report | met |
-| register fanout | at most 24 loads through buffers | 325 register outputs over 24, largest 68 | R04 report | open |
-| SLVT share | at most 28% of cells | 21.7% | R04 report | met |
-| static IR drop, 3 mW per bank | at most 2% per rail | 11.3% VDD, 6.8% VSS at 68.1 mW | R03 sign-off | open |
-| utilization | 54% at the start | 54.0% at the floorplan, 58.1% placed, 59.0% final | R04 report | met |
-| cells | about 50,000 planned, synthesis at most 150,000 | 99,708 synthesized, 105,867 placed | R03 sign-off | size check met, twice the plan |
-| scan | 16 chains balanced within one flop | 988 to 989 flops, shift simulation clean on all chains | R04 report | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R03 sign-off | met |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` | met |
-| coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` | met |
+| setup, func, SS / TT / FF | slack >= 0 at 893 ps | +20.4 / +193.6 / +240.6 ps | R06 sign-off | met |
+| hold, func, SS / TT / FF | slack >= 0 | +28.0 / +23.0 / +14.0 ps | R06 sign-off | met |
+| setup and hold, shift | slack >= 0 at 10 ns | setup +630.6 ps, hold +14.0 ps | R06 sign-off | met |
+| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R06 sign-off bench and report | met |
+| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R06 sign-off bench and report | met |
+| locked goals (two-lane figures) | 16 cycles, 72 cycles | 32, 80 | R06 sign-off `goals` | open, see below |
+| clock insertion delay | at most 350 ps | 293.7 ps latest sink, 261 ps sign-off mean | R06 report | met |
+| clock skew, bank pins included | at most 80 ps | 78.6 ps with 5% derates, 44.5 ps without | R06 report | met |
+| stage use after routing | at least 70% of the period | 77.8% to 92.8% over 15 stages | R06 report | met |
+| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 23 | R06 report | met |
+| SLVT share | at most 28% of cells | 18.4% | R06 report | met |
+| static IR drop, 3 mW per bank | at most 2% per rail | 1.06% (6.7 mV) at 71.3 mW | R06 sign-off | met |
+| utilization | 54% at the start | 54.0% at the floorplan, 58.2% placed, 61.1% final | R06 report | met |
+| cells | about 50,000 planned, synthesis at most 150,000 | 103,200 synthesized, 119,752 placed | R06 sign-off | size check met, twice the plan |
+| scan | 16 chains balanced within one flop | 1,091 to 1,092 flops, shift simulation clean on all chains | R06 report | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R06 sign-off | met |
+| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, final against RTL passed | R06 sign-off | met |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | R06 sign-off | met |
+| coverage | 90% lines and branches | 100% and 100% | R06 sign-off | met |
 
 ## What is closed and what is open
 
-Runs: R03 is a sign-off run of the structure, crossing, size, timing,
-layout and deck checks on the layout built at 19:36 from the RTL of commit
-d5f2fec (flow scripts committed afterwards in 658f049 to 97700f4). R04 is
-the project's own reports on the layout of 20:29 from the same RTL and the
-committed flow. Both are recorded in `runs/`.
+R06 is a whole `make signoff` from a fresh clone of commit 095fa55:
+synthesis, the layout to GDS, the hand-off views, the sign-off command
+(26 checks passed, the goals open, lock not applicable outside the
+project's home) and the project's own checks. Short excerpts of its reports
+are in `runs/r05_clean_rebuild.rst`, and `runs/signoff.csv` holds its main
+figures, against which later runs are compared.
 
-Closed, in the runs named above: the function checks (bench with eleven
-runs, mutants, coverage), functional setup and hold at every corner, clock
-insertion, stage use, SLVT share, utilization, scan chains, structure,
-constraints, exceptions, clocks, electrical rules, DRC, LVS, routing and
-placement. The crossing check failed in R03 only on the shift-mode entry of
-the resets, which was corrected after the run and has not been run again.
+The RTL is frozen at commit a3144c1, and the outline derived from it is
+given in the specification: core 247.158 um by 157.680 um, die 251.478 um by
+162.000 um.
 
 Open, each listed in `signoff/pending`:
 
-* static IR drop: 11.3% on VDD against 2%, so the grid needs more feed
-  points and wider straps;
-* register fanout: 325 register outputs over 24 loads counted through
-  buffers;
-* clock skew: 80.5 ps when the 5% derates are applied to the earliest and
-  the latest sink (44.7 ps without);
 * the two locked goals, which state the two-lane figures (see below);
-* equivalence of the synthesized netlist against the RTL, which gave no
-  answer after 90 minutes and again after 3 hours, with the 136 points of
-  the quantizer's hand-written Booth products open (the quantize-rate unit
-  alone proves in 12 minutes). CI proves the placed netlist against the
-  synthesized one, which takes under a minute.
+* the proof of the synthesized and placed netlists against the RTL with the
+  equivalence checker, which leaves two to six points of the ADST8 kernels
+  undecided from run to run. CI proves the placed netlist against the
+  synthesized one, and sign-off's own RTL comparison of the final netlist
+  passes.
 
-Not run yet: gate-level simulation and sign-off's own equivalence and RTL
-checks on a routed database, and a whole `make signoff` from a clean
-checkout. RTL freeze has not been declared.
+Weak points: the skew margin is 1.4 ps with the derates, the fast-corner
+hold margin is 14 ps, and the 20 ps hold margin of the repair on global
+routes placed about 10,700 more cells than R05, most of them hold buffers,
+where a hold repair after detailed routing would need fewer. The commit after 095fa55 that makes the latency report
+run the workload itself was checked on the R06 layout only, outside
+`make signoff`.
 
 ## Lane count
 
@@ -104,7 +103,8 @@ the GDS merge and simulation builds. The ASAP7 platform is read from
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, mutants and coverage checks, synthesis, the flow through global placement, equivalence, the early sign-off check and the floorplan check |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the unit benches, synthesis, the flow through global placement, equivalence of the placed netlist against the synthesized one, the early sign-off check and the floorplan check |
+| `make unit` | the unit benches of the datapath and control units |
 | `make sim` | the testbench in Verilator |
 | `make synth` | synthesis at the slow corner |
 | `make final` | the layout to GDS |
