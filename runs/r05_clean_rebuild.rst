@@ -112,8 +112,13 @@ record check had no figures to compare against: R06 wrote them to
 
 The own reports of R06 were run on its layout from the working tree,
 because its ``make signoff`` would have failed on the latency report's
-missing log. The own equivalence proof of the synthesized netlist against
-the RTL is reported in the pending list.
+missing log. In its own checks, the final netlist proved equal to the
+synthesized one in 20 seconds, and the proof of the synthesized netlist
+against the RTL ended with no answer after its 30 minutes, with six points
+open in the top bits of ADST8 outputs::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted
+  ladder: budget-exhausted: 6 compare points are not decided: _10085_[14]@1, _10085_[15]@1, _10157_[15]@1, _10184_[15]@1, _10160_[2]@1, _10187_[2]@1
 
 =============================  ===============  ===============
 item                           R05              R06
