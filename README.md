@@ -12,7 +12,9 @@ decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 The design is **not signed off**. A clean `make signoff` of commit 095fa55
 (run R06) ends with SIGNOFF OPEN: every check of the sign-off command passes
 except the two locked goals, which state the two-lane figures (see below),
-and every own check of a target passes. The table gives each target of the
+and every own check of a target passes on its layout. `make signoff` itself
+still exits with a failure, on the open proof against the RTL and, at that
+commit, on the latency report's missing bench log, which is fixed since. The table gives each target of the
 block implementation specification against the figure of that run. Runs are
 described in `runs/`.
 
