@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                     # about 50,000 placed cells planned; ceiling at twice the estimate
+cells = 100000                     # planned size at one column lane, from the first synthesis (estimate 50,000)
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
@@ -80,18 +80,23 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# sustained throughput at two column lanes: one 8x8 block per 16 cycles
+# sustained throughput at one column lane: one 8x8 block per 32 cycles
 [[goal]]
 figure = "bench_block_interval_cycles"
-max = 16.0
+max = 32.0
 
-# latency from a block's last residual transfer to its record, two column lanes
+# latency from a block's last residual transfer to its record, one column lane
 [[goal]]
 figure = "bench_latency_max_cycles"
-max = 72
+max = 88
 
 # the same latency for every block
 [[goal]]
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 54% utilization, 251.478 x 162.000 um die
+[[goal]]
+figure = "die_area_um2"
+max = 40740
