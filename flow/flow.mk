@@ -13,10 +13,11 @@ FLOW_INPUTS_floorplan := $(FLOW_NETLIST) flow/stages/floorplan.tcl \
   $(addprefix flow/$(FLOW_DESIGN)/,floorplan.tcl scan_swap.tcl pdn.tcl)
 FLOW_INPUTS_place := $(call flow_files,floorplan,odb) flow/stages/place.tcl flow/$(FLOW_DESIGN)/scan_stitch.tcl
 FLOW_INPUTS_cts := $(call flow_files,place,odb) flow/stages/cts.tcl \
-  $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl scan_reorder.tcl eco.tcl)
+  $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl scan_reorder.tcl repair.tcl)
 FLOW_INPUTS_route := $(call flow_files,cts,odb) flow/stages/route.tcl \
-  $(addprefix flow/$(FLOW_DESIGN)/,trunk.tcl eco.tcl)
-FLOW_INPUTS_final := $(call flow_files,route,odb) flow/stages/finish.tcl
+  $(addprefix flow/$(FLOW_DESIGN)/,trunk.tcl repair.tcl)
+FLOW_INPUTS_eco := $(call flow_files,route,odb) flow/stages/eco.tcl scripts/hold_correlation.py
+FLOW_INPUTS_final := $(call flow_files,eco,odb) flow/stages/finish.tcl
 
 # stage folder, stage script
 define flow_stage
@@ -40,6 +41,7 @@ $(eval $(call flow_stage,floorplan,floorplan))
 $(eval $(call flow_stage,place,place))
 $(eval $(call flow_stage,cts,cts))
 $(eval $(call flow_stage,route,route))
+$(eval $(call flow_stage,eco,eco))
 $(eval $(call flow_stage,final,finish))
 
 # GDS, from the final DEF with the kit's layer map
@@ -73,7 +75,7 @@ check-floorplan-case:
 	  echo "the floorplan check passed a misplaced layout"; exit 1; \
 	else grep -E '^FAIL|failed$$' $(FLOW_BUILD)/check_floorplan_case.log; fi
 
-.PHONY: floorplan place cts route finish gds pictures check-floorplan-case
+.PHONY: floorplan place cts route eco finish gds pictures check-floorplan-case
 FORCE:
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the

@@ -137,3 +137,9 @@ reports-cases:
 	done; \
 	if [ -n "$$failed" ]; then echo "cases that did not fail as expected:$$failed"; exit 1; fi; \
 	echo "reports-cases: every bad input failed"
+
+# hold cells by the class of the ends that they delay, for run records
+hold-buffers:
+	$(call run_check,$(call layout_report,report_hold_buffers,REPORT_DEF=$(REPORT_FINAL_DEF)),$(REPORT_DIR)/hold_buffers.log)
+
+.PHONY: hold-buffers

@@ -41,7 +41,36 @@ proc read_constraints {built} {
   }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
+  if {$::estimate_by_rules} {
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+  }
   set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_cells
+}
+
+# The scan inputs are sampled in shift mode only, where they count from the
+# mean clock arrival like every other input, so their hold is repaired too.
+proc time_scan_inputs {} {
+  if {!$::clock_tree_built} {
+    return
+  }
+  set scan_inputs [get_ports $::scan_input_ports]
+  unset_path_exceptions -hold -from $scan_inputs
+  set_input_delay -min 0 -clock $::main_clock -reference_pin [mean_clock_pin $::main_clock] $scan_inputs
+}
+
+# hold slack of every register data and scan input and every bank input,
+# one line each
+proc write_hold_ends {file} {
+  set pins [get_pins -quiet -hierarchical -filter "lib_pin_name == D || lib_pin_name == SI" *]
+  foreach bank [get_cells -filter "ref_name == $::bank_master" *] {
+    set pins [concat $pins [get_pins -of_objects $bank -filter "direction == input && lib_pin_name != clk"]]
+  }
+  set out [open $file w]
+  foreach pin $pins {
+    puts $out "[get_full_name $pin] [get_property $pin slack_min]"
+  }
+  close $out
 }
 
 proc load_stage {previous} {

@@ -16,7 +16,7 @@ report_clock_latency >> $stage_dir/clock.rpt
 foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   report_checks -path_delay min -to $bank -format full_clock_expanded >> $stage_dir/clock.rpt
 }
-source $flow_root/$design/eco.tcl
+source $flow_root/$design/repair.tcl
 detailed_placement
 check_placement
 

@@ -3,7 +3,7 @@ set flow_stage finish
 source $flow_root/lib/flow.tcl
 source $flow_root/[flow_env FLOW_DESIGN txs]/setup.tcl
 
-load_stage route
+load_stage eco
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -14,9 +14,13 @@ estimate_parasitics -global_routing
 report_stage
 
 global_route -start_incremental
-source $flow_root/$design/eco.tcl
+source $flow_root/$design/repair.tcl
 detailed_placement
 global_route -end_incremental -guide_file $stage_dir/route.guide
+
+# hold at every end as estimated here, against extraction in the next stage
+estimate_parasitics -global_routing
+write_hold_ends $stage_dir/hold_estimate.txt
 
 repair_antennas -iterations $antenna_iterations
 detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations \

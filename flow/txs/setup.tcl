@@ -34,6 +34,9 @@ foreach {corner pvt} {slow SS fast FF} {
   dict set corner_libs $corner $libs
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+# the hold-delay cells give up to 30 ps at the fast corner in one cell,
+# against 12 ps for the smallest buffer
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set buffer_cell BUFx4_ASAP7_75t_L
@@ -74,13 +77,19 @@ set scan_lockup DLLx1_ASAP7_75t_L
 set scan_enable_port scan_en
 set scan_input_ports {scan_in[*]}
 
+# estimates on the extraction rules rather than the platform's wire values
+set estimate_by_rules 1
+
 # placement
 set place_density 0.62
 set max_utilization 0.68
 set setup_margin 0.0
-# the hold repair runs on global routes, and hold at the fast corner read
-# up to 11 ps worse after detailed routing and extraction
-set hold_margin 20.0
+# the hold margin on global routes covers the spread between the estimate
+# and extraction (route/hold_estimate.txt against eco/hold_extracted.txt),
+# and the routed repair takes what is left
+set hold_margin 8.0
+set routed_setup_margin 10.0
+set routed_hold_margin 10.0
 set fast_flavour ASAP7_75t_SL
 set slow_flavour ASAP7_75t_L
 set fast_share 0.24
