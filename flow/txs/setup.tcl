@@ -85,8 +85,9 @@ set place_density 0.62
 set max_utilization 0.68
 set setup_margin 0.0
 # the hold margin on global routes covers the spread between the estimate
-# and extraction (route/hold_estimate.txt against eco/hold_extracted.txt),
-# and the routed repair takes what is left
+# and extraction (eco/hold_correlation.txt), which was 7 ps at most for 99.9%
+# of the register ends near a miss. bank inputs spread to 18 ps, and the
+# routed repair takes what is left there
 set hold_margin 8.0
 set routed_setup_margin 10.0
 set routed_hold_margin 10.0
@@ -98,11 +99,14 @@ set flavour_margin 40.0
 # clock
 set main_clock clk_core
 set clock_wire_layer M5
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# SLVT buffers took the insertion delay from 312 to 274 ps, and with it the
+# part of the skew that the 5% derates make of it
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_insertion_target 350.0
 set clock_skew_target 80.0
-set bank_clock_lead 15.0
+set bank_clock_lead 0.0
+set clock_repair_skew 20.0
 
 # routing
 set route_adjustment 0.25
