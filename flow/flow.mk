@@ -78,19 +78,78 @@ check-floorplan-case:
 .PHONY: floorplan place cts route eco finish gds pictures check-floorplan-case
 FORCE:
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the
-# constraints of both modes, gathered in one folder
+# hand-off views: GDS, abstract LEF, Liberty, netlist and SPEF at each corner,
+# and the constraints of both modes, gathered in one folder with a manifest
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_RUN ?= $(RUN)
+FINAL_DB := $(call flow_files,final,odb)
+handoff_file = $(HANDOFF_DIR)/$(FLOW_DESIGN)$(1)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(call handoff_file,_$(mode).sdc))
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,_$(corner).lib))
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,_$(corner).spef))
+HANDOFF_VIEWS := $(call handoff_file,.gds) $(call handoff_file,.lef) $(call handoff_file,.v) \
+  $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.lib: $(call flow_files,final,odb) flow/stages/handoff.tcl
-	@mkdir -p $(@D)
-	FLOW_CORNER=$* $(PNR_CMD) flow/stages/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(HANDOFF_DIR)/$*.log; exit 1; }
+# constraints of a mode, read at both corners, with the port budgets'
+# reference registers named
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.sdc: $(FINAL_DB) constraints/$(FLOW_DESIGN)_%.sdc flow/stages/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_MODE=$* FLOW_MODE_SDC=constraints/$(FLOW_DESIGN)_$*.sdc $(PNR_CMD) flow/stages/handoff.tcl \
+	  > $(HANDOFF_WORK)/$*.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/$*.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/$*.log
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_DESIGN)_$(corner).lib) $(call flow_files,final,gds)
-	cp $(call flow_files,final,gds) $(call flow_files,final,v) $(call flow_files,final,spef) $(HANDOFF_DIR)/
-	cp constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+# timing model of a corner, from the functional copy; the slow session
+# writes the abstract too
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.lib: $(FINAL_DB) $(call handoff_file,_func.sdc) flow/stages/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_CORNER=$* $(PNR_CMD) flow/stages/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/$*.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/$*.log
 
-.PHONY: handoff
+$(call handoff_file,.lef): $(call handoff_file,_slow.lib)
+	@test -s $@ || { echo "$@ was not written by the slow session"; exit 1; }
+
+# The kit has one set of extraction rules, so every corner gets the same SPEF.
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.spef: $(FINAL_DB)
+	cp $(call flow_files,final,spef) $@
+
+$(call handoff_file,.v): $(FINAL_DB)
+	cp $(call flow_files,final,v) $@
+
+$(call handoff_file,.gds): $(call flow_files,final,gds)
+	cp $< $@
+
+# the abstract against the final layout, and the constraint copies
+define handoff_check
+python3 scripts/check_handoff.py --lef $(call handoff_file,.lef) --def $(call flow_files,final,def) \
+  --sdc $(HANDOFF_SDC) --model $(HANDOFF_WORK)/$(FLOW_DESIGN)_model.sdc
+endef
+
+# a few arcs of each timing model against the layout's own timing
+define handoff_arcs
+@status=0; for corner in $(HANDOFF_CORNERS); do \
+  REPORT_DEF=$(call flow_files,final,def) REPORT_SPEF=$(call flow_files,final,spef) \
+  REPORT_SDC=$(HANDOFF_WORK)/$(FLOW_DESIGN)_model.sdc REPORT_CORNER=$$corner \
+  REPORT_OUT=$(HANDOFF_WORK)/arcs_$$corner.txt FLOW_BUILD=$(HANDOFF_WORK) \
+  $(VIEW_CMD) scripts/measure_arcs.tcl > $(HANDOFF_WORK)/arcs_$$corner.log 2>&1 \
+  || { tail -n 20 $(HANDOFF_WORK)/arcs_$$corner.log; status=1; continue; }; \
+  python3 scripts/compare_arcs.py $$corner $(call handoff_file,_$$corner.lib) $(HANDOFF_WORK)/arcs_$$corner.txt \
+    $(HANDOFF_WORK)/$(FLOW_DESIGN)_model.sdc --report $(HANDOFF_WORK)/arcs_$$corner.rpt || status=1; \
+done; exit $$status
+endef
+
+handoff-check: $(call handoff_file,.lef) $(HANDOFF_SDC) $(call handoff_file,_slow.lib)
+	$(handoff_check)
+
+handoff-arcs: $(HANDOFF_LIB)
+	$(handoff_arcs)
+
+handoff: $(HANDOFF_VIEWS)
+	$(handoff_check)
+	$(handoff_arcs)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FINAL_DB) $(notdir $(HANDOFF_VIEWS)) --run '$(HANDOFF_RUN)'
+
+.PHONY: handoff handoff-check handoff-arcs
