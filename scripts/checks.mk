@@ -61,19 +61,35 @@ xprop:
 xprop-case:
 	$(call expect_failure,$(call xprop_run,tests/cases/xprop_unreset.sv),xprop,XPROP FAIL: a control output,^XPROP PASS)
 
-# bench figures against the specification at the package's lane count
-REPORT_BENCH_LOG = $(SIM_DIR)/test_workload.log
+# bench figures against the specification at the package's lane count, and
+# latency by block size from a probe bound into the design for the workload
 REPORT_TARGETS += report-latency
+HANDOFF_DIR ?= $(BUILD)/handoff
+LATENCY_DIR = $(REPORT_DIR)/latency_sim
+LATENCY_BIN = $(LATENCY_DIR)/$(BENCH_TOP)
+LATENCY_LOG = $(LATENCY_DIR)/test_workload.log
+LATENCY_PROBE := scripts/txs_latency_probe.sv
 
-# the workload run, when no bench run has left its log
-$(REPORT_BENCH_LOG): $(SIM_BIN)
-	timeout 300 $(SIM_BIN) +test=workload +period_ns=$(PERIOD_NS) > $@ 2>&1
+$(LATENCY_BIN): $(STAMPS)/sim.sha $(LATENCY_PROBE)
+	@mkdir -p $(LATENCY_DIR)
+	$(SIM_BUILD_CMD) -Mdir $(LATENCY_DIR) --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) > $(LATENCY_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(LATENCY_DIR)/build.log; exit 1; }
 
-report-latency: $(REPORT_BENCH_LOG)
-	$(call run_check,python3 scripts/report_latency.py $(REPORT_BENCH_LOG) rtl/txs_pkg.sv,$(REPORT_DIR)/latency.log)
+# a failed run keeps its log under another name, so that the next call runs it again
+$(LATENCY_LOG): $(LATENCY_BIN)
+	timeout 300 $(LATENCY_BIN) +test=workload +period_ns=$(PERIOD_NS) > $@ 2>&1 \
+	  || { mv $@ $@.failed; tail -n 20 $@.failed; exit 1; }
+
+report-latency: $(LATENCY_LOG)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_check,python3 scripts/report_latency.py $(LATENCY_LOG) rtl/txs_pkg.sv --per-size \
+	  --report $(HANDOFF_DIR)/latency.rpt,$(REPORT_DIR)/latency.log)
 
 report-latency-case:
 	$(call expect_failure,python3 scripts/report_latency.py tests/cases/bench_latency_bad.log rtl/txs_pkg.sv,latency,^FAIL  (interval|latency))
+	$(call expect_failure,python3 scripts/report_latency.py tests/cases/bench_latency_sizes_bad.log rtl/txs_pkg.sv \
+	  --per-size,latency_sizes,^FAIL  (probe|latency/))
 
 # layout reports, each script in a session of its own with its inputs in
 # the environment
@@ -93,7 +109,8 @@ report-slvt-case:
 	$(call expect_failure,$(call layout_report,report_slvt,$(BAD_LAYOUT)),slvt,^FAIL  slvt/share)
 
 report-fanout:
-	$(call run_check,$(call layout_report,report_fanout,$(REPORT_FINAL)),$(REPORT_DIR)/fanout.log)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_check,$(call layout_report,report_fanout,$(REPORT_FINAL) REPORT_FILE=$(HANDOFF_DIR)/fanout.rpt),$(REPORT_DIR)/fanout.log)
 
 report-fanout-case:
 	$(call expect_failure,$(call layout_report,report_fanout,$(BAD_LAYOUT)),fanout,^FAIL  fanout/registers)
@@ -112,7 +129,8 @@ report-clock-case:
 	$(call expect_failure,$(call layout_report,report_clock,$(BAD_LAYOUT)),clock,^FAIL  clk_core/(skew|insertion))
 
 report-stage-use:
-	$(call run_check,$(call layout_report,report_stage_use,$(REPORT_FINAL)),$(REPORT_DIR)/stage_use.log)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_check,$(call layout_report,report_stage_use,$(REPORT_FINAL) REPORT_FILE=$(HANDOFF_DIR)/stage_balance.rpt),$(REPORT_DIR)/stage_use.log)
 
 report-stage-use-case:
 	$(call expect_failure,$(call layout_report,report_stage_use,$(BAD_LAYOUT)),stage_use,^FAIL  stage/)

@@ -4,6 +4,7 @@ set def [required_file REPORT_DEF]
 read_slow_libraries
 set block [read_layout $def]
 set limit 24
+set listed_above 16
 
 # buffers and inverters, as Liberty marks them, are looked through
 set repeaters [dict create]
@@ -71,12 +72,21 @@ if {$registers == 0} {
 }
 
 set results [lsort -integer -decreasing -index 1 $results]
-puts "$registers registers, [llength $results] register outputs"
-puts "loads  scan  register output (worst 20, counted through buffers and inverters)"
-foreach item [lrange $results 0 19] {
-  lassign $item name loads scan
-  puts [format "%5d  %4d  %s" $loads $scan $name]
+set listed {}
+foreach item $results {
+  if {[lindex $item 1] > $listed_above} {
+    lappend listed $item
+  }
 }
+set table [list "loads  scan  register output"]
+foreach item $listed {
+  lassign $item name loads scan
+  lappend table [format "%5d  %4d  %s" $loads $scan $name]
+}
+puts "$registers registers, [llength $results] register outputs"
+puts "[llength $listed] register outputs over $listed_above loads, counted through buffers and inverters"
+puts [join $table \n]
+
 # registers over the limit, by name with the bit indices taken off
 set over 0
 set groups [dict create]
@@ -97,5 +107,20 @@ if {$over > 0} {
 }
 report_check fanout/registers [expr {$over == 0}] \
   "$over register outputs over $limit loads, the largest [lindex $results 0 1]"
+
+set report_file [flow_env REPORT_FILE]
+if {$report_file ne ""} {
+  set channel [open $report_file w]
+  puts $channel "Register fanout after routing\n"
+  puts $channel "layout: $def"
+  puts $channel "loads are input pins and ports behind a register output, counted through buffers and inverters"
+  puts $channel "scan counts the loads that are scan inputs\n"
+  puts $channel "$registers registers, [llength $results] register outputs, [llength $listed] over $listed_above loads\n"
+  puts $channel [join $table \n]
+  puts $channel "\nregister outputs over $limit loads: $over (none allowed)"
+  puts $channel "result: [expr {$over == 0 ? {pass} : {FAIL}}]"
+  close $channel
+  puts "report written to $report_file"
+}
 
 report_end "fanout at [flow_env REPORT_STAGE final]"

@@ -11,34 +11,38 @@ set block [read_layout $def]
 read_timing $sdc $spef
 
 # stage registers by instance name, judged against the 70% target or, for
-# the bank interface and the lane inputs, reported apart
+# the bank interface and the lane inputs, reported apart with the reason
 set column {(g_lane(\[\d+\])?\.u_col_lane|u_surv_lane)\.}
 set stages [list \
-  judged row/1 {^u_row_unit\.(u_dct8\.g_eight\.b|u_dct4_(low|high)\.g_four\.b|u_adst8\.d|u_adst4_(low|high)\.(u0|u2|q|x2)|held_data)\[} \
-  judged row/2 {^u_row_unit\.(u_dct8\.g_eight\.(d|even_y)|u_dct4_(low|high)\.g_four\.early_y|u_adst8\.f|u_adst4_(low|high)\.early_y|idt)\[} \
-  judged row/3 {^u_row_unit\.(u_dct8|u_dct4_(low|high)|u_adst8|u_adst4_(low|high))\.y\[} \
-  judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2)|idt\[0\])\[} \
-  judged column/2 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.(d|even_y)|u_(adst|flip)8\.f|u_(adst|flip)4\.early_y|idt\[1\])\[} \
-  judged column/3 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.y|u_(adst|flip)8\.y|u_(adst|flip)4\.y|idt\[2\])\[} \
-  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt\[0\])\[} \
-  judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt\[1\])\[} \
-  judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt\[2\])\[} \
-  judged quantize/1 {^u_quant_rate\.(s1_level|s1_x)\[} \
-  judged quantize/2 {^u_quant_rate\.(s2_error|s2_bits)\[} \
-  judged quantize/3 {^u_quant_rate\.(s3_dist|s3_bit_sum)\[} \
-  judged quantize/4 {^u_quant_rate\.(distortion|bits)\[} \
-  judged quantize/cost {^u_quant_rate\.(cost_weighted|cost_distortion|cost_bits)\[} \
-  judged quantize/record {^u_quant_rate\.(rec_data|first_cost|first_bits)\[} \
+  judged row/1 {^u_row_unit\.(u_dct8\.g_eight\.b|u_dct4_(low|high)\.g_four\.b|u_adst8\.d|u_adst4_(low|high)\.(u0|u2|q|x2)|held_data)\[} {} \
+  judged row/2 {^u_row_unit\.(u_dct8\.g_eight\.(d|even_y)|u_dct4_(low|high)\.g_four\.early_y|u_adst8\.f|u_adst4_(low|high)\.early_y|idt)\[} {} \
+  judged row/3 {^u_row_unit\.(u_dct8|u_dct4_(low|high)|u_adst8|u_adst4_(low|high))\.y\[} {} \
+  judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2)|idt\[0\])\[} {} \
+  judged column/2 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.(d|even_y)|u_(adst|flip)8\.f|u_(adst|flip)4\.early_y|idt\[1\])\[} {} \
+  judged column/3 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.y|u_(adst|flip)8\.y|u_(adst|flip)4\.y|idt\[2\])\[} {} \
+  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt\[0\])\[} {} \
+  judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt\[1\])\[} {} \
+  judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt\[2\])\[} {} \
+  judged quantize/1 {^u_quant_rate\.(s1_level|s1_x)\[} {} \
+  judged quantize/2 {^u_quant_rate\.(s2_error|s2_bits)\[} {} \
+  judged quantize/3 {^u_quant_rate\.(s3_dist|s3_bit_sum)\[} {} \
+  judged quantize/4 {^u_quant_rate\.(distortion|bits)\[} {} \
+  judged quantize/cost {^u_quant_rate\.(cost_weighted|cost_distortion|cost_bits)\[} {} \
+  judged quantize/record {^u_quant_rate\.(rec_data|first_cost|first_bits)\[} {} \
   apart bank/write_register {^u_bank_if\.(lo|hi)_(dct|adst|idt|flip)\[} \
+    "gathers two row outputs into one bank word, a copy with no logic" \
   apart bank/inputs {^u_bank_if\.(bank_wdata|bank_addr)\[} \
+    "selects the write, column or survivor access, so that the bank pins are driven from a register" \
   apart bank/read_to_staging "^${column}g_tile\\\[\\d+\\\]\\.g_word\\\[\\d+\\\]\\.word\\\[" \
-  apart lane/column_register "^${column}column_x\\\["]
+    "the bank's read cycle, from its read data into the staging tiles" \
+  apart lane/column_register "^${column}column_x\\\[" \
+    "the transpose select out of the staging tiles, a multiplexer with no arithmetic"]
 
 # data pins of the registers of every stage
 # the database keeps names with their brackets escaped, the form that a pin
 # pattern needs
 set members [dict create]
-foreach {kind name pattern} $stages {
+foreach {kind name pattern reason} $stages {
   dict set members $name {}
 }
 foreach inst [$block getInsts] {
@@ -48,7 +52,7 @@ foreach inst [$block getInsts] {
   }
   set inst_name [$inst getName]
   set plain_name [string map {\\ {}} $inst_name]
-  foreach {kind name pattern} $stages {
+  foreach {kind name pattern reason} $stages {
     if {[regexp $pattern $plain_name]} {
       dict lappend members $name $inst_name
       break
@@ -77,7 +81,7 @@ proc launch_arrival {pin} {
 # the longest data path into each stage, as the data arrival at a
 # register's data pin less the clock arrival at the register that launched it
 set rows {}
-foreach {kind name pattern} $stages {
+foreach {kind name pattern reason} $stages {
   set registers [dict get $members $name]
   set pins {}
   foreach inst_name $registers {
@@ -102,12 +106,15 @@ foreach {kind name pattern} $stages {
   set timed [llength $found]
   set worst -1.0
   set worst_line ""
+  set worst_bank 0
   foreach item $found {
     lassign $item start end arrival slack
     set delay [expr {$arrival - [launch_arrival $start]}]
     if {$delay > $worst} {
       set worst $delay
       set worst_line [format "slack %.1f ps, %s to %s" $slack [get_full_name $start] [get_full_name $end]]
+      set worst_bank [expr {![get_property $start is_port]
+                            && [get_property [get_cells -of_objects $start] ref_name] eq $bank_master}]
     }
   }
   if {$timed == 0} {
@@ -115,24 +122,57 @@ foreach {kind name pattern} $stages {
     continue
   }
   set share [expr {100.0 * $worst / $period_ps}]
-  lappend rows [list $kind $name [llength $pins] $timed $worst $share]
+  lappend rows [list $kind $name [llength $pins] $timed $worst $share $reason $worst_bank]
   puts [format "%-6s %-22s %5d registers, %5d timed, longest %6.1f ps, %5.1f%% of the period, %s" \
           $kind $name [llength $pins] $timed $worst $share $worst_line]
 }
 
-puts ""
-puts "stage                   registers  longest ps  use"
+# stages judged against the target, then those reported apart
+set table [list "stage                 registers  longest ps    use"]
 foreach row $rows {
-  lassign $row kind name registers timed worst share
-  puts [format "%-22s %10d %11.1f  %5.1f%%%s" $name $registers $worst $share \
-          [expr {$kind eq "apart" ? "  (reported apart)" : ""}]]
+  lassign $row kind name registers timed worst share reason on_bank
+  if {$kind eq "judged"} {
+    lappend table [format "%-20s %10d %11.1f  %5.1f%%%s" $name $registers $worst $share \
+                     [expr {$on_bank ? "  estimate, from a bank" : ""}]]
+  }
+}
+lappend table "" "reported apart         registers  longest ps    use  reason"
+foreach row $rows {
+  lassign $row kind name registers timed worst share reason on_bank
+  if {$kind eq "apart"} {
+    lappend table [format "%-20s %10d %11.1f  %5.1f%%  %s%s" $name $registers $worst $share $reason \
+                     [expr {$on_bank ? " (estimate, from a bank)" : ""}]]
+  }
 }
 puts ""
+puts [join $table \n]
+puts ""
+
+set judged 0
+set low {}
 foreach row $rows {
   lassign $row kind name registers timed worst share
   if {$kind eq "judged"} {
+    incr judged
     report_check stage/$name [expr {$share >= 70.0}] [format "%.1f%% of 893 ps, target at least 70%%" $share]
+    if {$share < 70.0} {
+      lappend low $name
+    }
   }
+}
+
+set report_file [flow_env REPORT_FILE]
+if {$report_file ne ""} {
+  set result [expr {$failures == 0 ? "pass" : "FAIL, $failures failed: [join $low {, }]"}]
+  set channel [open $report_file w]
+  puts $channel "Stage balance after routing, share of the 893 ps clk_core period\n"
+  puts $channel "layout: $def"
+  puts $channel "parasitics: [expr {$spef eq {} ? {estimated from placement} : $spef}]"
+  puts $channel "longest data path into each stage's registers, from the launching register's clock pin\n"
+  puts $channel [join $table \n]
+  puts $channel "\n$judged stages judged, target at least 70% each\nresult: $result"
+  close $channel
+  puts "report written to $report_file"
 }
 
 report_end "stage use at [flow_env REPORT_STAGE final]"
