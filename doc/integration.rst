@@ -1,0 +1,310 @@
+Integration
+===========
+
+The macro ``txs`` is a flat hard block on ASAP7 with one supply pair, two
+clocks and three interfaces. The residual input lies on its west edge, the
+decision output on its east edge, and the register port, the test pins and
+both clocks on its south edge, with ``clk_core`` at the southwest corner where
+the encoder's clock spine ends. Figures come from the routed layout of run R06
+and are marked with it. Figures that rest on the banks' typical-only model
+are marked as estimates.
+
+Outline and pins
+----------------
+
+=================  ===================================================
+item               value
+=================  ===================================================
+die                251.478 um by 162.000 um, origin at the southwest
+                   corner, long side east-west
+core               247.158 um by 157.680 um, 2.16 um in from each edge
+routing            M1 to M7 for signals, M8 and M9 only for the supply
+                   grid
+abstract           M1 to M8 closed over the whole macro, M9 open
+                   between the supply pins
+=================  ===================================================
+
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west and east edges
+and on M5 at the south edge. The north edge has no pins, because the four
+banks lie flush with it.
+
+=====================================  =====  =====  =====  ======================
+pins                                   count  edge   layer  span (um)
+=====================================  =====  =====  =====  ======================
+``res_*`` (residual input)             93     west   M4     y 54.9 to 114.4
+``dec_*`` (decision output)            98     east   M4     y 50.4 to 94.2
+``clk_core``, ``rst_core_n``           2      south  M5     x 7.9 to 8.0
+``scan_*``, ``test_mode``              34     south  M5     x 10.1 to 121.7
+``clk_cfg``, ``rst_cfg_n``             2      south  M5     x 131.6 to 131.7
+``cfg_*`` (register port)              75     south  M5     x 133.7 to 249.4
+``VDD``, ``VSS``                       13+13  top    M9     full height, see Supply
+=====================================  =====  =====  =====  ======================
+
+The functions of the ports are given in the interface chapter.
+
+Clocks
+------
+
+The ``clk_core`` tree runs from the clock pin at the southwest corner to the
+centroid of the sinks before it fans out. ``clk_cfg`` enters on the south edge next to the register port. The
+two clocks are asynchronous, and no path is timed between them (the
+crossings are bounded by ``set_max_delay``).
+
+The parent balances its own sinks against the block's insertion delay. The
+timing models carry it as the clock tree paths of the clock pins, and the
+mean arrival at the block's registers is the reference of every port budget.
+
+==========  =======  =====================  ===================  ==================
+clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
+==========  =======  =====================  ===================  ==================
+clk_core    slow     205.9                  258.1                261.0
+clk_core    fast     126.3                  163.1                156.5
+clk_cfg     slow     82.7                   96.6                 107.1
+clk_cfg     fast     50.1                   59.9                 63.0
+==========  =======  =====================  ===================  ==================
+
+The model columns are the rising-edge clock tree paths of the Liberty views at
+an ideal clock transition, without derates (R06). The mean arrival is the
+sign-off figure, midway between the early and late arrivals with the 5%
+derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
+which makes it later than the model's latest sink (R06). The latest
+``clk_core`` sink with the late derate, bank clock pins included, is 293.7 ps
+at the slow corner, and the skew with the derates is 78.6 ps (R06), against
+the limits of 350 ps and 80 ps.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, so
+the parent's clock at the block's registers, not at its clock pin, sets the
+time that the block leaves to the outside. In the hand-off constraints this
+reference is one register clock pin, named with ``-reference_pin``, whose
+arrival is nearest the mean at both corners (R06).
+
+======================================  =====  ============  ===================  ==================
+ports                                   mode   clock         outside delay (ps)   inside (ps)
+======================================  =====  ============  ===================  ==================
+``res_valid``, ``res_first``,           func   clk_core      360 max, 0 min       533 input
+``res_size``, ``res_data``
+``res_ready``                           func   clk_core      360 max, 0 min       533 output
+``dec_ready``                           func   clk_core      450 max, 0 min       443 input
+``dec_valid``, ``dec_data``             func   clk_core      450 max, 0 min       443 output
+``cfg_req``, ``cfg_we``, ``cfg_addr``,  func   clk_cfg       1800 max, 0 min      2200 input
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``              func   clk_cfg       1800 max, 0 min      2200 output
+``scan_in``                             func   none          ``set_max_delay``    893 to any
+                                                             893                  register
+``scan_out``                            func   clk_core      446 max, 0 min       447 output
+``rst_core_n``                          func   none          ``set_max_delay``    893 to the
+                                                             893                  synchronizers
+``rst_cfg_n``                           func   none          ``set_max_delay``    4000 to the
+                                                             4000                 synchronizers
+data, test and register ports           shift  both, 10 ns   4000 max, 0 min      6000
+======================================  =====  ============  ===================  ==================
+
+Inputs are constrained with a ``BUFx4_ASAP7_75t_L`` driver, outputs with a
+load of 4 fF, and the decision outputs with 10 fF, because mode decision lies
+farther away. No output depends combinationally on an input. Hold at the
+ports is met with a minimum outside delay of 0 ps at both corners.
+
+The timing models have no input drivers, so the parent adds its own. They
+are also written without the block's 5% derates and clock uncertainty, which
+the parent's own constraints apply to the macro's arcs. The table compares a
+few model arcs with the block's own timing of the routed layout in the same
+conditions (no driver, the loads above, ideal transitions at the ports, no
+derate and no uncertainty), and gives the block's figure with its derates and
+setup uncertainty beside them (R06).
+
+======  ======================================  ==========  ==========  ============
+corner  arc                                     block (ps)  model (ps)  derated (ps)
+======  ======================================  ==========  ==========  ============
+slow    ``dec_valid`` clock to output, late     454.2       454.2       476.9
+slow    ``dec_valid``, early                    399.6       399.0       379.6
+slow    ``res_ready``, late                     556.2       555.9       584.0
+slow    ``res_ready``, early                    481.4       480.8       457.3
+slow    ``res_data`` setup, worst bit           -75.0       -56.2       -26.2
+slow    ``cfg_req`` setup                       28.9        37.4        67.4
+fast    ``dec_valid``, late                     266.6       266.7       279.9
+fast    ``dec_valid``, early                    232.8       232.5       221.2
+fast    ``res_ready``, late                     325.5       325.5       341.8
+fast    ``res_ready``, early                    278.4       278.0       264.4
+fast    ``res_data`` setup, worst bit           -61.3       -50.3       -20.4
+fast    ``cfg_req`` setup                       11.6        16.5        46.5
+======  ======================================  ==========  ==========  ============
+
+The clock-to-output arcs agree within 0.6 ps. The setup arcs of the models
+ask 5 to 19 ps more than the block needs, which is safe for the parent, and
+the cause was not found. None of these paths passes a bank. ``make handoff``
+fails when a model arc is more than 5 ps or 2% optimistic against the
+block's own timing.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, asserted asynchronously
+and released synchronously. A reset must be held for at least eight cycles of
+its own clock, with that clock running. The pins may be asserted together
+and released in either order.
+
+==============  ============================================================
+reset alone     effect
+==============  ============================================================
+``rst_core_n``  ``res_ready`` and ``dec_valid`` fall at the second
+                ``clk_core`` edge after the fall. Blocks in flight and
+                queued records are discarded, settings return to their
+                reset values, and the register port holds ``cfg_ack`` low
+                and forwards no request until the core is out of reset.
+                ``res_ready`` rises at the ninth ``clk_core`` edge after the
+                rise.
+``rst_cfg_n``   ``cfg_ack`` falls at the second ``clk_cfg`` edge after the
+                fall, and the core sees no request. Settings, blocks and
+                records are kept, and ``cfg_rdata`` is not reset.
+==============  ============================================================
+
+After the last reset pin rises, the register port takes a request that is
+already high at the tenth ``clk_cfg`` edge. An access that was waiting for its
+acknowledge when ``rst_core_n`` fell is performed again after the reset. A
+write acknowledged just before a core reset is undone by it, because the reset
+returns every setting to its reset value. With ``test_mode`` at 1 the reset
+pins bypass the synchronizers, and the releases come two edges earlier.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_cfg``. The master
+holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` with ``cfg_req`` until
+``cfg_ack`` rises, drops ``cfg_req``, and raises it again only after it has
+seen ``cfg_ack`` low. A read or a plain write takes about five ``clk_cfg``
+cycles. A write to ``APPLY`` is acknowledged after the shadow settings have
+been copied at a block boundary, at most 60 ``clk_core`` cycles plus the
+synchronizers. The register map and the rules for which block sees new
+settings are given in the interface chapter.
+
+Latency and throughput
+----------------------
+
+Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
+block's record is accepted exactly 80 ``clk_core`` edges after the edge that
+accepts its last residual transfer, for every block size, at the one column
+lane that the block is built with. The measured figures of the sustained
+workload (R06 RTL, ``make reports``):
+
+======  ======  ==========  ==========
+size    blocks  min cycles  max cycles
+======  ======  ==========  ==========
+4x4     36      80          80
+4x8     44      80          80
+8x4     43      80          80
+8x8     277     80          80
+======  ======  ==========  ==========
+
+The sustained interval is 32 cycles per 8x8 block, and transfers of one
+block are at least two cycles apart. When ``dec_ready`` is low, records wait
+in an eight-entry queue and the input stops taking new blocks, so the
+latency then grows by the stall.
+
+Scan
+----
+
+The block has 16 scan chains of 1,091 or 1,092 flops, chain ``n`` from
+``scan_in[n]`` to ``scan_out[n]`` (R06). Each chain covers a vertical slab of
+the core, chain 0 in the west and chain 15 in the east, and starts and ends
+at the south edge next to the scan pins. In ``shift`` mode the tester holds ``scan_en`` and
+``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and ``clk_cfg`` in
+phase at 100 MHz, and every clock gate is open. ``scan_en`` and ``test_mode``
+must be 0 in functional mode.
+
+Chain 12 is the only chain on both clocks. It starts with the 56
+``clk_cfg`` flops of the register port, passes a lockup latch
+(``scan_lockup_*``, a ``DLLx1_ASAP7_75t_L``), and continues with 1,035
+``clk_core`` flops. Chains 11 to 15 invert the shifted data once, because the
+scan flop has an inverting output. The six reset synchronizer flops have an
+asynchronous clear and no scan twin, so they are on no chain.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and
+157.698 um long, at a pitch of 20 um, alternating from x = 8.16 um (``VDD``)
+and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
+them the block's own grid runs on M8 to M1.
+
+The static IR-drop limit is 2% per rail over both levels. The block's own
+drop, from ideal sources on its M9 pins to the worst cell, takes 1.03% on
+``VDD`` (6.5 mV) and 1.06% on ``VSS`` (6.7 mV) at the slow corner, both at
+bank 2 (R06, an estimate, with 3 mW for each bank). The parent's grid down to
+the M9 pins may therefore drop at most 0.97% on ``VDD`` and 0.94% on
+``VSS``.
+
+Power
+-----
+
+At the slow corner on the sustained workload the block draws 71.3 mW (R06,
+an estimate).
+
+==========================  ========
+part                        mW
+==========================  ========
+registers                   19.4
+combinational logic         21.1
+clock network               5.9
+four banks                  24.8
+leakage, included above     2.9
+==========================  ========
+
+The bank figure comes from their typical-only Liberty view and the assumed
+3 mW each, and the activity comes from a run without cell delays, so glitch
+power is left out.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/txs/handoff`` from the final
+database, checks the abstract, the constraint copies and the timing models,
+and lists the views with their sizes, checksums, the commit and the run in
+``MANIFEST.txt`` (``make handoff RUN=R07`` names the run). ``make reports``
+adds the three reports.
+
+=======================  ========================================================
+file                     contents
+=======================  ========================================================
+``txs.gds``              layout merged with the kit's standard cells
+``txs.lef``              abstract: pins, supply pins on M9, M1 to M8 closed
+``txs.v``                routed netlist, fill, decap and tap cells included
+``txs_slow.lib``         timing model at SS, 0.63 V, 100 C
+``txs_fast.lib``         timing model at FF
+``txs_slow.spef``        parasitics of the routed layout
+``txs_fast.spef``        the same parasitics, named for the fast corner
+``txs_func.sdc``         functional constraints
+``txs_shift.sdc``        scan shift constraints
+``MANIFEST.txt``         views, sizes, checksums, commit and run
+``stage_balance.rpt``    stage delays after routing (``make reports``)
+``fanout.rpt``           registers with more than 16 loads (``make reports``)
+``latency.rpt``          measured latency and interval (``make reports``)
+=======================  ========================================================
+
+The kit ships one set of extraction rules (the platform's
+``rcx_patterns.rules``), so the parasitics are extracted once and the same
+SPEF serves both corners. The constraint files read nothing outside
+themselves. The register that each port budget counts from is named in the
+file, where the committed constraints find it with a script of the sign-off
+install. They carry the block's own input drivers and output loads.
+
+The banks have no layout in the kit. In the merged GDS each
+``fakeram7_64x256`` cell holds only what its abstract gives: its outline on
+layer 235/0, 643 pin shapes on M4 (40/251) and 523 pin labels (40/2). It has
+no obstruction, no lower metal and no device, so DRC and LVS see the banks as
+empty boxes with pins, and the bank layout must be merged in before tape-out.
+
+What was not checked
+--------------------
+
+* The banks' timing and power rest on a typical-only abstract model at every
+  corner, with a doubled derate (10%) in place of corner data.
+* The timing models leave out path exceptions with ``-through`` or ``-to``,
+  so they can be tighter than the block's own timing on the crossing paths of
+  the register port.
+* Flat timing of the block inside its parent, and hold with the parent's own
+  clock tree, are the parent's checks.
+* The GDS holds the banks as abstracts only, so no DRC or LVS of the bank
+  contents was run.
