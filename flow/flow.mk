@@ -114,12 +114,15 @@ $(call handoff_file,.lef): $(call handoff_file,_slow.lib)
 
 # The kit has one set of extraction rules, so every corner gets the same SPEF.
 $(HANDOFF_DIR)/$(FLOW_DESIGN)_%.spef: $(FINAL_DB)
+	@mkdir -p $(@D)
 	cp $(call flow_files,final,spef) $@
 
 $(call handoff_file,.v): $(FINAL_DB)
+	@mkdir -p $(@D)
 	cp $(call flow_files,final,v) $@
 
 $(call handoff_file,.gds): $(call flow_files,final,gds)
+	@mkdir -p $(@D)
 	cp $< $@
 
 # the abstract against the final layout, and the constraint copies
