@@ -148,12 +148,15 @@ final: $(FINAL_GDS)
 
 # sign-off from a clean build
 # a whole sign-off at this size needs about 30 GB, so it runs on a share of the cores
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the
+# figures; without it the run's figures are held against that file
 SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final handoff
-	status=0; signoff run signoff/txs.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	status=0; signoff run signoff/txs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status
 
 clean:
