@@ -41,9 +41,7 @@ proc read_constraints {built} {
   }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
-  if {$::estimate_by_rules} {
-    set_extraction_rules_file $::platform/rcx_patterns.rules
-  }
+  flow_hook estimates
   set_dont_use $::dont_use_cells
   unset_dont_use $::hold_cells
 }

@@ -8,11 +8,6 @@ foreach bank [instances_of is_bank] {
   $pin disconnect
 }
 
-# the tree is balanced on the extraction rules, which foretell the routed
-# arrivals within 6 ps. the M5 estimate of the constraints reads 25 ps late,
-# and its error varies by 20 ps from sink to sink
-set_extraction_rules_file $platform/rcx_patterns.rules
-
 set cts_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
   -balance_levels -repair_clock_nets]

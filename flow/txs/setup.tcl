@@ -77,7 +77,11 @@ set scan_lockup DLLx1_ASAP7_75t_L
 set scan_enable_port scan_en
 set scan_input_ports {scan_in[*]}
 
-# estimates on the extraction rules rather than the platform's wire values
+# estimates on the extraction rules rather than the platform's wire values,
+# by the estimates hook. they foretold the routed clock arrivals within 6 ps,
+# where the M5 wire value read 25 ps late with 20 ps of spread from sink to
+# sink, and they halved the spread of hold between global routes and
+# extraction
 set estimate_by_rules 1
 
 # placement
