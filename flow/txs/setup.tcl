@@ -80,8 +80,8 @@ set scan_input_ports {scan_in[*]}
 # estimates on the extraction rules rather than the platform's wire values,
 # by the estimates hook. they foretold the routed clock arrivals within 6 ps,
 # where the M5 wire value read 25 ps late with 20 ps of spread from sink to
-# sink, and they halved the spread of hold between global routes and
-# extraction
+# sink, and they halved the spread of hold at register ends between global
+# routes and extraction
 set estimate_by_rules 1
 
 # placement
