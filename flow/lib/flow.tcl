@@ -187,8 +187,9 @@ proc signal_inputs {inst} {
 }
 
 # the port or register behind a net, through buffers, inverters and clock gates
+# the placer has left chains of 33 buffers on scan_en, so the walk goes deep
 proc trace_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [is_port $driver]} {
       return $driver
