@@ -1,5 +1,5 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC THREADS LIBERTY_FILES RTL_FILES
-lassign $argv out_dir sdc_file threads liberty_files rtl_files
+# gatesyn tools/synth.tcl OUT_DIR SDC THREADS LIBERTY_FILES RTL_FILES [BOXED_MODULES]
+lassign $argv out_dir sdc_file threads liberty_files rtl_files boxed_modules
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -20,7 +20,17 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs [list rst_core_n rst_cfg_n]
 
-read_rtl -top txs {*}$rtl_files
+# modules left as black boxes
+# The split proof builds every set of parameters of these apart, so each
+# set gets a box of its own. The layout's build names none.
+set boxes {}
+foreach module $boxed_modules {
+  lappend boxes -blackbox $module
+}
+if {[llength $boxes] > 0} {
+  lappend boxes -boxes_by_parameters
+}
+read_rtl -top txs {*}$boxes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

@@ -1,6 +1,10 @@
 # synthesis
 SYNTH_CMD = gatesyn tools/synth.tcl
 SYNTH_REF_CMD = gatesyn ref --top $(TOP) --remove-port scan_out --threads $(THREADS)
+# split synthesis for the split proof, with a reference that boxes the same modules
+SYNTH_SPLIT_CMD = tools/synth_split.sh
+SYNTH_SPLIT_SCRIPTS = tools/synth_split.sh tools/synth.tcl tools/synth_kernel.tcl tools/box_parameters.py
+SYNTH_SPLIT_REF_CMD = $(SYNTH_REF_CMD) $(addprefix --blackbox ,$(SPLIT_MODULES)) --boxes-by-parameters
 LINT_CMD = gatesyn lint --top $(TOP) --rules chip --portable --threads $(THREADS)
 
 # simulator
@@ -13,6 +17,7 @@ SIM_NO_ASSERT = --no-assert
 
 # equivalence
 EQUIV_CMD = tools/equiv.sh
+EQUIV_KERNELS_CMD = tools/equiv_kernels.sh
 
 # place and route
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
