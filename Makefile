@@ -52,7 +52,7 @@ FINAL_GDS ?= $(BUILD)/final/txs.gds
 OWN_CHECKS += eq-synth eq-final
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim unit synth eq eq-synth eq-final early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case early ci-flow check-floorplan final signoff clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -134,6 +134,79 @@ eq: $(EQ_NETLIST) $(SYNTH_NETLIST)
 
 eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIV_CMD) netlist $(EQ_DIR)/final $(SYNTH_NETLIST) $(FINAL_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQ_LIBERTY)
+
+# proof split at the eight-point ADST, outside CI and sign-off
+# Its own synthesis builds the design with the ADST as a black box and each
+# set of ADST parameters alone. The layout never reads these netlists, so the
+# proof covers the method, not the netlist that is placed.
+SPLIT_MODULES := txs_adst8
+SDC_KERNEL := constraints/txs_adst8.sdc
+SPLIT_DIR := $(BUILD)/synth_split
+SPLIT_NETLIST := $(SPLIT_DIR)/txs.v
+SPLIT_EQ_DIR := $(BUILD)/eq_split
+SPLIT_REFERENCE := $(SPLIT_EQ_DIR)/reference.v
+
+$(STAMPS)/synth_split.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_KERNEL) $(SYNTH_SPLIT_SCRIPTS) $(SYNTH_LIBERTY),$(SYNTH_SPLIT_CMD) $(SPLIT_MODULES))
+
+$(SPLIT_NETLIST): $(STAMPS)/synth_split.sha
+	@mkdir -p $(SPLIT_DIR)
+	$(SYNTH_SPLIT_CMD) $(SPLIT_DIR) $(SDC_FUNC) $(THREADS) '$(SYNTH_LIBERTY)' '$(RTL_FILES)' $(SDC_KERNEL) '$(SPLIT_MODULES)' \
+	  > $(SPLIT_DIR)/synth.log 2>&1 || { tail -n 30 $(SPLIT_DIR)/synth.log; exit 1; }
+	@cat $(SPLIT_DIR)/synth.log
+
+synth-split: $(SPLIT_NETLIST)
+
+$(STAMPS)/reference_split.sha: FORCE
+	$(call stamp,$(RTL_FILES),$(SYNTH_SPLIT_REF_CMD))
+
+$(SPLIT_REFERENCE): $(STAMPS)/reference_split.sha
+	@mkdir -p $(SPLIT_EQ_DIR)
+	$(SYNTH_SPLIT_REF_CMD) $(addprefix --lib ,$(SYNTH_LIBERTY)) --findings $(SPLIT_EQ_DIR)/findings.txt \
+	  -o $@ $(RTL_FILES) > $(SPLIT_EQ_DIR)/reference.log 2>&1 || { tail -n 30 $(SPLIT_EQ_DIR)/reference.log; exit 1; }
+
+# both parts run even when the first fails, and either failing fails the target
+eq-split: $(SPLIT_NETLIST) $(SPLIT_REFERENCE)
+	@status=0; \
+	echo "== design with the kernels boxed"; \
+	$(EQUIV_CMD) rtl $(SPLIT_EQ_DIR)/top $(SPLIT_REFERENCE) $(SPLIT_NETLIST) $(SPLIT_DIR)/stages $(THREADS) $(EQ_LIBERTY) \
+	  > $(SPLIT_EQ_DIR)/top.log 2>&1 || status=1; \
+	tail -n 3 $(SPLIT_EQ_DIR)/top.log; \
+	echo "== each kernel build alone"; \
+	$(EQUIV_KERNELS_CMD) $(SPLIT_EQ_DIR)/kernels $(SPLIT_DIR) $(THREADS) '$(RTL_FILES)' $(EQ_LIBERTY) || status=1; \
+	if [ $$status -eq 0 ]; then echo "split proof: equivalent"; else echo "split proof: FAIL"; fi; \
+	exit $$status
+
+# an inverter in front of the output named $(2), which $(1) matches
+invert_output = sed -E -e '0,/^  wire /s//  wire case_net;\n  wire /' -e 's/\.Y\($(1)\)/.Y(case_net)/' \
+  -e '/^endmodule/i\  INVx1_ASAP7_75t_L case_inverter (.A(case_net), .Y($(2)));' $(3) > $(4) \
+  && grep -q '\.Y(case_net)' $(4) || { echo "no cell drives $(2) at its Y pin in $(3)"; exit 1; }
+
+# both parts of the split proof must find an added inverter, on cfg_ack of
+# the design and on y[0] of the first kernel build, and end with exit 1
+SPLIT_CASE_DIR := $(SPLIT_EQ_DIR)/case_synth
+
+eq-split-case: $(SPLIT_NETLIST) $(SPLIT_REFERENCE)
+	@rm -rf $(SPLIT_CASE_DIR)
+	@mkdir -p $(SPLIT_CASE_DIR)/kernels
+	$(call invert_output,cfg_ack,cfg_ack,$(SPLIT_NETLIST),$(SPLIT_CASE_DIR)/txs.v)
+	@head -n 1 $(SPLIT_DIR)/kernels.tsv > $(SPLIT_CASE_DIR)/kernels.tsv
+	@box=$$(cut -f1 $(SPLIT_CASE_DIR)/kernels.tsv); \
+	mkdir -p $(SPLIT_CASE_DIR)/kernels/$$box; \
+	cp -r $(SPLIT_DIR)/kernels/$$box/stages $(SPLIT_CASE_DIR)/kernels/$$box/; \
+	$(call invert_output,y\[0\],y[0],$(SPLIT_DIR)/kernels/$$box/kernel.v,$(SPLIT_CASE_DIR)/kernels/$$box/kernel.v)
+	@status=0; \
+	echo "== design with the kernels boxed"; \
+	$(EQUIV_CMD) rtl $(SPLIT_EQ_DIR)/case $(SPLIT_REFERENCE) $(SPLIT_CASE_DIR)/txs.v $(SPLIT_DIR)/stages $(THREADS) $(EQ_LIBERTY) \
+	  > $(SPLIT_EQ_DIR)/case.log 2>&1 || status=$$?; \
+	tail -n 1 $(SPLIT_EQ_DIR)/case.log; \
+	if [ $$status -ne 1 ]; then echo "the boxed proof ended with exit $$status on an added inverter, not 1"; exit 1; fi
+	@echo "== first kernel build"; \
+	$(EQUIV_KERNELS_CMD) $(SPLIT_EQ_DIR)/case_kernels $(SPLIT_CASE_DIR) $(THREADS) '$(RTL_FILES)' $(EQ_LIBERTY) \
+	  > $(SPLIT_EQ_DIR)/case_kernels.log 2>&1 && status=0 || status=$$?; \
+	cat $(SPLIT_EQ_DIR)/case_kernels.log; \
+	if [ $$status -eq 0 ] || ! grep -q ': exit 1,' $(SPLIT_EQ_DIR)/case_kernels.log; then \
+	  echo "the kernel proof did not end with exit 1 on an added inverter"; exit 1; fi
 
 # layout, through the physical flow
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)
