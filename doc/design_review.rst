@@ -49,7 +49,7 @@ Plan review
      - serious
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
-     - reset trees in the RTL; the register fanout report of run R06 has
+     - reset trees in the RTL; the register fanout report of run R08 has
        no register output over 24 loads (the largest 23), reset copies
        included
    * - S5
@@ -57,7 +57,8 @@ Plan review
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
      - ``workload`` latency figures (80 cycles for every block at the one
-       lane built), stage-use report (83% to 90% after routing)
+       lane built), stage-use report of run R08 (83.2% to 93.5% after
+       routing)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -77,8 +78,8 @@ Plan review
        period.
      - serious
      - Two stages, with the distortion folded into the cost adder.
-     - stage-use report (cost stage 87.4%, record stage 83.2% after
-       routing)
+     - stage-use report of run R08 (cost stage 91.8%, record stage 83.2%
+       after routing)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.
@@ -107,8 +108,9 @@ Plan review
        thousands.
      - minor
      - Lane count set from the placed count; bank clock pins balanced early.
-     - cell counts at synthesis and placement (runs R01 to R03): one lane,
-       105,867 placed cells
+     - cell counts at synthesis and placement (runs R01 to R03): one lane;
+       hold-cell report of run R08: 322 hold cells at the bank inputs of
+       2,662 in all, 110,390 placed cells
    * - M6
      - The configuration estimate could not hold shadow and active table
        copies.

@@ -5,21 +5,27 @@ One row per run that decided something. Slack figures are sign-off's at the
 slow corner unless marked as the flow's own estimate. A DRC entry of
 ``router`` counts the router's own checker only; the KLayout deck was not run.
 
-====  ==========================  ==========  =========  =========  =========  ========  ======  =================  ============================
-run   stage reached               commit      WNS (ps)   TNS (ps)   hold (ps)  overflow  DRC     area (um2)         record
-====  ==========================  ==========  =========  =========  =========  ========  ======  =================  ============================
-R01   synthesis, both lane counts 7be99ef     -81, -77   n/a        n/a        n/a       n/a     26,340 / 20,918    r01_lane_count.rst
-R02   GDS, partial sign-off       06283ea*    -725       -725       -125       0         router  15,806 cells,      r02_first_full_pass.rst
-                                                                                                 39,329 die
-R03   GDS, sign-off without      d5f2fec*    +28.2      0          +18.4      0         0       15,892 cells,      r03_second_full_pass.rst
-      function and logic checks                          (shift     func,                         39,540 die
-                                                         -39.1)
-R04   GDS, own reports           97700f4     n/a        n/a        n/a        n/a       n/a     105,867 placed     r03_second_full_pass.rst
-R05   clean make signoff         63fb354     +28.4      0          -0.2 FF    0         0       109,028 placed,    r05_clean_rebuild.rst
-                                                                                                 40,739 die
-R06   clean make signoff         095fa55     +20.4      0          +14.0 FF   0         0       119,752 placed,    r05_clean_rebuild.rst
-                                                                                                 40,739 die
-====  ==========================  ==========  =========  =========  =========  ========  ======  =================  ============================
+===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
+run  stage reached                commit    WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC     area (um2)       record
+===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
+R01  synthesis, both lane counts  7be99ef   -81, -77  n/a       n/a        n/a       n/a     26,340 / 20,918  r01_lane_count.rst
+R02  GDS, partial sign-off        06283ea*  -725      -725      -125       0         router  15,806 cells,    r02_first_full_pass.rst
+                                                                                             39,329 die
+R03  GDS, sign-off without        d5f2fec*  +28.2     0         +18.4      0         0       15,892 cells,    r03_second_full_pass.rst
+     function and logic checks              (shift              func,                        39,540 die
+                                            -39.1)
+R04  GDS, own reports             97700f4   n/a       n/a       n/a        n/a       n/a     105,867 placed   r03_second_full_pass.rst
+R05  clean make signoff           63fb354   +28.4     0         -0.2 FF    0         0       109,028 placed,  r05_clean_rebuild.rst
+                                                                                             40,739 die
+R06  clean make signoff           095fa55   +20.4     0         +14.0 FF   0         0       119,752 placed,  r05_clean_rebuild.rst
+                                                                                             40,739 die
+R07  layout trials with the       4bc58bc,  +10.6     0         +11.7 FF   0         n/a     109,889 to       r07_hold_and_skew.rst
+     routed ECO stage             9543594   (own)               (own)                        111,573 placed
+R08  clean make signoff           0f3e242   +14.2     0         +11.0 FF   0         0       110,390 placed,  r08_closing_run.rst
+                                                                                             40,739 die
+R09  equivalence split at         76c6947   n/a       n/a       n/a        n/a       n/a     103,300 synth    r09_equivalence.rst
+     the ADST8
+===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with
 flow scripts that were committed later, so they do not rebuild exactly from
