@@ -5,7 +5,7 @@ The macro ``txs`` is a flat hard block on ASAP7 with one supply pair, two
 clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner where
-the encoder's clock spine ends. Figures come from the routed layout of run R06
+the encoder's clock spine ends. Figures come from the routed layout of run R08
 and are marked with it. Figures that rest on the banks' typical-only model
 are marked as estimates.
 
@@ -46,9 +46,12 @@ Clocks
 ------
 
 The ``clk_core`` tree runs from the clock pin at the southwest corner to the
-centroid of the sinks before it fans out. ``clk_cfg`` enters on the south edge next to the register port. The
-two clocks are asynchronous, and no path is timed between them (the
-crossings are bounded by ``set_max_delay``).
+centroid of the sinks before it fans out, and it is built of SLVT buffers.
+The four bank clock pins hang on the register tree, each behind one or two
+buffers of its own that clock the bank near the median register arrival, and
+the tree is evened out once the banks are on it. ``clk_cfg`` enters on the
+south edge next to the register port. The two clocks are asynchronous, and no
+path is timed between them (the crossings are bounded by ``set_max_delay``).
 
 The parent balances its own sinks against the block's insertion delay. The
 timing models carry it as the clock tree paths of the clock pins, and the
@@ -57,20 +60,22 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     205.9                  258.1                261.0
-clk_core    fast     126.3                  163.1                156.5
-clk_cfg     slow     82.7                   96.6                 107.1
-clk_cfg     fast     50.1                   59.9                 63.0
+clk_core    slow     206.7                  239.3                248.1
+clk_core    fast     130.8                  157.9                156.6
+clk_cfg     slow     69.3                   80.8                 93.9
+clk_cfg     fast     45.7                   54.4                 59.4
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
-an ideal clock transition, without derates (R06). The mean arrival is the
+an ideal clock transition, without derates (R08). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-which makes it later than the model's latest sink (R06). The latest
-``clk_core`` sink with the late derate, bank clock pins included, is 293.7 ps
-at the slow corner, and the skew with the derates is 78.6 ps (R06), against
-the limits of 350 ps and 80 ps.
+so it can lie beyond the model's latest sink (R08). The latest ``clk_core``
+sink with the late derate, bank clock pins included, is 274.2 ps at the slow
+corner, against the limit of 350 ps. The skew is 57.8 ps with the derates and
+25.2 ps without them, against the limit of 80 ps. On ``clk_cfg`` the latest
+sink is 102.2 ps, and the skew is 21.7 ps with the derates and 5.5 ps without
+(R08, ``make report-clock``).
 
 Port budgets
 ------------
@@ -79,7 +84,9 @@ Every budget counts from the mean clock arrival at the block's registers, so
 the parent's clock at the block's registers, not at its clock pin, sets the
 time that the block leaves to the outside. In the hand-off constraints this
 reference is one register clock pin, named with ``-reference_pin``, whose
-arrival is nearest the mean at both corners (R06).
+arrival is nearest the mean at both corners (R08). These are
+``u_row_unit.idt[6][3]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_reset_ctrl.cfg_rst_n$_DFF_P_/CLK`` for ``clk_cfg``.
 
 ======================================  =====  ============  ===================  ==================
 ports                                   mode   clock         outside delay (ps)   inside (ps)
@@ -113,30 +120,31 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them (R06).
+setup uncertainty beside them (R08).
 
 ======  ======================================  ==========  ==========  ============
 corner  arc                                     block (ps)  model (ps)  derated (ps)
 ======  ======================================  ==========  ==========  ============
-slow    ``dec_valid`` clock to output, late     454.2       454.2       476.9
-slow    ``dec_valid``, early                    399.6       399.0       379.6
-slow    ``res_ready``, late                     556.2       555.9       584.0
-slow    ``res_ready``, early                    481.4       480.8       457.3
-slow    ``res_data`` setup, worst bit           -75.0       -56.2       -26.2
-slow    ``cfg_req`` setup                       28.9        37.4        67.4
-fast    ``dec_valid``, late                     266.6       266.7       279.9
-fast    ``dec_valid``, early                    232.8       232.5       221.2
-fast    ``res_ready``, late                     325.5       325.5       341.8
-fast    ``res_ready``, early                    278.4       278.0       264.4
-fast    ``res_data`` setup, worst bit           -61.3       -50.3       -20.4
-fast    ``cfg_req`` setup                       11.6        16.5        46.5
+slow    ``dec_valid`` clock to output, late     487.9       487.0       512.3
+slow    ``dec_valid``, early                    424.5       423.4       403.3
+slow    ``res_ready``, late                     568.4       567.6       596.9
+slow    ``res_ready``, early                    466.3       465.1       443.0
+slow    ``res_data`` setup, worst bit           -40.5       -22.0       7.9
+slow    ``cfg_req`` setup                       33.7        41.4        71.4
+fast    ``dec_valid``, late                     274.1       273.8       287.8
+fast    ``dec_valid``, early                    251.1       250.5       238.5
+fast    ``res_ready``, late                     331.0       330.6       347.6
+fast    ``res_ready``, early                    275.6       274.8       261.8
+fast    ``res_data`` setup, worst bit           -57.0       -46.2       -16.2
+fast    ``cfg_req`` setup                       8.7         13.2        43.2
 ======  ======================================  ==========  ==========  ============
 
-The clock-to-output arcs agree within 0.6 ps. The setup arcs of the models
-ask 5 to 19 ps more than the block needs, which is safe for the parent, and
-the cause was not found. None of these paths passes a bank. ``make handoff``
-fails when a model arc is more than 5 ps or 2% optimistic against the
-block's own timing.
+The clock-to-output arcs of the models are 0.4 to 1.2 ps earlier than the
+block's own timing, well inside the limit below. The setup arcs of the models
+ask 4.6 to 18.5 ps more than the block needs, which is safe for the parent,
+and the cause was not found. None of these paths passes a bank.
+``make handoff`` fails when a model arc is more than 5 ps or 2% optimistic
+against the block's own timing.
 
 Resets
 ------
@@ -187,7 +195,7 @@ Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
 block's record is accepted exactly 80 ``clk_core`` edges after the edge that
 accepts its last residual transfer, for every block size, at the one column
 lane that the block is built with. The measured figures of the sustained
-workload (R06 RTL, ``make reports``):
+workload (R08 RTL, ``make reports``):
 
 ======  ======  ==========  ==========
 size    blocks  min cycles  max cycles
@@ -207,12 +215,12 @@ Scan
 ----
 
 The block has 16 scan chains of 1,091 or 1,092 flops, chain ``n`` from
-``scan_in[n]`` to ``scan_out[n]`` (R06). Each chain covers a vertical slab of
+``scan_in[n]`` to ``scan_out[n]`` (R08). Each chain covers a vertical slab of
 the core, chain 0 in the west and chain 15 in the east, and starts and ends
-at the south edge next to the scan pins. In ``shift`` mode the tester holds ``scan_en`` and
-``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and ``clk_cfg`` in
-phase at 100 MHz, and every clock gate is open. ``scan_en`` and ``test_mode``
-must be 0 in functional mode.
+at the south edge next to the scan pins. In ``shift`` mode the tester holds
+``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and
+``clk_cfg`` in phase at 100 MHz, and every clock gate is open. ``scan_en`` and
+``test_mode`` must be 0 in functional mode.
 
 Chain 12 is the only chain on both clocks. It starts with the 56
 ``clk_cfg`` flops of the register port, passes a lockup latch
@@ -230,24 +238,24 @@ and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
 them the block's own grid runs on M8 to M1.
 
 The static IR-drop limit is 2% per rail over both levels. The block's own
-drop, from ideal sources on its M9 pins to the worst cell, takes 1.03% on
+drop, from ideal sources on its M9 pins to the worst cell, takes 1.02% on
 ``VDD`` (6.5 mV) and 1.06% on ``VSS`` (6.7 mV) at the slow corner, both at
-bank 2 (R06, an estimate, with 3 mW for each bank). The parent's grid down to
-the M9 pins may therefore drop at most 0.97% on ``VDD`` and 0.94% on
+bank 2 (R08, an estimate, with 3 mW for each bank). The parent's grid down to
+the M9 pins may therefore drop at most 0.97% on ``VDD`` and 0.93% on
 ``VSS``.
 
 Power
 -----
 
-At the slow corner on the sustained workload the block draws 71.3 mW (R06,
+At the slow corner on the sustained workload the block draws 70.2 mW (R08,
 an estimate).
 
 ==========================  ========
 part                        mW
 ==========================  ========
-registers                   19.4
-combinational logic         21.1
-clock network               5.9
+registers                   19.6
+combinational logic         19.7
+clock network               6.1
 four banks                  24.8
 leakage, included above     2.9
 ==========================  ========
@@ -262,7 +270,7 @@ Hand-off views
 ``make handoff`` writes the views into ``build/txs/handoff`` from the final
 database, checks the abstract, the constraint copies and the timing models,
 and lists the views with their sizes, checksums, the commit and the run in
-``MANIFEST.txt`` (``make handoff RUN=R07`` names the run). ``make reports``
+``MANIFEST.txt`` (``make handoff RUN=R08`` names the run). ``make reports``
 adds the three reports.
 
 =======================  ========================================================
@@ -308,3 +316,9 @@ What was not checked
   clock tree, are the parent's checks.
 * The GDS holds the banks as abstracts only, so no DRC or LVS of the bank
   contents was run.
+* The kit has no antenna rules, so the sign-off run of R08 checked no
+  antennas.
+* In R08 the block's own proof of the synthesized netlist against the RTL
+  stopped after 30 minutes with 12,044 compare points undecided, so it
+  proved nothing. The sign-off equivalence check passed, and the routed
+  netlist proved equal to the synthesized one.
