@@ -101,6 +101,19 @@ The reports of targets that sign-off does not measure passed on the R08
 layout: scan shift on all 16 chains (1,091 to 1,092 flops), the four-state
 run, latency 80 cycles for every block size and 32 cycles per 8x8 block,
 SLVT share 19.4%, register fanout 0 over 24 (largest 23), utilization,
-clock insertion and skew, and stage use from 83.2% to 93.5%. The proof of
-the synthesized netlist against the RTL with the equivalence checker is
-the open item (``signoff/pending``, record R09).
+clock insertion and skew, and stage use from 83.2% to 93.5%. The final netlist was proved
+equal to the synthesized one in 33 s. The proof of the synthesized netlist
+against the RTL with the equivalence checker ended with no answer after its
+30-minute budget (exit 2), so ``make signoff`` exited with a failure. Five
+points in the top bits of ADST8 outputs were left open, and the 12,044
+compare points behind them with them::
+
+  ladder: budget-exhausted: 5 compare points are not decided: _10085_[14]@1, _10085_[15]@1, _10184_[14]@1, _10184_[15]@1, _10187_[2]@1
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 12044 compare points are not decided: dec_data[34], ...
+
+This is the open item of ``signoff/pending`` (record R09).
+
+R08 took 2 hours 25 minutes: synthesis under a minute, the layout to GDS
+9 minutes, the hand-off views 6 minutes, the sign-off command 89 minutes
+with four jobs and the own checks 40 minutes, 30 of them the proof against
+the RTL.
