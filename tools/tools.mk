@@ -18,6 +18,7 @@ SIM_NO_ASSERT = --no-assert
 # equivalence
 EQUIV_CMD = tools/equiv.sh
 EQUIV_KERNELS_CMD = tools/equiv_kernels.sh
+OPEN_POINTS_CMD = python3 tools/open_points.py
 
 # place and route
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
