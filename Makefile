@@ -52,7 +52,7 @@ FINAL_GDS ?= $(BUILD)/final/txs.gds
 OWN_CHECKS += eq-synth eq-final
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case eq-kernels eq-kernels-case early ci-flow check-floorplan final signoff clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -207,6 +207,36 @@ eq-split-case: $(SPLIT_NETLIST) $(SPLIT_REFERENCE)
 	cat $(SPLIT_EQ_DIR)/case_kernels.log; \
 	if [ $$status -eq 0 ] || ! grep -q ': exit 1,' $(SPLIT_EQ_DIR)/case_kernels.log; then \
 	  echo "the kernel proof did not end with exit 1 on an added inverter"; exit 1; fi
+
+# ADST8 outputs 2 and 5, which the RTL proof leaves open, proved register to
+# register by decision diagrams, then held against the open points of the
+# last RTL proof; KERNEL_NETLIST may name the placed netlist instead, and
+# neither netlist is rebuilt here
+KERNEL_NETLIST ?= $(SYNTH_NETLIST)
+KERNEL_DIR = $(BUILD)/kernels/$(notdir $(patsubst %/,%,$(dir $(KERNEL_NETLIST))))
+KERNEL_REGISTERS := y[2],y[5],y_sign[2],y_sign[5]
+KERNEL_JOBS := 4
+KERNEL_REPORT ?= $(EQ_DIR)/synth/report.json
+prove_kernels = python3 scripts/prove_kernels.py --netlist $(1) --work $(2) --proved $(2)/proved.txt \
+  --rtl $(SIM_MODELS) $(BANK_MODEL) $(RTL_FILES) --liberty $(EQ_LIBERTY) --top $(TOP) --module txs_adst8 \
+  --registers '$(KERNEL_REGISTERS)' --const scan_en=0 --jobs $(KERNEL_JOBS) $(3)
+
+eq-kernels:
+	$(call prove_kernels,$(KERNEL_NETLIST),$(KERNEL_DIR))
+	$(OPEN_POINTS_CMD) $(KERNEL_REPORT) $(EQ_REFERENCE) $(KERNEL_DIR)/proved.txt
+
+# one gate of an ADST8 output 2 cone changed, and a stand-in that proved
+# nothing; both must fail
+KERNEL_CASE_DIR = $(BUILD)/kernels/case
+KERNEL_CASE_REGISTER := u_surv_lane.u_adst8.y[94]
+eq-kernels-case: KERNEL_REGISTERS := y[2]
+
+eq-kernels-case:
+	@mkdir -p $(KERNEL_CASE_DIR)
+	python3 scripts/break_cone.py $(SYNTH_NETLIST) $(KERNEL_CASE_DIR)/txs.v '$(KERNEL_CASE_REGISTER)' $(EQ_LIBERTY)
+	$(call expect_failure,$(call prove_kernels,$(KERNEL_CASE_DIR)/txs.v,$(KERNEL_CASE_DIR),--instance u_surv_lane.u_adst8),eq_kernels,^FAIL .*: different,^kernels: .* 0 failed)
+	@: > $(KERNEL_CASE_DIR)/nothing.txt
+	$(call expect_failure,$(OPEN_POINTS_CMD) $(KERNEL_REPORT) $(EQ_REFERENCE) $(KERNEL_CASE_DIR)/nothing.txt,eq_kernels_cover,not proved,covered. 0 not covered)
 
 # layout, through the physical flow
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)
