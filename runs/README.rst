@@ -25,6 +25,8 @@ R08  clean make signoff           0f3e242   +14.2     0         +11.0 FF   0    
                                                                                              40,739 die
 R09  equivalence split at         76c6947   n/a       n/a       n/a        n/a       n/a     103,300 synth    r09_equivalence.rst
      the ADST8
+R10  release make signoff         72ed993   +14.2     0         +11.0 FF   0         0       110,390 placed,  release_1.0.rst
+                                                                                             40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -15,7 +15,9 @@ Every check passed. The verdict is still a failure, on the goals check
 alone: the two goals that the earlier two-lane limits had left in
 ``signoff/pending`` passed under the corrected limits, and a pending row
 under which nothing fails must be removed. The rows were removed after the
-run. The limit had been corrected, not the design.
+run. The limit had been corrected, not the design. The release run R10 of
+the release commit then passed every check, with the same figures
+(``runs/release_1.0.rst``).
 
 ::
 

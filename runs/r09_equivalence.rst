@@ -133,3 +133,30 @@ both and fails while any point is undecided.
 Not run: the clock tree, routing and sign-off on the joined netlist, and
 CI as a whole. The split proof covers the split synthesis only and says
 nothing about the netlist that is placed.
+
+Stand-in for the open points
+----------------------------
+
+The checker was seen to fail on these points in every attempt, so an open
+tool stands in for them on the flat netlist itself (``make eq-kernels``,
+described on the tools page). It proves every bit of ADST8 outputs 2 and 5
+and their sign copies in all four instances, 134 register bits, register to
+register against the RTL by decision diagrams: in 29 minutes with four jobs
+on the synthesized netlist and in 31 minutes with three on a placed one.
+Held against the report of R08's ``eq-synth``::
+
+  open points of build/txs/eq/synth/report.json: 5, register bits proved by the stand-in: 134
+  pass  _10085_[14]@1 = u_surv_lane.u_adst8.y[94]: proved
+  pass  _10085_[15]@1 = u_surv_lane.u_adst8.y[95]: proved
+  pass  _10184_[14]@1 = g_lane[0].u_col_lane.u_flip8.y[94]: proved
+  pass  _10184_[15]@1 = g_lane[0].u_col_lane.u_flip8.y[95]: proved
+  pass  _10187_[2]@1 = g_lane[0].u_col_lane.u_flip8.y_sign[2]: proved
+  open points: 5 covered, 0 not covered
+
+The proved list came from a synthesized netlist
+equal byte for byte to R08's. The checker's 12,044 undecided compare points
+lie behind these five, and it was not run again with them given, so no
+single certificate covers the whole netlist. ``eq-kernels`` is not yet part
+of ``make signoff`` or CI, and the equivalence row stays in
+``signoff/pending``. A changed gate in an output 2 cone and an empty list of
+proved bits both fail it (``make eq-kernels-case``).

@@ -11,19 +11,21 @@ Version 1.0.
 
 ![layout of txs, run R08](doc/layout.png)
 
-The block meets every target of the block implementation specification in
-the closing run R08, a clean `make signoff` of commit 0f3e242 from a fresh
-clone: all 27 checks of the sign-off command passed, and every own check of
-a target passed on its layout. Its verdict was nevertheless SIGNOFF FAIL,
-because the two goal rows of the earlier two-lane limits were still listed
-in `signoff/pending` after the goals passed, and the command fails a pending
-row under which nothing fails. Those rows are removed in this release. The
-release run R10 builds a fresh clone of the release commit with
-`make signoff SIGNOFF_FLAGS=--release`, and its verdict is recorded in
-`runs/release_1.0.rst`. The proof of the netlist against the RTL with the
-equivalence checker stays open (below), so `make signoff` ends with a
-failure on that own check. The table gives each target against R08's
-figures. Runs are described in `runs/`.
+The block is signed off. The release run R10, a fresh clone of the release
+commit 72ed993 (tag `v1.0`) built with `make signoff SIGNOFF_FLAGS=--release`
+as described below, ended with SIGNOFF PASS under the release bars: all 29
+checks of the sign-off command passed, its figures lay within 2% of
+`runs/signoff.csv`, and every hand-off view but the GDS came out
+byte-for-byte equal to that of the closing run R08 (the GDS differs only in
+its write dates). R08, a clean `make signoff` of commit 0f3e242, had passed
+every check too, but its verdict failed on two goal rows of the earlier
+two-lane limits that were still pending after the goals passed. The limit
+had been corrected, not the design, and the rows were removed. Every own
+check of a target passed in both runs except the proof of the netlist
+against the RTL with the equivalence checker, which stays open (below), so
+`make signoff` itself exits with a failure. The table gives each target
+against the figures of R08, which R10 reproduced. Runs are described in
+`runs/`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -69,12 +71,19 @@ given in the specification: core 247.158 um by 157.680 um, die 251.478 um by
 Open, as listed in `signoff/pending`:
 
 * The proof of the synthesized netlist against the RTL with the
-  equivalence checker leaves two to six points in the top bits of ADST8
-  outputs 2 and 5 undecided within 30 minutes. A proof split at the ADST8
-  (`make eq-split`, run R09) proves the rest of the design and leaves seven
-  points of output 5 in the kernel builds alone, so the layout keeps the
-  flat synthesis. CI proves the placed netlist against the synthesized one,
-  and sign-off's own equivalence and RTL checks pass on the final netlist.
+  equivalence checker leaves a few points in the top bits of ADST8 outputs
+  undecided within 30 minutes (five in R08 and R10, with the 12,044 compare
+  points behind them). An open-tool stand-in, `make eq-kernels`, proves
+  every bit of ADST8 outputs 2 and 5 in all four instances register to
+  register by decision diagrams, and covers each of R08's five points, in
+  about 30 minutes. No single certificate covers the two proofs together,
+  the checker's points behind the five were not re-run with them given,
+  and `eq-kernels` is not yet part of `make signoff` or CI, so the row stays
+  open. A proof split at the ADST8 (`make eq-split`, run R09) proves the
+  rest of the design and leaves seven points of output 5 in the kernel
+  builds alone, so the layout keeps the flat synthesis. CI proves the
+  placed netlist against the synthesized one, and sign-off's own
+  equivalence and RTL checks pass on the final netlist.
 
 Weak points: the banks' timing and power rest on a typical-only, abstract
 view, so every figure on a bank path is an estimate. Setup at the slow
@@ -150,6 +159,9 @@ builds. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | the hand-off views and their checks (above) |
 | `make reports` | the project's own reports of targets that sign-off does not measure |
 | `make signoff` | a clean rebuild of every stage, the hand-off views, the whole sign-off and the project's own checks |
+| `make hold-buffers` | hold cells of the final layout by the class of the ends that they delay |
+| `make eq-split` | the proof against the RTL split at the ADST8, on a synthesis of its own (record R09); it fails while points stay undecided |
+| `make eq-kernels` | the stand-in proof of ADST8 outputs 2 and 5 against the RTL, held against the open points of the last `eq-synth` report |
 
 `build/` holds every generated file and is never committed; make it a link to
 a scratch folder if the checkout lives on a small disk.
@@ -163,9 +175,9 @@ make signoff
 ```
 
 rebuilds everything and holds the sign-off figures against
-`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R08 on 15 cores
-with 47 GB, synthesis took under a minute, the layout to GDS 9 minutes, the
-hand-off views 6 minutes, the sign-off command 89 minutes with four jobs,
+`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R10 on 15 cores
+with 47 GB, synthesis took under a minute, the layout to GDS 7 minutes, the
+hand-off views 6 minutes, the sign-off command 84 minutes with four jobs,
 and the own checks about 40 minutes, 30 of them the proof against the RTL.
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
