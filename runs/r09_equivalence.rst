@@ -156,7 +156,9 @@ Held against the report of R08's ``eq-synth``::
 The proved list came from a synthesized netlist
 equal byte for byte to R08's. The checker's 12,044 undecided compare points
 lie behind these five, and it was not run again with them given, so no
-single certificate covers the whole netlist. ``eq-kernels`` is not yet part
+single certificate covers the whole netlist. R10's ``eq-synth`` left six
+points, ``_10085_[14]``, ``_10085_[15]``, ``_10157_[15]``, ``_10184_[15]``,
+``_10160_[2]`` and ``_10187_[2]``, and the same list covers all six. ``eq-kernels`` is not yet part
 of ``make signoff`` or CI, and the equivalence row stays in
 ``signoff/pending``. A changed gate in an output 2 cone and an empty list of
 proved bits both fail it (``make eq-kernels-case``).

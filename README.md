@@ -72,12 +72,13 @@ Open, as listed in `signoff/pending`:
 
 * The proof of the synthesized netlist against the RTL with the
   equivalence checker leaves a few points in the top bits of ADST8 outputs
-  undecided within 30 minutes (five in R08 and R10, with the 12,044 compare
-  points behind them). An open-tool stand-in, `make eq-kernels`, proves
-  every bit of ADST8 outputs 2 and 5 in all four instances register to
-  register by decision diagrams, and covers each of R08's five points, in
-  about 30 minutes. No single certificate covers the two proofs together,
-  the checker's points behind the five were not re-run with them given,
+  undecided within 30 minutes (five in R08 and six in R10, with about
+  12,000 compare points behind them). An open-tool stand-in,
+  `make eq-kernels`, proves every bit of ADST8 outputs 2 and 5 in all four
+  instances register to register by decision diagrams, in about 30
+  minutes, and covers each open point of both runs. No single certificate
+  covers the two proofs together, the checker's points behind them were
+  not re-run with them given,
   and `eq-kernels` is not yet part of `make signoff` or CI, so the row stays
   open. A proof split at the ADST8 (`make eq-split`, run R09) proves the
   rest of the design and leaves seven points of output 5 in the kernel
