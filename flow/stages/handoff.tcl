@@ -88,6 +88,13 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
+# The writer counts the derates into its checks (setup, hold, pulse width and
+# period) and the setup uncertainty into the period, but neither into its
+# delays and clock tree paths. Both are removed, so every arc is nominal.
+unset_timing_derate
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+
 write_timing_model -corner $corner -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 puts "handoff: $corner timing model written"
 if {$corner ne "slow"} {
