@@ -120,7 +120,10 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them (R08).
+setup uncertainty beside them. The block and derated figures are those of
+R08, which R10 repeats. The model figures come from the models written again
+from the final database of R10 once the derates were removed, as described
+below the table.
 
 ======  ======================================  ==========  ==========  ============
 corner  arc                                     block (ps)  model (ps)  derated (ps)
@@ -129,22 +132,59 @@ slow    ``dec_valid`` clock to output, late     487.9       487.0       512.3
 slow    ``dec_valid``, early                    424.5       423.4       403.3
 slow    ``res_ready``, late                     568.4       567.6       596.9
 slow    ``res_ready``, early                    466.3       465.1       443.0
-slow    ``res_data`` setup, worst bit           -40.5       -22.0       7.9
-slow    ``cfg_req`` setup                       33.7        41.4        71.4
+slow    ``res_data`` setup, worst bit           -40.5       -40.4       7.9
+slow    ``cfg_req`` setup                       33.7        33.7        71.4
 fast    ``dec_valid``, late                     274.1       273.8       287.8
 fast    ``dec_valid``, early                    251.1       250.5       238.5
 fast    ``res_ready``, late                     331.0       330.6       347.6
 fast    ``res_ready``, early                    275.6       274.8       261.8
-fast    ``res_data`` setup, worst bit           -57.0       -46.2       -16.2
-fast    ``cfg_req`` setup                       8.7         13.2        43.2
+fast    ``res_data`` setup, worst bit           -57.0       -57.0       -16.2
+fast    ``cfg_req`` setup                       8.7         8.7         43.2
 ======  ======================================  ==========  ==========  ============
 
 The clock-to-output arcs of the models are 0.4 to 1.2 ps earlier than the
-block's own timing, well inside the limit below. The setup arcs of the models
-ask 4.6 to 18.5 ps more than the block needs, which is safe for the parent,
-and the cause was not found. None of these paths passes a bank.
-``make handoff`` fails when a model arc is more than 5 ps or 2% optimistic
-against the block's own timing.
+block's own timing, and the setup arcs agree with it within 0.1 ps, well
+inside the limit below. The 0.1 ps is the difference between the router's
+timing, which writes the models, and the timing of the comparison on the
+same layout. None of these paths passes a bank. ``make handoff`` fails when
+a model arc is more than 5 ps or 2% optimistic against the block's own
+timing.
+
+The models of R10 and earlier were written with the 5% derates of the
+constraints still set. The model writer counts derates into its checks but
+not into its delays and clock tree paths, so the clock-to-output arcs came
+out nominal while every setup arc held the late derate of the path from the
+port and the early derate of the capture clock path. The setup arcs asked
+4.6 to 18.5 ps more than the block needs. The split below is taken from the
+router's path reports of the worst bit (``res_data[49]``, captured by
+``u_input.row_data[49]`` behind the input stage's clock gate) and of
+``cfg_req`` with and without the derates.
+
+======  ==================  =============  ==========  =============  ============
+corner  arc                 R10 model      data path   capture clock  model now
+                            (ps)           late (ps)   early (ps)     (ps)
+======  ==================  =============  ==========  =============  ============
+slow    ``res_data`` setup  -22.0          7.3         11.0           -40.4
+slow    ``cfg_req`` setup   41.4           4.0         3.7            33.7
+fast    ``res_data`` setup  -46.2          3.6         7.2            -57.0
+fast    ``cfg_req`` setup   13.2           2.2         2.4            8.7
+======  ==================  =============  ==========  =============  ============
+
+At the slow corner the data path of ``res_data[49]`` is 146.8 ps and its
+capture clock path 220.3 ps without the derates, against 154.1 ps and
+209.3 ps with them. The setup uncertainty enters only the minimum period
+arcs, and the reconvergence pessimism is 0 on both paths, with and without
+the derates. The writer and the comparison both take the propagated
+clock from the clock pin, no input driver and ideal transitions at the clock
+and data pins, which is the first entry of both axes of the setup table.
+
+With the derates and the uncertainty removed, the other checks of the models
+are nominal as well. The setup arcs of all inputs fell by 7.7 to 35.8 ps at
+the slow corner and 4.5 to 19.7 ps at the fast corner, and the hold arcs by
+7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry). The minimum period of
+``clk_core`` is now 808.6 ps at the slow corner and 496.0 ps at the fast
+corner, against 882.4 ps and 571.0 ps in R10. The parent's own derates and
+uncertainty must cover these checks.
 
 Resets
 ------
@@ -309,6 +349,9 @@ What was not checked
 
 * The banks' timing and power rest on a typical-only abstract model at every
   corner, with a doubled derate (10%) in place of corner data.
+* The comparison covers clock-to-output and setup arcs only. The hold,
+  pulse width and minimum period arcs of the models are not compared with
+  the block's own timing.
 * The timing models leave out path exceptions with ``-through`` or ``-to``,
   so they can be tighter than the block's own timing on the crossing paths of
   the register port.
