@@ -5,7 +5,9 @@ import re
 import sys
 
 UNDECIDED = re.compile(r'(\d+) compare points are not decided: ([^;]*?)(?:\s+and (\d+) more)?(?:$|;|\.\s)')
-POINT = re.compile(r'^(\S+?)\[(\d+)\](?:@\d+)?$')
+POINT = re.compile(r'^(\S+?)\[(\d+)\]$')
+SUFFIX = re.compile(r'(?:@\d+|:data)$')
+DIAGNOSIS_KEYS = {'checked', 'failing_found', 'undecided', 'failing', 'suspects', 'unmatched', 'open', 'notes'}
 WIRE = re.compile(r'^\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;', re.M)
 REGISTER = re.compile(r'\)\s*(\\\S+|\w+)\s*\(\s*\.CLK\([^)]*\),\s*\.D\([^;]*?\.Q\((\\\S+|\w+)\s*(?:\[(\d+)(?::(\d+))?\])?\s*\)\s*\);')
 
@@ -14,21 +16,60 @@ def plain(name):
     return name.rstrip().lstrip('\\')
 
 
+def statements(report):
+    """Each "N compare points are not decided: ..." of the verdict, its reasons
+    and the hinted search, as (where, count, names)."""
+    texts = [('verdict', report.get('why') or ''), ('hinted search', report.get('hints') or '')]
+    for reason in report.get('reasons') or []:
+        if not isinstance(reason, dict):
+            raise SystemExit(f'FAIL  cannot read the reason {reason!r}')
+        texts.append((f'reason {reason.get("code")}', reason.get('detail') or ''))
+        for item in reason.get('objects') or []:
+            texts.append((f'reason {reason.get("code")}', str(item)))
+    found = []
+    for where, text in texts:
+        for match in UNDECIDED.finditer(text):
+            names = [name.strip() for name in match.group(2).split(',') if name.strip()]
+            found.append((where, int(match.group(1)), names, match.group(3)))
+    return found
+
+
+def diagnosed(report):
+    """The open data cones that the diagnosis lists, by the point they feed."""
+    diagnosis = report.get('diagnosis') or {}
+    if not isinstance(diagnosis, dict):
+        raise SystemExit('FAIL  cannot read the diagnosis')
+    unknown = sorted(key for key, value in diagnosis.items() if key not in DIAGNOSIS_KEYS and value)
+    if unknown:
+        raise SystemExit(f'FAIL  cannot read the diagnosis entries {", ".join(unknown)}')
+    names = []
+    for entry in diagnosis.get('open') or []:
+        if not isinstance(entry, dict) or not isinstance(entry.get('point'), str):
+            raise SystemExit(f'FAIL  cannot read the open cone {entry!r}')
+        names.append(entry['point'])
+    counted = diagnosis.get('undecided') or 0
+    if not isinstance(counted, int) or counted != len(names):
+        raise SystemExit(f'FAIL  the diagnosis counts {counted} open points and names {len(names)}')
+    return names
+
+
 def open_points(report):
-    """The points that eqcheck left undecided, from the hinted search where it ran."""
+    """Every point that the verdict, its reasons, the hinted search or the
+    diagnosis leave open. A count whose names are not all given fails."""
     verdict = report.get('verdict')
     if verdict == 'EQUIVALENT':
         return []
     if verdict != 'INCONCLUSIVE':
         raise SystemExit(f'FAIL  the RTL proof ended {verdict}, which no stand-in proof can close')
-    for field in ('hints', 'why'):
-        match = UNDECIDED.search(report.get(field) or '')
-        if match:
-            names = [name.strip() for name in match.group(2).split(',') if name.strip()]
-            if match.group(3) or len(names) != int(match.group(1)):
-                raise SystemExit(f'FAIL  the report names {len(names)} of {match.group(1)} open points')
-            return names
-    raise SystemExit('FAIL  the report names no open point')
+    points = []
+    for where, count, names, more in statements(report):
+        if more or len(names) != count:
+            raise SystemExit(f'FAIL  the {where} counts {count} open points and names {len(names)}')
+        points += [name for name in names if name not in points]
+    points += [name for name in diagnosed(report) if name not in points]
+    if not points:
+        raise SystemExit('FAIL  the report names no open point')
+    return points
 
 
 def register_bits(reference):
@@ -50,6 +91,19 @@ def register_bits(reference):
     return cells
 
 
+def register_of(point, cells, bits):
+    """A point named by a register cell of the reference and its bit, or by a
+    register's own bit name."""
+    point = SUFFIX.sub('', point)
+    if point in bits:
+        return point
+    match = POINT.match(point)
+    cell = cells.get(match.group(1)) if match else None
+    if cell is None or int(match.group(2)) >= len(cell):
+        return None
+    return cell[int(match.group(2))]
+
+
 def main():
     parser = argparse.ArgumentParser(description='Check that a stand-in proof covers every point that the RTL proof left open.')
     parser.add_argument('report', help='report.json of the RTL proof')
@@ -64,15 +118,14 @@ def main():
         proved = {line.strip() for line in source if line.strip()}
     print(f'open points of {args.report}: {len(points)}, register bits proved by the stand-in: {len(proved)}')
 
+    bits = {bit for cell in cells.values() for bit in cell}
     uncovered = 0
     for point in points:
-        match = POINT.match(point)
-        bits = cells.get(match.group(1)) if match else None
-        if bits is None or int(match.group(2)) >= len(bits):
+        register = register_of(point, cells, bits)
+        if register is None:
             print(f'FAIL  {point}: not a register bit of the reference')
             uncovered += 1
             continue
-        register = bits[int(match.group(2))]
         if register in proved:
             print(f'pass  {point} = {register}: proved')
         else:

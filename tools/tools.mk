@@ -19,6 +19,8 @@ SIM_NO_ASSERT = --no-assert
 EQUIV_CMD = tools/equiv.sh
 EQUIV_KERNELS_CMD = tools/equiv_kernels.sh
 OPEN_POINTS_CMD = python3 tools/open_points.py
+# a report that counts more open points than it names
+OPEN_POINTS_CASE = tools/cases/open_report.json
 
 # place and route
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(THREADS)
