@@ -49,10 +49,10 @@ endif
 PLACED_DEF ?= $(BUILD)/place/txs.def
 PLACED_NETLIST ?= $(BUILD)/place/txs.v
 FINAL_GDS ?= $(BUILD)/final/txs.gds
-OWN_CHECKS += eq-synth eq-final
+OWN_CHECKS += eq-rtl-synth eq-rtl-final eq-rtl-case
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case eq-kernels eq-kernels-case early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case eq-rtl-synth eq-rtl-final eq-rtl-placed eq-rtl-case eq-rtl-list-case eq-kernels early ci-flow check-floorplan final signoff clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -208,35 +208,86 @@ eq-split-case: $(SPLIT_NETLIST) $(SPLIT_REFERENCE)
 	if [ $$status -eq 0 ] || ! grep -q ': exit 1,' $(SPLIT_EQ_DIR)/case_kernels.log; then \
 	  echo "the kernel proof did not end with exit 1 on an added inverter"; exit 1; fi
 
-# ADST8 outputs 2 and 5, which the RTL proof leaves open, proved register to
-# register by decision diagrams, then held against the open points of the
-# last RTL proof; KERNEL_NETLIST may name the placed netlist instead, and
-# neither netlist is rebuilt here
+# proof of a netlist against the RTL by cut points
+# The checker leaves top bits of ADST8 outputs 2 and 5 undecided. Those
+# register bits are cut alike in the reference, the netlist and the synthesis
+# stages that guide the checker, so that each is the same free input on both
+# sides, and the checker proves all the rest. The stand-in proves the cones of
+# the same bits register to register. The proof holds only when both pass and
+# the bits cut equal the bits proved.
+CUT_MODULE := txs_adst8
+CUT_REGISTERS := y[2],y[5],y_sign[2],y_sign[5]
+KERNEL_JOBS := 8
+prove_kernels = python3 scripts/prove_kernels.py --netlist $(1) --work $(2) \
+  --rtl $(SIM_MODELS) $(BANK_MODEL) $(RTL_FILES) --liberty $(EQ_LIBERTY) --top $(TOP) --module $(CUT_MODULE) \
+  --registers '$(CUT_REGISTERS)' --const scan_en=0 --jobs $(KERNEL_JOBS) $(3)
+
+# the checker's part: 1 netlist, 2 folder
+cut_checker = rm -rf $(2) && mkdir -p $(2) \
+  && { $(call prove_kernels,$(1),$(2)/list,--list $(2)/bits.txt --others $(2)/observe.txt) > $(2)/list.log 2>&1 \
+       || { cat $(2)/list.log; false; }; } \
+  && python3 scripts/cut_registers.py --reference $(EQ_REFERENCE) --netlist $(1) --bits $(2)/bits.txt --observe $(2)/observe.txt \
+     --liberty $(EQ_LIBERTY) --stages $(SYNTH_DIR)/stages --out-stages $(2)/stages \
+     --out-reference $(2)/reference.v --out-netlist $(2)/netlist.v --cut $(2)/cut.txt \
+  && cp $(EQ_REFERENCE).boxes $(2)/reference.v.boxes \
+  && $(EQUIV_CMD) rtl $(2)/checker $(2)/reference.v $(2)/netlist.v $(2)/stages $(THREADS) $(EQ_LIBERTY)
+
+# the stand-in's part, and the two lists held together
+cut_standin = $(call prove_kernels,$(1),$(2)/kernels,--proved $(2)/proved.txt) \
+  && $(call same_bits,$(2)/cut.txt,$(2)/proved.txt)
+
+same_bits = sort $(1) > $(1).sorted && sort $(2) > $(2).sorted \
+  && if [ ! -s $(1).sorted ] || ! diff $(1).sorted $(2).sorted; then \
+    echo "FAIL  the bits cut for the checker ($(1)) and the bits the stand-in proved ($(2)) differ"; exit 1; fi \
+  && echo "cut proof: $$(wc -l < $(1).sorted) register bits cut for the checker and proved by the stand-in"
+
+RTL_PROOF_DIR := $(BUILD)/eq_rtl
+
+eq-rtl-synth: $(SYNTH_NETLIST) $(EQ_REFERENCE)
+	$(call cut_checker,$(SYNTH_NETLIST),$(RTL_PROOF_DIR)/synth)
+	$(call cut_standin,$(SYNTH_NETLIST),$(RTL_PROOF_DIR)/synth)
+
+eq-rtl-final: $(FINAL_NETLIST) $(EQ_REFERENCE)
+	$(call cut_checker,$(FINAL_NETLIST),$(RTL_PROOF_DIR)/final)
+	$(call cut_standin,$(FINAL_NETLIST),$(RTL_PROOF_DIR)/final)
+
+# CI runs the checker's part on the placed netlist; the stand-in's half hour
+# is left to make signoff
+eq-rtl-placed: $(PLACED_NETLIST) $(EQ_REFERENCE)
+	$(call cut_checker,$(PLACED_NETLIST),$(RTL_PROOF_DIR)/place)
+
+# bad inputs of the cut proof, each of which must fail: a gate changed inside
+# a cut cone (the stand-in, on that instance), a gate changed outside every cut
+# cone (the checker), and a proved list one bit short
+RTL_CASE_DIR := $(RTL_PROOF_DIR)/case
+RTL_CASE_REGISTER := u_surv_lane.u_adst8.y[94]
+OPEN_POINTS_CASE_BITS := tests/cases/open_points_proved.txt
+
+eq-rtl-case: eq-rtl-list-case
+	@mkdir -p $(RTL_CASE_DIR)/inside $(RTL_CASE_DIR)/outside
+	python3 scripts/break_cone.py $(SYNTH_NETLIST) $(RTL_CASE_DIR)/inside/txs.v '$(RTL_CASE_REGISTER)' $(EQ_LIBERTY)
+	$(call expect_failure,$(call prove_kernels,$(RTL_CASE_DIR)/inside/txs.v,$(RTL_CASE_DIR)/inside/kernels,--instance u_surv_lane.u_adst8 --registers 'y[2]' --proved $(RTL_CASE_DIR)/inside/proved.txt),eq_rtl_inside,^FAIL .*: different,^kernels: .* 0 failed)
+	$(call invert_output,cfg_ack,cfg_ack,$(SYNTH_NETLIST),$(RTL_CASE_DIR)/outside/txs.v)
+	$(call expect_failure,$(call cut_checker,$(RTL_CASE_DIR)/outside/txs.v,$(RTL_CASE_DIR)/outside/proof),eq_rtl_outside,NOT.EQUIVALENT|not equivalent,Verdict: EQUIVALENT)
+
+# a proved list that lacks one cut bit, and a report of an RTL proof whose
+# verdict names fewer open points than it counts
+eq-rtl-list-case: $(EQ_REFERENCE)
+	@mkdir -p $(RTL_CASE_DIR)
+	@cp $(OPEN_POINTS_CASE_BITS) $(RTL_CASE_DIR)/cut.txt
+	@tail -n +2 $(OPEN_POINTS_CASE_BITS) > $(RTL_CASE_DIR)/proved.txt
+	$(call expect_failure,$(call same_bits,$(RTL_CASE_DIR)/cut.txt,$(RTL_CASE_DIR)/proved.txt),eq_rtl_lists,differ,register bits cut for the checker and proved)
+	$(call expect_failure,$(OPEN_POINTS_CMD) $(OPEN_POINTS_CASE) $(EQ_REFERENCE) $(OPEN_POINTS_CASE_BITS),eq_rtl_cover,counts .* open points and names,covered. 0 not covered)
+
+# where points stay open, the stand-in is held against the open points of the
+# checker's own report
 KERNEL_NETLIST ?= $(SYNTH_NETLIST)
 KERNEL_DIR = $(BUILD)/kernels/$(notdir $(patsubst %/,%,$(dir $(KERNEL_NETLIST))))
-KERNEL_REGISTERS := y[2],y[5],y_sign[2],y_sign[5]
-KERNEL_JOBS := 4
 KERNEL_REPORT ?= $(EQ_DIR)/synth/report.json
-prove_kernels = python3 scripts/prove_kernels.py --netlist $(1) --work $(2) --proved $(2)/proved.txt \
-  --rtl $(SIM_MODELS) $(BANK_MODEL) $(RTL_FILES) --liberty $(EQ_LIBERTY) --top $(TOP) --module txs_adst8 \
-  --registers '$(KERNEL_REGISTERS)' --const scan_en=0 --jobs $(KERNEL_JOBS) $(3)
 
 eq-kernels:
-	$(call prove_kernels,$(KERNEL_NETLIST),$(KERNEL_DIR))
+	$(call prove_kernels,$(KERNEL_NETLIST),$(KERNEL_DIR),--proved $(KERNEL_DIR)/proved.txt)
 	$(OPEN_POINTS_CMD) $(KERNEL_REPORT) $(EQ_REFERENCE) $(KERNEL_DIR)/proved.txt
-
-# one gate of an ADST8 output 2 cone changed, and a stand-in that proved
-# nothing; both must fail
-KERNEL_CASE_DIR = $(BUILD)/kernels/case
-KERNEL_CASE_REGISTER := u_surv_lane.u_adst8.y[94]
-eq-kernels-case: KERNEL_REGISTERS := y[2]
-
-eq-kernels-case:
-	@mkdir -p $(KERNEL_CASE_DIR)
-	python3 scripts/break_cone.py $(SYNTH_NETLIST) $(KERNEL_CASE_DIR)/txs.v '$(KERNEL_CASE_REGISTER)' $(EQ_LIBERTY)
-	$(call expect_failure,$(call prove_kernels,$(KERNEL_CASE_DIR)/txs.v,$(KERNEL_CASE_DIR),--instance u_surv_lane.u_adst8),eq_kernels,^FAIL .*: different,^kernels: .* 0 failed)
-	@: > $(KERNEL_CASE_DIR)/nothing.txt
-	$(call expect_failure,$(OPEN_POINTS_CMD) $(KERNEL_REPORT) $(EQ_REFERENCE) $(KERNEL_CASE_DIR)/nothing.txt,eq_kernels_cover,not proved,covered. 0 not covered)
 
 # layout, through the physical flow
 ci-flow: $(PLACED_DEF) $(PLACED_NETLIST)

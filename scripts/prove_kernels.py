@@ -316,7 +316,7 @@ def write_aigs(folder):
             out.write('design -reset\n')
             out.write(f'read_json {folder}/rtl_cut.json\n')
             out.write(f'read_verilog {folder}/gates.v {folder}/wrappers.v\n')
-            out.write(f'hierarchy -top {side}\nflatten\nproc\nopt_clean\nwreduce\nalumacc\nopt\n')
+            out.write(f'hierarchy -top {side}\nflatten\nproc\nchformal -remove\ndelete t:$print\nopt_clean\nwreduce\nalumacc\nopt\n')
             # sums become carry-save trees here, whose decision diagrams are
             # built in minutes, where those of ripple products did not finish
             out.write('maccmap\nopt\ntechmap\nopt -fast\naigmap\nopt_clean\n')
@@ -395,7 +395,9 @@ def main():
     parser.add_argument('--timeout', type=int, default=2400, help='seconds for each group')
     parser.add_argument('--node-limit', type=int, default=20000000)
     parser.add_argument('--jobs', type=int, default=4)
-    parser.add_argument('--proved', required=True, help='file that lists every register bit proved')
+    parser.add_argument('--proved', help='file that lists every register bit proved')
+    parser.add_argument('--list', help='only write the register bits that would be proved to this file')
+    parser.add_argument('--others', help='with --list, write the other register bits of the instances here')
     args = parser.parse_args()
 
     start = time.time()
@@ -403,7 +405,9 @@ def main():
     work = os.path.realpath(args.work)
     constants = dict(item.split('=') for item in args.const)
     patterns = args.registers.split(',')
-    if os.path.exists(args.proved):
+    if not args.proved and not args.list:
+        raise SystemExit('FAIL  neither --proved nor --list is given')
+    if args.proved and os.path.exists(args.proved):
         os.remove(args.proved)
 
     kernels = elaborate([os.path.realpath(path) for path in args.rtl], args.top, args.module, work)
@@ -428,6 +432,8 @@ def main():
 
     failures = 0
     jobs = []
+    listed = []
+    others = []
     for path in sorted(kernels):
         body = kernels[path]
         registers = []
@@ -441,6 +447,13 @@ def main():
         if lost or not targets:
             print(f'FAIL  {path}: no flop in the netlist for {", ".join(lost) or args.registers}')
             failures += 1
+            continue
+
+        if args.list:
+            listed += [registers[index][3] for index in targets]
+            others += [register[3] for index, register in enumerate(registers)
+                       if register[3] and index not in targets]
+            print(f'{path}: {len(targets)} register bits, {len(registers) - len(targets)} others')
             continue
 
         folder = os.path.join(work, path)
@@ -477,6 +490,15 @@ def main():
             continue
         for number, members in enumerate(groups):
             jobs.append((path, folder, number, members, [names[position] for position in members]))
+
+    if args.list:
+        with open(args.list, 'w') as out:
+            out.write(''.join(f'{name}\n' for name in listed))
+        if args.others:
+            with open(args.others, 'w') as out:
+                out.write(''.join(f'{name}\n' for name in others))
+        print(f'kernels: {len(listed)} register bits listed, {failures} failed')
+        return 1 if failures or not listed else 0
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(prove_group, folder, number, members, args.timeout, args.node_limit)
