@@ -361,7 +361,11 @@ What was not checked
   contents was run.
 * The kit has no antenna rules, so the sign-off run of R08 checked no
   antennas.
-* In R08 the block's own proof of the synthesized netlist against the RTL
-  stopped after 30 minutes with 12,044 compare points undecided, so it
-  proved nothing. The sign-off equivalence check passed, and the routed
-  netlist proved equal to the synthesized one.
+* In release 1.0 (R08, R10) the block's own proof of the synthesized
+  netlist against the RTL stopped after 30 minutes with ADST8 points and
+  about 12,000 compare points behind them undecided. From release 1.0.1 on
+  it is complete by cut points (record R11): the equivalence checker proves
+  the design with 134 ADST8 register bits cut alike on both sides, and an
+  open-tool stand-in proves the cones of those bits, whose proof trusts
+  Yosys's lowering of the RTL. The sign-off equivalence check passed in
+  every run.

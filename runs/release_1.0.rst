@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``txs`` is the design of the RTL freeze (commit a3144c1)
-with the layout flow of commit 0f3e242, tagged ``v1.0``. Its figures come
+Release 1.0 of ``txs`` is commit 72ed993: the design of the RTL freeze
+(commit a3144c1) with the layout flow of commit 0f3e242. Its figures come
 from the closing run R08, a clean ``make signoff`` of commit 0f3e242
 (``runs/r08_closing_run.rst``), and ``runs/signoff.csv`` holds them. The
 release commit adds the records, the corrected pending list, the deeper
@@ -29,7 +29,7 @@ Release run R10
 ---------------
 
 R10 is ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of the
-release commit 72ed993 (tag ``v1.0``) beside the project's home, following
+release commit 72ed993 beside the project's home, following
 the README alone. The release bars fail any open item, and without
 ``--record`` the figures are held against ``runs/signoff.csv`` from R08.
 

@@ -7,25 +7,29 @@ transform combinations, keeps the two with the smallest sum of absolute
 coefficients, quantizes both, and returns the cheaper one in a 96-bit
 decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
-Version 1.0.
+Version 1.0.1 (releases below).
 
 ![layout of txs, run R08](doc/layout.png)
 
-The block is signed off. The release run R10, a fresh clone of the release
-commit 72ed993 (tag `v1.0`) built with `make signoff SIGNOFF_FLAGS=--release`
-as described below, ended with SIGNOFF PASS under the release bars: all 29
-checks of the sign-off command passed, its figures lay within 2% of
+The block is signed off. Release 1.0, commit 72ed993, ended its release run
+R10 (a fresh clone built with `make signoff SIGNOFF_FLAGS=--release` as
+described below) with SIGNOFF PASS under the release bars: all 29 checks of
+the sign-off command passed, its figures lay within 2% of
 `runs/signoff.csv`, and every hand-off view but the GDS came out
 byte-for-byte equal to that of the closing run R08 (the GDS differs only in
-its write dates). R08, a clean `make signoff` of commit 0f3e242, had passed
-every check too, but its verdict failed on two goal rows of the earlier
-two-lane limits that were still pending after the goals passed. The limit
-had been corrected, not the design, and the rows were removed. Every own
-check of a target passed in both runs except the proof of the netlist
-against the RTL with the equivalence checker, which stays open (below), so
-`make signoff` itself exits with a failure. The table gives each target
-against the figures of R08, which R10 reproduced. Runs are described in
-`runs/`.
+its write dates). Its own proof of the netlist against the RTL left a few
+ADST8 points undecided, so `make signoff` exited with a failure.
+
+Release 1.0.1 keeps the layout, netlist and figures of 1.0 and makes that
+proof complete: the equivalence checker proves the design with the 134
+register bits of ADST8 outputs 2 and 5 cut alike in the RTL reference and
+the netlist, with no point undecided, and the stand-in proves the cones of
+exactly those bits (record R11). `make signoff` runs both on the synthesized
+and the final netlist. The hand-off timing models are now written without
+the derates that their writer counted into the setup and hold checks alone
+(integration notes, timing models). The table gives each target against the
+figures of R08, which R10 reproduced. Runs are described in `runs/`, and
+the releases table below names each release by its commit.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -46,7 +50,7 @@ against the figures of R08, which R10 reproduced. Runs are described in
 | scan | 16 chains balanced within one flop | 1,091 to 1,092 flops, shift simulation clean on all chains | R08 report | met |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R08 sign-off | met |
 | gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, final against RTL passed | R08 sign-off | met |
-| equivalence checker, netlist against RTL | every point proved | placed against synthesized proved; synthesized against RTL leaves ADST8 points undecided | R08 own check, R09 | open |
+| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R11 own checks | met |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | R08 sign-off | met |
 | coverage | 90% lines and branches | 100% and 100% | R08 sign-off | met |
 
@@ -68,23 +72,26 @@ The RTL is frozen at commit a3144c1, and the outline derived from it is
 given in the specification: core 247.158 um by 157.680 um, die 251.478 um by
 162.000 um.
 
-Open, as listed in `signoff/pending`:
+The proof of the netlist against the RTL is complete from release 1.0.1 on
+(record R11). Without cuts the equivalence checker leaves a few top bits of
+ADST8 outputs 2 and 5 undecided, in a different instance from run to run,
+and with its search spent on them it has also left the lambda-weighted cost
+product of the quantize-rate unit open. With those 134 register bits cut to
+the same free inputs in the reference, the netlist and the synthesis stages
+that guide it, and the other registers of the four ADST8 instances brought
+out as outputs, it proves every point in about 5 minutes. The stand-in
+(`scripts/prove_kernels.py`, decision diagrams) proves the cones of exactly
+those 134 bits register to register in about 12 minutes, and the target
+fails unless both pass and the two lists of bits are equal. The checker's
+part trusts the reference that synthesis writes from the RTL; the stand-in
+trusts Yosys's lowering of the RTL.
 
-* The proof of the synthesized netlist against the RTL with the
-  equivalence checker leaves a few points in the top bits of ADST8 outputs
-  undecided within 30 minutes (five in R08 and six in R10, with about
-  12,000 compare points behind them). An open-tool stand-in,
-  `make eq-kernels`, proves every bit of ADST8 outputs 2 and 5 in all four
-  instances register to register by decision diagrams, in about 30
-  minutes, and covers each open point of both runs. No single certificate
-  covers the two proofs together, the checker's points behind them were
-  not re-run with them given,
-  and `eq-kernels` is not yet part of `make signoff` or CI, so the row stays
-  open. A proof split at the ADST8 (`make eq-split`, run R09) proves the
-  rest of the design and leaves seven points of output 5 in the kernel
-  builds alone, so the layout keeps the flat synthesis. CI proves the
-  placed netlist against the synthesized one, and sign-off's own
-  equivalence and RTL checks pass on the final netlist.
+Open, as listed in `signoff/pending`: nothing that sign-off judges. The
+list keeps one row of the project's own:
+
+* CI runs the checker's part of the cut proof on the placed netlist only.
+  The stand-in's part and the proofs of the synthesized and final netlists
+  take about 35 minutes and run in `make signoff`.
 
 Weak points: the banks' timing and power rest on a typical-only, abstract
 view, so every figure on a bank path is an estimate. Setup at the slow
@@ -152,7 +159,7 @@ builds. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the unit benches, synthesis, the flow through global placement, equivalence of the placed netlist, the early sign-off check, the floorplan check and every own check on its bad input |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the unit benches, synthesis, the flow through global placement, the placed netlist proved against the synthesized one and, with the ADST8 bits cut, against the RTL, the early sign-off check, the floorplan check and every own check on its bad input |
 | `make unit` | the unit benches of the datapath and control units |
 | `make sim` | the testbench in Verilator |
 | `make synth` | synthesis at the slow corner |
@@ -162,7 +169,11 @@ builds. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | a clean rebuild of every stage, the hand-off views, the whole sign-off and the project's own checks |
 | `make hold-buffers` | hold cells of the final layout by the class of the ends that they delay |
 | `make eq-split` | the proof against the RTL split at the ADST8, on a synthesis of its own (record R09); it fails while points stay undecided |
-| `make eq-kernels` | the stand-in proof of ADST8 outputs 2 and 5 against the RTL, held against the open points of the last `eq-synth` report |
+| `make eq-rtl-synth`, `eq-rtl-final` | the proof of the synthesized or final netlist against the RTL by cut points (record R11): the equivalence checker with the 134 register bits of ADST8 outputs 2 and 5 cut alike on both sides, the stand-in on the cones of the same bits, and the two lists held together |
+| `make eq-rtl-placed` | the checker's part of that proof on the placed netlist, as CI runs it |
+| `make eq-rtl-case` | the bad inputs of the cut proof, each of which must fail |
+| `make eq-synth` | the whole-design proof against the RTL without cuts, kept for comparison; it leaves ADST8 points undecided |
+| `make eq-kernels` | the stand-in alone, held against the open points of the last `eq-synth` report |
 
 `build/` holds every generated file and is never committed; make it a link to
 a scratch folder if the checkout lives on a small disk.
@@ -178,9 +189,18 @@ make signoff
 rebuilds everything and holds the sign-off figures against
 `runs/signoff.csv`, within 2% (a slack within 2% of the period). In R10 on 15 cores
 with 47 GB, synthesis took under a minute, the layout to GDS 7 minutes, the
-hand-off views 6 minutes, the sign-off command 84 minutes with four jobs,
-and the own checks about 40 minutes, 30 of them the proof against the RTL.
+hand-off views 6 minutes and the sign-off command 84 minutes with four jobs.
+The own checks of 1.0.1 take about 40 minutes, most of them the cut proofs
+of the synthesized and final netlists (about 17 minutes each, record R11).
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
 file, and `SIGNOFF_FLAGS=--release` applies the release bars, under which an
 open item fails.
+
+## Releases
+
+A release is named by its commit; a clone carries no tags.
+
+| version | commit | release run | verdict | `make signoff` exit status |
+|---|---|---|---|---|
+| 1.0 | 72ed993 | R10 (`runs/release_1.0.rst`) | SIGNOFF PASS | 1: the own proof against the RTL left ADST8 points undecided |
