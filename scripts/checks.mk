@@ -119,6 +119,15 @@ report-utilization:
 	$(call run_check,$(call layout_report,report_utilization,REPORT_STAGE=place REPORT_DEF=$(REPORT_PLACED_DEF)),$(REPORT_DIR)/utilization_place.log)
 	$(call run_check,$(call layout_report,report_utilization,REPORT_STAGE=final REPORT_DEF=$(REPORT_FINAL_DEF)),$(REPORT_DIR)/utilization_final.log)
 
+# the scan enable tree and its delay, which neither mode times
+REPORT_TARGETS += report-scan-enable
+
+report-scan-enable:
+	$(call run_check,$(call layout_report,report_scan_enable,REPORT_DEF=$(REPORT_FINAL_DEF) REPORT_SPEF=$(REPORT_FINAL_SPEF) REPORT_SDC=$(SDC_SHIFT)),$(REPORT_DIR)/scan_enable.log)
+
+report-scan-enable-case:
+	$(call expect_failure,$(call layout_report,report_scan_enable,$(BAD_LAYOUT)),scan_enable,^FAIL  scan_enable/)
+
 report-utilization-case:
 	$(call expect_failure,$(call layout_report,report_utilization,REPORT_STAGE=place $(BAD_LAYOUT)),utilization,^FAIL  utilization/start)
 
