@@ -6,7 +6,8 @@ clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner where
 the encoder's clock spine ends. Figures come from the routed layout of run R08
-and are marked with it. Figures that rest on the banks' typical-only model
+and are marked with it. The release run R12 of release 1.0.1 (commit
+4f8578c) built the same layout and repeated them. Figures that rest on the banks' typical-only model
 are marked as estimates.
 
 Outline and pins
@@ -120,10 +121,10 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them. The block and derated figures are those of
-R08, which R10 repeats. The model figures come from the models written again
-from the final database of R10 once the derates were removed, as described
-below the table.
+setup uncertainty beside them. The block and model figures are those of
+the release run R12, and the derated figures those of R08, which R12
+repeats. R12 is the first run that writes the models without the derates,
+as described below the table.
 
 ======  ======================================  ==========  ==========  ============
 corner  arc                                     block (ps)  model (ps)  derated (ps)
@@ -359,6 +360,13 @@ What was not checked
   clock tree, are the parent's checks.
 * The GDS holds the banks as abstracts only, so no DRC or LVS of the bank
   contents was run.
+* ``scan_en`` is a constant in both modes, so the delay of its tree is not
+  timed by the flow or by sign-off. ``make report-scan-enable`` times it
+  from the port with the shift constraints at the slow corner. In R12's
+  layout the tree is 2,780 cells in 20 levels, nearly all of them the kit's
+  hold-delay cells (record R13), and reaches the last of its 17,570 loads
+  after 2,157 ps. The tester must let ``scan_en`` settle that long before
+  the first clock edge after it changes.
 * The kit has no antenna rules, so the sign-off run of R08 checked no
   antennas.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized

@@ -27,8 +27,10 @@ R09  equivalence split at         76c6947   n/a       n/a       n/a        n/a  
      the ADST8
 R10  release make signoff         72ed993   +14.2     0         +11.0 FF   0         0       110,390 placed,  release_1.0.rst
                                                                                              40,739 die
-R11  proof against the RTL by    e48724e   n/a       n/a       n/a        n/a       n/a     103,200 synth,   r11_cut_proof.rst
-     cut points                                                                              110,394 final
+R11  proof against the RTL        e48724e   n/a       n/a       n/a        n/a       n/a     103,200 synth,   r11_cut_proof.rst
+     by cut points                                                                           110,394 final
+R12  release make signoff         4f8578c   +14.2     0         +11.0 FF   0         0       110,390 placed,  release_1.0.1.rst
+                                                                                             40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

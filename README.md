@@ -9,58 +9,58 @@ decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
 Version 1.0.1 (releases below).
 
-![layout of txs, run R08](doc/layout.png)
+![layout of txs, run R08, which R12 repeats](doc/layout.png)
 
-The block is signed off. Release 1.0, commit 72ed993, ended its release run
-R10 (a fresh clone built with `make signoff SIGNOFF_FLAGS=--release` as
+The block is signed off. Release 1.0.1, commit 4f8578c, ended its release
+run R12 (a fresh clone built with `make signoff SIGNOFF_FLAGS=--release` as
 described below) with SIGNOFF PASS under the release bars: all 29 checks of
-the sign-off command passed, its figures lay within 2% of
-`runs/signoff.csv`, and every hand-off view but the GDS came out
-byte-for-byte equal to that of the closing run R08 (the GDS differs only in
-its write dates). Its own proof of the netlist against the RTL left a few
-ADST8 points undecided, so `make signoff` exited with a failure.
+the sign-off command passed, and its 19 recorded figures equal those of the
+closing run R08 in `runs/signoff.csv`. Every own check passed, the proof of
+the synthesized and the final netlist against the RTL included, and
+`make signoff` exited with 0 (`runs/release_1.0.1.rst`).
 
-Release 1.0.1 keeps the layout, netlist and figures of 1.0 and makes that
-proof complete: the equivalence checker proves the design with the 134
-register bits of ADST8 outputs 2 and 5 cut alike in the RTL reference and
-the netlist, with no point undecided, and the stand-in proves the cones of
-exactly those bits (record R11). `make signoff` runs both on the synthesized
-and the final netlist. The hand-off timing models are now written without
-the derates that their writer counted into the setup and hold checks alone
-(integration notes, timing models). The table gives each target against the
-figures of R08, which R10 reproduced. Runs are described in `runs/`, and
-the releases table below names each release by its commit.
+Release 1.0.1 keeps the layout, netlist and figures of release 1.0 (commit
+72ed993, release run R10) and makes the proof against the RTL complete: the
+equivalence checker proves the design with the 134 register bits of ADST8
+outputs 2 and 5 cut alike in the RTL reference and the netlist, with no
+point undecided, and the stand-in proves the cones of exactly those bits
+(record R11). The hand-off timing models are now written without the
+derates that their writer counted into the setup and hold checks alone
+(integration notes, timing models). The table gives each target against
+the figures of R12, which are those of R08. Runs are described in `runs/`,
+and the releases table below names each release by its commit.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 at 893 ps | +14.2 / +189.9 / +240.3 ps | R08 sign-off | met |
-| hold, func, SS / TT / FF | slack >= 0 | +29.5 / +17.8 / +11.0 ps | R08 sign-off | met |
-| setup and hold, shift | slack >= 0 at 10 ns | setup +622.2 ps, hold +11.0 ps | R08 sign-off | met |
-| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R08 sign-off bench and report | met |
-| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R08 sign-off bench and report | met |
-| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R08 sign-off `goals` | met |
-| clock insertion delay | at most 350 ps | 274.2 ps latest sink, 248.1 ps sign-off mean | R08 report | met |
-| clock skew, bank pins included | at most 80 ps | 57.8 ps with 5% derates, 25.2 ps without | R08 report | met |
-| stage use after routing | at least 70% of the period | 83.2% to 93.5% over 15 stages | R08 report | met |
-| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 23 | R08 report | met |
-| SLVT share | at most 28% of cells | 19.4% | R08 report | met |
-| static IR drop, 3 mW per bank | at most 2% per rail | 1.06% (6.7 mV) at 70.2 mW | R08 sign-off | met |
-| utilization | 54% at the start | 54.0% from the synthesized cells, 58.4% placed, 59.0% final | R08 report | met |
-| cells | about 50,000 planned, synthesis at most 150,000 | 103,200 synthesized, 110,390 placed, 2,662 of them hold cells | R08 sign-off and report | size check met, twice the plan |
-| scan | 16 chains balanced within one flop | 1,091 to 1,092 flops, shift simulation clean on all chains | R08 report | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R08 sign-off | met |
-| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, final against RTL passed | R08 sign-off | met |
-| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R11 own checks | met |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | R08 sign-off | met |
-| coverage | 90% lines and branches | 100% and 100% | R08 sign-off | met |
+| setup, func, SS / TT / FF | slack >= 0 at 893 ps | +14.2 / +189.9 / +240.3 ps | R12 sign-off | met |
+| hold, func, SS / TT / FF | slack >= 0 | +29.5 / +17.8 / +11.0 ps | R12 sign-off | met |
+| setup and hold, shift | slack >= 0 at 10 ns | setup +622.2 ps, hold +11.0 ps | R12 sign-off | met |
+| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R12 sign-off bench and report | met |
+| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R12 sign-off bench and report | met |
+| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R12 sign-off `goals` | met |
+| clock insertion delay | at most 350 ps | 274.2 ps latest sink, 248.1 ps sign-off mean | R12 report | met |
+| clock skew, bank pins included | at most 80 ps | 57.8 ps with 5% derates, 25.2 ps without | R12 report | met |
+| stage use after routing | at least 70% of the period | 83.2% to 93.5% over 15 stages | R12 report | met |
+| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 23 | R12 report | met |
+| SLVT share | at most 28% of cells | 19.4% | R12 report | met |
+| static IR drop, 3 mW per bank | at most 2% per rail | 1.06% (6.7 mV) at 70.2 mW | R12 sign-off | met |
+| utilization | 54% at the start | 54.0% from the synthesized cells, 58.4% placed, 59.0% final | R12 report | met |
+| cells | about 50,000 planned, synthesis at most 150,000 | 103,200 synthesized, 110,390 placed, 2,662 of them hold cells | R12 sign-off and report | size check met, twice the plan |
+| scan | 16 chains balanced within one flop | 1,091 to 1,092 flops, shift simulation clean on all chains | R12 report | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R12 sign-off | met |
+| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, final against RTL passed | R12 sign-off | met |
+| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R12 own checks, R11 | met |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | R12 sign-off | met |
+| coverage | 90% lines and branches | 100% and 100% | R12 sign-off | met |
 
 ## What is closed and what is open
 
-R08 is a whole `make signoff` from a fresh clone of commit 0f3e242:
+R12 is a whole `make signoff` from a fresh clone of the release commit:
 synthesis, the layout to GDS, the hand-off views, the sign-off command and
-the project's own checks. Its record is `runs/r08_closing_run.rst`, and
-`runs/signoff.csv` holds its main figures, against which later runs are
-compared. The changes since R06 are in `runs/r07_hold_and_skew.rst`: hold is
+the project's own checks. The closing run R08, a clean `make signoff` of
+commit 0f3e242 (`runs/r08_closing_run.rst`), wrote the main figures into
+`runs/signoff.csv`, against which later runs are compared, and R10 and R12
+repeated them. The changes since R06 are in `runs/r07_hold_and_skew.rst`: hold is
 repaired with a margin taken from the measured spread between the
 global-route estimate and extraction and then on the routed, extracted
 layout by an ECO stage (13,391 hold cells in R06, 2,662 now), and the clock
@@ -81,7 +81,7 @@ the same free inputs in the reference, the netlist and the synthesis stages
 that guide it, and the other registers of the four ADST8 instances brought
 out as outputs, it proves every point in about 5 minutes. The stand-in
 (`scripts/prove_kernels.py`, decision diagrams) proves the cones of exactly
-those 134 bits register to register in about 12 minutes, and the target
+those 134 bits register to register in 12 to 16 minutes, and the target
 fails unless both pass and the two lists of bits are equal. The checker's
 part trusts the reference that synthesis writes from the RTL; the stand-in
 trusts Yosys's lowering of the RTL.
@@ -91,11 +91,17 @@ list keeps one row of the project's own:
 
 * CI runs the checker's part of the cut proof on the placed netlist only.
   The stand-in's part and the proofs of the synthesized and final netlists
-  take about 35 minutes and run in `make signoff`.
+  take about 40 minutes and run in `make signoff`.
 
 Weak points: the banks' timing and power rest on a typical-only, abstract
 view, so every figure on a bank path is an estimate. Setup at the slow
-corner has 14.2 ps of slack and hold at the fast corner 11.0 ps.
+corner has 14.2 ps of slack and hold at the fast corner 11.0 ps. `scan_en`
+is a constant in both modes, so no check times its tree, which in R12 is
+2,780 of the kit's hold-delay cells in 20 levels and reaches its last load
+2,157 ps after the port at the slow corner (`make report-scan-enable`,
+integration notes). The block places 110,390 cells, about twice the
+planned 50,000, and the area and power recovery of the next release has
+begun (below).
 
 ## Lane count and the locked goals
 
@@ -180,18 +186,19 @@ a scratch folder if the checkout lives on a small disk.
 
 ## Rebuilding a release
 
-From a fresh clone, with the tools above on the path and `FLOW_HOME` set:
+From a fresh clone checked out at a release's commit (releases table below), with
+the tools above on the path and `FLOW_HOME` set:
 
 ```
 make signoff
 ```
 
 rebuilds everything and holds the sign-off figures against
-`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R10 on 15 cores
-with 47 GB, synthesis took under a minute, the layout to GDS 7 minutes, the
-hand-off views 6 minutes and the sign-off command 84 minutes with four jobs.
-The own checks of 1.0.1 take about 40 minutes, most of them the cut proofs
-of the synthesized and final netlists (about 17 minutes each, record R11).
+`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R12 on
+15 cores with 47 GB it took 2 hours 20 minutes: synthesis under a minute,
+the layout to GDS 6 minutes, the hand-off views 6 minutes, the sign-off
+command 74 minutes with four jobs, and the own checks 53 minutes, 40 of them
+the cut proofs of the synthesized and final netlists.
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
 file, and `SIGNOFF_FLAGS=--release` applies the release bars, under which an
@@ -204,3 +211,4 @@ A release is named by its commit; a clone carries no tags.
 | version | commit | release run | verdict | `make signoff` exit status |
 |---|---|---|---|---|
 | 1.0 | 72ed993 | R10 (`runs/release_1.0.rst`) | SIGNOFF PASS | 1: the own proof against the RTL left ADST8 points undecided |
+| 1.0.1 | 4f8578c | R12 (`runs/release_1.0.1.rst`) | SIGNOFF PASS | 0 |
