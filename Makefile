@@ -52,7 +52,7 @@ FINAL_GDS ?= $(BUILD)/final/txs.gds
 OWN_CHECKS += eq-rtl-synth eq-rtl-final eq-rtl-case
 CHECK_FLOORPLAN_CMD ?=
 
-.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case eq-rtl-synth eq-rtl-final eq-rtl-placed eq-rtl-case eq-rtl-list-case eq-kernels early ci-flow check-floorplan final signoff clean FORCE
+.PHONY: all lint sim unit synth synth-split eq eq-synth eq-final eq-split eq-split-case eq-rtl-synth eq-rtl-final eq-rtl-placed eq-rtl-case eq-rtl-list-case eq-kernels early ci-flow check-floorplan final signoff budget clean FORCE
 all: synth
 
 # a stamp is rewritten only when the content of its inputs or its settings change
@@ -312,6 +312,8 @@ signoff:
 	$(MAKE) final handoff
 	status=0; signoff run signoff/txs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status
+
+budget: ; python3 scripts/area_power_budget.py --build $(BUILD) --signoff $(dir $(BUILD))signoff/$(TOP) --limits signoff/$(TOP).limits.toml --liberty $(REPORT_LIBERTY) $(BANK_LIB) --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MASTER).lef) --bits 'u_scorer\.sum\[\d\]\[(19|20)\]|u_pruner\.held\[\d\]\[(27|28)\]'
 
 clean:
 	rm -rf $(BUILD)
