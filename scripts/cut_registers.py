@@ -20,6 +20,7 @@ PIN = re.compile(r'\.(\w+)\s*\(\s*([^()]*?)\s*\)')
 STATE = 'cut_state'
 OBSERVE = 'cut_observe'
 INVERTER = 'INVx1_ASAP7_75t_L'
+BUFFER = 'BUFx2_ASAP7_75t_L'
 
 
 def plain(name):
@@ -40,6 +41,10 @@ def add_ports(text, top, cut, observed, extra=''):
     if observed:
         head += [f'  output [{observed - 1}:0] {OBSERVE};', f'  wire [{observed - 1}:0] {OBSERVE};']
     return text[:match.start()] + '\n'.join(head) + extra + text[match.end():]
+
+
+def escaped(name):
+    return name if re.match(r'^[A-Za-z_][\w$]*$', name) else f'\\{name} '
 
 
 def append(text, lines):
@@ -93,11 +98,13 @@ def q_bits(expression, widths):
     return found
 
 
-def cut_words(text, names, observe, top):
+def cut_words(text, names, observe, top, sources=None, optional=None):
     """Each register bit of names leaves its word register for a dead wire and
-    is driven by the cut input of its position; each bit of observe drives the
-    observed output of its position. A bit is given as a list of (wire, bit)
-    that may name it. Returns the text and the bits not found."""
+    is driven by the cut input of its position, or by sources[position]; each
+    bit of observe drives the observed output of its position. A bit is given
+    as a list of (wire, bit) that may name it. Bits in optional may lack a
+    register, where a twin holds them, and are then left to the wiring.
+    Returns the text and the bits not found."""
     if re.search(r'\bcut_dead\b', text):
         raise SystemExit('FAIL  the file already names cut_dead')
     widths = {plain(name): (int(high or 0), int(low or 0)) for high, low, name in WIRE.findall(text)}
@@ -133,8 +140,27 @@ def cut_words(text, names, observe, top):
             start, end = cell.span(2)
             edits.append((start, end, '{ ' + ', '.join(parts) + ' }'))
 
-    missing = [('cut', position) for position in range(len(names)) if ('cut', position) not in found]
-    missing += [('observe', position) for position in range(len(observe)) if ('observe', position) not in found]
+    # a bit that a twin holds is read from its own wire where the file keeps
+    # one, else from the twin's wire
+    optional = optional or {}
+    twin_reads = {}
+    for key in optional:
+        if key in found or key[0] != 'observe':
+            continue
+        aliases, twin, sign = optional[key]
+        for wire, index in aliases:
+            if plain(wire) in widths:
+                found[key] = (escaped(wire), index)
+                break
+        else:
+            for wire, index in twin:
+                if plain(wire) in widths:
+                    twin_reads[key[1]] = f'{sign}{escaped(wire)} [{index}]'
+                    break
+    missing = [('cut', position) for position in range(len(names))
+               if ('cut', position) not in found and ('cut', position) not in optional]
+    missing += [('observe', position) for position in range(len(observe))
+                if ('observe', position) not in found and position not in twin_reads]
     if missing:
         return text, missing
     for start, end, replacement in sorted(edits, reverse=True):
@@ -143,9 +169,15 @@ def cut_words(text, names, observe, top):
     text = add_ports(text, top, len(names), len(observe), f'\n  wire [{len(names) - 1}:0] cut_dead;')
     lines = []
     for position in range(len(names)):
+        if ('cut', position) not in found:
+            continue
         wire, index = found[('cut', position)]
-        lines.append(f'  assign {wire} [{index}] = {STATE}[{position}];')
+        source = sources[position] if sources else f'{STATE}[{position}]'
+        lines.append(f'  assign {wire} [{index}] = {source};')
     for position in range(len(observe)):
+        if position in twin_reads:
+            lines.append(f'  assign {OBSERVE}[{position}] = {twin_reads[position]};')
+            continue
         wire, index = found[('observe', position)]
         lines.append(f'  assign {OBSERVE}[{position}] = {wire} [{index}];')
     return append(text, lines), []
@@ -170,7 +202,7 @@ def register_aliases(text):
     return aliases
 
 
-def cut_stages(source, target, names, observe, top):
+def cut_stages(source, target, names, observe, top, sources=None, optional=None):
     """The synthesis stages that guide the proof, cut alike. A stage whose
     registers cannot all be found is left out, which only weakens the guide."""
     shutil.copytree(source, target)
@@ -189,7 +221,10 @@ def cut_stages(source, target, names, observe, top):
         def spelled(bits):
             return [[(wire, index)] + ([(local[wire], index)] if wire in local else []) for (wire, index), in bits]
 
-        text, missing = cut_words(text, spelled(names), spelled(observe), top)
+        optional = optional or {}
+        local_optional = {key: value if value is None else (spelled([value[0]])[0], spelled([value[1]])[0], value[2])
+                          for key, value in optional.items()}
+        text, missing = cut_words(text, spelled(names), spelled(observe), top, sources, local_optional)
         if missing:
             os.remove(path)
             dropped.append(f'{file_name} ({len(missing)} bits not found)')
@@ -215,12 +250,42 @@ def cut_stages(source, target, names, observe, top):
 
 # the netlist
 
-def flop_outputs(text, bits, cells):
-    """The QN net and the span of the flop that holds each bit."""
-    wanted = {bit: position for position, bit in enumerate(bits)}
+def read_record(path):
+    """Register bits of the synthesis record: fate, flop instance, pin and
+    whether the pin carries the bit (same) or its complement (inverted)."""
+    record = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith('#'):
+                continue
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) < 5:
+                raise SystemExit(f'FAIL  {path}: cannot read "{line.strip()}"')
+            record[fields[0]] = tuple(fields[1:5])
+    return record
+
+
+def holders(record, bits, kind):
+    """The flop and the polarity of its QN pin for each bit, from the record."""
+    found = []
+    for bit in bits:
+        if bit not in record:
+            raise SystemExit(f'FAIL  the register record has no line for {bit}')
+        fate, instance, pin, polarity = record[bit]
+        if fate not in ('kept', 'merged'):
+            raise SystemExit(f'FAIL  {bit} ({kind}) is {fate} in the register record, so no flop holds it')
+        if pin != 'QN' or polarity not in ('same', 'inverted'):
+            raise SystemExit(f'FAIL  {bit}: the record gives pin {pin} and polarity {polarity}, and only QN is read')
+        found.append((plain(instance), polarity))
+    return found
+
+
+def flop_outputs(text, keys, cells, key_of):
+    """The QN net and the span of the flop of each key."""
+    wanted = {key: position for position, key in enumerate(keys)}
     found = {}
     for instance in INSTANCE.finditer(text):
-        name = FLOP_SUFFIX.sub('', plain(instance.group(2)))
+        name = key_of(plain(instance.group(2)))
         if name not in wanted:
             continue
         master = instance.group(1)
@@ -238,27 +303,96 @@ def flop_outputs(text, bits, cells):
         if wanted[name] in found:
             raise SystemExit(f'FAIL  two flops hold {name}')
         found[wanted[name]] = (net, instance.span())
-    missing = [bit for position, bit in enumerate(bits) if position not in found]
+    missing = [key for position, key in enumerate(keys) if position not in found]
     if missing:
         raise SystemExit(f'FAIL  the netlist has no flop for {", ".join(missing[:5])}'
                          f'{f" and {len(missing) - 5} more" if len(missing) > 5 else ""}')
-    return [found[position] for position in range(len(bits))]
+    return [found[position] for position in range(len(keys))]
 
 
-def cut_netlist(text, bits, observe, top, cells):
-    """Each cut flop goes, and an inverter from the cut input drives its QN
-    net, since a register of the same polarity holds the RTL value. Each
-    observed flop drives its output through an inverter."""
-    cut = flop_outputs(text, bits, cells)
-    seen = flop_outputs(text, observe, cells) if observe else []
+def record_twin(record, bit):
+    """The bit whose own flop holds a joined bit."""
+    instance = record[bit][1]
+    twins = [name for name, (fate, other, _, _) in record.items() if fate == 'kept' and other == instance]
+    if len(twins) != 1:
+        raise SystemExit(f'FAIL  {bit} is joined to {instance}, which the record gives to {len(twins)} bits')
+    return twins[0]
+
+
+def cut_plan(bits, observe, record):
+    """Which flop each cut and observed bit reads, and its polarity there.
+
+    Without a record every bit has a flop of its own name whose QN carries the
+    complement, as synthesis keeps each register's polarity. With one, a bit
+    that synthesis joined to an equal register follows that register, and
+    where the cell stores the complement QN carries the bit itself. Each cut
+    flop is then driven from the cut input of the bit that it is named after."""
+    if record is None:
+        return (list(bits), ['inverted'] * len(bits), list(observe), ['inverted'] * len(observe),
+                lambda name: FLOP_SUFFIX.sub('', name))
+    cut = holders(record, bits, 'cut')
+    seen = holders(record, observe, 'observed')
+    cut_flops = {flop for flop, _ in cut}
+    for bit, (fate, instance, _, _) in record.items():
+        if plain(instance) in cut_flops and bit not in bits:
+            raise SystemExit(f'FAIL  the flop {plain(instance)} also holds {bit}, which is not cut')
+    return ([flop for flop, _ in cut], [polarity for _, polarity in cut],
+            [flop for flop, _ in seen], [polarity for _, polarity in seen], lambda name: name)
+
+
+def cut_netlist(text, bits, observe, top, cells, record=None):
+    """Each cut flop goes, and an inverter or a buffer from the cut input
+    drives its QN net. Each observed flop drives its output the same way.
+    Returns the text and, for the word-level files, the source of each cut bit
+    and the bits that a twin may hold."""
+    cut_flops, cut_polarity, seen_flops, seen_polarity, key_of = cut_plan(bits, observe, record)
+    owner = {}
+    for position, flop in enumerate(cut_flops):
+        if record is None or record[bits[position]][0] == 'kept':
+            owner.setdefault(flop, position)
+    for position, flop in enumerate(cut_flops):
+        owner.setdefault(flop, position)
+    unique = list(owner)
+    cut = flop_outputs(text, unique, cells, key_of)
+    seen_unique = list(dict.fromkeys(seen_flops))
+    seen_nets = dict(zip(seen_unique, flop_outputs(text, seen_unique, cells, key_of))) if observe else {}
+    seen = [seen_nets[flop] for flop in seen_flops]
     for _, (start, end) in sorted(cut, key=lambda item: item[1], reverse=True):
         text = text[:start] + text[end:]
     text = add_ports(text, top, len(bits), len(observe))
-    lines = [f'  {INVERTER} cut_inverter_{position} (.A({STATE}[{position}]), .Y({net}));'
-             for position, (net, _) in enumerate(cut)]
-    lines += [f'  {INVERTER} cut_observer_{position} (.A({net}), .Y({OBSERVE}[{position}]));'
-              for position, (net, _) in enumerate(seen)]
-    return append(text, lines)
+
+    def repeater(polarity):
+        return (INVERTER, 'inverter') if polarity == 'inverted' else (BUFFER, 'buffer')
+
+    lines = []
+    for flop, (net, _) in zip(unique, cut):
+        position = owner[flop]
+        master, kind = repeater(cut_polarity[position])
+        lines.append(f'  {master} cut_{kind}_{position} (.A({STATE}[{position}]), .Y({net}));')
+    for position, (net, _) in enumerate(seen):
+        master, _ = repeater(seen_polarity[position])
+        lines.append(f'  {master} cut_observer_{position} (.A({net}), .Y({OBSERVE}[{position}]));')
+
+    sources = []
+    optional = set()
+    for position, flop in enumerate(cut_flops):
+        first = owner[flop]
+        if first == position:
+            sources.append(f'{STATE}[{position}]')
+            continue
+        optional.add(('cut', position))
+        sign = '' if cut_polarity[position] == cut_polarity[first] else '~'
+        sources.append(f'{sign}{STATE}[{first}]')
+    optional = {key: None for key in optional}
+    if record is not None:
+        for position, bit in enumerate(observe):
+            fate, _, _, polarity = record[bit]
+            if fate != 'merged':
+                continue
+            twin = record_twin(record, bit)
+            sign = '' if record[twin][3] == polarity else '~'
+            optional[('observe', position)] = (bit_names([bit])[0], bit_names([twin])[0], sign)
+    return append(text, lines), sources, optional
 
 
 def read_bits(path):
@@ -276,6 +410,8 @@ def main():
     parser.add_argument('--bits', required=True, help='register bits to cut, one a line, such as u_a.y[3]')
     parser.add_argument('--observe', help='register bits to bring out as outputs, one a line')
     parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--record', help='register record of the synthesis, needed where a register stores '
+                        'its complement or is joined to another')
     parser.add_argument('--top', default='txs')
     parser.add_argument('--out-reference', required=True)
     parser.add_argument('--out-netlist', required=True)
@@ -292,24 +428,27 @@ def main():
         raise SystemExit('FAIL  a bit is both cut and observed')
     names, observed = bit_names(bits), bit_names(observe)
 
+    record = read_record(args.record) if args.record else None
+    with open(args.netlist) as source:
+        netlist_text = source.read()
+    masters = {match.group(1) for match in INSTANCE.finditer(netlist_text)}
+    cells = liberty.read_cells(args.liberty, masters | {INVERTER, BUFFER})
+    for repeater in (INVERTER, BUFFER):
+        if repeater not in cells:
+            raise SystemExit(f'FAIL  no library describes {repeater}')
+    netlist_text, sources, optional = cut_netlist(netlist_text, bits, observe, args.top, cells, record)
+
     with open(args.reference) as source:
-        reference, missing = cut_words(source.read(), names, observed, args.top)
+        reference, missing = cut_words(source.read(), names, observed, args.top, sources)
     if missing:
         lost = [(bits if kind == 'cut' else observe)[position] for kind, position in missing]
         raise SystemExit(f'FAIL  the reference has no register for {", ".join(lost[:5])}'
                          f'{f" and {len(lost) - 5} more" if len(lost) > 5 else ""}')
-    with open(args.netlist) as source:
-        netlist_text = source.read()
-    masters = {match.group(1) for match in INSTANCE.finditer(netlist_text)}
-    cells = liberty.read_cells(args.liberty, masters | {INVERTER})
-    if INVERTER not in cells:
-        raise SystemExit(f'FAIL  no library describes {INVERTER}')
-    netlist_text = cut_netlist(netlist_text, bits, observe, args.top, cells)
 
     if args.stages:
         if not args.out_stages or os.path.exists(args.out_stages):
             raise SystemExit('FAIL  --out-stages must name a folder that does not exist yet')
-        kept, dropped = cut_stages(args.stages, args.out_stages, names, observed, args.top)
+        kept, dropped = cut_stages(args.stages, args.out_stages, names, observed, args.top, sources, optional)
         print(f'stages cut: {len(kept)}, left out: {", ".join(dropped) or "none"}')
 
     with open(args.out_reference, 'w') as out:
