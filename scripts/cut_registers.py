@@ -47,6 +47,10 @@ def escaped(name):
     return name if re.match(r'^[A-Za-z_][\w$]*$', name) else f'\\{name} '
 
 
+def spaced(net):
+    return f'{net} ' if net.startswith('\\') else net
+
+
 def append(text, lines):
     tail = text.rindex('endmodule')
     return text[:tail] + '\n'.join(lines) + '\n' + text[tail:]
@@ -140,23 +144,30 @@ def cut_words(text, names, observe, top, sources=None, optional=None):
             start, end = cell.span(2)
             edits.append((start, end, '{ ' + ', '.join(parts) + ' }'))
 
-    # a bit that a twin holds is read from its own wire where the file keeps
-    # one, else from the twin's wire
+    # a bit that a twin holds is read from the twin's register where the file
+    # has one, else from a wire of either name
+    def declared(wire, index):
+        if plain(wire) not in widths:
+            return False
+        high, low = widths[plain(wire)]
+        return min(high, low) <= index <= max(high, low)
+
     optional = optional or {}
     twin_reads = {}
     for key in optional:
         if key in found or key[0] != 'observe':
             continue
-        aliases, twin, sign = optional[key]
-        for wire, index in aliases:
-            if plain(wire) in widths:
-                found[key] = (escaped(wire), index)
-                break
-        else:
-            for wire, index in twin:
-                if plain(wire) in widths:
-                    twin_reads[key[1]] = f'{sign}{escaped(wire)} [{index}]'
-                    break
+        aliases, twin, sign, twin_position = optional[key]
+        own = [(wire, index) for wire, index in aliases if declared(wire, index)]
+        other = [(wire, index) for wire, index in twin if declared(wire, index)]
+        if ('observe', twin_position) in found:
+            wire, index = found[('observe', twin_position)]
+            twin_reads[key[1]] = f'{sign}{wire} [{index}]'
+        elif own:
+            found[key] = (escaped(own[0][0]), own[0][1])
+        elif other:
+            twin_reads[key[1]] = f'{sign}{escaped(other[0][0])} [{other[0][1]}]'
+
     missing = [('cut', position) for position in range(len(names))
                if ('cut', position) not in found and ('cut', position) not in optional]
     missing += [('observe', position) for position in range(len(observe))
@@ -222,7 +233,8 @@ def cut_stages(source, target, names, observe, top, sources=None, optional=None)
             return [[(wire, index)] + ([(local[wire], index)] if wire in local else []) for (wire, index), in bits]
 
         optional = optional or {}
-        local_optional = {key: value if value is None else (spelled([value[0]])[0], spelled([value[1]])[0], value[2])
+        local_optional = {key: value if value is None else
+                          (spelled([value[0]])[0], spelled([value[1]])[0], value[2], value[3])
                           for key, value in optional.items()}
         text, missing = cut_words(text, spelled(names), spelled(observe), top, sources, local_optional)
         if missing:
@@ -357,6 +369,8 @@ def cut_netlist(text, bits, observe, top, cells, record=None):
     seen_unique = list(dict.fromkeys(seen_flops))
     seen_nets = dict(zip(seen_unique, flop_outputs(text, seen_unique, cells, key_of))) if observe else {}
     seen = [seen_nets[flop] for flop in seen_flops]
+    cut = [(spaced(net), span) for net, span in cut]
+    seen = [(spaced(net), span) for net, span in seen]
     for _, (start, end) in sorted(cut, key=lambda item: item[1], reverse=True):
         text = text[:start] + text[end:]
     text = add_ports(text, top, len(bits), len(observe))
@@ -391,7 +405,8 @@ def cut_netlist(text, bits, observe, top, cells, record=None):
                 continue
             twin = record_twin(record, bit)
             sign = '' if record[twin][3] == polarity else '~'
-            optional[('observe', position)] = (bit_names([bit])[0], bit_names([twin])[0], sign)
+            optional[('observe', position)] = (bit_names([bit])[0], bit_names([twin])[0], sign,
+                                               observe.index(twin) if twin in observe else None)
     return append(text, lines), sources, optional
 
 

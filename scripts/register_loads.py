@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import collections
 import csv
 import re
 import sys
@@ -26,19 +25,20 @@ def loads_behind(design, net, seen):
     return count
 
 
-def read_stored(path):
-    """Register bits by fate, and those whose cell stores the complement."""
-    fates = collections.Counter()
-    inverted = 0
+def complement_flops(path):
+    """Flops that store the complement of their register, from the record of
+    stored values.
+
+    That record gives the polarity of the Liberty state of the cell, and the
+    kit's flops keep !D there, so a flop that stores the register as written
+    reads inverted and one that stores its complement reads same."""
+    flops = set()
     with open(path) as source:
         rows = csv.reader((line for line in source if not line.startswith('#')), delimiter='\t')
         for row in rows:
-            if len(row) < 5:
-                continue
-            fates[row[1]] += 1
-            if row[4] == 'inverted':
-                inverted += 1
-    return fates, inverted
+            if len(row) >= 5 and row[2] != '-' and row[4] == 'same':
+                flops.add(row[2])
+    return len(flops)
 
 
 def main():
@@ -66,8 +66,7 @@ def main():
         copies = sum(1 for name in registers if COPY.search(re.sub(r'\$_\w+$', '', name)))
         over = sum(1 for loads, _ in outputs if loads > LIMIT)
         try:
-            fates, inverted = read_stored(f'{folder}/stored.tsv')
-            complement = str(inverted)
+            complement = str(complement_flops(f'{folder}/stored.tsv'))
         except FileNotFoundError:
             complement = 'not recorded'
         rows.append((label, len(design.instances), len(registers), copies, inverters,
