@@ -31,6 +31,10 @@ R11  proof against the RTL        e48724e   n/a       n/a       n/a        n/a  
      by cut points                                                                           110,394 final
 R12  release make signoff         4f8578c   +14.2     0         +11.0 FF   0         0       110,390 placed,  release_1.0.1.rst
                                                                                              40,739 die
+R13  layout trials, scan enable   887a8a6   +10.4     0         +11.2 FF   0         n/a     109,984 placed   r13_scan_enable.rst
+     tree and hold cells                    (own)               (own)
+R14  synthesis trials, register   cb38c95   n/a       n/a       n/a        n/a       n/a     92,638 to        r14_register_polarity.rst
+     polarity and copies                                                                     103,204 synth
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -11,7 +11,9 @@ gave the R13.2 layout byte for byte. The figures are the flow's own after
 extraction (``summary.txt``), the hold cells by ``make hold-buffers`` and
 the clock figures by ``make report-clock``. The trees, cell groups and scan
 hops were counted from the stage databases by short read-only scripts in
-the router's shell, which are not kept.
+the router's shell, which are not kept. ``make report-scan-enable``, added
+since, gives the same tree for the final layout of the R11 build (2,780
+cells in 20 levels, 17,570 loads).
 
 Cause
 -----

@@ -103,6 +103,31 @@ integration notes). The block places 110,390 cells, about twice the
 planned 50,000, and the area and power recovery of the next release has
 begun (below).
 
+## Work after release 1.0.1
+
+The next release recovers area and power at the 1.0 outline: at most 99,000
+placed cells and 66.5 mW at the slow corner on the workload, with every
+target of 1.0 kept. Release 1.0.1 places 110,390 cells and draws 70.2 mW.
+The work so far, on top of commit 4f8578c:
+
+* `runs/area_power_budget.rst` counts cells and power by unit and by class
+  (`make budget`): 103,204 synthesized cells with 8,248 inverters on
+  register outputs, 17,473 registers drawing 19.6 mW, and a scan enable
+  tree of 2,780 hold-delay cells added by placement.
+* R13 (`runs/r13_scan_enable.rst`) changes the layout flow so that hold
+  cells serve hold repair alone and the scan enable tree is built of
+  ordinary buffers after placement. The tree falls to 790 buffers in 8
+  levels, but hold cells rise from 2,662 to 3,365, so the final layout
+  places 109,984 cells against 110,390. This flow is the flow of the
+  current commit, whose layout therefore differs from release 1.0.1 and is
+  not signed off yet.
+* R14 (`runs/r14_register_polarity.rst`) tried the register rules of
+  synthesis. No setting lets registers hold their complement while the
+  fanout copies stay, and joined registers drive up to 503 loads, so the
+  inverter count cannot fall at synthesis alone under the 24-load target.
+
+Release 1.0.1 stays buildable from its commit.
+
 ## Lane count and the locked goals
 
 The first synthesis counted 146,640 cells at two column lanes and 105,273 at
