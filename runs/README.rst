@@ -35,6 +35,8 @@ R13  layout trials, scan enable   887a8a6   +10.4     0         +11.2 FF   0    
      tree and hold cells                    (own)               (own)
 R14  synthesis trials, register   cb38c95   n/a       n/a       n/a        n/a       n/a     92,638 to        r14_register_polarity.rst
      polarity and copies                                                                     103,204 synth
+R15  make signoff of the R13      5c46755   +10.4     0         +11.2 FF   0         n/a     109,984 placed   r15_scan_enable_signoff.rst
+     flow, stopped at hand-off              (own)               (own)
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -118,9 +118,11 @@ The work so far, on top of commit 4f8578c:
   cells serve hold repair alone and the scan enable tree is built of
   ordinary buffers after placement. The tree falls to 790 buffers in 8
   levels, but hold cells rise from 2,662 to 3,365, so the final layout
-  places 109,984 cells against 110,390. This flow is the flow of the
-  current commit, whose layout therefore differs from release 1.0.1 and is
-  not signed off yet.
+  places 109,984 cells against 110,390. A clean `make signoff` of that flow
+  (R15, `runs/r15_scan_enable_signoff.rst`) stopped in the hand-off views:
+  the timing model gave the `res_ready` clock-to-output arc 13.3 ps earlier
+  than the block's own timing. The flow is therefore back to that of
+  release 1.0.1, and the current commit builds R12's layout.
 * R14 (`runs/r14_register_polarity.rst`) tried the register rules of
   synthesis. No setting lets registers hold their complement while the
   fanout copies stay, and joined registers drive up to 503 loads, so the
@@ -199,6 +201,8 @@ builds. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make reports` | the project's own reports of targets that sign-off does not measure |
 | `make signoff` | a clean rebuild of every stage, the hand-off views, the whole sign-off and the project's own checks |
 | `make hold-buffers` | hold cells of the final layout by the class of the ends that they delay |
+| `make report-scan-enable` | the scan enable tree of the final layout and its delay from the port at the slow corner, which neither mode times |
+| `make budget` | cells, area and power of the synthesized and final netlists by unit and by class, from the last sign-off run's power report |
 | `make eq-split` | the proof against the RTL split at the ADST8, on a synthesis of its own (record R09); it fails while points stay undecided |
 | `make eq-rtl-synth`, `eq-rtl-final` | the proof of the synthesized or final netlist against the RTL by cut points (record R11): the equivalence checker with the 134 register bits of ADST8 outputs 2 and 5 cut alike on both sides, the stand-in on the cones of the same bits, and the two lists held together |
 | `make eq-rtl-placed` | the checker's part of that proof on the placed netlist, as CI runs it |
