@@ -173,13 +173,15 @@ hold-buffers:
 
 # hand-off checks on bad inputs: an abstract with pins off their edges, open
 # and closed layers in the wrong places and no ground pin, a constraint copy
-# that sources another file, a timing model far from its layout, and a hand-off
-# folder without views
+# that sources another file, a timing model far from its layout, a load beyond
+# the model's tables, and a hand-off folder without views
 handoff-case:
 	$(call expect_failure,python3 scripts/check_handoff.py --lef tests/cases/handoff_bad.lef --def tests/cases/report_bad.def \
 	  --sdc tests/cases/handoff_bad.sdc,handoff_check,^FAIL  (lef|sdc)/,^handoff checks: passed)
 	$(call expect_failure,python3 scripts/compare_arcs.py slow tests/cases/handoff_bad.lib tests/cases/handoff_bad_arcs.txt \
 	  tests/cases/handoff_bad.sdc,handoff_arcs,^FAIL  (clock_to_output|setup)/,^arcs at slow: passed)
+	$(call expect_failure,python3 scripts/compare_arcs.py slow tests/cases/handoff_bad.lib tests/cases/handoff_far_arcs.txt \
+	  tests/cases/handoff_far.sdc,handoff_arcs_far,^FAIL  clock_to_output/dec_valid .*outside,^arcs at slow: passed)
 	@mkdir -p $(REPORT_DIR)/cases/empty_handoff
 	$(call expect_failure,python3 scripts/handoff_manifest.py $(REPORT_DIR)/cases/empty_handoff tests/cases/report_bad.def \
 	  txs.gds txs.lef,handoff_manifest,^FAIL  view,^manifest: [0-9]+ views)

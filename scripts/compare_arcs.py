@@ -64,6 +64,10 @@ def numbers(values):
     return [float(value) for text in values for value in text.split(',') if value.strip()]
 
 
+class OutsideTable(ValueError):
+    pass
+
+
 def lookup(table, templates, variables):
     """Bilinear interpolation of a table at the named variables."""
     kind, template, attributes, children = table
@@ -77,7 +81,11 @@ def lookup(table, templates, variables):
             indices.append(axes[1][axis])
     points = [variables[name] for name in axes[0]]
 
+    # a value beyond the table would be extrapolated, which the writer's
+    # own timing never does, so it fails instead
     def bracket(index, value):
+        if value < index[0] - 1e-6 or value > index[-1] + 1e-6:
+            raise OutsideTable(f'{value:g} lies outside {index[0]:g} to {index[-1]:g}')
         if len(index) == 1:
             return 0, 0, 0.0
         right = min(max(bisect.bisect_left(index, value), 1), len(index) - 1)
@@ -104,14 +112,17 @@ def model_arcs(library, cell_name):
             templates[name] = (variables, axes)
     cell = next(child for child in library[3] if child[0] == 'cell' and child[1] == cell_name)
     pins = {}
+    capacitances = {}
     for kind, name, attributes, children in cell[3]:
         if kind == 'pin':
             pins[name] = [timing for timing in children if timing[0] == 'timing']
+            capacitances[name] = float(attributes.get('capacitance', 0.0))
         elif kind == 'bus':
             for bit in children:
                 if bit[0] == 'pin':
                     pins[bit[1]] = [timing for timing in bit[3] if timing[0] == 'timing']
-    return templates, pins
+                    capacitances[bit[1]] = float(bit[2].get('capacitance', attributes.get('capacitance', 0.0)))
+    return templates, pins, capacitances
 
 
 def output_loads(sdc_path, outputs):
@@ -145,7 +156,7 @@ def main():
         with open(args.liberty) as source:
             library = parse_groups(source.read())
         cell_name = next(child[1] for child in library[3] if child[0] == 'cell')
-        templates, pins = model_arcs(library, cell_name)
+        templates, pins, capacitances = model_arcs(library, cell_name)
         with open(args.measured) as source:
             measured = [line.split() for line in source if line.strip()]
         loads = output_loads(args.sdc, list(pins))
@@ -168,22 +179,33 @@ def main():
             if port not in loads:
                 failed.append(f'{port}  no set_load in {args.sdc}')
                 continue
-            point = {'input_net_transition': 0.0, 'total_output_net_capacitance': loads[port]}
+            # The writer gives the port net's own wire as the pin's capacitance
+            # and indexes its tables by the whole net, as a parent's timer does.
+            pin_load = max((capacitances.get(name, 0.0) for name in names), default=0.0)
+            point = {'input_net_transition': 0.0, 'total_output_net_capacitance': loads[port] + pin_load}
+            condition = f'clock transition 0, load {loads[port]:g} fF and pin {pin_load:.3g} fF'
             arcs = [timing for timing in groups if timing[2].get('timing_type') == 'rising_edge']
-            late_model = [lookup(table, templates, point) for timing in arcs if 'sdf_cond' not in timing[2]
-                          for table in timing[3] if table[0] in ('cell_rise', 'cell_fall')]
-            early_model = [lookup(table, templates, point) for timing in arcs if 'sdf_cond' in timing[2]
-                           for table in timing[3] if table[0] in ('cell_rise', 'cell_fall')]
+            try:
+                late_model = [lookup(table, templates, point) for timing in arcs if 'sdf_cond' not in timing[2]
+                              for table in timing[3] if table[0] in ('cell_rise', 'cell_fall')]
+                early_model = [lookup(table, templates, point) for timing in arcs if 'sdf_cond' in timing[2]
+                               for table in timing[3] if table[0] in ('cell_rise', 'cell_fall')]
+            except OutsideTable as error:
+                failed.append(f'{kind}/{port}  {condition}: {error} of the model\'s table')
+                continue
             pairs = [('late', max(late_model) if late_model else None, float(late), derated_late),
                      ('early', min(early_model) if early_model else None, float(early), derated_early)]
-            condition = f'clock transition 0, load {loads[port]:g} fF'
         else:
             point = {'related_pin_transition': 0.0, 'constrained_pin_transition': 0.0}
-            arcs = [timing for timing in groups if timing[2].get('timing_type') == 'setup_rising']
-            values = [lookup(table, templates, point) for timing in arcs
-                      for table in timing[3] if table[0] in ('rise_constraint', 'fall_constraint')]
-            pairs = [('setup', max(values) if values else None, float(late), derated_late)]
             condition = 'transitions 0' + (f', worst of {len(names)} bits' if len(names) > 1 else '')
+            arcs = [timing for timing in groups if timing[2].get('timing_type') == 'setup_rising']
+            try:
+                values = [lookup(table, templates, point) for timing in arcs
+                          for table in timing[3] if table[0] in ('rise_constraint', 'fall_constraint')]
+            except OutsideTable as error:
+                failed.append(f'{kind}/{port}  {condition}: {error} of the model\'s table')
+                continue
+            pairs = [('setup', max(values) if values else None, float(late), derated_late)]
         for side, model, own, derated in pairs:
             name = f'{kind}/{port}/{side}'
             if model is None:
