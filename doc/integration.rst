@@ -122,34 +122,40 @@ few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
 setup uncertainty beside them. The block and model figures are those of
-the release run R12, and the derated figures those of R08, which R12
+the release run R12, the model read at the load and the pin's own
+capacitance (below), and the derated figures those of R08, which R12
 repeats. R12 is the first run that writes the models without the derates,
 as described below the table.
 
 ======  ======================================  ==========  ==========  ============
 corner  arc                                     block (ps)  model (ps)  derated (ps)
 ======  ======================================  ==========  ==========  ============
-slow    ``dec_valid`` clock to output, late     487.9       487.0       512.3
-slow    ``dec_valid``, early                    424.5       423.4       403.3
-slow    ``res_ready``, late                     568.4       567.6       596.9
-slow    ``res_ready``, early                    466.3       465.1       443.0
+slow    ``dec_valid`` clock to output, late     487.9       488.2       512.3
+slow    ``dec_valid``, early                    424.5       424.4       403.3
+slow    ``res_ready``, late                     568.4       568.9       596.9
+slow    ``res_ready``, early                    466.3       466.1       443.0
 slow    ``res_data`` setup, worst bit           -40.5       -40.4       7.9
 slow    ``cfg_req`` setup                       33.7        33.7        71.4
-fast    ``dec_valid``, late                     274.1       273.8       287.8
-fast    ``dec_valid``, early                    251.1       250.5       238.5
-fast    ``res_ready``, late                     331.0       330.6       347.6
-fast    ``res_ready``, early                    275.6       274.8       261.8
+fast    ``dec_valid``, late                     274.1       274.3       287.8
+fast    ``dec_valid``, early                    251.1       251.1       238.5
+fast    ``res_ready``, late                     331.0       331.2       347.6
+fast    ``res_ready``, early                    275.6       275.3       261.8
 fast    ``res_data`` setup, worst bit           -57.0       -57.0       -16.2
 fast    ``cfg_req`` setup                       8.7         8.7         43.2
 ======  ======================================  ==========  ==========  ============
 
-The clock-to-output arcs of the models are 0.4 to 1.2 ps earlier than the
-block's own timing, and the setup arcs agree with it within 0.1 ps, well
-inside the limit below. The 0.1 ps is the difference between the router's
-timing, which writes the models, and the timing of the comparison on the
-same layout. None of these paths passes a bank. ``make handoff`` fails when
-a model arc is more than 5 ps or 2% optimistic against the block's own
-timing.
+Each output pin of a model carries the capacitance of the block's own wire
+from the port driver to the pin (0.16 fF on ``dec_valid`` and ``res_ready``
+in R12), and its clock-to-output tables are indexed by the whole net, so the
+parent's timer adds that capacitance to its own load, as the comparison
+does. A driver placed far from its pin raises the figure: in the layout of
+R15, 31 um away, ``res_ready`` carried 4.8 fF. The clock-to-output arcs of
+the models agree with the block's own timing within 0.4 ps, and the setup
+arcs within 0.1 ps, well inside the limit below. These small differences lie
+between the router's timing, which writes the models, and the timing of the
+comparison on the same layout. None of these paths passes a bank. ``make
+handoff`` fails when a model arc is more than 5 ps or 2% optimistic against
+the block's own timing, or when a load lies beyond a model's table.
 
 The models of R10 and earlier were written with the 5% derates of the
 constraints still set. The model writer counts derates into its checks but

@@ -31,21 +31,36 @@ arc, slow corner (ps)                  R12 model  R12 block  R15 model  R15 bloc
 =====================================  =========  =========  =========  =========
 
 The worst ``res_ready`` path of R15 starts at ``u_reset_ctrl.core_hold2``
-and passes an ``INVx2`` of the placer's repair (``rebuffer2792``), which
-drives 17.1 fF over a net that adds 17.2 ps of wire delay before the
-``AND3x1`` that follows. The router's own timer, on its database with the
-same parasitics and the model's constraints, gives 526.0 ps for the path,
-and the comparison's timer 526.1 ps, so both timers agree and the model
-writer alone gives 13 ps less. The other arcs agree within 0.4 ps. That
-the writer takes this net without its wire delay is likely but was not
-shown. R12's worst ``res_ready`` path has no such net.
+and ends in the port driver ``output3318`` (BUFx2), placed 31 um from the
+pin on the west edge, where R12's driver (an HB1xp67) sits 2.3 um from it.
+The router's own timer, on its database with the same parasitics and the
+model's constraints, gives 526.0 ps for the path and the comparison's timer
+526.1 ps, so the layout figure stands.
+
+The model is right and the comparison read it wrong. The writer gives the
+port net's own wire as the pin's capacitance (``capacitance : 4.8023`` on
+``res_ready``) and indexes the clock-to-output tables by the whole net,
+from 4.8023 fF up. ``compare_arcs.py`` looked the tables up at the external
+load alone, 4 fF, below the first index, and extrapolated to 512.8 ps and
+448.2 ps, exactly the reported figures. A timer that reads the model in a
+parent adds the pin's capacitance to the load: with the model cell in a
+small test top, both the router and OpenROAD indexed it at 8.802 fF and
+gave 526.34 ps and 459.22 ps. R12's pins carry 0.16 fF, which explains its
+0.4 to 1.2 ps of the same sign. Dropping the wire delay of the net after
+``rebuffer2792``, another path, and the clock tree were ruled out by
+measurement. These measurements were made by short scripts of the router's
+shell and a test top, which are not kept.
 
 Action
 ------
 
-The flow goes back to that of release 1.0.1 (commit 76823c0), so that the
-current commit builds R12's layout, and the R13 flow stays in commit
-887a8a6 for the next trial. Before it is taken again, the cause of the
-optimistic arc must be found and either the writer's input or the path
-changed. The sign-off command, the own checks and power were not run on the
-R13 layout.
+The comparison now reads the tables at the external load plus the pin's
+own capacitance, and fails on a load beyond a table instead of
+extrapolating (commit e260b24). On R15's stored models and arcs every arc
+then agrees within 0.3 ps, and on R12's within 0.4 ps. ``make handoff`` was
+not run again on R15's layout.
+
+The flow went back to that of release 1.0.1 (commit 76823c0) before the
+cause was found, so the current commit builds R12's layout. The R13 flow
+stays in commit 887a8a6. Its sign-off command, own checks and power were
+never run, so it returns only with a whole ``make signoff``.

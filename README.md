@@ -119,10 +119,14 @@ The work so far, on top of commit 4f8578c:
   ordinary buffers after placement. The tree falls to 790 buffers in 8
   levels, but hold cells rise from 2,662 to 3,365, so the final layout
   places 109,984 cells against 110,390. A clean `make signoff` of that flow
-  (R15, `runs/r15_scan_enable_signoff.rst`) stopped in the hand-off views:
-  the timing model gave the `res_ready` clock-to-output arc 13.3 ps earlier
-  than the block's own timing. The flow is therefore back to that of
-  release 1.0.1, and the current commit builds R12's layout.
+  (R15, `runs/r15_scan_enable_signoff.rst`) stopped in the hand-off views
+  on a `res_ready` model arc 13.3 ps earlier than the block's own timing.
+  The model was right: the arc comparison read its tables without the
+  4.8 fF that the pin carries from a port driver placed 31 um away, and it
+  now adds the pin's capacitance as a parent's timer does. The flow went
+  back to that of release 1.0.1 before the cause was found, so the current
+  commit builds R12's layout, and the R13 flow returns with a whole
+  `make signoff`.
 * R14 (`runs/r14_register_polarity.rst`) tried the register rules of
   synthesis. No setting lets registers hold their complement while the
   fanout copies stay, and joined registers drive up to 503 loads, so the
