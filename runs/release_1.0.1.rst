@@ -72,8 +72,11 @@ run, latency 80 cycles for every block size and 32 cycles per block, SLVT
 19.4%, no register output over 24 loads (largest 23), utilization 58.4%
 placed and 59.0% final, clock insertion 274.2 ps and skew 57.8 ps with the
 derates (25.2 ps without), and stage use from 83.2% to 93.5%. The hand-off
-checks and the arc comparison passed, with the model arcs of the
-integration notes.
+checks and the arc comparison passed, with the clock-to-output arcs of the
+models 0.4 to 1.2 ps earlier than the block's own timing and the setup arcs
+within 0.1 ps. The comparison later learnt to add the pin's own
+capacitance to the load (record R15), and R12's models then read within
+0.4 ps (integration notes).
 
 The hand-off manifest of R12 (``make handoff``), for comparison with later
 builds::
