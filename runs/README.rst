@@ -37,6 +37,8 @@ R14  synthesis trials, register   cb38c95   n/a       n/a       n/a        n/a  
      polarity and copies                                                                     103,204 synth
 R15  make signoff of the R13      5c46755   +10.4     0         +11.2 FF   0         n/a     109,984 placed   r15_scan_enable_signoff.rst
      flow, stopped at hand-off              (own)               (own)
+R16  clean make signoff after     9779578   +14.2     0         +11.0 FF   0         0       110,390 placed,  r16_head_signoff.rst
+     release 1.0.1                                                                           40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -132,7 +132,9 @@ The work so far, on top of commit 4f8578c:
   fanout copies stay, and joined registers drive up to 503 loads, so the
   inverter count cannot fall at synthesis alone under the 24-load target.
 
-Release 1.0.1 stays buildable from its commit.
+R16 (`runs/r16_head_signoff.rst`), a clean `make signoff` of commit 9779578
+with this work, ended with SIGNOFF PASS and R08's figures. Release 1.0.1
+stays buildable from its commit.
 
 ## Lane count and the locked goals
 
