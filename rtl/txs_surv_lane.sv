@@ -105,17 +105,29 @@ module txs_surv_lane
     end
   end
 
+  logic stream_clk;
+
+  txs_clock_gate u_stream_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    stream_size <= load_tag.size;
+    wide_gate <= {4{load_tag.size[1]}};
+    stream_tag <= load_tag;
+    stream_types <= load_types;
+  end
+
   always_ff @(posedge clk) begin
     if (load_valid & load_tile) begin
       second_kernel <= load_kernel;
     end
     if (start) begin
       position <= 4'd1;
-      stream_size <= load_tag.size;
-      wide_gate <= {4{load_tag.size[1]}};
       stream_kernel <= load_kernel;
-      stream_tag <= load_tag;
-      stream_types <= load_types;
     end else begin
       position <= position + 4'd1;
       if (position == 4'd7) begin
@@ -127,25 +139,61 @@ module txs_surv_lane
   // one-hot picks, copies as in the column lane: survivor 0 columns 1 to 7,
   // survivor 1 columns 0 to 7; each half of the copies has its own
   // wide_gate
+  // each half of the copies has a gate of its own
+  // verilator lint_off MULTIDRIVEN
   logic [PICK_COPIES-1:0] first_pick [1:7];
   logic [PICK_COPIES-1:0] second_pick [8];
+  // verilator lint_on MULTIDRIVEN
 
-  always_ff @(posedge clk) begin
-    first_pick[1] <= {PICK_COPIES{reset_n[1] & start}};
-    first_pick[2] <= first_pick[1];
-    first_pick[3] <= first_pick[2];
-    first_pick[4] <= first_pick[3] & {{(PICK_COPIES/2){wide_gate[1]}}, {(PICK_COPIES/2){wide_gate[0]}}};
-    first_pick[5] <= first_pick[4];
-    first_pick[6] <= first_pick[5];
-    first_pick[7] <= first_pick[6];
-    second_pick[0] <= {PICK_COPIES{reset_n[1] & active & (position == 4'd7)}};
-    second_pick[1] <= second_pick[0];
-    second_pick[2] <= second_pick[1];
-    second_pick[3] <= second_pick[2];
-    second_pick[4] <= second_pick[3] & {{(PICK_COPIES/2){wide_gate[3]}}, {(PICK_COPIES/2){wide_gate[2]}}};
-    second_pick[5] <= second_pick[4];
-    second_pick[6] <= second_pick[5];
-    second_pick[7] <= second_pick[6];
+  // A pick chain is clocked only while a one is in it or entering it, and
+  // every other cycle would load the zeros it holds. The reset opens the
+  // gates so the chains are cleared as before.
+  localparam int PICK_HALF = PICK_COPIES / 2;
+
+  logic first_enable;
+  logic second_enable;
+
+  assign first_enable = start | (active & ~position[3]) | ~reset_n[1];
+  assign second_enable = (active & (position[3] | (position == 4'd7))) | ~reset_n[1];
+
+  for (genvar h = 0; h < 2; h++) begin : g_pick
+    logic first_clk;
+    logic second_clk;
+
+    txs_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(first_enable),
+      .test_enable(scan_en),
+      .gated_clk(first_clk)
+    );
+
+    txs_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(second_enable),
+      .test_enable(scan_en),
+      .gated_clk(second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_pick[1][PICK_HALF*h +: PICK_HALF] <= {PICK_HALF{reset_n[1] & start}};
+      first_pick[2][PICK_HALF*h +: PICK_HALF] <= first_pick[1][PICK_HALF*h +: PICK_HALF];
+      first_pick[3][PICK_HALF*h +: PICK_HALF] <= first_pick[2][PICK_HALF*h +: PICK_HALF];
+      first_pick[4][PICK_HALF*h +: PICK_HALF] <= first_pick[3][PICK_HALF*h +: PICK_HALF] & {PICK_HALF{wide_gate[h]}};
+      first_pick[5][PICK_HALF*h +: PICK_HALF] <= first_pick[4][PICK_HALF*h +: PICK_HALF];
+      first_pick[6][PICK_HALF*h +: PICK_HALF] <= first_pick[5][PICK_HALF*h +: PICK_HALF];
+      first_pick[7][PICK_HALF*h +: PICK_HALF] <= first_pick[6][PICK_HALF*h +: PICK_HALF];
+    end
+
+    always_ff @(posedge second_clk) begin
+      second_pick[0][PICK_HALF*h +: PICK_HALF] <= {PICK_HALF{reset_n[1] & active & (position == 4'd7)}};
+      second_pick[1][PICK_HALF*h +: PICK_HALF] <= second_pick[0][PICK_HALF*h +: PICK_HALF];
+      second_pick[2][PICK_HALF*h +: PICK_HALF] <= second_pick[1][PICK_HALF*h +: PICK_HALF];
+      second_pick[3][PICK_HALF*h +: PICK_HALF] <= second_pick[2][PICK_HALF*h +: PICK_HALF];
+      second_pick[4][PICK_HALF*h +: PICK_HALF] <= second_pick[3][PICK_HALF*h +: PICK_HALF] & {PICK_HALF{wide_gate[2 + h]}};
+      second_pick[5][PICK_HALF*h +: PICK_HALF] <= second_pick[4][PICK_HALF*h +: PICK_HALF];
+      second_pick[6][PICK_HALF*h +: PICK_HALF] <= second_pick[5][PICK_HALF*h +: PICK_HALF];
+      second_pick[7][PICK_HALF*h +: PICK_HALF] <= second_pick[6][PICK_HALF*h +: PICK_HALF];
+    end
   end
 
   // survivor 0 column 0: stored words of tile 0, or the arriving one
@@ -258,39 +306,95 @@ module txs_surv_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The mask and the column flags are left ungated, so the lane outputs
+  // other than out_coef keep the values they had in every cycle.
+  logic column_clk;
+  logic short_clk;
+
+  txs_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(pick_valid),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  txs_clock_gate u_short_gate (
+    .clk(clk),
+    .enable(pick_valid),
+    .test_enable(scan_en),
+    .gated_clk(short_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     column_x <= column_next;
+  end
+
+  always_ff @(posedge short_clk) begin
     short_x <= column_next[0:SHORT_ROWS-1];
     identity_x <= column_next[0:SHORT_ROWS-1];
-    column_surv <= pick_surv;
-    column_first <= first_column;
-    column_last <= last_column;
-    column_mask <= mask_next;
     column_tall <= {(2*SHORT_ROWS+1){tall}};
     column_kernel <= kernel;
   end
 
+  always_ff @(posedge clk) begin
+    column_surv <= pick_surv;
+    column_first <= first_column;
+    column_last <= last_column;
+    column_mask <= mask_next;
+  end
+
   // kernels; a flipped ADST survivor has its column reversed already
+  // Each kernel is clocked while any of its three stages loads a valid
+  // column. Its registers hold stale values otherwise, which the output
+  // selects below never pass.
   coef_t dct_y [ROWS];
   coef_t adst8_y [ROWS];
   logic signed [COEF_W-2:0] adst4_y [4];
+  logic [2:0] stage_valid;
+  logic kernel_enable;
+  logic dct_clk;
+  logic adst8_clk;
+  logic adst4_clk;
+
+  assign kernel_enable = column_valid | stage_valid[0] | stage_valid[1];
+
+  txs_clock_gate u_dct8_gate (
+    .clk(clk),
+    .enable(kernel_enable),
+    .test_enable(scan_en),
+    .gated_clk(dct_clk)
+  );
+
+  txs_clock_gate u_adst8_gate (
+    .clk(clk),
+    .enable(kernel_enable),
+    .test_enable(scan_en),
+    .gated_clk(adst8_clk)
+  );
+
+  txs_clock_gate u_adst4_gate (
+    .clk(clk),
+    .enable(kernel_enable),
+    .test_enable(scan_en),
+    .gated_clk(adst4_clk)
+  );
 
   txs_dct8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_dct8 (
-    .clk(clk),
+    .clk(dct_clk),
     .x(column_x),
     .y(dct_y),
     .y_sign()
   );
 
   txs_adst8 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst8 (
-    .clk(clk),
+    .clk(adst8_clk),
     .x(column_x),
     .y(adst8_y),
     .y_sign()
   );
 
   txs_adst4 #(.IN_W(COEF_W), .POSTSHIFT(COL_POSTSHIFT)) u_adst4 (
-    .clk(clk),
+    .clk(adst4_clk),
     .x(short_x),
     .y(adst4_y)
   );
@@ -301,9 +405,34 @@ module txs_surv_lane
 
   // rows 4 to 7 of a four-high column are zero, so they take the
   // eight-point formula alone
+  // each stage has a gate of its own
+  // verilator lint_off MULTIDRIVEN
   coef_t idt [3][ROWS];
+  // verilator lint_on MULTIDRIVEN
+  logic [2:0] idt_clk;
 
-  always_ff @(posedge clk) begin
+  txs_clock_gate u_idt0_gate (
+    .clk(clk),
+    .enable(column_valid),
+    .test_enable(scan_en),
+    .gated_clk(idt_clk[0])
+  );
+
+  txs_clock_gate u_idt1_gate (
+    .clk(clk),
+    .enable(stage_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk(idt_clk[1])
+  );
+
+  txs_clock_gate u_idt2_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(idt_clk[2])
+  );
+
+  always_ff @(posedge idt_clk[0]) begin
     for (int r = 0; r < SHORT_ROWS; r++) begin
       idt[0][r] <= choose(column_tall[2*r +: 2],
                           coef_t'((WORK_W'(identity_x[r]) + 2) >>> 2),
@@ -312,7 +441,13 @@ module txs_surv_lane
     for (int r = SHORT_ROWS; r < ROWS; r++) begin
       idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
     end
+  end
+
+  always_ff @(posedge idt_clk[1]) begin
     idt[1] <= idt[0];
+  end
+
+  always_ff @(posedge idt_clk[2]) begin
     idt[2] <= idt[1];
   end
 
@@ -328,7 +463,6 @@ module txs_surv_lane
 
   choice_t column_choice;
   choice_t stage_choice [2];
-  logic [2:0] stage_valid;
   logic [2:0] stage_surv;
   logic [2:0] stage_first;
   logic [2:0] stage_last;
@@ -364,15 +498,25 @@ module txs_surv_lane
     stage_mask[2] <= stage_mask[1];
     stage_choice[0] <= column_choice;
     stage_choice[1] <= stage_choice[0];
-    dct_tall <= {ROWS{stage_choice[1].dct_tall}};
-    dct_short <= {4{stage_choice[1].dct_short}};
-    adst_tall <= {ROWS{stage_choice[1].adst_tall}};
-    adst_short <= {4{stage_choice[1].adst_short}};
-    identity <= {ROWS{stage_choice[1].identity}};
-    if (stage_first[1] & ~stage_surv[1]) begin
-      out_tag <= stream_tag;
-      out_types <= stream_types;
-    end
+    dct_tall <= {ROWS{stage_choice[1].dct_tall & stage_valid[1]}};
+    dct_short <= {4{stage_choice[1].dct_short & stage_valid[1]}};
+    adst_tall <= {ROWS{stage_choice[1].adst_tall & stage_valid[1]}};
+    adst_short <= {4{stage_choice[1].adst_short & stage_valid[1]}};
+    identity <= {ROWS{stage_choice[1].identity & stage_valid[1]}};
+  end
+
+  logic tag_clk;
+
+  txs_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(stage_first[1] & ~stage_surv[1]),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    out_tag <= stream_tag;
+    out_types <= stream_types;
   end
 
   assign out_valid = stage_valid[2];
@@ -383,6 +527,8 @@ module txs_surv_lane
 
   // outputs: DCT4 sits on the even DCT8 outputs; rows at or below a height
   // of four are zero, so every coefficient outside the block is zero
+  // The selects are cleared outside valid columns, so out_coef is zero there
+  // as it was when the kernels ran on the zero columns between survivors.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       coef_t value;

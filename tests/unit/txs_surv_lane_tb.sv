@@ -226,6 +226,9 @@ module txs_surv_lane_tb;
             check($sformatf("survivor %0d row %0d column %0d", due_surv[now], m, due_column[now]),
                   longint'($signed(out_coef[COEF_W*m +: COEF_W])), due_coef[now][m]);
           end
+        end else if (now > 4) begin
+          // the quantize-rate unit sees zero coefficients between columns
+          check("out_coef outside a column", longint'(out_coef != '0), 0);
         end
       end
     end
