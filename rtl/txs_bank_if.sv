@@ -23,7 +23,10 @@ module txs_bank_if
   input  logic [BANK_ADDR_W-1:0]             surv_addr,
   output logic [BANKS-1:0]                   bank_ce,
   output logic [BANKS-1:0]                   bank_we,
+  // each bank's address register has a gate of its own
+  // verilator lint_off MULTIDRIVEN
   output logic [BANKS-1:0][BANK_ADDR_W-1:0]  bank_addr,
+  // verilator lint_on MULTIDRIVEN
   output logic [WORD_W-1:0]                  bank_wdata,
   input  logic [BANKS-1:0][WORD_W-1:0]       bank_rdata,
   output logic [WORD_W-1:0]                  col_word,
@@ -65,14 +68,48 @@ module txs_bank_if
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage is clocked with the transfer it takes in, and every reader
+  // of half and place also reads the stage valid
+  logic [3:1] place_clk;
+
+  txs_clock_gate u_place1_gate (
+    .clk(clk),
+    .enable(xfer_valid),
+    .test_enable(scan_en),
+    .gated_clk(place_clk[1])
+  );
+
+  txs_clock_gate u_place2_gate (
+    .clk(clk),
+    .enable(valid1),
+    .test_enable(scan_en),
+    .gated_clk(place_clk[2])
+  );
+
+  txs_clock_gate u_place3_gate (
+    .clk(clk),
+    .enable(valid2),
+    .test_enable(scan_en),
+    .gated_clk(place_clk[3])
+  );
+
+  always_ff @(posedge place_clk[1]) begin
     half1 <= xfer_half;
-    half2 <= half1;
-    half3 <= half2;
-    half4 <= half3;
     place1 <= '{bank: xfer_bank, slot: xfer_slot, group: xfer_group};
+  end
+
+  always_ff @(posedge place_clk[2]) begin
+    half2 <= half1;
     place2 <= place1;
+  end
+
+  always_ff @(posedge place_clk[3]) begin
+    half3 <= half2;
     place3 <= place2;
+  end
+
+  always_ff @(posedge clk) begin
+    half4 <= half3;
   end
 
   // write register
@@ -155,10 +192,17 @@ module txs_bank_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_write) begin
-      write_place <= place3;
-    end
+  logic write_place_clk;
+
+  txs_clock_gate u_write_place_gate (
+    .clk(clk),
+    .enable(first_write),
+    .test_enable(scan_en),
+    .gated_clk(write_place_clk)
+  );
+
+  always_ff @(posedge write_place_clk) begin
+    write_place <= place3;
   end
 
   always_comb begin
@@ -181,13 +225,32 @@ module txs_bank_if
   localparam int HALF_PICKS = PICKS / 2;
 
   logic [FEEDS-1:0]  pair2;
+  // verilator lint_off MULTIDRIVEN
   logic [3:0]        write_pick [PICKS];
+  // verilator lint_on MULTIDRIVEN
   logic [WORD_W-1:0] write_word;
 
   always_ff @(posedge clk) begin
     pair2 <= {FEEDS{valid1 & half1}};
-    for (int k = 0; k < PICKS; k++) begin
-      write_pick[k] <= {write_pick[k][2:0], pair2[k / (PICKS / FEEDS)]};
+  end
+
+  // The picks are clocked from the cycle a one enters them until it has
+  // shifted out, which covers every cycle in which they would change. The
+  // reset opens the gate so that the picks clear as before.
+  for (genvar c = 0; c < FEEDS; c++) begin : g_write_pick
+    logic pick_clk;
+
+    txs_clock_gate u_gate (
+      .clk(clk),
+      .enable(pair2[c] | write_now | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      for (int k = c * (PICKS / FEEDS); k < (c + 1) * (PICKS / FEEDS); k++) begin
+        write_pick[k] <= {write_pick[k][2:0], pair2[c]};
+      end
     end
   end
 
@@ -226,12 +289,21 @@ module txs_bank_if
     assign col_here[b] = col_valid & (col_bank == 2'(b));
     assign surv_here[b] = surv_valid & (surv_bank == 2'(b));
 
-    always_ff @(posedge clk) begin
+    logic addr_clk;
+
+    txs_clock_gate u_addr_gate (
+      .clk(clk),
+      .enable(write_here[b] | col_here[b] | surv_here[b]),
+      .test_enable(scan_en),
+      .gated_clk(addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
       if (write_here[b]) begin
         bank_addr[b] <= write_addr;
       end else if (col_here[b]) begin
         bank_addr[b] <= col_addr;
-      end else if (surv_here[b]) begin
+      end else begin
         bank_addr[b] <= surv_addr;
       end
     end
@@ -265,17 +337,49 @@ module txs_bank_if
   // read selects for the data cycle, one copy per byte
   logic [BANKS-1:0] col_read [FEEDS];
   logic [BANKS-1:0] surv_read [FEEDS];
+  // verilator lint_off MULTIDRIVEN
   logic [BANKS-1:0] col_pick [PICKS];
   logic [BANKS-1:0] surv_pick [PICKS];
+  // verilator lint_on MULTIDRIVEN
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < FEEDS; c++) begin
       col_read[c] <= col_here;
       surv_read[c] <= surv_here;
     end
-    for (int k = 0; k < PICKS; k++) begin
-      col_pick[k] <= col_read[k / (PICKS / FEEDS)];
-      surv_pick[k] <= surv_read[k / (PICKS / FEEDS)];
+  end
+
+  // A pick group is clocked while its feed or its first copy is nonzero, so
+  // it still clears to zero in the cycle after a read, and during reset.
+  for (genvar c = 0; c < FEEDS; c++) begin : g_read_pick
+    localparam int FIRST = c * (PICKS / FEEDS);
+    logic col_clk;
+    logic surv_clk;
+
+    txs_clock_gate u_col_gate (
+      .clk(clk),
+      .enable((|col_read[c]) | (|col_pick[FIRST]) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(col_clk)
+    );
+
+    txs_clock_gate u_surv_gate (
+      .clk(clk),
+      .enable((|surv_read[c]) | (|surv_pick[FIRST]) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(surv_clk)
+    );
+
+    always_ff @(posedge col_clk) begin
+      for (int k = FIRST; k < FIRST + PICKS / FEEDS; k++) begin
+        col_pick[k] <= col_read[c];
+      end
+    end
+
+    always_ff @(posedge surv_clk) begin
+      for (int k = FIRST; k < FIRST + PICKS / FEEDS; k++) begin
+        surv_pick[k] <= surv_read[c];
+      end
     end
   end
 
