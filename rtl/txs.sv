@@ -154,6 +154,7 @@ module txs
   txs_sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_SEQUENCER]),
+    .scan_en(scan_en),
     .block_valid(block_valid),
     .block_tag(block_tag),
     .surv_valid(surv_valid),

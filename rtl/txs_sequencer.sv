@@ -3,6 +3,7 @@ module txs_sequencer
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       block_valid,
   input  block_tag_t                 block_tag,
   input  logic [5:0]                 surv_valid,
@@ -43,7 +44,10 @@ module txs_sequencer
   logic [2:0]             col_start;
   logic                   col_active;
   logic [4:0]             col_step;
+  // the number and the place of a tag load in different cycles
+  // verilator lint_off MULTIDRIVEN
   block_tag_t             col_tag;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]             col_tile;
   logic [1:0]             col_group;
 
@@ -71,15 +75,31 @@ module txs_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (col_start[1]) begin
-      col_tag.seq <= block_tag.seq;
-    end
-    if (col_start[2]) begin
-      col_tag.size <= block_tag.size;
-      col_tag.slot <= block_tag.slot;
-      col_tag.bank <= block_tag.bank;
-    end
+  logic col_seq_clk;
+  logic col_place_clk;
+
+  txs_clock_gate u_col_seq_gate (
+    .clk(clk),
+    .enable(col_start[1]),
+    .test_enable(scan_en),
+    .gated_clk(col_seq_clk)
+  );
+
+  txs_clock_gate u_col_place_gate (
+    .clk(clk),
+    .enable(col_start[2]),
+    .test_enable(scan_en),
+    .gated_clk(col_place_clk)
+  );
+
+  always_ff @(posedge col_seq_clk) begin
+    col_tag.seq <= block_tag.seq;
+  end
+
+  always_ff @(posedge col_place_clk) begin
+    col_tag.size <= block_tag.size;
+    col_tag.slot <= block_tag.slot;
+    col_tag.bank <= block_tag.bank;
   end
 
   // tile t word g at step 4t+g, or 8t+g at one lane
@@ -128,10 +148,31 @@ module txs_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the lanes read the load controls only with load_valid
+  logic col_read_clk;
+  logic col_load_clk;
+
+  txs_clock_gate u_col_read_gate (
+    .clk(clk),
+    .enable(col_valid),
+    .test_enable(scan_en),
+    .gated_clk(col_read_clk)
+  );
+
+  txs_clock_gate u_col_load_gate (
+    .clk(clk),
+    .enable(col_valid1),
+    .test_enable(scan_en),
+    .gated_clk(col_load_clk)
+  );
+
+  always_ff @(posedge col_read_clk) begin
     col_tile1 <= col_tile;
     col_group1 <= col_group;
     col_tag1 <= col_tag;
+  end
+
+  always_ff @(posedge col_load_clk) begin
     for (int lane = 0; lane < COL_LANES; lane++) begin
       col_load_tile[lane] <= col_buffer;
       col_load_group[lane] <= col_group1;
@@ -154,7 +195,9 @@ module txs_sequencer
   logic       sv_active;
   logic [2:0] sv_step;
   logic [2:0] sv_index;
+  // verilator lint_off MULTIDRIVEN
   block_tag_t sv_tag;
+  // verilator lint_on MULTIDRIVEN
   logic [1:0] sv_rowtype0;
   logic [1:0] sv_rowtype1;
   logic [1:0] sv_kernel0;
@@ -180,24 +223,62 @@ module txs_sequencer
     end else if (sv_active) begin
       sv_step <= sv_step + 3'd1;
     end
-    if (surv_valid[VALID_SEQ]) begin
-      sv_tag.seq <= surv_tag.seq;
-    end
-    if (surv_valid[VALID_PLACE]) begin
-      sv_tag.size <= surv_tag.size;
-      sv_tag.slot <= surv_tag.slot;
-      sv_tag.bank <= surv_tag.bank;
-    end
-    if (surv_valid[VALID_FIRST]) begin
-      sv_rowtype0 <= surv_rowtype0;
-      sv_kernel0 <= surv_kernel0;
-      sv_type0 <= surv_type0;
-    end
-    if (surv_valid[VALID_SECOND]) begin
-      sv_rowtype1 <= surv_rowtype1;
-      sv_kernel1 <= surv_kernel1;
-      sv_type1 <= surv_type1;
-    end
+  end
+
+  // survivor registers, one gate for each copy of the pruner's valid
+  logic sv_seq_clk;
+  logic sv_place_clk;
+  logic sv_first_clk;
+  logic sv_second_clk;
+
+  txs_clock_gate u_sv_seq_gate (
+    .clk(clk),
+    .enable(surv_valid[VALID_SEQ]),
+    .test_enable(scan_en),
+    .gated_clk(sv_seq_clk)
+  );
+
+  txs_clock_gate u_sv_place_gate (
+    .clk(clk),
+    .enable(surv_valid[VALID_PLACE]),
+    .test_enable(scan_en),
+    .gated_clk(sv_place_clk)
+  );
+
+  txs_clock_gate u_sv_first_gate (
+    .clk(clk),
+    .enable(surv_valid[VALID_FIRST]),
+    .test_enable(scan_en),
+    .gated_clk(sv_first_clk)
+  );
+
+  txs_clock_gate u_sv_second_gate (
+    .clk(clk),
+    .enable(surv_valid[VALID_SECOND]),
+    .test_enable(scan_en),
+    .gated_clk(sv_second_clk)
+  );
+
+  always_ff @(posedge sv_seq_clk) begin
+    sv_tag.seq <= surv_tag.seq;
+  end
+
+  always_ff @(posedge sv_place_clk) begin
+    sv_tag.size <= surv_tag.size;
+    sv_tag.slot <= surv_tag.slot;
+    sv_tag.bank <= surv_tag.bank;
+  end
+
+  always_ff @(posedge sv_first_clk) begin
+    sv_rowtype0 <= surv_rowtype0;
+    sv_kernel0 <= surv_kernel0;
+    sv_type0 <= surv_type0;
+  end
+
+  always_ff @(posedge sv_second_clk) begin
+    sv_rowtype1 <= surv_rowtype1;
+    sv_kernel1 <= surv_kernel1;
+    sv_type1 <= surv_type1;
   end
 
   always_comb begin
@@ -234,8 +315,20 @@ module txs_sequencer
     end
   end
 
+  logic sv_load_clk;
+
+  txs_clock_gate u_sv_load_gate (
+    .clk(clk),
+    .enable(sv_valid1),
+    .test_enable(scan_en),
+    .gated_clk(sv_load_clk)
+  );
+
   always_ff @(posedge clk) begin
     sv_index1 <= sv_index;
+  end
+
+  always_ff @(posedge sv_load_clk) begin
     sv_load_tile <= sv_index1[2];
     sv_load_group <= sv_index1[1:0];
     sv_load_last <= sv_index1[1:0] == 2'd3;

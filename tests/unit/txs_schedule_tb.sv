@@ -112,6 +112,7 @@ module txs_schedule_tb;
   txs_sequencer u_sequencer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .block_valid(block_valid),
     .block_tag(block_tag),
     .surv_valid({6{surv_valid}}),
