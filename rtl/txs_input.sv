@@ -127,15 +127,6 @@ module txs_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (starts) begin
-      size <= res_size;
-      count <= 3'd1;
-    end else if (continues) begin
-      count <= count + 3'd1;
-    end
-  end
-
   // transfer register, loaded in every cycle that res_ready is high so the
   // gate enable is a register and not the input path; res_ready is low in
   // the cycle after an accept, which holds a transfer for two cycles
@@ -148,6 +139,16 @@ module txs_input
     .gated_clk(xfer_clk)
   );
 
+  // every accept comes with ready_q high, so the framing shares the gate
+  always_ff @(posedge xfer_clk) begin
+    if (starts) begin
+      size <= res_size;
+      count <= 3'd1;
+    end else if (continues) begin
+      count <= count + 3'd1;
+    end
+  end
+
   always_ff @(posedge xfer_clk) begin
     row_data <= res_data;
     row_width8 <= starts ? res_size[1] : size[1];
@@ -157,8 +158,18 @@ module txs_input
     row_slot <= number[3:2];
   end
 
-  // finished block
-  always_ff @(posedge clk) begin
+  // finished block, on a gate that is open inside a block since the input
+  // path is too late for a gate enable
+  logic tag_clk;
+
+  txs_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(in_block),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     if (completes) begin
       block_tag.seq <= number;
       block_tag.size <= size;
