@@ -229,3 +229,104 @@ quantize-rate unit  ``s2_error_copy``                    16      two per lane, o
                                                                  product of the squared error
 quantize-rate unit  ``s3_first``                         4       each half of the distortion, each copy of B
 ==================  ===================================  ======  ==============================================
+
+Clock gating
+------------
+
+Data registers are clocked through ``txs_clock_gate``, whose test enable is
+``scan_en``, so every flop is clocked in shift. A gate is enabled in the
+cycles in which its registers load valid data, and the enable is a register
+or a few gates of logic after registers, never an input port. Valid bits,
+counters and registers with a reset stay on the free clock. A register that
+loads under a condition is gated with that condition, and the condition is
+kept in the register only where the gate has to use a wider one.
+
+A gated register keeps its old value where a free-running one took whatever
+its input carried. Every reader of such a register either reads it with the
+valid of the same stage or cannot tell the difference:
+
+* The one-hot picks of the survivor lane and of the bank interface are
+  clocked while a one is in them or entering them. Otherwise they hold zero
+  and would load zero, so they keep exactly the values they had. Their gates
+  are also open while the unit is in reset, so they clear as before.
+* The survivor lane clears its output selects outside valid columns, so
+  ``out_coef`` is zero there, as it was when the kernels ran on the zero
+  columns between survivors. ``out_mask`` and the column flags stay on the
+  free clock, so every output of the lane keeps its value in every cycle.
+* The bank pins, ``col_word`` and ``surv_word`` keep their values in every
+  cycle.
+
+The tables give the bits of the RTL. Synthesis drops the few pick, tag and
+load bits that nothing reads, and the kernel bits are those of the
+synthesized netlist.
+
+Survivor lane
+~~~~~~~~~~~~~
+
+Each kernel instance has one gate, because its registers share one clock
+pin. It is open while any of the kernel's three stages loads a valid column,
+that is while ``column_valid`` or ``stage_valid[1:0]`` is high.
+
+=====================================  ===========================================  =====  ======
+registers                              enable                                       gates  bits
+=====================================  ===========================================  =====  ======
+staging words                          ``load_valid`` with the word's tile and      8      2,048
+                                       group
+stream size, width, tag and types      ``start``                                    1      28
+``first_pick``                         ``start``, or ``active`` at positions 1 to   2      168
+                                       7, or reset
+``second_pick``                        ``active`` at positions 7 to 15, or reset    2      192
+``column_x``                           ``start | active``                           1      128
+``short_x``, ``identity_x``,           ``start | active``                           1      139
+``column_tall``, ``column_kernel``
+``u_dct8``, ``u_adst8``, ``u_adst4``   ``column_valid | stage_valid[0] |            3      1,140
+                                       stage_valid[1]``
+``idt[0]``, ``idt[1]``, ``idt[2]``     ``column_valid``, ``stage_valid[0]``,        3      384
+                                       ``stage_valid[1]``
+``out_tag``, ``out_types``             ``stage_first[1] & ~stage_surv[1]``          1      22
+=====================================  ===========================================  =====  ======
+
+Bank interface
+~~~~~~~~~~~~~~
+
+==============================  ================================================  =====  ======
+registers                       enable                                            gates  bits
+==============================  ================================================  =====  ======
+``half1``, ``place1``           ``xfer_valid``                                    1      7
+``half2``, ``place2``           ``valid1``                                        1      7
+``half3``, ``place3``           ``valid2``                                        1      7
+write register                  ``valid3`` or ``valid4`` with the half            4      896
+``write_place``                 ``first_write``                                   1      6
+``write_pick``, by feed         the feed's ``pair2`` copy, ``write_now`` or       2      128
+                                reset
+``bank_addr[b]``                a write, column read or survivor read of bank b   4      24
+``bank_wdata``                  ``write_now``                                     1      256
+``col_pick``, ``surv_pick``,    the feed's ``col_read`` or ``surv_read`` copy     4      256
+by feed                         or the group's first copy nonzero, or reset
+==============================  ================================================  =====  ======
+
+Sequencer and input unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer gates each survivor register group with the copy of the
+pruner's ``surv_valid`` that loads it. The input unit keeps ``completes``
+inside its block tag register and gates it with ``in_block``, since
+``completes`` follows ``res_valid`` from the port.
+
+=======================================  ===============================  =====  ====
+registers                                enable                           gates  bits
+=======================================  ===============================  =====  ====
+``col_tag.seq``                          ``col_start[1]``                 1      8
+``col_tag`` size, slot and bank          ``col_start[2]``                 1      6
+``col_tile1``, ``col_group1``,           ``col_valid``                    1      18
+``col_tag1``
+``col_load_*`` but ``col_load_valid``    ``col_valid1``                   1      20
+``sv_tag.seq``                           ``surv_valid[2]``                1      8
+``sv_tag`` size, slot and bank           ``surv_valid[3]``                1      6
+survivor 0 row type, kernel and type     ``surv_valid[4]``                1      8
+survivor 1 row type, kernel and type     ``surv_valid[5]``                1      8
+``sv_load_*`` but ``sv_load_valid``      ``sv_valid1``                    1      6
+input transfer register, ``size``,       ``ready_q``                      1      101
+``count``
+input ``block_tag``                      ``in_block``                     1      14
+=======================================  ===============================  =====  ====
