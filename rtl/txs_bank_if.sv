@@ -237,20 +237,20 @@ module txs_bank_if
   // The picks are clocked from the cycle a one enters them until it has
   // shifted out, which covers every cycle in which they would change. The
   // reset opens the gate so that the picks clear as before.
-  for (genvar c = 0; c < FEEDS; c++) begin : g_write_pick
-    logic pick_clk;
+  logic [FEEDS-1:0] write_pick_clk;
 
+  for (genvar c = 0; c < FEEDS; c++) begin : g_write_pick
     txs_clock_gate u_gate (
       .clk(clk),
       .enable(pair2[c] | write_now | ~rst_n),
       .test_enable(scan_en),
-      .gated_clk(pick_clk)
+      .gated_clk(write_pick_clk[c])
     );
+  end
 
-    always_ff @(posedge pick_clk) begin
-      for (int k = c * (PICKS / FEEDS); k < (c + 1) * (PICKS / FEEDS); k++) begin
-        write_pick[k] <= {write_pick[k][2:0], pair2[c]};
-      end
+  for (genvar k = 0; k < PICKS; k++) begin : g_write_shift
+    always_ff @(posedge write_pick_clk[k / (PICKS / FEEDS)]) begin
+      write_pick[k] <= {write_pick[k][2:0], pair2[k / (PICKS / FEEDS)]};
     end
   end
 
@@ -351,35 +351,34 @@ module txs_bank_if
 
   // A pick group is clocked while its feed or its first copy is nonzero, so
   // it still clears to zero in the cycle after a read, and during reset.
+  logic [FEEDS-1:0] col_pick_clk;
+  logic [FEEDS-1:0] surv_pick_clk;
+
   for (genvar c = 0; c < FEEDS; c++) begin : g_read_pick
     localparam int FIRST = c * (PICKS / FEEDS);
-    logic col_clk;
-    logic surv_clk;
 
     txs_clock_gate u_col_gate (
       .clk(clk),
       .enable((|col_read[c]) | (|col_pick[FIRST]) | ~rst_n),
       .test_enable(scan_en),
-      .gated_clk(col_clk)
+      .gated_clk(col_pick_clk[c])
     );
 
     txs_clock_gate u_surv_gate (
       .clk(clk),
       .enable((|surv_read[c]) | (|surv_pick[FIRST]) | ~rst_n),
       .test_enable(scan_en),
-      .gated_clk(surv_clk)
+      .gated_clk(surv_pick_clk[c])
     );
+  end
 
-    always_ff @(posedge col_clk) begin
-      for (int k = FIRST; k < FIRST + PICKS / FEEDS; k++) begin
-        col_pick[k] <= col_read[c];
-      end
+  for (genvar k = 0; k < PICKS; k++) begin : g_read_shift
+    always_ff @(posedge col_pick_clk[k / (PICKS / FEEDS)]) begin
+      col_pick[k] <= col_read[k / (PICKS / FEEDS)];
     end
 
-    always_ff @(posedge surv_clk) begin
-      for (int k = FIRST; k < FIRST + PICKS / FEEDS; k++) begin
-        surv_pick[k] <= surv_read[c];
-      end
+    always_ff @(posedge surv_pick_clk[k / (PICKS / FEEDS)]) begin
+      surv_pick[k] <= surv_read[k / (PICKS / FEEDS)];
     end
   end
 
