@@ -256,7 +256,11 @@ valid of the same stage or cannot tell the difference:
 * The bank pins, ``col_word`` and ``surv_word`` keep their values in every
   cycle.
 
-The tables give the bits of the RTL. Synthesis drops the few pick, tag and
+The four-row copies are ``short_x`` and ``identity_x``, with
+``column_tall`` and ``column_kernel``. The read picks are ``col_pick`` and
+``surv_pick``, the column read stage is ``col_tile1``, ``col_group1`` and
+``col_tag1``, and the input framing is ``size`` and ``count``. The tables
+give the bits of the RTL. Synthesis drops the few pick, tag and
 load bits that nothing reads, and the kernel bits are those of the
 synthesized netlist.
 
@@ -277,8 +281,7 @@ stream size, width, tag and types      ``start``                                
                                        7, or reset
 ``second_pick``                        ``active`` at positions 7 to 15, or reset    2      192
 ``column_x``                           ``start | active``                           1      128
-``short_x``, ``identity_x``,           ``start | active``                           1      139
-``column_tall``, ``column_kernel``
+four-row copies, their selects         ``start | active``                           1      139
 ``u_dct8``, ``u_adst8``, ``u_adst4``   ``column_valid | stage_valid[0] |            3      1,140
                                        stage_valid[1]``
 ``idt[0]``, ``idt[1]``, ``idt[2]``     ``column_valid``, ``stage_valid[0]``,        3      384
@@ -301,8 +304,8 @@ write register                  ``valid3`` or ``valid4`` with the half          
                                 reset
 ``bank_addr[b]``                a write, column read or survivor read of bank b   4      24
 ``bank_wdata``                  ``write_now``                                     1      256
-``col_pick``, ``surv_pick``,    the feed's ``col_read`` or ``surv_read`` copy     4      256
-by feed                         or the group's first copy nonzero, or reset
+read picks, by feed             the feed's ``col_read`` or ``surv_read`` copy     4      256
+                                or the group's first copy nonzero, or reset
 ==============================  ================================================  =====  ======
 
 Sequencer and input unit
@@ -318,15 +321,13 @@ registers                                enable                           gates 
 =======================================  ===============================  =====  ====
 ``col_tag.seq``                          ``col_start[1]``                 1      8
 ``col_tag`` size, slot and bank          ``col_start[2]``                 1      6
-``col_tile1``, ``col_group1``,           ``col_valid``                    1      18
-``col_tag1``
+column read stage                        ``col_valid``                    1      18
 ``col_load_*`` but ``col_load_valid``    ``col_valid1``                   1      20
 ``sv_tag.seq``                           ``surv_valid[2]``                1      8
 ``sv_tag`` size, slot and bank           ``surv_valid[3]``                1      6
 survivor 0 row type, kernel and type     ``surv_valid[4]``                1      8
 survivor 1 row type, kernel and type     ``surv_valid[5]``                1      8
 ``sv_load_*`` but ``sv_load_valid``      ``sv_valid1``                    1      6
-input transfer register, ``size``,       ``ready_q``                      1      101
-``count``
+input transfer and framing               ``ready_q``                      1      101
 input ``block_tag``                      ``in_block``                     1      14
 =======================================  ===============================  =====  ====
