@@ -234,7 +234,7 @@ module txs_bank_if
     pair2 <= {FEEDS{valid1 & half1}};
   end
 
-  // The picks are clocked from the cycle a one enters them until it has
+  // the picks are clocked from the cycle a one enters them until it has
   // shifted out, which covers every cycle in which they would change. The
   // reset opens the gate so that the picks clear as before.
   logic [FEEDS-1:0] write_pick_clk;
@@ -349,7 +349,7 @@ module txs_bank_if
     end
   end
 
-  // A pick group is clocked while its feed or its first copy is nonzero, so
+  // a pick group is clocked while its feed or its first copy is nonzero, so
   // it still clears to zero in the cycle after a read, and during reset.
   logic [FEEDS-1:0] col_pick_clk;
   logic [FEEDS-1:0] surv_pick_clk;

@@ -145,7 +145,7 @@ module txs_surv_lane
   logic [PICK_COPIES-1:0] second_pick [8];
   // verilator lint_on MULTIDRIVEN
 
-  // A pick chain is clocked only while a one is in it or entering it, and
+  // a pick chain is clocked only while a one is in it or entering it, and
   // every other cycle would load the zeros it holds. The reset opens the
   // gates so the chains are cleared as before.
   localparam int PICK_HALF = PICK_COPIES / 2;
@@ -306,7 +306,7 @@ module txs_surv_lane
     end
   end
 
-  // The mask and the column flags are left ungated, so the lane outputs
+  // the mask and the column flags are left ungated, so the lane outputs
   // other than out_coef keep the values they had in every cycle.
   logic column_clk;
   logic short_clk;
@@ -344,7 +344,7 @@ module txs_surv_lane
   end
 
   // kernels; a flipped ADST survivor has its column reversed already
-  // Each kernel is clocked while any of its three stages loads a valid
+  // each kernel is clocked while any of its three stages loads a valid
   // column. Its registers hold stale values otherwise, which the output
   // selects below never pass.
   coef_t dct_y [ROWS];
@@ -527,7 +527,7 @@ module txs_surv_lane
 
   // outputs: DCT4 sits on the even DCT8 outputs; rows at or below a height
   // of four are zero, so every coefficient outside the block is zero
-  // The selects are cleared outside valid columns, so out_coef is zero there
+  // the selects are cleared outside valid columns, so out_coef is zero there
   // as it was when the kernels ran on the zero columns between survivors.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
