@@ -124,7 +124,7 @@ A block has width ``w`` and height ``h`` (4 or 8 each) and residuals
    saturation is needed: the largest magnitude is 23,170, so a coefficient
    always fits 16 bits.
 3. Scores. ``S_tc`` is the sum of ``|C_tc[m][k]|`` over the block's ``w*h``
-   coefficients (21 bits unsigned).
+   coefficients (19 bits unsigned, at most 262,277 as derived under Widths).
 4. Pruning. Each combination has the AV1 transform type ``T(c, t)`` of the
    table below. The two survivors are the two smallest keys
    ``{S_tc, T(c, t)}``, compared as one unsigned number, so a tie in the sum
@@ -161,6 +161,100 @@ A block has width ``w`` and height ``h`` (4 or 8 each) and residuals
 7. Decision. The winner is the survivor with the smaller key ``{J_s, T_s}``,
    so equal costs go to the lower AV1 type. The other survivor is the
    runner-up.
+
+Widths
+------
+
+Score
+~~~~~
+
+A bound on each coefficient gives 64 times 23,170, or 21 bits, but the
+coefficients of one block cannot all be that large. The score is bounded
+through the L2 norm of the block instead, written ``|v|`` below for a
+vector or a whole block.
+
+Every kernel as implemented is ``y = K x + e``, where ``K`` is the linear map
+with each constant taken as its fraction of 4096 and ``e`` the error of the
+roundings. Each ``rs`` adds at most 1/2, which the later stages of the
+butterfly carry on with their own gains. The largest singular value of ``K``
+and the bound on ``|e|`` for any input are:
+
+=========  ==============  ===========  ==============
+kernel     gain of ``K``   exact gain   ``|e|`` at most
+=========  ==============  ===========  ==============
+DCT4       1.414084        1.414214     1.00
+ADST4      1.414168        1.414214     1.00
+identity4  1.414307        1.414214     1.00
+DCT8       2.000148        2            2.49
+ADST8      2.000033        2            7.40
+identity8  2               2            0
+=========  ==============  ===========  ==============
+
+Flipped ADST has the gain and error of ADST. Note that the 12-bit constants
+put DCT8 and the four-point identity slightly above the exact gains, so a
+factor of exactly 2 or the square root of 2 is not a bound. For each step
+below, the largest gain ``g`` and error ``E`` among the kernels of the
+step's length are taken.
+
+1. Residuals lie in ``[-1024, 1023]``, so ``|r| <= 1024 * sqrt(w*h)``.
+2. The rows transform ``8 * r``, so before saturation
+   ``|R| <= g_w * 8 * |r| + sqrt(h) * E_w``. Saturation only lowers
+   magnitudes, so the bound holds after it.
+3. The columns give ``|Y| <= g_h * |R| + sqrt(w) * E_h``.
+4. ``rs(y, 3)`` differs from ``y / 8`` by at most 1/2, so
+   ``|C| <= |Y| / 8 + sqrt(w*h) / 2``.
+5. A sum of ``w*h`` magnitudes is at most ``sqrt(w*h) * |C|``.
+
+=====  ======  =======  =======  ======  ===========
+size   ``r``   ``R``    ``Y``    ``C``   score
+=====  ======  =======  =======  ======  ===========
+4x4    4,096   46,346   65,550   8,196   32,782
+4x8    5,793   65,544   131,111  16,392  92,725
+8x4    5,793   92,704   131,115  16,393  92,727
+8x8    8,192   131,103  262,246  32,785  262,277
+=====  ======  =======  =======  ======  ===========
+
+The table gives each bound of the steps above, rounded up, and the score
+rounded down, since a score is an integer. Of the 8x8 bound, 262,182.7
+comes from the gains and 94.8 from the roundings.
+
+The bound is nearly reached. An 8x8 block of residuals -1024 with identity
+rows and columns gives rows of -16,384, columns of -32,768, coefficients of
+-4,096 and a score of 64 times 4,096, which is 262,144 or 2^18. The score
+therefore needs 19 bits, and 19 bits are enough. The limit is ``SCORE_MAX``
+(262,277) in ``txs_pkg``, and ``SCORE_W`` follows from it. The pruner's keys
+``{S, T}`` are 23 bits.
+
+Because magnitudes are never negative, no partial sum of a tile exceeds its
+score, and one column adds at most 8 times 32,768, which fits 19 bits on its
+own. The scorer checks every sum one bit wider than it keeps it, and the
+pruner checks every key as it enters the held pair. Either check fails the
+simulation on a score above ``SCORE_MAX``.
+
+Distortion and cost
+~~~~~~~~~~~~~~~~~~~
+
+These widths follow from the settings, not from the block. ``e`` is at most
+65,535 after the clamp, so ``dist`` is at most (2^16 - 1)^2 and fits 32
+bits. The clamp can hold for every coefficient at once: with QSCALE 65,535
+and QROUND 4,095 every level is at least 4,094, and with QSTEP 4,095 every
+``level * QSTEP`` then exceeds ``a`` by far more than 65,535, whatever the
+residuals. For 64 coefficients this gives:
+
+=====  ====================  =============================  ====
+value  largest               from                           bits
+=====  ====================  =============================  ====
+D      274,869,518,400       64 * (2^16 - 1)^2, below 2^38  38
+B      16,320                64 * 255, RATE all 255          14
+J      275,939,049,600       D + 65,535 * 16,320, above      39
+                             2^38
+=====  ====================  =============================  ====
+
+The settings above, with LAMBDA 65,535 and every RATE at 255, reach all
+three at once (the testbench's extremes run uses them), so none of the
+widths can be narrowed. The record saturates the cost to 32 bits, but the
+decision compares both costs at full width, and two costs above 2^32 can
+still differ.
 
 Decision record
 ---------------

@@ -14,7 +14,9 @@ package txs_pkg;
   localparam int WORD_W = ROW_W * WORD_COEFS;
   localparam int BANKS = 4;
   localparam int BANK_ADDR_W = 6;
-  localparam int SCORE_W = 21;
+  // largest score of an 8x8 block
+  localparam int SCORE_MAX = 262277;
+  localparam int SCORE_W = $clog2(SCORE_MAX + 1);
   localparam int LEVEL_W = 12;
   localparam int RATE_W = 14;
   localparam int DIST_W = 38;

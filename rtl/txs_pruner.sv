@@ -187,4 +187,18 @@ module txs_pruner
     end
   end
 
+  // score range
+  // Keys enter the held pair only from a tile, so the bound is checked on
+  // the way in. A score above SCORE_MAX still fits SCORE_W bits, but only a
+  // wrong scorer or a wrong bound can give one.
+  always_ff @(posedge clk) begin
+    if (rst_n && fresh) begin
+      for (int k = 0; k < KERNELS; k++) begin
+        assert (fresh_candidate[k].key.sum <= SCORE_W'(SCORE_MAX))
+          else $error("txs_pruner: kernel %0d score %0d exceeds the score limit %0d", k,
+                      fresh_candidate[k].key.sum, SCORE_MAX);
+      end
+    end
+  end
+
 endmodule

@@ -19,12 +19,13 @@ module txs_scorer
 
   localparam int KERNELS = 4;
   localparam int PARTS = 3;
-  localparam int PART_W = SCORE_W / PARTS;
+  localparam int PART_W = (SCORE_W + PARTS - 1) / PARTS;
   localparam int BYTE_W = COEF_W / 2;
+  localparam int WIDE_W = SCORE_W + 1;
 
   // the sums restart on the scorer's own flags, set after a tile's last
   // column, one for each seven bits of a sum; in_first would have to reach
-  // all 84 sum bits
+  // all the sum bits
   logic [KERNELS*PARTS-1:0] restart;
 
   always_ff @(posedge clk) begin
@@ -69,11 +70,11 @@ module txs_scorer
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < KERNELS; k++) begin
-      for (int part = 0; part < PARTS; part++) begin
-        if (restart[PARTS*k+part]) begin
-          sum[k][PART_W*part +: PART_W] <= column_sum[k][PART_W*part +: PART_W];
+      for (int b = 0; b < SCORE_W; b++) begin
+        if (restart[PARTS*k+b/PART_W]) begin
+          sum[k][b] <= column_sum[k][b];
         end else begin
-          sum[k][PART_W*part +: PART_W] <= total[k][PART_W*part +: PART_W];
+          sum[k][b] <= total[k][b];
         end
       end
     end
@@ -102,6 +103,19 @@ module txs_scorer
           assert (in_sign[SAMPLES*k+m] == in_coef[COEF_W*(SAMPLES*k+m)+COEF_W-1])
             else $error("txs_scorer: kernel %0d row %0d sign copy differs from its sign", k, m);
         end
+      end
+    end
+  end
+
+  // score range
+  // The sum is checked one bit wider than it is kept, so that a tile beyond
+  // the limit is caught even where the kept sum would wrap.
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      for (int k = 0; k < KERNELS; k++) begin
+        assert ((restart[0] ? WIDE_W'(0) : WIDE_W'(sum[k])) + WIDE_W'(column_sum[k]) <= WIDE_W'(SCORE_MAX))
+          else $error("txs_scorer: kernel %0d sum %0d exceeds the score limit %0d", k,
+                      (restart[0] ? WIDE_W'(0) : WIDE_W'(sum[k])) + WIDE_W'(column_sum[k]), SCORE_MAX);
       end
     end
   end

@@ -81,7 +81,9 @@ module txs_pruner_tb;
     int range;
     int lane;
     block_tag_t tag;
+    bit overflow;
 
+    overflow = $test$plusargs("overflow");
     rst_n = 1'b0;
     repeat (4) begin
       idle();
@@ -89,12 +91,18 @@ module txs_pruner_tb;
     rst_n = 1'b1;
 
     for (int block = 0; block < BLOCKS; block++) begin
-      range = (block % 3 == 0) ? 4 : (block % 3 == 1) ? 200 : 2000000;
+      range = (block % 4 == 0) ? 4 : (block % 4 == 1) ? 200 : SCORE_MAX;
       tag = block_tag_t'($urandom);
       for (int t = 0; t < 4; t++) begin
         for (int c = 0; c < 4; c++) begin
           sums[t][c] = longint'($urandom_range(32'(range)));
+          if (block % 4 == 3) begin
+            sums[t][c] = longint'(SCORE_MAX) - sums[t][c] % 4;
+          end
         end
+      end
+      if (overflow && block == BLOCKS / 2) begin
+        sums[$urandom_range(3)][$urandom_range(3)] = longint'(SCORE_MAX) + 1;
       end
 
       // the model's rule: the two smallest keys {sum, AV1 type}
@@ -157,6 +165,9 @@ module txs_pruner_tb;
 
     $display("blocks with a tie on the sum: %0d", ties);
     $display("txs_pruner_tb: %0d passed, %0d failed", passed, failed);
+    if (overflow) begin
+      $fatal(1, "txs_pruner_tb: the score beyond the score limit went through");
+    end
     if (failed != 0 || ties == 0) begin
       $fatal(1, "txs_pruner_tb failed");
     end
