@@ -275,6 +275,7 @@ module txs
     txs_scorer u_scorer (
       .clk(clk_core),
       .rst_n(core_rst_n[RST_SCORERS + lane]),
+      .scan_en(scan_en),
       .in_valid(out_valid),
       .in_first(out_first),
       .in_last(out_last),

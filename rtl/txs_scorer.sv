@@ -3,6 +3,7 @@ module txs_scorer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic                        in_first,
   input  logic                        in_last,
@@ -23,17 +24,43 @@ module txs_scorer
   localparam int BYTE_W = COEF_W / 2;
   localparam int WIDE_W = SCORE_W + 1;
 
+  // clock gates
+  logic sum_clk;
+  logic tag_clk;
+
+  txs_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(in_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  txs_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(in_valid & in_last),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
   // the sums restart on the scorer's own flags, set after a tile's last
   // column, one for each seven bits of a sum; in_first would have to reach
   // all the sum bits
   logic [KERNELS*PARTS-1:0] restart;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (!rst_n) begin
       restart <= '1;
+    end else begin
+      restart <= {(KERNELS*PARTS){in_last}};
+    end
+  end
+
+  // the valid pulse must fall in the cycle after it, so it stays on the
+  // free-running clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       score_valid <= 1'b0;
     end else begin
-      restart <= {(KERNELS*PARTS){(in_valid & in_last) | (restart[0] & ~in_valid)}};
       score_valid <= in_valid & in_last;
     end
   end
@@ -68,7 +95,7 @@ module txs_scorer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int k = 0; k < KERNELS; k++) begin
       for (int b = 0; b < SCORE_W; b++) begin
         if (restart[PARTS*k+b/PART_W]) begin
@@ -78,10 +105,11 @@ module txs_scorer
         end
       end
     end
-    if (in_valid & in_last) begin
-      score_tag <= in_tag;
-      score_rowtype <= in_rowtype;
-    end
+  end
+
+  always_ff @(posedge tag_clk) begin
+    score_tag <= in_tag;
+    score_rowtype <= in_rowtype;
   end
 
   always_comb begin
