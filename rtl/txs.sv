@@ -296,6 +296,7 @@ module txs
   ) u_pruner (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_PRUNER]),
+    .scan_en(scan_en),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .score_rowtype(score_rowtype),

@@ -5,6 +5,7 @@ module txs_pruner
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic [COL_LANES-1:0]           score_valid,
   input  block_tag_t [COL_LANES-1:0]     score_tag,
   input  logic [2*COL_LANES-1:0]         score_rowtype,
@@ -38,21 +39,57 @@ module txs_pruner
   // COL_LANES, one at a time; the row type is counted here, in tile for
   // the control and in a copy for each pair of candidates
   logic fresh;
+  logic last_tile;
   logic [1:0] tile;
   logic [1:0] rowtype [2];
   logic [KERNELS*SCORE_W-1:0] tile_score;
 
   assign fresh = |score_valid;
+  assign last_tile = fresh & (tile == 2'd3);
 
-  always_ff @(posedge clk) begin
+  // clock gates
+  logic count_clk;
+  logic held_clk;
+  logic tag_clk;
+
+  txs_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(fresh | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  txs_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(fresh),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  txs_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(last_tile),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       tile <= 2'd0;
       rowtype <= '{2'd0, 2'd0};
+    end else begin
+      tile <= tile + 2'd1;
+      rowtype <= '{tile + 2'd1, tile + 2'd1};
+    end
+  end
+
+  // the valid pulse must fall in the cycle after it, so it stays on the
+  // free-running clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       surv_valid <= '0;
     end else begin
-      tile <= tile + 2'(fresh);
-      rowtype <= '{tile + 2'(fresh), tile + 2'(fresh)};
-      surv_valid <= {VALID_COPIES{fresh & (tile == 2'd3)}};
+      surv_valid <= {VALID_COPIES{last_tile}};
     end
   end
 
@@ -61,10 +98,10 @@ module txs_pruner
     // lane picks, one copy per kernel's sum
     logic [KERNELS-1:0] second_lane;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         second_lane <= '0;
-      end else if (fresh) begin
+      end else begin
         second_lane <= ~second_lane;
       end
     end
@@ -102,7 +139,7 @@ module txs_pruner
 
   // ranks: keys are distinct, because the AV1 type is part of each, so
   // each pair of fresh keys is compared once; the held pair is already in
-  // order
+  // order. Ranks are only used in a cycle with a tile.
   logic fresh_below [KERNELS][KERNELS];
   logic held_below [2][KERNELS];
   logic [KERNELS-1:0] first_pick;
@@ -139,18 +176,22 @@ module txs_pruner
           fresh_rank += int'(fresh_below[k][j]);
         end
       end
-      first_pick[j] = fresh && fresh_rank == 0;
-      second_pick[j] = fresh && fresh_rank == 1;
+      first_pick[j] = fresh_rank == 0;
+      second_pick[j] = fresh_rank == 1;
       below_held0 += int'(!held_below[0][j]);
       below_held1 += int'(!held_below[1][j]);
     end
-    held0_first = !fresh || (held_valid && below_held0 == 0);
-    held0_second = fresh && held_valid && below_held0 == 1;
-    held1_second = !fresh || (held_valid && below_held1 == 0);
+    held0_first = held_valid && below_held0 == 0;
+    held0_second = held_valid && below_held0 == 1;
+    held1_second = held_valid && below_held1 == 0;
   end
 
-  // the held pair loads every cycle, and keeps itself while no tile comes
+  // held pair
   candidate_t next_held [2];
+  logic [SCORE_W-1:0] held_sum [2];
+  logic [3:0] held_type [2];
+  logic [1:0] held_kernel [2];
+  logic [1:0] held_rowtype [2];
 
   always_comb begin
     next_held[0] = held0_first ? held[0] : '0;
@@ -162,19 +203,34 @@ module txs_pruner
     end
   end
 
-  always_ff @(posedge clk) begin
-    held <= next_held;
-    if (fresh && tile == 2'd3) begin
-      surv_tag <= score_tag[LAST_LANE];
+  always_ff @(posedge held_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      held_sum[i] <= next_held[i].key.sum;
+      held_type[i] <= next_held[i].key.av1_type;
+      held_kernel[i] <= next_held[i].kernel;
+      held_rowtype[i] <= next_held[i].rowtype;
     end
   end
 
-  assign surv_rowtype0 = held[0].rowtype;
-  assign surv_kernel0 = held[0].kernel;
-  assign surv_type0 = held[0].key.av1_type;
-  assign surv_rowtype1 = held[1].rowtype;
-  assign surv_kernel1 = held[1].kernel;
-  assign surv_type1 = held[1].key.av1_type;
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      held[i].key.sum = held_sum[i];
+      held[i].key.av1_type = held_type[i];
+      held[i].kernel = held_kernel[i];
+      held[i].rowtype = held_rowtype[i];
+    end
+  end
+
+  always_ff @(posedge tag_clk) begin
+    surv_tag <= score_tag[LAST_LANE];
+  end
+
+  assign surv_rowtype0 = held_rowtype[0];
+  assign surv_kernel0 = held_kernel[0];
+  assign surv_type0 = held_type[0];
+  assign surv_rowtype1 = held_rowtype[1];
+  assign surv_kernel1 = held_kernel[1];
+  assign surv_type1 = held_type[1];
 
   // the counted row type must be the one that came with the scores
   always_ff @(posedge clk) begin

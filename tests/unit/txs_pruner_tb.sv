@@ -31,6 +31,7 @@ module txs_pruner_tb;
   txs_pruner u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .score_rowtype(score_rowtype),
@@ -160,6 +161,11 @@ module txs_pruner_tb;
       repeat ((block % 5 == 0) ? $urandom_range(8) : 0) begin
         idle();
         check("surv_valid", longint'(surv_valid), 0);
+        check("surv_tag held", longint'(surv_tag), longint'(tag));
+        check("surv_rowtype0 held", longint'(surv_rowtype0), longint'(row[0]));
+        check("surv_kernel0 held", longint'(surv_kernel0), longint'(column[0]));
+        check("surv_rowtype1 held", longint'(surv_rowtype1), longint'(row[1]));
+        check("surv_kernel1 held", longint'(surv_kernel1), longint'(column[1]));
       end
     end
 
