@@ -71,6 +71,7 @@ module txs_scorer
   // in_sign.
   logic [SCORE_W-1:0] column_sum [KERNELS];
   logic [SCORE_W-1:0] sum [KERNELS];
+  logic [SCORE_W-1:0] carried [KERNELS];
   logic [SCORE_W-1:0] total [KERNELS];
 
   always_comb begin
@@ -89,22 +90,19 @@ module txs_scorer
     end
   end
 
+  // the restart clears the carried sum ahead of the adder, which keeps the
+  // select off the late column sums
   always_comb begin
     for (int k = 0; k < KERNELS; k++) begin
-      total[k] = sum[k] + column_sum[k];
+      for (int b = 0; b < SCORE_W; b++) begin
+        carried[k][b] = sum[k][b] & ~restart[PARTS*k+b/PART_W];
+      end
+      total[k] = carried[k] + column_sum[k];
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    for (int k = 0; k < KERNELS; k++) begin
-      for (int b = 0; b < SCORE_W; b++) begin
-        if (restart[PARTS*k+b/PART_W]) begin
-          sum[k][b] <= column_sum[k][b];
-        end else begin
-          sum[k][b] <= total[k][b];
-        end
-      end
-    end
+    sum <= total;
   end
 
   always_ff @(posedge tag_clk) begin
@@ -141,9 +139,9 @@ module txs_scorer
   always_ff @(posedge clk) begin
     if (rst_n && in_valid) begin
       for (int k = 0; k < KERNELS; k++) begin
-        assert ((restart[0] ? WIDE_W'(0) : WIDE_W'(sum[k])) + WIDE_W'(column_sum[k]) <= WIDE_W'(SCORE_MAX))
+        assert (WIDE_W'(carried[k]) + WIDE_W'(column_sum[k]) <= WIDE_W'(SCORE_MAX))
           else $error("txs_scorer: kernel %0d sum %0d exceeds the score limit %0d", k,
-                      (restart[0] ? WIDE_W'(0) : WIDE_W'(sum[k])) + WIDE_W'(column_sum[k]), SCORE_MAX);
+                      WIDE_W'(carried[k]) + WIDE_W'(column_sum[k]), SCORE_MAX);
       end
     end
   end
