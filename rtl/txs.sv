@@ -276,6 +276,7 @@ module txs
     txs_scorer u_scorer (
       .clk(clk_core),
       .rst_n(core_rst_n[RST_SCORERS + lane]),
+      .scan_en(scan_en),
       .in_valid(out_valid),
       .in_first(out_first),
       .in_last(out_last),
@@ -296,6 +297,7 @@ module txs
   ) u_pruner (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_PRUNER]),
+    .scan_en(scan_en),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .score_rowtype(score_rowtype),

@@ -3,6 +3,7 @@ module txs_scorer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic                        in_first,
   input  logic                        in_last,
@@ -19,20 +20,47 @@ module txs_scorer
 
   localparam int KERNELS = 4;
   localparam int PARTS = 3;
-  localparam int PART_W = SCORE_W / PARTS;
+  localparam int PART_W = (SCORE_W + PARTS - 1) / PARTS;
   localparam int BYTE_W = COEF_W / 2;
+  localparam int WIDE_W = SCORE_W + 1;
+
+  // clock gates
+  logic sum_clk;
+  logic tag_clk;
+
+  txs_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(in_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  txs_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(in_valid & in_last),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
 
   // the sums restart on the scorer's own flags, set after a tile's last
   // column, one for each seven bits of a sum; in_first would have to reach
-  // all 84 sum bits
+  // all the sum bits
   logic [KERNELS*PARTS-1:0] restart;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (!rst_n) begin
       restart <= '1;
+    end else begin
+      restart <= {(KERNELS*PARTS){in_last}};
+    end
+  end
+
+  // the valid pulse must fall in the cycle after it, so it stays on the
+  // free-running clock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       score_valid <= 1'b0;
     end else begin
-      restart <= {(KERNELS*PARTS){(in_valid & in_last) | (restart[0] & ~in_valid)}};
       score_valid <= in_valid & in_last;
     end
   end
@@ -43,6 +71,7 @@ module txs_scorer
   // in_sign.
   logic [SCORE_W-1:0] column_sum [KERNELS];
   logic [SCORE_W-1:0] sum [KERNELS];
+  logic [SCORE_W-1:0] carried [KERNELS];
   logic [SCORE_W-1:0] total [KERNELS];
 
   always_comb begin
@@ -61,26 +90,24 @@ module txs_scorer
     end
   end
 
+  // the restart clears the carried sum ahead of the adder, which keeps the
+  // select off the late column sums
   always_comb begin
     for (int k = 0; k < KERNELS; k++) begin
-      total[k] = sum[k] + column_sum[k];
+      for (int b = 0; b < SCORE_W; b++) begin
+        carried[k][b] = sum[k][b] & ~restart[PARTS*k+b/PART_W];
+      end
+      total[k] = carried[k] + column_sum[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < KERNELS; k++) begin
-      for (int part = 0; part < PARTS; part++) begin
-        if (restart[PARTS*k+part]) begin
-          sum[k][PART_W*part +: PART_W] <= column_sum[k][PART_W*part +: PART_W];
-        end else begin
-          sum[k][PART_W*part +: PART_W] <= total[k][PART_W*part +: PART_W];
-        end
-      end
-    end
-    if (in_valid & in_last) begin
-      score_tag <= in_tag;
-      score_rowtype <= in_rowtype;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum <= total;
+  end
+
+  always_ff @(posedge tag_clk) begin
+    score_tag <= in_tag;
+    score_rowtype <= in_rowtype;
   end
 
   always_comb begin
@@ -102,6 +129,19 @@ module txs_scorer
           assert (in_sign[SAMPLES*k+m] == in_coef[COEF_W*(SAMPLES*k+m)+COEF_W-1])
             else $error("txs_scorer: kernel %0d row %0d sign copy differs from its sign", k, m);
         end
+      end
+    end
+  end
+
+  // score range
+  // The sum is checked one bit wider than it is kept, so that a tile beyond
+  // the limit is caught even where the kept sum would wrap.
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      for (int k = 0; k < KERNELS; k++) begin
+        assert (WIDE_W'(carried[k]) + WIDE_W'(column_sum[k]) <= WIDE_W'(SCORE_MAX))
+          else $error("txs_scorer: kernel %0d sum %0d exceeds the score limit %0d", k,
+                      WIDE_W'(carried[k]) + WIDE_W'(column_sum[k]), SCORE_MAX);
       end
     end
   end

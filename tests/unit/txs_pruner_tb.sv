@@ -31,6 +31,7 @@ module txs_pruner_tb;
   txs_pruner u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .score_valid(score_valid),
     .score_tag(score_tag),
     .score_rowtype(score_rowtype),
@@ -81,7 +82,9 @@ module txs_pruner_tb;
     int range;
     int lane;
     block_tag_t tag;
+    bit overflow;
 
+    overflow = $test$plusargs("overflow");
     rst_n = 1'b0;
     repeat (4) begin
       idle();
@@ -89,12 +92,18 @@ module txs_pruner_tb;
     rst_n = 1'b1;
 
     for (int block = 0; block < BLOCKS; block++) begin
-      range = (block % 3 == 0) ? 4 : (block % 3 == 1) ? 200 : 2000000;
+      range = (block % 4 == 0) ? 4 : (block % 4 == 1) ? 200 : SCORE_MAX;
       tag = block_tag_t'($urandom);
       for (int t = 0; t < 4; t++) begin
         for (int c = 0; c < 4; c++) begin
           sums[t][c] = longint'($urandom_range(32'(range)));
+          if (block % 4 == 3) begin
+            sums[t][c] = longint'(SCORE_MAX) - sums[t][c] % 4;
+          end
         end
+      end
+      if (overflow && block == BLOCKS / 2) begin
+        sums[$urandom_range(3)][$urandom_range(3)] = longint'(SCORE_MAX) + 1;
       end
 
       // the model's rule: the two smallest keys {sum, AV1 type}
@@ -152,11 +161,19 @@ module txs_pruner_tb;
       repeat ((block % 5 == 0) ? $urandom_range(8) : 0) begin
         idle();
         check("surv_valid", longint'(surv_valid), 0);
+        check("surv_tag held", longint'(surv_tag), longint'(tag));
+        check("surv_rowtype0 held", longint'(surv_rowtype0), longint'(row[0]));
+        check("surv_kernel0 held", longint'(surv_kernel0), longint'(column[0]));
+        check("surv_rowtype1 held", longint'(surv_rowtype1), longint'(row[1]));
+        check("surv_kernel1 held", longint'(surv_kernel1), longint'(column[1]));
       end
     end
 
     $display("blocks with a tie on the sum: %0d", ties);
     $display("txs_pruner_tb: %0d passed, %0d failed", passed, failed);
+    if (overflow) begin
+      $fatal(1, "txs_pruner_tb: the score beyond the score limit went through");
+    end
     if (failed != 0 || ties == 0) begin
       $fatal(1, "txs_pruner_tb failed");
     end
