@@ -111,6 +111,7 @@ module txs
 
   txs_row_unit u_row_unit (
     .clk(clk_core),
+    .scan_en(scan_en),
     .in_valid(row_valid),
     .in_data(row_data),
     .in_width8(row_width8),

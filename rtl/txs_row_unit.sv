@@ -2,6 +2,7 @@ module txs_row_unit
   import txs_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [XFER_W-1:0]        in_data,
   input  logic                     in_width8,
@@ -30,6 +31,72 @@ module txs_row_unit
   assign p0_valid = valid_delay[2];
   assign p1_valid = valid_delay[3];
 
+  // clock enables by the cycles of a transfer, counted from in_valid
+  logic transfer_live;
+  logic dct_live;
+  logic adst_live;
+  logic select_live;
+
+  assign transfer_live = in_valid | valid_delay[0];
+  assign dct_live = transfer_live | valid_delay[1];
+  assign adst_live = dct_live | valid_delay[2];
+  assign select_live = valid_delay[1] | valid_delay[2];
+
+  // kernel clocks, one gate per instance; the ADST kernels run one cycle
+  // longer for the flipped phase
+  logic [2:0] dct_clk;
+  logic [2:0] adst_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_kernel_gate
+    txs_clock_gate u_dct_gate (
+      .clk(clk),
+      .enable(dct_live),
+      .test_enable(scan_en),
+      .gated_clk(dct_clk[k])
+    );
+
+    txs_clock_gate u_adst_gate (
+      .clk(clk),
+      .enable(adst_live),
+      .test_enable(scan_en),
+      .gated_clk(adst_clk[k])
+    );
+  end
+
+  // register clocks by stage
+  logic phase_clk;
+  logic held_clk;
+  logic identity_clk;
+  logic select_clk;
+
+  txs_clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(transfer_live),
+    .test_enable(scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  txs_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(valid_delay[0]),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  txs_clock_gate u_identity_gate (
+    .clk(clk),
+    .enable(valid_delay[1]),
+    .test_enable(scan_en),
+    .gated_clk(identity_clk)
+  );
+
+  txs_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(select_live),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
   typedef logic signed [SAMPLE_W-1:0] sample_t;
   typedef logic signed [ROW_W-1:0] row_t;
 
@@ -50,7 +117,7 @@ module txs_row_unit
   logic [1:0] second_phase [SAMPLES];
   sample_t adst_x [SAMPLES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clk) begin
     for (int n = 0; n < SAMPLES; n++) begin
       second_phase[n] <= {2{in_valid}};
     end
@@ -72,41 +139,41 @@ module txs_row_unit
   logic signed [WIDE_W-2:0] adst4_high_y [4];
 
   txs_dct8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_dct8 (
-    .clk(clk),
+    .clk(dct_clk[0]),
     .x(x),
     .y(dct8_y),
     .y_sign()
   );
 
   txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_low (
-    .clk(clk),
+    .clk(dct_clk[1]),
     .x(x[0:3]),
     .y(dct4_low_y),
     .y_sign()
   );
 
   txs_dct8 #(.IN_W(SAMPLE_W), .POINTS(4), .PRESHIFT(ROW_PRESHIFT)) u_dct4_high (
-    .clk(clk),
+    .clk(dct_clk[2]),
     .x(x[4:7]),
     .y(dct4_high_y),
     .y_sign()
   );
 
   txs_adst8 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst8 (
-    .clk(clk),
+    .clk(adst_clk[0]),
     .x(adst_x),
     .y(adst8_y),
     .y_sign()
   );
 
   txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_low (
-    .clk(clk),
+    .clk(adst_clk[1]),
     .x(adst_x[0:3]),
     .y(adst4_low_y)
   );
 
   txs_adst4 #(.IN_W(SAMPLE_W), .PRESHIFT(ROW_PRESHIFT)) u_adst4_high (
-    .clk(clk),
+    .clk(adst_clk[2]),
     .x(adst_x[4:7]),
     .y(adst4_high_y)
   );
@@ -125,18 +192,24 @@ module txs_row_unit
   row_t idt_eight [SAMPLES];
   row_t idt_four [SAMPLES];
 
-  always_ff @(posedge clk) begin
-    held_data <= in_data;
+  always_ff @(posedge phase_clk) begin
     width_first <= in_width8;
-    width_idt <= {IDT_COPIES{width_first}};
     width_middle <= {2{width_first}};
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_data <= in_data;
+    width_idt <= {IDT_COPIES{width_first}};
+  end
+
+  always_ff @(posedge identity_clk) begin
     width_out <= {SAMPLES{width_middle[0]}};
   end
 
   // ADST output selects, one-hot: eight-point, four-point, and four-point
   // crossed over in the second phase's output cycle, which follows the
   // cycle of p0_valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     adst_eight <= {SAMPLES{width_middle[1]}};
     adst_straight <= {SAMPLES{~width_middle[1] & ~valid_delay[2]}};
     adst_crossed <= {SAMPLES{~width_middle[1] & valid_delay[2]}};
@@ -152,7 +225,7 @@ module txs_row_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge identity_clk) begin
     for (int n = 0; n < SAMPLES; n++) begin
       for (int half = 0; half < 2; half++) begin
         if (width_idt[2*n+half]) begin

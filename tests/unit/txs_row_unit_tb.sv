@@ -31,6 +31,7 @@ module txs_row_unit_tb;
 
   txs_row_unit u_dut (
     .clk(clk),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_width8(in_width8),
