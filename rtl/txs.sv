@@ -356,6 +356,7 @@ module txs
   txs_quant_rate u_quant_rate (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_QUANT]),
+    .scan_en(scan_en),
     .in_valid(surv_out_valid),
     .in_first(surv_out_first),
     .in_surv(surv_out_surv),

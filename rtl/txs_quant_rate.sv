@@ -3,6 +3,7 @@ module txs_quant_rate
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 in_valid,
   input  logic                                 in_first,
   input  logic                                 in_surv,
@@ -43,6 +44,11 @@ module txs_quant_rate
   localparam int RESET_COPIES = RESET_LOAD + 1;
   localparam int RESET_ROOTS = 3;
   localparam logic [SQUARE_W-1:0] DIST_LIMIT = SQUARE_W'(65535 * 65535);
+
+  localparam int SCALE_LANES = LANES / BIAS_COPIES;
+  localparam int STEP_GROUPS = 4;
+  localparam int GROUP_LANES = LANES / STEP_GROUPS;
+  localparam int GROUP_ENTRIES = RATE_ENTRIES / STEP_GROUPS;
 
   // reset tree for the settings: every settings bit takes its reset value
   // through a copy that drives at most 16 loads; control state is reset by
@@ -88,6 +94,8 @@ module txs_quant_rate
 
   // staged copies of the shadow, one cycle behind it, and the two biases,
   // two cycles behind it
+  // They run on the free clock, because the shadow gives no sign of a write
+  // and they must be current two cycles after it.
   // The shadow must hold for two cycles before apply_req rises. The register
   // port raises it many cycles after its last shadow write and writes nothing
   // while it waits, so both are current when the marker is placed. In reset
@@ -144,21 +152,123 @@ module txs_quant_rate
   logic [RATE_ENTRY_W-1:0] rate [RATE_ENTRIES];
   logic [LAMBDA_W-1:0] lambda [2];
 
-  always_ff @(posedge clk) begin
-    if (place || !reset_n[RESET_LOAD]) begin
-      for (int m = 0; m < LANES; m++) begin
-        qscale[m] <= '{default: staged_qscale[BIAS_COPIES + m * QSCALE_GROUPS / LANES]};
+  // each settings group is clocked as the marker enters its stage, and in
+  // reset to take the reset values
+  logic scale_load;
+  logic step_load;
+  logic lambda_load;
+
+  assign scale_load = place | ~reset_n[RESET_LOAD];
+  assign step_load = marker[0] | ~reset_n[RESET_LOAD];
+  assign lambda_load = marker[3] | ~reset_n[RESET_LOAD];
+
+  // QSCALE and the biases, a gate for each bias copy and its lanes
+  for (genvar copy = 0; copy < BIAS_COPIES; copy++) begin : g_scale
+    logic scale_clk;
+    logic [QSCALE_W-1:0] lane_qscale [SCALE_LANES][2];
+    logic [BIAS_W-1:0] copy_bias;
+    logic [BIAS_W-1:0] copy_bias_signed;
+
+    txs_clock_gate u_gate (
+      .clk(clk),
+      .enable(scale_load),
+      .test_enable(scan_en),
+      .gated_clk(scale_clk)
+    );
+
+    always_ff @(posedge scale_clk) begin
+      for (int k = 0; k < SCALE_LANES; k++) begin
+        lane_qscale[k] <= '{default: staged_qscale[BIAS_COPIES + (SCALE_LANES * copy + k) * QSCALE_GROUPS / LANES]};
       end
-      bias <= '{default: bias_product};
-      bias_signed <= '{default: bias_signed_product};
+      copy_bias <= bias_product;
+      copy_bias_signed <= bias_signed_product;
     end
-    if (marker[0] || !reset_n[RESET_LOAD]) begin
-      qstep <= '{default: qstep_source};
-      rate <= rate_source;
+
+    for (genvar k = 0; k < SCALE_LANES; k++) begin : g_lane
+      assign qscale[SCALE_LANES * copy + k] = lane_qscale[k];
     end
-    if (marker[3] || !reset_n[RESET_LOAD]) begin
-      lambda <= '{default: lambda_source};
+    assign bias[copy] = copy_bias;
+    assign bias_signed[copy] = copy_bias_signed;
+  end
+
+  // QSTEP and RATE, a gate for each quarter of the table and two lanes
+  for (genvar group = 0; group < STEP_GROUPS; group++) begin : g_step
+    logic step_clk;
+    logic [QSTEP_W-1:0] group_qstep [GROUP_LANES];
+    logic [RATE_ENTRY_W-1:0] group_rate [GROUP_ENTRIES];
+
+    txs_clock_gate u_gate (
+      .clk(clk),
+      .enable(step_load),
+      .test_enable(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      group_qstep <= '{default: qstep_source};
+      for (int n = 0; n < GROUP_ENTRIES; n++) begin
+        group_rate[n] <= rate_source[GROUP_ENTRIES * group + n];
+      end
     end
+
+    for (genvar k = 0; k < GROUP_LANES; k++) begin : g_lane
+      assign qstep[GROUP_LANES * group + k] = group_qstep[k];
+    end
+    for (genvar n = 0; n < GROUP_ENTRIES; n++) begin : g_entry
+      assign rate[GROUP_ENTRIES * group + n] = group_rate[n];
+    end
+  end
+
+  logic lambda_clk;
+
+  txs_clock_gate u_lambda_gate (
+    .clk(clk),
+    .enable(lambda_load),
+    .test_enable(scan_en),
+    .gated_clk(lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk) begin
+    lambda <= '{default: lambda_source};
+  end
+
+  // stage clocks, each opened by the valid of the data that its stage
+  // loads, with a gate for each group of lanes
+  localparam int WIDE_GROUPS = 2;
+  localparam int ERROR_GROUPS = 4;
+  localparam int WIDE_LANES = LANES / WIDE_GROUPS;
+  localparam int ERROR_LANES = LANES / ERROR_GROUPS;
+
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic [WIDE_GROUPS-1:0] s1_clk;
+  logic [ERROR_GROUPS-1:0] s2_clk;
+  logic [WIDE_GROUPS-1:0] s3_clk;
+
+  for (genvar group = 0; group < WIDE_GROUPS; group++) begin : g_wide_gate
+    txs_clock_gate u_s1_gate (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clk(s1_clk[group])
+    );
+
+    txs_clock_gate u_s3_gate (
+      .clk(clk),
+      .enable(s2_valid),
+      .test_enable(scan_en),
+      .gated_clk(s3_clk[group])
+    );
+  end
+
+  for (genvar group = 0; group < ERROR_GROUPS; group++) begin : g_error_gate
+    txs_clock_gate u_s2_gate (
+      .clk(clk),
+      .enable(s1_valid),
+      .test_enable(scan_en),
+      .gated_clk(s2_clk[group])
+    );
   end
 
   // stage 1: (|x| + QROUND) * QSCALE as (x ^ sign) * QSCALE plus the bias
@@ -169,13 +279,12 @@ module txs_quant_rate
   logic [COEF_W-1:0] s1_x [LANES];
   logic [QSCALE_W-1:0] s1_level [LANES];
   logic [LANES-1:0] s1_mask;
-  logic s1_valid;
   logic s1_first;
   logic s1_last;
   logic s1_surv;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < LANES; m++) begin
+  for (genvar m = 0; m < LANES; m++) begin : g_s1
+    always_ff @(posedge s1_clk[m / WIDE_LANES]) begin
       logic [COEF_W-1:0] x;
       logic sign;
       logic [COEF_W-2:0] folded;
@@ -187,8 +296,11 @@ module txs_quant_rate
                               + (PRODUCT_W'(folded[COEF_W-2:8]) * PRODUCT_W'(qscale[m][1]) << 8)
                               + PRODUCT_W'(sign ? bias_signed[m * BIAS_COPIES / LANES]
                                                 : bias[m * BIAS_COPIES / LANES])) >> 16);
+      s1_mask[m] <= in_mask[m];
     end
-    s1_mask <= in_mask;
+  end
+
+  always_ff @(posedge s1_clk[0]) begin
     s1_first <= in_first;
     s1_last <= in_last;
     s1_surv <= in_surv;
@@ -202,13 +314,12 @@ module txs_quant_rate
   logic [LOW_W-1:0] s2_error_copy [LANES][2];
   logic [RATE_ENTRY_W-1:0] s2_bits [LANES];
   logic [1:0] s2_keep [LANES];
-  logic s2_valid;
   logic s2_first;
   logic s2_last;
   logic s2_surv;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < LANES; m++) begin
+  for (genvar m = 0; m < LANES; m++) begin : g_s2
+    always_ff @(posedge s2_clk[m / ERROR_LANES]) begin
       logic [LEVEL_W-1:0] level;
       logic [5:0] index;
       logic sign;
@@ -222,10 +333,11 @@ module txs_quant_rate
       error = ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
       s2_error[m] <= error;
       s2_error_copy[m] <= '{default: error[LOW_W-1:0]};
-    end
-    for (int m = 0; m < LANES; m++) begin
       s2_keep[m] <= {2{s1_mask[m]}};
     end
+  end
+
+  always_ff @(posedge s2_clk[0]) begin
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_surv <= s1_surv;
@@ -236,7 +348,6 @@ module txs_quant_rate
   // 1 of 65535 * 65535, so it is not stored
   logic [SQUARE_W-2:0] s3_dist [LANES];
   logic [BIT_SUM_W-1:0] s3_bit_sum;
-  logic s3_valid;
   logic [3:0] s3_first;
   logic s3_last;
   logic s3_surv;
@@ -273,9 +384,8 @@ module txs_quant_rate
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [BIT_SUM_W-1:0] bit_sum;
-    for (int m = 0; m < LANES; m++) begin
+  for (genvar m = 0; m < LANES; m++) begin : g_s3
+    always_ff @(posedge s3_clk[m / WIDE_LANES]) begin
       s3_dist[m][SQUARE_W/2-2:0] <= {clamped[m][SQUARE_W/2-1:2], clamped[m][0]}
                                     & {(SQUARE_W/2-1){s2_keep[m][0]}};
       s3_dist[m][SQUARE_W-2:SQUARE_W/2-1] <= clamped[m][SQUARE_W-1:SQUARE_W/2]
@@ -283,6 +393,10 @@ module txs_quant_rate
       assert (!clamped[m][1])
         else $error("txs_quant_rate: bit 1 of a squared error is set");
     end
+  end
+
+  always_ff @(posedge s3_clk[0]) begin
+    logic [BIT_SUM_W-1:0] bit_sum;
     bit_sum = '0;
     for (int m = 0; m < LANES; m++) begin
       bit_sum += BIT_SUM_W'(s2_bits[m]);
@@ -299,8 +413,19 @@ module txs_quant_rate
   logic [RATE_W-1:0] bits [2];
   logic s4_final;
   logic s4_surv;
+  logic s4_clk;
 
-  always_ff @(posedge clk) begin
+  // The sums are clocked only by valid columns. A survivor streams its
+  // eight columns without a gap, so no idle cycle falls between its first
+  // and last column.
+  txs_clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(s3_valid),
+    .test_enable(scan_en),
+    .gated_clk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     logic [DIST_W-1:0] column_dist;
     logic [DIST_W-1:0] kept;
     column_dist = '0;
@@ -348,8 +473,16 @@ module txs_quant_rate
   logic [WEIGHTED_W-1:0] cost_weighted;
   logic [DIST_W-1:0] cost_distortion;
   logic [RATE_W-1:0] cost_bits;
+  logic cost_clk;
 
-  always_ff @(posedge clk) begin
+  txs_clock_gate u_cost_gate (
+    .clk(clk),
+    .enable(s4_final),
+    .test_enable(scan_en),
+    .gated_clk(cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
     logic [WEIGHTED_W-1:0] weighted;
     weighted = '0;
     for (int i = 0; i < 2; i++) begin
@@ -369,14 +502,20 @@ module txs_quant_rate
   logic [7:0] block_seq;
   logic [1:0] block_size;
   logic [3:0] block_type [2];
+  logic block_clk;
 
-  always_ff @(posedge clk) begin
-    if (in_valid & in_last & in_surv) begin
-      block_seq <= in_tag.seq;
-      block_size <= in_tag.size;
-      block_type[0] <= in_types[3:0];
-      block_type[1] <= in_types[7:4];
-    end
+  txs_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(in_valid & in_last & in_surv),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_seq <= in_tag.seq;
+    block_size <= in_tag.size;
+    block_type[0] <= in_types[3:0];
+    block_type[1] <= in_types[7:4];
   end
 
   // decision on {J, AV1 type}; survivor 0's cost waits for survivor 1's
@@ -394,20 +533,36 @@ module txs_quant_rate
     second_wins = {cost, block_type[1]} < {first_cost, block_type[0]};
   end
 
-  always_ff @(posedge clk) begin
-    if (cost_valid & ~cost_surv) begin
-      first_cost <= cost;
-      first_bits <= cost_bits;
-    end
-    if (cost_valid & cost_surv) begin
-      rec_data[95:88] <= block_seq;
-      rec_data[87:74] <= second_wins ? cost_bits : first_bits;
-      rec_data[73:72] <= block_size;
-      rec_data[71:68] <= second_wins ? block_type[0] : block_type[1];
-      rec_data[67:64] <= second_wins ? block_type[1] : block_type[0];
-      rec_data[63:32] <= saturate(second_wins ? first_cost : cost);
-      rec_data[31:0] <= saturate(second_wins ? cost : first_cost);
-    end
+  logic first_clk;
+  logic record_clk;
+
+  txs_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(cost_valid & ~cost_surv),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
+
+  txs_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(cost_valid & cost_surv),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_cost <= cost;
+    first_bits <= cost_bits;
+  end
+
+  always_ff @(posedge record_clk) begin
+    rec_data[95:88] <= block_seq;
+    rec_data[87:74] <= second_wins ? cost_bits : first_bits;
+    rec_data[73:72] <= block_size;
+    rec_data[71:68] <= second_wins ? block_type[0] : block_type[1];
+    rec_data[67:64] <= second_wins ? block_type[1] : block_type[0];
+    rec_data[63:32] <= saturate(second_wins ? first_cost : cost);
+    rec_data[31:0] <= saturate(second_wins ? cost : first_cost);
   end
 
 endmodule

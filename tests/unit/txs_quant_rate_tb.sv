@@ -50,6 +50,7 @@ module txs_quant_rate_tb;
   txs_quant_rate u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_surv(in_surv),
@@ -124,12 +125,20 @@ module txs_quant_rate_tb;
     return block;
   endfunction
 
-  // checker: records in order, six cycles after survivor 1's last column
+  // checker: records in order, six cycles after survivor 1's last column;
+  // the record register changes only with rec_valid, since the record queue
+  // passes it to the port while it is empty
   initial begin
     record_t want;
+    logic [RECORD_W-1:0] held_record;
+    held_record = '0;
     forever begin
       @(posedge clk);
       #2;
+      if (rst_n && !rec_valid) begin
+        check("record held", longint'(rec_data != held_record), 0);
+      end
+      held_record = rec_data;
       if (rst_n) begin
         if (due_cycle.size() > 0 && due_cycle[0] + QR_LAT == cycle) begin
           want = due.pop_front();
@@ -288,6 +297,9 @@ module txs_quant_rate_tb;
       in_last = 1'($urandom);
       in_surv = 1'($urandom);
       in_coef = {4{32'($urandom)}};
+      in_mask = 8'($urandom);
+      in_tag = block_tag_t'($urandom);
+      in_types = 8'($urandom);
       if (index % 4 == 1) begin
         repeat ($urandom_range(1, 12)) begin
           tick();
