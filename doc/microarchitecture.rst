@@ -229,3 +229,82 @@ quantize-rate unit  ``s2_error_copy``                    16      two per lane, o
                                                                  product of the squared error
 quantize-rate unit  ``s3_first``                         4       each half of the distortion, each copy of B
 ==================  ===================================  ======  ==============================================
+
+Clock gating
+------------
+
+Each pipeline stage of the row unit and of the quantize-rate unit is clocked
+through ``txs_clock_gate``, so its registers are clocked only in the cycles
+in which they load valid data. The enable of a gate is the valid bit of the
+data that its stage loads, or, for a group that loads under a condition,
+that condition. It comes from registers through at most a few gates of
+logic. ``scan_en`` drives the test enable of every gate, so in
+``shift`` every flop is clocked. Valid bits, reset copies and the apply
+marker run on the free clock.
+
+In the row unit, cycle 0 of a transfer is the cycle of ``in_valid`` and
+``valid_delay[k]`` is high in cycle ``k+1``. Each kernel instance has its own
+gate, open in every cycle in which one of its three stages holds a row of
+the transfer. The ADST kernels stay open one cycle longer for the second
+phase. The kernel has a single clock pin, so the eight-point kernels are the
+largest gated groups.
+
+=====================================  ==========================  =============================================  ====
+gate                                   open in                     registers                                      bits
+=====================================  ==========================  =============================================  ====
+``g_kernel_gate[0].u_dct_gate``        cycles 0 to 2               ``u_dct8``                                     446
+``g_kernel_gate[1:2].u_dct_gate``      cycles 0 to 2               ``u_dct4_low``, ``u_dct4_high``                176
+``g_kernel_gate[0].u_adst_gate``       cycles 0 to 3               ``u_adst8``                                    412
+``g_kernel_gate[1:2].u_adst_gate``     cycles 0 to 3               ``u_adst4_low``, ``u_adst4_high``              202
+``u_phase_gate``                       cycles 0 and 1              ``second_phase``, ``width_first``,             19
+                                                                   ``width_middle``
+``u_held_gate``                        cycle 1                     ``held_data``, ``width_idt``                   104
+``u_identity_gate``                    cycle 2                     ``idt``, ``width_out``                         136
+``u_select_gate``                      cycles 2 and 3              ``adst_eight``, ``adst_straight``,             24
+                                                                   ``adst_crossed``
+=====================================  ==========================  =============================================  ====
+
+Only ``valid_delay`` is left on the free clock, so 1,897 of the unit's 1,900
+registers are gated.
+
+In the quantize-rate unit the wide stages have a gate for each group of
+lanes. The first group also holds the stage's tag bits (``first``,
+``last``, ``surv``) and, in stage 3, ``s3_bit_sum``. The settings gates
+follow the apply marker, and each is also open while ``reset_n[RESET_LOAD]``
+is low, so the settings take their reset values.
+
+================================  =============================  ===============================================  ==========
+gate                              enable                         registers                                        bits
+================================  =============================  ===============================================  ==========
+``g_wide_gate[g].u_s1_gate``      ``in_valid``                   stage 1, lanes ``4g`` to ``4g+3``                135, 132
+``g_error_gate[g].u_s2_gate``     ``s1_valid``                   stage 2, lanes ``2g`` and ``2g+1``               137, 134,
+                                                                                                                  134, 134
+``g_wide_gate[g].u_s3_gate``      ``s2_valid``                   stage 3, lanes ``4g`` to ``4g+3``                141, 124
+``u_s4_gate``                     ``s3_valid``                   ``distortion``, ``bits``, ``s4_surv``            67
+``u_cost_gate``                   ``s4_final``                   ``cost_weighted``, ``cost_distortion``,          83
+                                                                 ``cost_bits``, ``cost_surv``
+``u_first_gate``                  ``cost_valid & ~cost_surv``    ``first_cost``, ``first_bits``                   53
+``u_record_gate``                 ``cost_valid & cost_surv``     ``rec_data``                                     96
+``u_block_gate``                  ``in_valid & in_last &         ``block_seq``, ``block_size``, ``block_type``    18
+                                  in_surv``
+``g_scale[c].u_gate``             ``place``                      ``qscale`` of lanes ``4c`` to ``4c+3``,          184 each
+                                                                 ``bias[c]``, ``bias_signed[c]``
+``g_step[g].u_gate``              ``marker[0]``                  ``qstep`` of lanes ``2g`` and ``2g+1``, RATE     152 each
+                                                                 entries ``16g`` to ``16g+15``
+``u_lambda_gate``                 ``marker[3]``                  ``lambda``                                       32
+================================  =============================  ===============================================  ==========
+
+The staged copies of the shadow (``staged_qscale``, ``staged_qround``) and
+the two bias products stay on the free clock, because the shadow gives no
+sign of a write and they must follow it within two cycles. With the reset
+tree, the marker and the valid bits, they are the 201 ungated registers of
+the unit, so 2,396 of its 2,597 registers are gated.
+
+A register behind a closed gate keeps its last value. No reader takes such
+a value: the bank interface takes the row results only with ``p0_valid``
+and ``p1_valid``, each quantize-rate stage reads the stage before it only
+in cycles in which its own gate is open, and the decision reads the cost
+stage only with ``cost_valid``. The distortion and bit sums add valid
+columns only. This gives the same sums as adding in every cycle, because a
+survivor's eight columns arrive without a gap and the sum restarts at its
+first column.
