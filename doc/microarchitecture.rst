@@ -271,7 +271,11 @@ In the quantize-rate unit the wide stages have a gate for each group of
 lanes. The first group also holds the stage's tag bits (``first``,
 ``last``, ``surv``) and, in stage 3, ``s3_bit_sum``. The settings gates
 follow the apply marker, and each is also open while ``reset_n[RESET_LOAD]``
-is low, so the settings take their reset values.
+is low, so the settings take their reset values. The RATE and QSTEP copies
+load straight from the shadow registers of the register port, which sit
+behind small gates of their own, so their groups are kept small enough to
+be clocked about as early. Larger groups get a later clock, and hold repair
+then adds cells on these paths.
 
 ================================  =============================  ===============================================  ==========
 gate                              enable                         registers                                        bits
@@ -289,8 +293,8 @@ gate                              enable                         registers      
                                   in_surv``
 ``g_scale[c].u_gate``             ``place``                      ``qscale`` of lanes ``4c`` to ``4c+3``,          184 each
                                                                  ``bias[c]``, ``bias_signed[c]``
-``g_step[g].u_gate``              ``marker[0]``                  ``qstep`` of lanes ``2g`` and ``2g+1``, RATE     152 each
-                                                                 entries ``16g`` to ``16g+15``
+``g_step[g].u_gate``              ``marker[0]``                  ``qstep`` of lane ``g``, RATE entries ``8g``     76 each
+                                                                 to ``8g+7``
 ``u_lambda_gate``                 ``marker[3]``                  ``lambda``                                       32
 ================================  =============================  ===============================================  ==========
 

@@ -46,7 +46,7 @@ module txs_quant_rate
   localparam logic [SQUARE_W-1:0] DIST_LIMIT = SQUARE_W'(65535 * 65535);
 
   localparam int SCALE_LANES = LANES / BIAS_COPIES;
-  localparam int STEP_GROUPS = 4;
+  localparam int STEP_GROUPS = 8;
   localparam int GROUP_LANES = LANES / STEP_GROUPS;
   localparam int GROUP_ENTRIES = RATE_ENTRIES / STEP_GROUPS;
 
@@ -191,7 +191,10 @@ module txs_quant_rate
     assign bias_signed[copy] = copy_bias_signed;
   end
 
-  // QSTEP and RATE, a gate for each quarter of the table and two lanes
+  // QSTEP and RATE, a gate for each lane and eighth of the table
+  // The groups are kept small so that their clocks arrive about as early as
+  // those of the shadow table's own gates, because the paths from the shadow
+  // have no logic to hold against a later clock.
   for (genvar group = 0; group < STEP_GROUPS; group++) begin : g_step
     logic step_clk;
     logic [QSTEP_W-1:0] group_qstep [GROUP_LANES];
