@@ -129,7 +129,7 @@ valid bit, and tags travel with the data. Latencies are fixed and stated in
 
 ``txs_scorer``
   Takes a lane's outputs and presents ``score_valid``, ``score_tag`` and four
-  21-bit sums, one per column kernel, one cycle after the tile's last column.
+  19-bit sums, one per column kernel, one cycle after the tile's last column.
 
 ``txs_pruner``
   Takes both scorers' outputs and, one cycle after a block's fourth tile,
@@ -331,3 +331,97 @@ survivor 1 row type, kernel and type     ``surv_valid[5]``                1     
 input transfer and framing               ``ready_q``                      1      101
 input ``block_tag``                      ``in_block``                     1      14
 =======================================  ===============================  =====  ====
+
+Scorer and pruner
+~~~~~~~~~~~~~~~~~
+
+``score_valid`` and the six ``surv_valid`` copies stay on the free clock,
+because each must fall in the cycle after it rises. Every other register of
+the two units is gated (102 of 103 in the scorer, 74 of 80 in the pruner).
+
+==========================================  ==============================  =====
+registers                                   enable                          gates
+==========================================  ==============================  =====
+scorer sums and restart flags               ``in_valid``, or reset          1
+scorer tag and row type                     ``in_valid & in_last``          1
+pruner tile count and row type copies       ``fresh``, or reset             1
+pruner held pair                            ``fresh``                       1
+pruner survivor tag                         ``last_tile``                   1
+==========================================  ==============================  =====
+
+Row unit
+~~~~~~~~
+
+Cycle 0 of a transfer is the cycle of ``in_valid`` and
+``valid_delay[k]`` is high in cycle ``k+1``. Each kernel instance has its own
+gate, open in every cycle in which one of its three stages holds a row of
+the transfer. The ADST kernels stay open one cycle longer for the second
+phase. The kernel has a single clock pin, so the eight-point kernels are the
+largest gated groups.
+
+=====================================  ==========================  =============================================  ====
+gate                                   open in                     registers                                      bits
+=====================================  ==========================  =============================================  ====
+``g_kernel_gate[0].u_dct_gate``        cycles 0 to 2               ``u_dct8``                                     446
+``g_kernel_gate[1:2].u_dct_gate``      cycles 0 to 2               ``u_dct4_low``, ``u_dct4_high``                176
+``g_kernel_gate[0].u_adst_gate``       cycles 0 to 3               ``u_adst8``                                    412
+``g_kernel_gate[1:2].u_adst_gate``     cycles 0 to 3               ``u_adst4_low``, ``u_adst4_high``              202
+``u_phase_gate``                       cycles 0 and 1              ``second_phase``, ``width_first``,             19
+                                                                   ``width_middle``
+``u_held_gate``                        cycle 1                     ``held_data``, ``width_idt``                   104
+``u_identity_gate``                    cycle 2                     ``idt``, ``width_out``                         136
+``u_select_gate``                      cycles 2 and 3              ``adst_eight``, ``adst_straight``,             24
+                                                                   ``adst_crossed``
+=====================================  ==========================  =============================================  ====
+
+Only ``valid_delay`` is left on the free clock, so 1,897 of the unit's 1,900
+registers are gated.
+
+Quantize-rate unit
+~~~~~~~~~~~~~~~~~~
+
+The wide stages have a gate for each group of
+lanes. The first group also holds the stage's tag bits (``first``,
+``last``, ``surv``) and, in stage 3, ``s3_bit_sum``. The settings gates
+follow the apply marker, and each is also open while ``reset_n[RESET_LOAD]``
+is low, so the settings take their reset values. The RATE and QSTEP copies
+load straight from the shadow registers of the register port, which sit
+behind small gates of their own, so their groups are kept small enough to
+be clocked about as early. Larger groups get a later clock, and hold repair
+then adds cells on these paths.
+
+================================  =============================  ===============================================  ==========
+gate                              enable                         registers                                        bits
+================================  =============================  ===============================================  ==========
+``g_wide_gate[g].u_s1_gate``      ``in_valid``                   stage 1, lanes ``4g`` to ``4g+3``                135, 132
+``g_error_gate[g].u_s2_gate``     ``s1_valid``                   stage 2, lanes ``2g`` and ``2g+1``               137, 134,
+                                                                                                                  134, 134
+``g_wide_gate[g].u_s3_gate``      ``s2_valid``                   stage 3, lanes ``4g`` to ``4g+3``                141, 124
+``u_s4_gate``                     ``s3_valid``                   ``distortion``, ``bits``, ``s4_surv``            67
+``u_cost_gate``                   ``s4_final``                   ``cost_weighted``, ``cost_distortion``,          83
+                                                                 ``cost_bits``, ``cost_surv``
+``u_first_gate``                  ``cost_valid & ~cost_surv``    ``first_cost``, ``first_bits``                   53
+``u_record_gate``                 ``cost_valid & cost_surv``     ``rec_data``                                     96
+``u_block_gate``                  ``in_valid & in_last &         ``block_seq``, ``block_size``, ``block_type``    18
+                                  in_surv``
+``g_scale[c].u_gate``             ``place``                      ``qscale`` of lanes ``4c`` to ``4c+3``,          184 each
+                                                                 ``bias[c]``, ``bias_signed[c]``
+``g_step[g].u_gate``              ``marker[0]``                  ``qstep`` of lane ``g``, RATE entries ``8g``     76 each
+                                                                 to ``8g+7``
+``u_lambda_gate``                 ``marker[3]``                  ``lambda``                                       32
+================================  =============================  ===============================================  ==========
+
+The staged copies of the shadow (``staged_qscale``, ``staged_qround``) and
+the two bias products stay on the free clock, because the shadow gives no
+sign of a write and they must follow it within two cycles. With the reset
+tree, the marker and the valid bits, they are the 201 ungated registers of
+the unit, so 2,396 of its 2,597 registers are gated.
+
+A register behind a closed gate keeps its last value. No reader takes such
+a value: the bank interface takes the row results only with ``p0_valid``
+and ``p1_valid``, each quantize-rate stage reads the stage before it only
+in cycles in which its own gate is open, and the decision reads the cost
+stage only with ``cost_valid``. The distortion and bit sums add valid
+columns only. This gives the same sums as adding in every cycle, because a
+survivor's eight columns arrive without a gap and the sum restarts at its
+first column.

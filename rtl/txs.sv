@@ -111,6 +111,7 @@ module txs
 
   txs_row_unit u_row_unit (
     .clk(clk_core),
+    .scan_en(scan_en),
     .in_valid(row_valid),
     .in_data(row_data),
     .in_width8(row_width8),
@@ -358,6 +359,7 @@ module txs
   txs_quant_rate u_quant_rate (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_QUANT]),
+    .scan_en(scan_en),
     .in_valid(surv_out_valid),
     .in_first(surv_out_first),
     .in_surv(surv_out_surv),
