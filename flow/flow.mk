@@ -13,7 +13,7 @@ FLOW_INPUTS_floorplan := $(FLOW_NETLIST) flow/stages/floorplan.tcl \
   $(addprefix flow/$(FLOW_DESIGN)/,floorplan.tcl scan_swap.tcl pdn.tcl)
 FLOW_INPUTS_place := $(call flow_files,floorplan,odb) flow/stages/place.tcl flow/$(FLOW_DESIGN)/scan_stitch.tcl
 FLOW_INPUTS_cts := $(call flow_files,place,odb) flow/stages/cts.tcl \
-  $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl scan_reorder.tcl repair.tcl)
+  $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl scan_restitch.tcl repair.tcl)
 FLOW_INPUTS_route := $(call flow_files,cts,odb) flow/stages/route.tcl \
   $(addprefix flow/$(FLOW_DESIGN)/,trunk.tcl repair.tcl)
 FLOW_INPUTS_eco := $(call flow_files,route,odb) flow/stages/eco.tcl scripts/hold_correlation.py

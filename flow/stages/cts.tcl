@@ -5,7 +5,6 @@ source $flow_root/[flow_env FLOW_DESIGN txs]/setup.tcl
 
 load_stage place
 source $flow_root/$design/clock.tcl
-source $flow_root/$design/scan_reorder.tcl
 detailed_placement
 
 # port budgets follow the tree, so the constraints are read again with it
@@ -21,6 +20,7 @@ report_clock_latency >> $stage_dir/clock.rpt
 foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   report_checks -path_delay min -to $bank -format full_clock_expanded >> $stage_dir/clock.rpt
 }
+source $flow_root/$design/scan_restitch.tcl
 source $flow_root/$design/repair.tcl
 detailed_placement
 check_placement
