@@ -42,8 +42,11 @@ proc read_constraints {built} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   flow_hook estimates
-  set_dont_use $::dont_use_cells
-  unset_dont_use $::hold_cells
+
+  # the hold cells are barred here and freed only for hold repair, because as
+  # the kit's smallest buffers every other repair took them too (2,764 of them
+  # on the scan enable tree)
+  set_dont_use [concat $::dont_use_cells $::hold_cells]
 }
 
 # The scan inputs are sampled in shift mode only, where they count from the

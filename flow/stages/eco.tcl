@@ -33,8 +33,12 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: $clock_nets clock nets and their drivers kept"
 
 # setup and hold at both corners on the extracted layout, with the changes
-# routed and extracted again, by the router's own repair in the eco hook
+# routed and extracted again, by the router's own repair in the eco hook.
+# that repair takes setup and hold in one call, so the hold cells are freed
+# for the whole call. its setup part resizes a few cells and has taken none
+unset_dont_use $hold_cells
 flow_hook eco
+set_dont_use $hold_cells
 check_antennas
 
 # the repair leaves its own working parasitics, so the report extracts anew

@@ -12,4 +12,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 limit_flavour $fast_flavour $slow_flavour $fast_share $flavour_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
