@@ -313,7 +313,7 @@ signoff:
 	status=0; signoff run signoff/txs.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) -k $(OWN_CHECKS) || status=1;) exit $$status
 
-budget: ; python3 scripts/area_power_budget.py --build $(BUILD) --signoff $(dir $(BUILD))signoff/$(TOP) --limits signoff/$(TOP).limits.toml --liberty $(REPORT_LIBERTY) $(BANK_LIB) --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MASTER).lef) --bits 'u_scorer\.sum\[\d\]\[(19|20)\]|u_pruner\.held\[\d\]\[(27|28)\]'
+budget: ; python3 scripts/area_power_budget.py --build $(BUILD) --signoff $(dir $(BUILD))signoff/$(TOP) --limits signoff/$(TOP).limits.toml --liberty $(REPORT_LIBERTY) $(BANK_LIB) --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/$(BANK_MASTER).lef)
 
 clean:
 	rm -rf $(BUILD)
