@@ -14,8 +14,8 @@ COMMON := $(ROOT)/rtl/txs_pkg.sv $(ROOT)/rtl/txs_clock_gate.sv $(ROOT)/sim/ICGx1
 MODEL := $(ROOT)/tb/txs_model_pkg.sv
 VERILATOR := verilator --timing --assert -Wall lint.vlt
 
-.PHONY: all lint $(BENCHES)
-all: lint $(BENCHES)
+.PHONY: all lint overflow $(BENCHES)
+all: lint $(BENCHES) overflow
 
 lint:
 	@for kernel in $(KERNELS); do \
@@ -35,3 +35,14 @@ $(UNITS):
 	$(VERILATOR) --binary -j $(JOBS) --Mdir $(BUILD)/$@ $(MODEL) $(COMMON) $(ROOT)/rtl/$@.sv $@_tb.sv \
 	  --top-module $@_tb -o tb
 	$(BUILD)/$@/tb
+
+# a score beyond the limit must stop the scorer and pruner benches
+overflow: txs_scorer txs_pruner
+	@for unit in txs_scorer txs_pruner; do \
+	  if $(BUILD)/$$unit/tb +overflow > $(BUILD)/$$unit/overflow.log 2>&1; then \
+	    echo "FAIL  $$unit +overflow passed"; exit 1; \
+	  fi; \
+	  grep -q 'exceeds the score limit' $(BUILD)/$$unit/overflow.log \
+	    || { echo "FAIL  $$unit +overflow failed without the score limit message"; exit 1; }; \
+	  echo "pass  $$unit +overflow stops on the score limit"; \
+	done
