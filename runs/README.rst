@@ -39,6 +39,8 @@ R15  make signoff of the R13      5c46755   +10.4     0         +11.2 FF   0    
      flow, stopped at hand-off              (own)               (own)
 R16  clean make signoff after     9779578   +14.2     0         +11.0 FF   0         0       110,390 placed,  r16_head_signoff.rst
      release 1.0.1                                                                           40,739 die
+R17  synthesis trials, registers  12de90f   n/a       n/a       n/a        n/a       n/a     99,285 to        r17_complement_registers.rst
+     written as the complement                                                               103,204 synth
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with
