@@ -41,6 +41,8 @@ R16  clean make signoff after     9779578   +14.2     0         +11.0 FF   0    
      release 1.0.1                                                                           40,739 die
 R17  synthesis trials, registers  12de90f   n/a       n/a       n/a        n/a       n/a     99,285 to        r17_complement_registers.rst
      written as the complement                                                               103,204 synth
+R18  layout trials, clock         d048344   +16.5     0         +8.2 FF    0         n/a     105,693 placed   r18_recovery_trials.rst
+     gating and hold cells
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with
