@@ -48,6 +48,11 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 check outline/aspect [expr {$core_width / $core_height >= 1.5 && $core_width / $core_height <= 1.7}] \
   "core [format %.1f $core_width] x [format %.1f $core_height] um"
+set site_master [[lindex [$block getRows] 0] getSite]
+set frozen_width [expr {$core_sites * [microns [$site_master getWidth]]}]
+set frozen_height [expr {$core_rows * [microns [$site_master getHeight]]}]
+check outline/frozen [expr {abs($core_width - $frozen_width) < 1e-3 && abs($core_height - $frozen_height) < 1e-3}] \
+  "core [format %.3f $core_width] x [format %.3f $core_height] um, frozen [format %.3f $frozen_width] x [format %.3f $frozen_height] um"
 set area 0.0
 set banks {}
 foreach inst [$block getInsts] {

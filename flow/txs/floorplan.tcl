@@ -1,4 +1,9 @@
-# core size from the synthesized area
+# the outline of the RTL freeze
+# It was sized at the freeze for 54% of the synthesized area at an aspect of
+# about 1.6 (specification, Outline), and later RTL keeps it, so the starting
+# utilization falls with the cell area. The row count is a multiple of 8, which
+# keeps the core top on the M4 pitch, so the bank pins, flush with the north
+# edge, land on tracks.
 set block [ord::get_db_block]
 set cell_area 0.0
 set bank_area 0.0
@@ -24,20 +29,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_area [expr {($cell_area + $bank_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-
-# a row count that is a multiple of 8 keeps the core top on the M4 pitch, so the
-# bank pins, flush with the north edge, land on tracks
-set rows [expr {8 * int(ceil($core_height / $row_height / 8.0))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, banks %.1f um2, at %.0f%% gives a core of %.1f um2" \
-  $cell_area $bank_area [expr {100 * $target_utilization}] $core_area]
-puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.2f, utilization %.1f%%" \
-  $core_width $core_height $rows $sites [expr {$core_width / $core_height}] \
-  [expr {100 * ($cell_area + $bank_area) / ($core_width * $core_height)}]]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.2f" \
+  $core_width $core_height $core_rows $core_sites [expr {$core_width / $core_height}]]
+puts [format "floorplan: cells %.1f um2 and banks %.1f um2 take %.1f%% of the core" \
+  $cell_area $bank_area [expr {100 * ($cell_area + $bank_area) / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

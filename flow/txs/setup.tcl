@@ -42,8 +42,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set buffer_cell BUFx4_ASAP7_75t_L
 
 # floorplan
+# the outline of the RTL freeze, sized for 54% of its synthesized area at an
+# aspect of about 1.6
 set target_utilization 0.54
 set core_aspect 1.6
+set core_rows 584
+set core_sites 4577
 set core_margin 2.16
 set bank_west_x 30.0
 set bank_channel 30.0
