@@ -78,6 +78,11 @@ lies on the M4 pitch and the bank pins, flush with the north edge, land on
 tracks. Scan flops, the clock tree, hold buffers and timing repair raise
 the placed utilization to about 61%.
 
+Later RTL keeps this outline, whatever its synthesized area, so the
+starting utilization falls as the cells shrink. Every pin also keeps the
+place that release 1.0 gave it, so a parent keeps its abstract from one
+release to the next.
+
 Clocks
 ------
 

@@ -10,7 +10,7 @@ FLOW_COMMON := flow/lib/flow.tcl flow/$(FLOW_DESIGN)/setup.tcl $(FLOW_SDC) $(wil
 
 # inputs of each stage; a stage runs again when the content of one changes
 FLOW_INPUTS_floorplan := $(FLOW_NETLIST) flow/stages/floorplan.tcl \
-  $(addprefix flow/$(FLOW_DESIGN)/,floorplan.tcl scan_swap.tcl pdn.tcl)
+  $(addprefix flow/$(FLOW_DESIGN)/,floorplan.tcl pins.tcl scan_swap.tcl pdn.tcl)
 FLOW_INPUTS_place := $(call flow_files,floorplan,odb) flow/stages/place.tcl flow/$(FLOW_DESIGN)/scan_stitch.tcl
 FLOW_INPUTS_cts := $(call flow_files,place,odb) flow/stages/cts.tcl \
   $(addprefix flow/$(FLOW_DESIGN)/,clock.tcl scan_restitch.tcl repair.tcl)

@@ -91,15 +91,13 @@ foreach {inst x y orient} $cluster {
 tapcell -distance 24 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $bank_halo -halo_width_y $bank_halo -row_min_width 14
 
-# pins
-set half [expr {$core_x1 / 2.0 + $core_margin / 2.0}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set_io_pin_constraint -pin_names [port_names {res_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {dec_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n}] -region bottom:2-8
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:10-[expr {$half - 4}]
-set_io_pin_constraint -pin_names [port_names {clk_cfg rst_cfg_n}] -region bottom:[expr {$half}]-[expr {$half + 6}]
-set_io_pin_constraint -pin_names [port_names {cfg_*}] -region bottom:[expr {$half + 8}]-[expr {$die_x1 - 2}]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# pins where release 1.0 placed them, by edge as the specification has them,
+# so that a parent keeps its abstract
+source $flow_root/$design/pins.tcl
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$bterm getName] has no place in pins.tcl"
+  }
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -55,8 +55,6 @@ set bank_gap 2.16
 set bank_halo 2.0
 set signal_layers M2-M7
 set clock_layers M4-M7
-set pin_layer_h M4
-set pin_layer_v M5
 
 # power
 set rail_width 0.018
