@@ -226,7 +226,7 @@ module txs_bank_if
 
   logic [FEEDS-1:0]  pair2;
   // verilator lint_off MULTIDRIVEN
-  logic [3:0]        write_pick [PICKS];
+  logic [PICKS-1:0][3:0] write_pick;
   // verilator lint_on MULTIDRIVEN
   logic [WORD_W-1:0] write_word;
 
@@ -338,8 +338,8 @@ module txs_bank_if
   logic [BANKS-1:0] col_read [FEEDS];
   logic [BANKS-1:0] surv_read [FEEDS];
   // verilator lint_off MULTIDRIVEN
-  logic [BANKS-1:0] col_pick [PICKS];
-  logic [BANKS-1:0] surv_pick [PICKS];
+  logic [PICKS-1:0][BANKS-1:0] col_pick;
+  logic [PICKS-1:0][BANKS-1:0] surv_pick;
   // verilator lint_on MULTIDRIVEN
 
   always_ff @(posedge clk) begin

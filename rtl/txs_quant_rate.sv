@@ -279,8 +279,8 @@ module txs_quant_rate
   // runs ahead of the product
   localparam int PRODUCT_W = 32;
 
-  logic [COEF_W-1:0] s1_x [LANES];
-  logic [QSCALE_W-1:0] s1_level [LANES];
+  logic [LANES-1:0][COEF_W-1:0] s1_x;
+  logic [LANES-1:0][QSCALE_W-1:0] s1_level;
   logic [LANES-1:0] s1_mask;
   logic s1_first;
   logic s1_last;
@@ -313,10 +313,10 @@ module txs_quant_rate
   // error bits feed the cross parts of its square
   localparam int LOW_W = 16;
 
-  logic signed [ERROR_W-1:0] s2_error [LANES];
-  logic [LOW_W-1:0] s2_error_copy [LANES][2];
-  logic [RATE_ENTRY_W-1:0] s2_bits [LANES];
-  logic [1:0] s2_keep [LANES];
+  logic [LANES-1:0][ERROR_W-1:0] s2_error;
+  logic [LANES-1:0][1:0][LOW_W-1:0] s2_error_copy;
+  logic [LANES-1:0][RATE_ENTRY_W-1:0] s2_bits;
+  logic [LANES-1:0][1:0] s2_keep;
   logic s2_first;
   logic s2_last;
   logic s2_surv;
@@ -335,7 +335,7 @@ module txs_quant_rate
       folded = s1_x[m][COEF_W-2:0] ^ {(COEF_W-1){sign}};
       error = ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
       s2_error[m] <= error;
-      s2_error_copy[m] <= '{default: error[LOW_W-1:0]};
+      s2_error_copy[m] <= {2{error[LOW_W-1:0]}};
       s2_keep[m] <= {2{s1_mask[m]}};
     end
   end
@@ -349,7 +349,7 @@ module txs_quant_rate
   // stage 3: squared error, clamped as min(|err|, 65535) squared
   // bit 1 of a square is always zero (x * x mod 4 is 0 or 1), and so is bit
   // 1 of 65535 * 65535, so it is not stored
-  logic [SQUARE_W-2:0] s3_dist [LANES];
+  logic [LANES-1:0][SQUARE_W-2:0] s3_dist;
   logic [BIT_SUM_W-1:0] s3_bit_sum;
   logic [3:0] s3_first;
   logic s3_last;
@@ -378,7 +378,7 @@ module txs_quant_rate
              + (SQUARE_W'(first[10:6]) * SQUARE_W'(second[15:11]) << 18)
              + (SQUARE_W'(first[15:11]) * SQUARE_W'(second[5:0]) << 12)
              - (s2_error[m][LOW_W] ? SQUARE_W'(low) << 17 : '0);
-      over = (s2_error[m] > ERROR_W'(65535)) || (s2_error[m] < -ERROR_W'(65535));
+      over = ($signed(s2_error[m]) > ERROR_W'(65535)) || ($signed(s2_error[m]) < -ERROR_W'(65535));
       if (over) begin
         clamped[m] = DIST_LIMIT;
       end else begin

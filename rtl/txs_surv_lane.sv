@@ -141,8 +141,8 @@ module txs_surv_lane
   // wide_gate
   // each half of the copies has a gate of its own
   // verilator lint_off MULTIDRIVEN
-  logic [PICK_COPIES-1:0] first_pick [1:7];
-  logic [PICK_COPIES-1:0] second_pick [8];
+  logic [7:1][PICK_COPIES-1:0] first_pick;
+  logic [7:0][PICK_COPIES-1:0] second_pick;
   // verilator lint_on MULTIDRIVEN
 
   // a pick chain is clocked only while a one is in it or entering it, and
@@ -407,7 +407,7 @@ module txs_surv_lane
   // eight-point formula alone
   // each stage has a gate of its own
   // verilator lint_off MULTIDRIVEN
-  coef_t idt [3][ROWS];
+  logic [2:0][ROWS-1:0][COEF_W-1:0] idt;
   // verilator lint_on MULTIDRIVEN
   logic [2:0] idt_clk;
 
