@@ -61,34 +61,34 @@ A bank word holds 16 coefficients of one row type, coefficient ``i`` in bits
 Schedule
 --------
 
-=====================================  ==========================================
-step                                   cycles
-=====================================  ==========================================
-last transfer in the transfer register 0 and 1
-row kernels, first phase               input 0, output 3
-row kernels, second phase (flip ADST)  input 1, output 4
-bank writes of the last row group      bank input register loaded at edges 4
-                                       (DCT), 5 (ADST), 6 (identity), 7 (flip
-                                       ADST); the SRAM writes one edge later
-column reads, 16, tile ``t`` word      bank input register at edge ``8+4t+g``,
-``g``                                  data in cycle ``9+4t+g``, staging loaded
-                                       at edge ``10+4t+g``
-column streaming, tile ``t``           columns 0 to 7 in cycles ``13+4t`` to
-                                       ``20+4t``, on lane ``t mod 2``
-column kernel outputs                  cycles ``16+4t`` to ``23+4t``
-scores of tile ``t``                   cycle ``24+4t``
-survivors                              cycle 37
-survivor reads, 8                      bank input register at edges 38 to 45
-                                       (survivor 0 words 0 to 3, then
-                                       survivor 1), data in cycles 39 to 46
-survivor streaming                     cycles 43 to 58, survivor 0 first
-survivor kernel outputs                cycles 46 to 61
-quantize-rate stages                   edges 62 to 65, the last with
-                                       accumulation
-cost                                   edge 66
-decision, record register              edge 67, ``dec_valid`` in cycle 67
-record accepted                        edge 68
-=====================================  ==========================================
+========================================  ==========================================
+step                                      cycles
+========================================  ==========================================
+last transfer in the transfer register    0 and 1
+row kernels, first phase                  input 0, output 3
+row kernels, second phase (flip ADST)     input 1, output 4
+bank writes of the last row group         bank input register loaded at edges 4
+                                          (DCT), 5 (ADST), 6 (identity), 7 (flip
+                                          ADST); the SRAM writes one edge later
+column reads, 16, tile ``t`` word         bank input register at edge ``8+4t+g``,
+``g``                                     data in cycle ``9+4t+g``, staging loaded
+                                          at edge ``10+4t+g``
+column streaming, tile ``t``              columns 0 to 7 in cycles ``13+4t`` to
+                                          ``20+4t``, on lane ``t mod 2``
+column kernel outputs                     cycles ``16+4t`` to ``23+4t``
+scores of tile ``t``                      cycle ``24+4t``
+survivors                                 cycle 37
+survivor reads, 8                         bank input register at edges 38 to 45
+                                          (survivor 0 words 0 to 3, then
+                                          survivor 1), data in cycles 39 to 46
+survivor streaming                        cycles 43 to 58, survivor 0 first
+survivor kernel outputs                   cycles 46 to 61
+quantize-rate stages                      edges 62 to 65, the last with
+                                          accumulation
+cost                                      edge 66
+decision, record register                 edge 67, ``dec_valid`` in cycle 67
+record accepted                           edge 68
+========================================  ==========================================
 
 At one lane, tile ``t`` is read at edges ``8+8t+g`` and streamed from cycle
 ``13+8t`` on lane 0, tile buffer ``t mod 2``, and every later step is 12
@@ -284,7 +284,7 @@ stream size, width, tag and types      ``start``                                
 four-row copies, their selects         ``start | active``                           1      139
 ``u_dct8``, ``u_adst8``, ``u_adst4``   ``column_valid | stage_valid[0] |            3      1,140
                                        stage_valid[1]``
-``idt[0]``, ``idt[1]``, ``idt[2]``     ``column_valid``, ``stage_valid[0]``,        3      384
+``idt_stage1`` to ``idt_stage3``       ``column_valid``, ``stage_valid[0]``,        3      384
                                        ``stage_valid[1]``
 ``out_tag``, ``out_types``             ``stage_first[1] & ~stage_surv[1]``          1      22
 =====================================  ===========================================  =====  ======

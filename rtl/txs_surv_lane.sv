@@ -406,9 +406,9 @@ module txs_surv_lane
   // rows 4 to 7 of a four-high column are zero, so they take the
   // eight-point formula alone
   // each stage has a gate of its own
-  // verilator lint_off MULTIDRIVEN
-  logic [2:0][ROWS-1:0][COEF_W-1:0] idt;
-  // verilator lint_on MULTIDRIVEN
+  logic [ROWS-1:0][COEF_W-1:0] idt_stage1;
+  logic [ROWS-1:0][COEF_W-1:0] idt_stage2;
+  logic [ROWS-1:0][COEF_W-1:0] idt_stage3;
   logic [2:0] idt_clk;
 
   txs_clock_gate u_idt0_gate (
@@ -434,21 +434,21 @@ module txs_surv_lane
 
   always_ff @(posedge idt_clk[0]) begin
     for (int r = 0; r < SHORT_ROWS; r++) begin
-      idt[0][r] <= choose(column_tall[2*r +: 2],
+      idt_stage1[r] <= choose(column_tall[2*r +: 2],
                           coef_t'((WORK_W'(identity_x[r]) + 2) >>> 2),
                           coef_t'((SQRT2 * WORK_W'(identity_x[r]) + IDT_HALF) >>> IDT_SHIFT));
     end
     for (int r = SHORT_ROWS; r < ROWS; r++) begin
-      idt[0][r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
+      idt_stage1[r] <= coef_t'((WORK_W'(column_x[r]) + 2) >>> 2);
     end
   end
 
   always_ff @(posedge idt_clk[1]) begin
-    idt[1] <= idt[0];
+    idt_stage2 <= idt_stage1;
   end
 
   always_ff @(posedge idt_clk[2]) begin
-    idt[2] <= idt[1];
+    idt_stage3 <= idt_stage2;
   end
 
   // control through the kernel stages; the output select is one-hot by
@@ -534,7 +534,7 @@ module txs_surv_lane
       coef_t value;
       value = ({COEF_W{dct_tall[r]}} & dct_y[r])
             | ({COEF_W{adst_tall[r]}} & adst8_y[r])
-            | ({COEF_W{identity[r]}} & idt[2][r]);
+            | ({COEF_W{identity[r]}} & idt_stage3[r]);
       if (r < 4) begin
         value |= ({COEF_W{dct_short[r]}} & dct_y[2*r])
                | ({COEF_W{adst_short[r]}} & coef_t'(adst4_y[r % 4]));

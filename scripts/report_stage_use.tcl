@@ -20,9 +20,9 @@ set stages [list \
   judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2)|idt\[0\])\[} {} \
   judged column/2 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.(d|even_y)|u_(adst|flip)8\.f|u_(adst|flip)4\.early_y|idt\[1\])\[} {} \
   judged column/3 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.y|u_(adst|flip)8\.y|u_(adst|flip)4\.y|idt\[2\])\[} {} \
-  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt\[0\])\[} {} \
-  judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt\[1\])\[} {} \
-  judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt\[2\])\[} {} \
+  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt_stage1)\[} {} \
+  judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt_stage2)\[} {} \
+  judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt_stage3)\[} {} \
   judged quantize/1 {^u_quant_rate\.(s1_level|s1_x)\[} {} \
   judged quantize/2 {^u_quant_rate\.(s2_error|s2_bits)\[} {} \
   judged quantize/3 {^u_quant_rate\.(s3_dist|s3_bit_sum)\[} {} \
