@@ -23,10 +23,7 @@ module txs_bank_if
   input  logic [BANK_ADDR_W-1:0]             surv_addr,
   output logic [BANKS-1:0]                   bank_ce,
   output logic [BANKS-1:0]                   bank_we,
-  // each bank's address register has a gate of its own
-  // verilator lint_off MULTIDRIVEN
   output logic [BANKS-1:0][BANK_ADDR_W-1:0]  bank_addr,
-  // verilator lint_on MULTIDRIVEN
   output logic [WORD_W-1:0]                  bank_wdata,
   input  logic [BANKS-1:0][WORD_W-1:0]       bank_rdata,
   output logic [WORD_W-1:0]                  col_word,
@@ -225,9 +222,7 @@ module txs_bank_if
   localparam int HALF_PICKS = PICKS / 2;
 
   logic [FEEDS-1:0]  pair2;
-  // verilator lint_off MULTIDRIVEN
   logic [PICKS-1:0][3:0] write_pick;
-  // verilator lint_on MULTIDRIVEN
   logic [WORD_W-1:0] write_word;
 
   always_ff @(posedge clk) begin
@@ -248,10 +243,16 @@ module txs_bank_if
     );
   end
 
+  // each pick is a register of its own generate block, so that no variable
+  // is written under two gated clocks
   for (genvar k = 0; k < PICKS; k++) begin : g_write_shift
+    logic [3:0] pick;
+
     always_ff @(posedge write_pick_clk[k / (PICKS / FEEDS)]) begin
-      write_pick[k] <= {write_pick[k][2:0], pair2[k / (PICKS / FEEDS)]};
+      pick <= {pick[2:0], pair2[k / (PICKS / FEEDS)]};
     end
+
+    assign write_pick[k] = pick;
   end
 
   for (genvar k = 0; k < PICKS; k++) begin : g_write_word
@@ -290,6 +291,7 @@ module txs_bank_if
     assign surv_here[b] = surv_valid & (surv_bank == 2'(b));
 
     logic addr_clk;
+    logic [BANK_ADDR_W-1:0] addr;
 
     txs_clock_gate u_addr_gate (
       .clk(clk),
@@ -300,13 +302,15 @@ module txs_bank_if
 
     always_ff @(posedge addr_clk) begin
       if (write_here[b]) begin
-        bank_addr[b] <= write_addr;
+        addr <= write_addr;
       end else if (col_here[b]) begin
-        bank_addr[b] <= col_addr;
+        addr <= col_addr;
       end else begin
-        bank_addr[b] <= surv_addr;
+        addr <= surv_addr;
       end
     end
+
+    assign bank_addr[b] = addr;
   end
 
   // one write data register serves all four banks, since only one is written
@@ -337,10 +341,8 @@ module txs_bank_if
   // read selects for the data cycle, one copy per byte
   logic [BANKS-1:0] col_read [FEEDS];
   logic [BANKS-1:0] surv_read [FEEDS];
-  // verilator lint_off MULTIDRIVEN
   logic [PICKS-1:0][BANKS-1:0] col_pick;
   logic [PICKS-1:0][BANKS-1:0] surv_pick;
-  // verilator lint_on MULTIDRIVEN
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < FEEDS; c++) begin
@@ -373,13 +375,19 @@ module txs_bank_if
   end
 
   for (genvar k = 0; k < PICKS; k++) begin : g_read_shift
+    logic [BANKS-1:0] col;
+    logic [BANKS-1:0] surv;
+
     always_ff @(posedge col_pick_clk[k / (PICKS / FEEDS)]) begin
-      col_pick[k] <= col_read[k / (PICKS / FEEDS)];
+      col <= col_read[k / (PICKS / FEEDS)];
     end
 
     always_ff @(posedge surv_pick_clk[k / (PICKS / FEEDS)]) begin
-      surv_pick[k] <= surv_read[k / (PICKS / FEEDS)];
+      surv <= surv_read[k / (PICKS / FEEDS)];
     end
+
+    assign col_pick[k] = col;
+    assign surv_pick[k] = surv;
   end
 
   always_comb begin

@@ -286,7 +286,13 @@ module txs_quant_rate
   logic s1_last;
   logic s1_surv;
 
+  // each lane's registers belong to its generate block, so that no variable
+  // is written under two gated clocks
   for (genvar m = 0; m < LANES; m++) begin : g_s1
+    logic [COEF_W-1:0] coef;
+    logic [QSCALE_W-1:0] level;
+    logic mask;
+
     always_ff @(posedge s1_clk[m / WIDE_LANES]) begin
       logic [COEF_W-1:0] x;
       logic sign;
@@ -294,13 +300,17 @@ module txs_quant_rate
       x = in_coef[COEF_W*m +: COEF_W];
       sign = x[COEF_W-1];
       folded = x[COEF_W-2:0] ^ {(COEF_W-1){sign}};
-      s1_x[m] <= x;
-      s1_level[m] <= QSCALE_W'((PRODUCT_W'(folded[7:0]) * PRODUCT_W'(qscale[m][0])
+      coef <= x;
+      level <= QSCALE_W'((PRODUCT_W'(folded[7:0]) * PRODUCT_W'(qscale[m][0])
                               + (PRODUCT_W'(folded[COEF_W-2:8]) * PRODUCT_W'(qscale[m][1]) << 8)
                               + PRODUCT_W'(sign ? bias_signed[m * BIAS_COPIES / LANES]
                                                 : bias[m * BIAS_COPIES / LANES])) >> 16);
-      s1_mask[m] <= in_mask[m];
+      mask <= in_mask[m];
     end
+
+    assign s1_x[m] = coef;
+    assign s1_level[m] = level;
+    assign s1_mask[m] = mask;
   end
 
   always_ff @(posedge s1_clk[0]) begin
@@ -322,22 +332,32 @@ module txs_quant_rate
   logic s2_surv;
 
   for (genvar m = 0; m < LANES; m++) begin : g_s2
+    logic [ERROR_W-1:0] error;
+    logic [1:0][LOW_W-1:0] error_copy;
+    logic [RATE_ENTRY_W-1:0] bits;
+    logic [1:0] keep;
+
     always_ff @(posedge s2_clk[m / ERROR_LANES]) begin
       logic [LEVEL_W-1:0] level;
       logic [5:0] index;
       logic sign;
       logic [COEF_W-2:0] folded;
-      logic [ERROR_W-1:0] error;
+      logic [ERROR_W-1:0] next_error;
       level = (|s1_level[m][QSCALE_W-1:LEVEL_W]) ? '1 : s1_level[m][LEVEL_W-1:0];
       index = (|s1_level[m][QSCALE_W-1:6]) ? '1 : s1_level[m][5:0];
-      s2_bits[m] <= s1_mask[m] ? rate[index] : '0;
+      bits <= s1_mask[m] ? rate[index] : '0;
       sign = s1_x[m][COEF_W-1];
       folded = s1_x[m][COEF_W-2:0] ^ {(COEF_W-1){sign}};
-      error = ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
-      s2_error[m] <= error;
-      s2_error_copy[m] <= {2{error[LOW_W-1:0]}};
-      s2_keep[m] <= {2{s1_mask[m]}};
+      next_error = ERROR_W'(int'(folded) + int'(sign) - int'(level) * int'(qstep[m]));
+      error <= next_error;
+      error_copy <= {2{next_error[LOW_W-1:0]}};
+      keep <= {2{s1_mask[m]}};
     end
+
+    assign s2_error[m] = error;
+    assign s2_error_copy[m] = error_copy;
+    assign s2_bits[m] = bits;
+    assign s2_keep[m] = keep;
   end
 
   always_ff @(posedge s2_clk[0]) begin
@@ -388,14 +408,18 @@ module txs_quant_rate
   end
 
   for (genvar m = 0; m < LANES; m++) begin : g_s3
+    logic [SQUARE_W-2:0] square;
+
     always_ff @(posedge s3_clk[m / WIDE_LANES]) begin
-      s3_dist[m][SQUARE_W/2-2:0] <= {clamped[m][SQUARE_W/2-1:2], clamped[m][0]}
-                                    & {(SQUARE_W/2-1){s2_keep[m][0]}};
-      s3_dist[m][SQUARE_W-2:SQUARE_W/2-1] <= clamped[m][SQUARE_W-1:SQUARE_W/2]
-                                             & {(SQUARE_W/2){s2_keep[m][1]}};
+      square[SQUARE_W/2-2:0] <= {clamped[m][SQUARE_W/2-1:2], clamped[m][0]}
+                                & {(SQUARE_W/2-1){s2_keep[m][0]}};
+      square[SQUARE_W-2:SQUARE_W/2-1] <= clamped[m][SQUARE_W-1:SQUARE_W/2]
+                                         & {(SQUARE_W/2){s2_keep[m][1]}};
       assert (!clamped[m][1])
         else $error("txs_quant_rate: bit 1 of a squared error is set");
     end
+
+    assign s3_dist[m] = square;
   end
 
   always_ff @(posedge s3_clk[0]) begin

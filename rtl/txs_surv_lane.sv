@@ -140,10 +140,8 @@ module txs_surv_lane
   // survivor 1 columns 0 to 7; each half of the copies has its own
   // wide_gate
   // each half of the copies has a gate of its own
-  // verilator lint_off MULTIDRIVEN
   logic [7:1][PICK_COPIES-1:0] first_pick;
   logic [7:0][PICK_COPIES-1:0] second_pick;
-  // verilator lint_on MULTIDRIVEN
 
   // a pick chain is clocked only while a one is in it or entering it, and
   // every other cycle would load the zeros it holds. The reset opens the
@@ -174,25 +172,35 @@ module txs_surv_lane
       .gated_clk(second_clk)
     );
 
+    logic [7:1][PICK_HALF-1:0] first;
+    logic [7:0][PICK_HALF-1:0] second;
+
     always_ff @(posedge first_clk) begin
-      first_pick[1][PICK_HALF*h +: PICK_HALF] <= {PICK_HALF{reset_n[1] & start}};
-      first_pick[2][PICK_HALF*h +: PICK_HALF] <= first_pick[1][PICK_HALF*h +: PICK_HALF];
-      first_pick[3][PICK_HALF*h +: PICK_HALF] <= first_pick[2][PICK_HALF*h +: PICK_HALF];
-      first_pick[4][PICK_HALF*h +: PICK_HALF] <= first_pick[3][PICK_HALF*h +: PICK_HALF] & {PICK_HALF{wide_gate[h]}};
-      first_pick[5][PICK_HALF*h +: PICK_HALF] <= first_pick[4][PICK_HALF*h +: PICK_HALF];
-      first_pick[6][PICK_HALF*h +: PICK_HALF] <= first_pick[5][PICK_HALF*h +: PICK_HALF];
-      first_pick[7][PICK_HALF*h +: PICK_HALF] <= first_pick[6][PICK_HALF*h +: PICK_HALF];
+      first[1] <= {PICK_HALF{reset_n[1] & start}};
+      first[2] <= first[1];
+      first[3] <= first[2];
+      first[4] <= first[3] & {PICK_HALF{wide_gate[h]}};
+      first[5] <= first[4];
+      first[6] <= first[5];
+      first[7] <= first[6];
     end
 
     always_ff @(posedge second_clk) begin
-      second_pick[0][PICK_HALF*h +: PICK_HALF] <= {PICK_HALF{reset_n[1] & active & (position == 4'd7)}};
-      second_pick[1][PICK_HALF*h +: PICK_HALF] <= second_pick[0][PICK_HALF*h +: PICK_HALF];
-      second_pick[2][PICK_HALF*h +: PICK_HALF] <= second_pick[1][PICK_HALF*h +: PICK_HALF];
-      second_pick[3][PICK_HALF*h +: PICK_HALF] <= second_pick[2][PICK_HALF*h +: PICK_HALF];
-      second_pick[4][PICK_HALF*h +: PICK_HALF] <= second_pick[3][PICK_HALF*h +: PICK_HALF] & {PICK_HALF{wide_gate[2 + h]}};
-      second_pick[5][PICK_HALF*h +: PICK_HALF] <= second_pick[4][PICK_HALF*h +: PICK_HALF];
-      second_pick[6][PICK_HALF*h +: PICK_HALF] <= second_pick[5][PICK_HALF*h +: PICK_HALF];
-      second_pick[7][PICK_HALF*h +: PICK_HALF] <= second_pick[6][PICK_HALF*h +: PICK_HALF];
+      second[0] <= {PICK_HALF{reset_n[1] & active & (position == 4'd7)}};
+      second[1] <= second[0];
+      second[2] <= second[1];
+      second[3] <= second[2];
+      second[4] <= second[3] & {PICK_HALF{wide_gate[2 + h]}};
+      second[5] <= second[4];
+      second[6] <= second[5];
+      second[7] <= second[6];
+    end
+
+    for (genvar c = 1; c < 8; c++) begin : g_first
+      assign first_pick[c][PICK_HALF*h +: PICK_HALF] = first[c];
+    end
+    for (genvar c = 0; c < 8; c++) begin : g_second
+      assign second_pick[c][PICK_HALF*h +: PICK_HALF] = second[c];
     end
   end
 

@@ -23,15 +23,15 @@ set stages [list \
   judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt_stage1)\[} {} \
   judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt_stage2)\[} {} \
   judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt_stage3)\[} {} \
-  judged quantize/1 {^u_quant_rate\.(s1_level|s1_x)\[} {} \
-  judged quantize/2 {^u_quant_rate\.(s2_error|s2_bits)\[} {} \
-  judged quantize/3 {^u_quant_rate\.(s3_dist|s3_bit_sum)\[} {} \
+  judged quantize/1 {^u_quant_rate\.g_s1\[\d+\]\.(level|coef)\[} {} \
+  judged quantize/2 {^u_quant_rate\.g_s2\[\d+\]\.(error|bits)\[} {} \
+  judged quantize/3 {^u_quant_rate\.(g_s3\[\d+\]\.square|s3_bit_sum)\[} {} \
   judged quantize/4 {^u_quant_rate\.(distortion|bits)\[} {} \
   judged quantize/cost {^u_quant_rate\.(cost_weighted|cost_distortion|cost_bits)\[} {} \
   judged quantize/record {^u_quant_rate\.(rec_data|first_cost|first_bits)\[} {} \
   apart bank/write_register {^u_bank_if\.(lo|hi)_(dct|adst|idt|flip)\[} \
     "gathers two row outputs into one bank word, a copy with no logic" \
-  apart bank/inputs {^u_bank_if\.(bank_wdata|bank_addr)\[} \
+  apart bank/inputs {^u_bank_if\.(bank_wdata|g_bank\[\d+\]\.addr)\[} \
     "selects the write, column or survivor access, so that the bank pins are driven from a register" \
   apart bank/read_to_staging "^${column}g_tile\\\[\\d+\\\]\\.g_word\\\[\\d+\\\]\\.word\\\[" \
     "the bank's read cycle, from its read data into the staging tiles" \

@@ -183,13 +183,13 @@ COMPONENTS 92 ;
     - u_quant_rate.cost_bits\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 12420 18630 ) FS ;
     - u_quant_rate.distortion\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 11772 18360 ) N ;
     - u_quant_rate.rec_data\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 13068 18360 ) N ;
-    - u_quant_rate.s1_level\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9612 18630 ) FS ;
+    - u_quant_rate.g_s1\[0\].level\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9612 18630 ) FS ;
     - u_quant_rate.s2_error\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 10314 18900 ) N ;
-    - u_quant_rate.s3_dist\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 11016 18630 ) FS ;
+    - u_quant_rate.g_s3\[0\].square\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 11016 18630 ) FS ;
     - u_row_unit.u_adst8.f\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 13392 17280 ) N ;
     - u_row_unit.u_dct8.g_eight.b\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 14634 17550 ) FS ;
     - u_row_unit.u_dct8.y\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 13554 17550 ) FS ;
-    - u_surv_lane.idt\[1\]\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9558 18090 ) FS ;
+    - u_surv_lane.idt_stage2\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9558 18090 ) FS ;
     - u_surv_lane.u_adst8.d\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9234 17820 ) N ;
     - u_surv_lane.u_dct8.y\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_SL + PLACED ( 9072 18360 ) N ;
     - wide_buffer BUFx4_ASAP7_75t_SL + PLACED ( 16308 18900 ) N ;
@@ -241,12 +241,12 @@ NETS 95 ;
     - clk_chain9 ( clock_delay9 Y ) ( clock_delay10 A ) + USE SIGNAL ;
     - clk_core ( PIN clk_core ) ( u_surv_lane.u_dct8.y\[0\]\[0\]$_DFF_P_ CLK ) ( u_surv_lane.u_adst8.d\[0\]\[0\]$_DFF_P_ CLK ) ( u_row_unit.u_dct8.y\[0\]\[0\]$_DFF_P_ CLK ) ( u_row_unit.u_dct8.g_eight.b\[0\]$_DFF_P_ CLK ) ( u_quant_rate.s2_error\[0\]\[0\]$_DFF_P_ CLK ) ( u_quant_rate.rec_data\[0\]$_DFF_P_ CLK )
       ( u_quant_rate.distortion\[0\]$_DFF_P_ CLK ) ( g_lane\[0\].u_col_lane.u_adst8.f\[0\]\[0\]$_DFF_P_ CLK ) ( g_lane\[0\].u_col_lane.column_x\[0\]\[0\]$_DFF_P_ CLK ) ( clock_delay0 A ) + USE SIGNAL ;
-    - clk_late ( u_surv_lane.idt\[1\]\[0\]\[0\]$_DFF_P_ CLK ) ( u_row_unit.u_adst8.f\[0\]$_DFF_P_ CLK ) ( u_quant_rate.s3_dist\[0\]\[0\]$_DFF_P_ CLK ) ( u_quant_rate.s1_level\[0\]\[0\]$_DFF_P_ CLK ) ( u_quant_rate.cost_bits\[0\]$_DFF_P_ CLK ) ( u_bank_if.bank_wdata\[0\]$_DFF_P_ CLK ) ( g_lane\[0\].u_col_lane.u_dct8.g_eight.b\[0\]\[0\]$_DFF_P_ CLK )
+    - clk_late ( u_surv_lane.idt_stage2\[0\]$_DFF_P_ CLK ) ( u_row_unit.u_adst8.f\[0\]$_DFF_P_ CLK ) ( u_quant_rate.g_s3\[0\].square\[0\]$_DFF_P_ CLK ) ( u_quant_rate.g_s1\[0\].level\[0\]$_DFF_P_ CLK ) ( u_quant_rate.cost_bits\[0\]$_DFF_P_ CLK ) ( u_bank_if.bank_wdata\[0\]$_DFF_P_ CLK ) ( g_lane\[0\].u_col_lane.u_dct8.g_eight.b\[0\]\[0\]$_DFF_P_ CLK )
       ( g_lane\[0\].u_col_lane.idt\[2\]\[0\]\[0\]$_DFF_P_ CLK ) ( clock_last Y ) + USE SIGNAL ;
     - d0 ( u_row_unit.u_dct8.g_eight.b\[0\]$_DFF_P_ D ) ( data_inv0 Y ) + USE SIGNAL ;
     - d1 ( u_row_unit.u_adst8.f\[0\]$_DFF_P_ D ) ( data_inv1 Y ) + USE SIGNAL ;
     - d10 ( u_quant_rate.s2_error\[0\]\[0\]$_DFF_P_ D ) ( data_inv10 Y ) + USE SIGNAL ;
-    - d11 ( u_quant_rate.s3_dist\[0\]\[0\]$_DFF_P_ D ) ( data_inv11 Y ) + USE SIGNAL ;
+    - d11 ( u_quant_rate.g_s3\[0\].square\[0\]$_DFF_P_ D ) ( data_inv11 Y ) + USE SIGNAL ;
     - d12 ( u_quant_rate.distortion\[0\]$_DFF_P_ D ) ( data_inv12 Y ) + USE SIGNAL ;
     - d13 ( u_quant_rate.cost_bits\[0\]$_DFF_P_ D ) ( data_inv13 Y ) + USE SIGNAL ;
     - d14 ( u_quant_rate.rec_data\[0\]$_DFF_P_ D ) ( data_inv14 Y ) + USE SIGNAL ;
@@ -257,9 +257,9 @@ NETS 95 ;
     - d4 ( g_lane\[0\].u_col_lane.u_adst8.f\[0\]\[0\]$_DFF_P_ D ) ( data_inv4 Y ) + USE SIGNAL ;
     - d5 ( g_lane\[0\].u_col_lane.idt\[2\]\[0\]\[0\]$_DFF_P_ D ) ( data_inv5 Y ) + USE SIGNAL ;
     - d6 ( u_surv_lane.u_adst8.d\[0\]\[0\]$_DFF_P_ D ) ( data_inv6 Y ) + USE SIGNAL ;
-    - d7 ( u_surv_lane.idt\[1\]\[0\]\[0\]$_DFF_P_ D ) ( data_inv7 Y ) + USE SIGNAL ;
+    - d7 ( u_surv_lane.idt_stage2\[0\]$_DFF_P_ D ) ( data_inv7 Y ) + USE SIGNAL ;
     - d8 ( u_surv_lane.u_dct8.y\[0\]\[0\]$_DFF_P_ D ) ( data_inv8 Y ) + USE SIGNAL ;
-    - d9 ( u_quant_rate.s1_level\[0\]\[0\]$_DFF_P_ D ) ( data_inv9 Y ) + USE SIGNAL ;
+    - d9 ( u_quant_rate.g_s1\[0\].level\[0\]$_DFF_P_ D ) ( data_inv9 Y ) + USE SIGNAL ;
     - in_a ( PIN in_a ) ( u_cfg_port.op_setting\[0\]$_DFF_P_ D ) ( fanout_load9 B ) ( fanout_load8 B ) ( fanout_load7 B ) ( fanout_load6 B ) ( fanout_load5 B )
       ( fanout_load4 B ) ( fanout_load3 B ) ( fanout_load29 B ) ( fanout_load28 B ) ( fanout_load27 B ) ( fanout_load26 B ) ( fanout_load25 B ) ( fanout_load24 B )
       ( fanout_load23 B ) ( fanout_load22 B ) ( fanout_load21 B ) ( fanout_load20 B ) ( fanout_load2 B ) ( fanout_load19 B ) ( fanout_load18 B ) ( fanout_load17 B )
@@ -299,7 +299,7 @@ NETS 95 ;
     - q0 ( u_row_unit.u_dct8.g_eight.b\[0\]$_DFF_P_ QN ) ( data_inv1 A ) + USE SIGNAL ;
     - q1 ( u_row_unit.u_adst8.f\[0\]$_DFF_P_ QN ) ( data_inv2 A ) + USE SIGNAL ;
     - q10 ( u_quant_rate.s2_error\[0\]\[0\]$_DFF_P_ QN ) ( data_inv11 A ) + USE SIGNAL ;
-    - q11 ( u_quant_rate.s3_dist\[0\]\[0\]$_DFF_P_ QN ) ( data_inv12 A ) + USE SIGNAL ;
+    - q11 ( u_quant_rate.g_s3\[0\].square\[0\]$_DFF_P_ QN ) ( data_inv12 A ) + USE SIGNAL ;
     - q12 ( u_quant_rate.distortion\[0\]$_DFF_P_ QN ) ( data_inv13 A ) + USE SIGNAL ;
     - q13 ( u_quant_rate.cost_bits\[0\]$_DFF_P_ QN ) ( data_inv14 A ) + USE SIGNAL ;
     - q14 ( u_quant_rate.rec_data\[0\]$_DFF_P_ QN ) ( data_inv15 A ) + USE SIGNAL ;
@@ -310,9 +310,9 @@ NETS 95 ;
     - q4 ( g_lane\[0\].u_col_lane.u_adst8.f\[0\]\[0\]$_DFF_P_ QN ) ( data_inv5 A ) + USE SIGNAL ;
     - q5 ( g_lane\[0\].u_col_lane.idt\[2\]\[0\]\[0\]$_DFF_P_ QN ) ( data_inv6 A ) + USE SIGNAL ;
     - q6 ( u_surv_lane.u_adst8.d\[0\]\[0\]$_DFF_P_ QN ) ( data_inv7 A ) + USE SIGNAL ;
-    - q7 ( u_surv_lane.idt\[1\]\[0\]\[0\]$_DFF_P_ QN ) ( data_inv8 A ) + USE SIGNAL ;
+    - q7 ( u_surv_lane.idt_stage2\[0\]$_DFF_P_ QN ) ( data_inv8 A ) + USE SIGNAL ;
     - q8 ( u_surv_lane.u_dct8.y\[0\]\[0\]$_DFF_P_ QN ) ( data_inv9 A ) + USE SIGNAL ;
-    - q9 ( u_quant_rate.s1_level\[0\]\[0\]$_DFF_P_ QN ) ( data_inv10 A ) + USE SIGNAL ;
+    - q9 ( u_quant_rate.g_s1\[0\].level\[0\]$_DFF_P_ QN ) ( data_inv10 A ) + USE SIGNAL ;
     - wide ( wide_buffer Y ) ( fanout_load9 A ) ( fanout_load8 A ) ( fanout_load7 A ) ( fanout_load6 A ) ( fanout_load5 A ) ( fanout_load4 A )
       ( fanout_load3 A ) ( fanout_load29 A ) ( fanout_load28 A ) ( fanout_load27 A ) ( fanout_load26 A ) ( fanout_load25 A ) ( fanout_load24 A ) ( fanout_load23 A )
       ( fanout_load22 A ) ( fanout_load21 A ) ( fanout_load20 A ) ( fanout_load2 A ) ( fanout_load19 A ) ( fanout_load18 A ) ( fanout_load17 A ) ( fanout_load16 A )

@@ -10,4 +10,3 @@ lint_off -rule PINCONNECTEMPTY -file "*txs_surv_lane.sv"
 lint_off -rule PINCONNECTEMPTY -file "*_tb.sv"
 // each lane group of a quantize-rate stage loads its elements of the stage
 // arrays under its own gate of the one core clock
-lint_off -rule MULTIDRIVEN -file "*txs_quant_rate.sv"
