@@ -196,6 +196,7 @@ row unit            ``adst_eight``, ``adst_straight``,   8 each  one per sample 
                     ``adst_crossed``                             select
 kernels             ``b_sign``, ``f_sign``               1 each  sign of the second product of each pair
 kernels             ``d_copy``                           1 each  the second product of DCT ``d4`` to ``d7``
+kernels             ``x2_copy``                          1 each  the third output sum of ADST4
 column kernels      ``y_sign``                           1 each  sign for the upper seven magnitude bits in
                                                                  the scorer
 lanes               ``short_x``, ``identity_x``          4 rows  rows 0 to 3 for the four-point ADST and for

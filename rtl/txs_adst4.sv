@@ -23,11 +23,13 @@ module txs_adst4
   logic signed [U_W-1:0] u0;
   logic signed [U_W-1:0] u2;
   logic signed [IN_W-1:0] x2;
+  logic signed [IN_W-1:0] x2_copy;
   logic signed [Q_W-1:0] q;
   logic signed [WORK_W-1:0] u0_wide;
   logic signed [WORK_W-1:0] u1_wide;
   logic signed [WORK_W-1:0] u2_wide;
   logic signed [WORK_W-1:0] u3_wide;
+  logic signed [WORK_W-1:0] u3_copy_wide;
   logic signed [OUT_W-1:0] early_y [4];
 
   always_comb begin
@@ -37,11 +39,13 @@ module txs_adst4
   end
 
   // stage 1: u0, u2 and q; x2 waits, because s3 = 16 * 209 would leave four
-  // constant bits in u3
+  // constant bits in u3. The copy of x2 feeds the third output sum, since x2
+  // alone reached the fanout limit in all three.
   always_ff @(posedge clk) begin
     u0 <= U_W'(SINPI1 * wide[0] + SINPI2 * wide[1] + SINPI4 * wide[3]);
     u2 <= U_W'(SINPI4 * wide[0] - SINPI1 * wide[1] + SINPI2 * wide[3]);
     x2 <= x[2];
+    x2_copy <= x[2];
     q <= Q_W'(wide[0] + wide[1] - wide[3]);
   end
 
@@ -51,13 +55,14 @@ module txs_adst4
     u1_wide = SINPI3 * (WORK_W'(q) <<< PRESHIFT);
     u2_wide = WORK_W'(u2) <<< PRESHIFT;
     u3_wide = SINPI3 * (WORK_W'(x2) <<< PRESHIFT);
+    u3_copy_wide = SINPI3 * (WORK_W'(x2_copy) <<< PRESHIFT);
   end
 
   always_ff @(posedge clk) begin
     early_y[0] <= OUT_W'((u0_wide + u3_wide + LAST_HALF) >>> LAST_SHIFT);
     early_y[1] <= OUT_W'((u1_wide + LAST_HALF) >>> LAST_SHIFT);
     early_y[2] <= OUT_W'((u2_wide - u3_wide + LAST_HALF) >>> LAST_SHIFT);
-    early_y[3] <= OUT_W'((u2_wide - u0_wide + u3_wide + LAST_HALF) >>> LAST_SHIFT);
+    early_y[3] <= OUT_W'((u2_wide - u0_wide + u3_copy_wide + LAST_HALF) >>> LAST_SHIFT);
   end
 
   // stage 3

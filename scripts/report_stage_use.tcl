@@ -14,13 +14,13 @@ read_timing $sdc $spef
 # the bank interface and the lane inputs, reported apart with the reason
 set column {(g_lane(\[\d+\])?\.u_col_lane|u_surv_lane)\.}
 set stages [list \
-  judged row/1 {^u_row_unit\.(u_dct8\.g_eight\.b|u_dct4_(low|high)\.g_four\.b|u_adst8\.d|u_adst4_(low|high)\.(u0|u2|q|x2)|held_data)\[} {} \
+  judged row/1 {^u_row_unit\.(u_dct8\.g_eight\.b|u_dct4_(low|high)\.g_four\.b|u_adst8\.d|u_adst4_(low|high)\.(u0|u2|q|x2|x2_copy)|held_data)\[} {} \
   judged row/2 {^u_row_unit\.(u_dct8\.g_eight\.(d|even_y)|u_dct4_(low|high)\.g_four\.early_y|u_adst8\.f|u_adst4_(low|high)\.early_y|idt)\[} {} \
   judged row/3 {^u_row_unit\.(u_dct8|u_dct4_(low|high)|u_adst8|u_adst4_(low|high))\.y\[} {} \
-  judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2)|idt\[0\])\[} {} \
+  judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2|x2_copy)|idt\[0\])\[} {} \
   judged column/2 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.(d|even_y)|u_(adst|flip)8\.f|u_(adst|flip)4\.early_y|idt\[1\])\[} {} \
   judged column/3 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.y|u_(adst|flip)8\.y|u_(adst|flip)4\.y|idt\[2\])\[} {} \
-  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2)|idt_stage1)\[} {} \
+  judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2|x2_copy)|idt_stage1)\[} {} \
   judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt_stage2)\[} {} \
   judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt_stage3)\[} {} \
   judged quantize/1 {^u_quant_rate\.g_s1\[\d+\]\.(level|coef)\[} {} \
