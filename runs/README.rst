@@ -43,6 +43,12 @@ R17  synthesis trials, registers  12de90f   n/a       n/a       n/a        n/a  
      written as the complement                                                               103,204 synth
 R18  layout trials, clock         d048344   +16.5     0         +8.2 FF    0         n/a     105,693 placed   r18_recovery_trials.rst
      gating and hold cells
+R19  make signoff, stopped on     c23b99a   +17.0     0         +9.1 FF    0         n/a     105,935 placed   r19_closing_attempts.rst
+     the RTL reader
+R20  make signoff, stopped on     b852a11   n/a       n/a       n/a        0         n/a     103,518 placed   r19_closing_attempts.rst
+     the bench
+R21  layout, partial sign-off     f698d19   +19.7     0         +8.2 FF    0         n/a     105,053 placed   r19_closing_attempts.rst
+R22  layout, partial sign-off     a9b75a8   +15.2     0         +8.3 FF    0         n/a     105,333 placed   r19_closing_attempts.rst
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -135,6 +135,16 @@ values.
 Register polarity (R17) and the register rules of synthesis (R14) were the
 other two attempts at the cell count. Neither was adopted.
 
+The floorplan of these layouts still sized the core from each synthesis, at
+54% of the synthesized area. For the gated RTL that gave a die of 252.072 um
+by 159.840 um instead of the 251.478 um by 162.000 um of release 1.0, and
+the pin placer moved 273 of the 304 signal pins along their edges. The
+floorplan now keeps the outline of the RTL freeze and places every pin
+where release 1.0 has it (commits 7309230 and c23b99a), and the floorplan
+check fails the R18 layout on its outline. The figures above are therefore
+those of a slightly smaller core, and the closing run is the layout of
+record.
+
 What was not run
 ----------------
 

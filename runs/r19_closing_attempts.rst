@@ -1,0 +1,140 @@
+R19 to R22 closing attempts of release 1.1
+==========================================
+
+R19 and R20 were meant as the closing run of release 1.1, a clean
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record`` from a fresh clone beside
+the project's home. Each was stopped once its sign-off run showed a check
+that could not pass, and each led to an RTL change. R21 is the layout of the
+changed RTL with the sign-off checks that the two runs had not reached or
+had failed, run one group at a time by ``signoff run --only``. No closing
+run has ended yet, so ``runs/signoff.csv`` still holds R08's figures.
+
+R19, commit c23b99a
+-------------------
+
+R19 built the RTL of R18 with the outline of the RTL freeze and the pins of
+release 1.0. Its layout places 105,935 cells, its hand-off views passed
+their checks, and every sign-off check that ended before the run was
+stopped passed, except one::
+
+  PASS  equiv        6 of 6 items passed, 453 s
+  PASS  lvs          7 of 7 items passed, 534 s
+  PASS  slack        39 of 39 items passed, 1066 s
+  ERROR rtl          0 of 1 items passed, 344 s
+          error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Sign-off's RTL reader took 13 stage arrays for memories. Each is an
+unpacked array whose elements are loaded by different processes under
+different gated clocks (the quantizer's stage 1 to 3 registers by lane
+group, the survivor lane's picks and identity stages, the bank interface's
+picks), and a memory with write ports on several clocks is left unmapped.
+Commit a451c1f made them packed arrays, and b852a11 split the survivor
+lane's identity stages into three registers so that their names keep the
+stage. No memory is then left for the reader.
+
+R19's clock tree also misses the skew target: ``make report-clock`` on its
+final layout reads 80.3 ps with the derates (44.1 ps without) and an
+insertion delay of 318.7 ps, to the column lane's ``pick[1][7][2]``. The
+same flow gave 64.1, 61.1 and 65.5 ps for the netlists of R18, R20 and R21.
+Setup was +17.0 ps at SS and hold +9.1 ps at FF by sign-off.
+
+R20, commit b852a11
+-------------------
+
+R20's layout places 103,518 cells with 1,121 hold cells, and skew with the
+derates is 61.1 ps. Its sign-off bench failed 6 of its 11 runs on record
+mismatches::
+
+  ERROR at 3015.214 ns, test settings: block 101 (size 2, seq 101) record mismatch
+
+The packed arrays were still loaded by several processes, each under its
+own gated clock, and the lane groups of a stage load in the same step. The
+cause taken is that the bench build of sign-off writes back the whole
+packed variable from each process, so that one group's update is lost. The generated simulator code was not read to
+confirm it, but the failure went with the change below. The project's own
+bench build (``make sim``) passed every run of R20's RTL. Commit f698d19 gives every register that a
+gate of its own clocks a variable of its own, in the generate block of its
+lane or pick, joined to the stage array by a continuous assignment. The
+sign-off bench then passed 15 of 15, the RTL reader found no memory, and
+every top-level output of the eleven bench runs stayed the same as before
+the change in every cycle.
+
+R21, commit f698d19
+-------------------
+
+R21 is ``make final THREADS=6`` of commit f698d19 in a clone of its own,
+then the sign-off groups rtl, equiv, slack, electrical, power, ir and
+gatesim in one run of ``signoff run --only``. The layout places 105,053
+cells from 98,788 synthesized cells, with skew of 65.5 ps with the derates
+(28.4 ps without) and an insertion delay of 297.7 ps::
+
+  PASS  equiv        6 of 6 items passed, 753 s
+  PASS  electrical   19 of 19 items passed, 1276 s
+  PASS  slack        39 of 39 items passed, 1279 s
+  PASS  power        4 of 4 items passed, 1280 s
+  FAIL  gatesim      19 of 22 items passed, 1541 s
+          fail synth/test=backpressure: fails from seed2, seed3: BENCH FAIL: 1 errors in test backpressure, after: ERROR at 123.680 ns, test backpressure: block 0 (size 0, seq 0) record mismatch
+          fail synth/test=cfg_reset: fails from seed2, seed3: BENCH FAIL: 1 errors in test cfg_reset, after: ERROR at 657.694 ns, test cfg_reset: block 0 (size 0, seq 0) record mismatch
+          fail final/test=backpressure: fails from seed1, seed2: BENCH FAIL: 1 errors in test backpressure, after: ERROR at 123.680 ns, test backpressure: block 0 (size 0, seq 0) record mismatch
+  PASS  rtl          7 of 7 items passed, 1693 s
+  PASS  ir           2 of 2 items passed, 1748 s
+  PASS  clocks       16 of 16 items passed, 2346 s
+
+Sign-off's RTL comparison passes on the gated RTL. Setup is +19.7 ps at SS
+and hold +8.2 ps at FF, the block draws 63.92 mW at the slow corner on the
+workload (registers 14.97 mW, logic 19.27 mW, clock network 4.91 mW, banks
+24.78 mW with the 12 mW assumed for them), and the static IR drop is 1.16%
+(7.3 mV). The gate-level runs fail on the first block
+after reset when the flops start from some random states, and pass from
+others and from all ones. In the failing runs one of the two survivors of
+block 0 differs from the model's (type 12 in place of 13, or 6 in place of
+8), so the pruner's choice of that block was made on other scores or
+types. Release 1.0 passed all 22 runs (R12). Built as sign-off builds its
+bench, the RTL of commit a9b75a8 passed the backpressure run from three
+random states (``+verilator+rand+reset+2``, with assertions off, since one
+assertion of the bank interface fires on random states in the RTL of
+release 1.0 as well), so the difference lies in how the netlist starts.
+The cause was not found in this run, and the failure is open.
+
+R22, commit a9b75a8
+-------------------
+
+R22 is ``make final THREADS=6`` of commit a9b75a8, which adds a copy of the
+ADST4 kernel's ``x2``, then the own reports and the sign-off groups slack,
+electrical, clocks and power. ``x2[10]`` of the row unit's ADST4 had driven
+24 inputs and its scan successor in R21's layout, 25 loads against the
+limit of 24. The layout places 105,333 cells from 99,792 synthesized cells
+and 1,360 hold cells, with skew of 64.4 ps with the derates (29.6 ps
+without), an insertion delay of 289.5 ps, an SLVT share of 21.1% and stage
+use from 79.3% to 93.2%. The fanout report fails again, on another
+register::
+
+  25     1  g_lane[0].u_col_lane.short_x[3][8]$_DFF_P_/QN
+  24     1  g_lane[0].u_col_lane.column_x[7][11]$_DFF_P_/QN
+  FAIL  fanout/registers  1 register outputs over 24 loads, the largest 25
+
+Every register now also drives its scan successor, so a register that
+synthesis gives 24 loads ends at 25. Synthesis moves its load counts from
+one netlist to the next, so the copies of the RTL need a margin of two
+loads below the limit, or the layout a copy of each register that ends
+over it. That is open.
+
+Sign-off reads +15.2 ps of setup at SS and +8.3 ps of hold at FF, with
+its slack and electrical checks passing::
+
+  PASS  electrical   19 of 19 items passed, 1215 s
+  PASS  slack        39 of 39 items passed, 1218 s
+
+@R22POWER@
+
+What was not run
+----------------
+
+No closing run ended, so no sign-off run has judged one layout with every
+check at once, the record check was not run, and ``runs/signoff.csv`` was
+not renewed. DRC, LVS, crossings and the sdc checks of R21 and R22, the
+bench, coverage and mutant checks of R22 (CI ran them on its RTL and they
+passed), and the project's proofs of R21's and R22's netlists against the
+RTL were not run. The release run of release 1.1 depends on
+the closing run, and the closing run waits for the gate-level failure and
+the fanout margin above.
