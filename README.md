@@ -100,41 +100,88 @@ is a constant in both modes, so no check times its tree, which in R12 is
 2,780 of the kit's hold-delay cells in 20 levels and reaches its last load
 2,157 ps after the port at the slow corner (`make report-scan-enable`,
 integration notes). The block places 110,390 cells, about twice the
-planned 50,000, and the area and power recovery of the next release has
-begun (below).
+planned 50,000, and release 1.1 recovers part of that (below).
 
-## Work after release 1.0.1
+## Release 1.1, in progress
 
-The next release recovers area and power at the 1.0 outline: at most 99,000
-placed cells and 66.5 mW at the slow corner on the workload, with every
-target of 1.0 kept. Release 1.0.1 places 110,390 cells and draws 70.2 mW.
-The work so far, on top of commit 4f8578c:
+Release 1.1 recovers area and power at the outline, pins, latency and
+targets of release 1.0. Its own targets are at most 99,000 placed cells
+(R08: 110,390), at most 66.5 mW at the slow corner on the workload (R08:
+70.2 mW), setup at SS of at least +14 ps, hold at FF of at least 6 ps, and
+skew with the derates of at most 72 ps. The head commit carries all of its
+changes. The closing run has not ended yet, so the figures below are those
+of trial layouts of the head's RTL, marked with their run, and
+`runs/signoff.csv` still holds R08's figures.
 
-* `runs/area_power_budget.rst` counts cells and power by unit and by class
-  (`make budget`): 103,204 synthesized cells with 8,248 inverters on
-  register outputs, 17,473 registers drawing 19.6 mW, and a scan enable
-  tree of 2,780 hold-delay cells added by placement.
-* R13 (`runs/r13_scan_enable.rst`) changes the layout flow so that hold
-  cells serve hold repair alone and the scan enable tree is built of
-  ordinary buffers after placement. The tree falls to 790 buffers in 8
-  levels, but hold cells rise from 2,662 to 3,365, so the final layout
-  places 109,984 cells against 110,390. A clean `make signoff` of that flow
-  (R15, `runs/r15_scan_enable_signoff.rst`) stopped in the hand-off views
-  on a `res_ready` model arc 13.3 ps earlier than the block's own timing.
-  The model was right: the arc comparison read its tables without the
-  4.8 fF that the pin carries from a port driver placed 31 um away, and it
-  now adds the pin's capacitance as a parent's timer does. The flow went
-  back to that of release 1.0.1 before the cause was found, so the current
-  commit builds R12's layout, and the R13 flow returns with a whole
-  `make signoff`.
-* R14 (`runs/r14_register_polarity.rst`) tried the register rules of
-  synthesis. No setting lets registers hold their complement while the
-  fanout copies stay, and joined registers drive up to 503 loads, so the
-  inverter count cannot fall at synthesis alone under the 24-load target.
+* Budget (`runs/area_power_budget.rst`, `make budget`): cells and power of
+  release 1.0 by unit and by class.
+* Clock gating by stage valid in every unit (R18): 180 clock gates instead
+  of 103, and 80% of the registers gated instead of 39%. Every top-level
+  output stays the same as in release 1.0.1 in every cycle of the eleven
+  bench runs. Registers that a gate of their own clocks are variables of
+  their own, since sign-off's RTL reader stopped on stage arrays written
+  under several gated clocks (R19) and its bench build lost updates of
+  packed arrays written by several processes (R20).
+* Scores of 19 bits instead of 21, from the bound derived in the
+  arithmetic chapter (Score width), with assertions that the unit benches
+  drive past the limit (R18).
+* Scan chains stitched again by clock leaf after the clock tree, the scan
+  enable tree of buffers of R13, and a routed hold repair that pads only
+  the ends under its margin (R18): hold cells from 2,662 to about 1,500 and
+  the scan enable tree from 2,780 hold-delay cells to about 790 buffers.
+* The floorplan keeps the outline of the RTL freeze and places every pin
+  where release 1.0 has it (`flow/txs/pins.tcl`), so a parent keeps its
+  abstract. The first layouts of the gated RTL had sized the core again
+  from their smaller synthesis (R18).
+* Two attempts at the register output inverters were measured and not
+  taken: the register rules of synthesis (R14) and registers written as
+  their complement in the RTL (R17).
 
-R16 (`runs/r16_head_signoff.rst`), a clean `make signoff` of commit 9779578
-with this work, ended with SIGNOFF PASS and R08's figures. Release 1.0.1
-stays buildable from its commit.
+| figure | R08 (release 1.0) | trial | run |
+|---|---|---|---|
+| synthesized cells | 103,204 | 99,792 | R22 |
+| placed cells | 110,390 | 105,333 | R22 |
+| hold cells | 2,662 | 1,360 | R22 |
+| power at the workload, SS | 70.2 mW | 63.48 mW | R22 sign-off `power` |
+| setup, func, SS | +14.2 ps | +15.2 ps | R22 sign-off `slack` |
+| hold, func, FF | +11.0 ps | +8.3 ps | R22 sign-off `slack` |
+| skew with derates (without) | 57.8 (25.2) ps | 64.4 (29.6) ps | R22 `make report-clock` |
+| clock insertion, latest sink | 274.2 ps | 289.5 ps | R22 `make report-clock` |
+
+Open in release 1.1:
+
+* Placed cells stay above the 99,000 of the target after three attempts
+  (R14, R17, R18). Synthesis gives about 99,800 cells, and the layout adds
+  about 5,500 (clock tree, clock gates' trees, hold cells, port and repair
+  buffers, the scan enable tree). The rest of the gap sits in the
+  inverters that every QN-only flop and full adder of the kit needs, which
+  neither synthesis setting nor the complement form removed at a useful
+  scale.
+* Gate-level simulation fails 3 of its 22 runs on R21's netlists: from
+  some random start states the first block after reset takes another
+  survivor than the model (`runs/r19_closing_attempts.rst`). The RTL passes
+  from random states, and release 1.0 passed all 22 runs. The cause is not
+  yet found.
+* The fanout report fails on R22's layout: one register of the column lane
+  drives 24 inputs and its scan successor, 25 loads against the limit of
+  24. The copies of the RTL need a margin that holds from one netlist to
+  the next.
+* The closing run and the release run of release 1.1 are still to be
+  made, after the two items above. The skew of the gated clock tree moved between 61 and 80 ps with
+  the derates from one netlist to the next in R18 to R22 (R19: 80.3 ps,
+  over the target), so the layout of record is judged as the closing run
+  builds it.
+* One mutant of the control draw survives on the gated RTL (CI of commit
+  f698d19): the reset term of the scorer's gate enable stuck off, which no
+  run of the bench shows. The locked testbench is not changed in this
+  release, so no test answers it yet. A clock gate's test enable stuck at 0
+  is set aside by sign-off's rule for scan mode.
+* The integration notes and the design review still give the figures of
+  release 1.0.1, which the head does not build. They move to release 1.1
+  with its closing run.
+
+Release 1.0.1 stays buildable from its commit, and its figures are those of
+the table at the top.
 
 ## Lane count and the locked goals
 
