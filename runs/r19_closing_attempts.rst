@@ -94,7 +94,12 @@ bench, the RTL of commit a9b75a8 passed the backpressure run from three
 random states (``+verilator+rand+reset+2``, with assertions off, since one
 assertion of the bank interface fires on random states in the RTL of
 release 1.0 as well), so the difference lies in how the netlist starts.
-The cause was not found in this run, and the failure is open.
+The final netlist's failing backpressure run was built again with a
+waveform dump (outside the repository) and compared with its passing run
+from all ones. The scorer's restart flags agree in both runs from reset on,
+but its sums for block 0 differ from about 80 ns on, so the column sums
+that reach the scorer differ. The cause was not found in this run, and the
+failure is open.
 
 R22, commit a9b75a8
 -------------------
