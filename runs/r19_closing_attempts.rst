@@ -125,7 +125,8 @@ loads below the limit, or the layout a copy of each register that ends
 over it. That is open.
 
 Sign-off reads +15.2 ps of setup at SS and +8.3 ps of hold at FF, with
-its slack and electrical checks passing::
+its slack and electrical checks passing. Its clocks check had not ended
+when the run was stopped, so it is unchecked for R22::
 
   PASS  electrical   19 of 19 items passed, 1215 s
   PASS  slack        39 of 39 items passed, 1218 s
