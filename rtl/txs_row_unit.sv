@@ -117,7 +117,10 @@ module txs_row_unit
   logic [1:0] second_phase [SAMPLES];
   sample_t adst_x [SAMPLES];
 
-  always_ff @(posedge phase_clk) begin
+  // The phase copies stay on the free-running clock. The first cycle of a
+  // transfer reads them before the phase gate has opened, so they must hold
+  // the zero that every idle cycle loads, from power-up on as well.
+  always_ff @(posedge clk) begin
     for (int n = 0; n < SAMPLES; n++) begin
       second_phase[n] <= {2{in_valid}};
     end
