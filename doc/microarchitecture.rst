@@ -367,16 +367,17 @@ gate                                   open in                     registers    
 ``g_kernel_gate[1:2].u_dct_gate``      cycles 0 to 2               ``u_dct4_low``, ``u_dct4_high``                176
 ``g_kernel_gate[0].u_adst_gate``       cycles 0 to 3               ``u_adst8``                                    412
 ``g_kernel_gate[1:2].u_adst_gate``     cycles 0 to 3               ``u_adst4_low``, ``u_adst4_high``              202
-``u_phase_gate``                       cycles 0 and 1              ``second_phase``, ``width_first``,             19
-                                                                   ``width_middle``
+``u_phase_gate``                       cycles 0 and 1              ``width_first``, ``width_middle``              3
 ``u_held_gate``                        cycle 1                     ``held_data``, ``width_idt``                   104
 ``u_identity_gate``                    cycle 2                     ``idt``, ``width_out``                         136
 ``u_select_gate``                      cycles 2 and 3              ``adst_eight``, ``adst_straight``,             24
                                                                    ``adst_crossed``
 =====================================  ==========================  =============================================  ====
 
-Only ``valid_delay`` is left on the free clock, so 1,897 of the unit's 1,900
-registers are gated.
+``valid_delay`` and the 16 phase copies ``second_phase`` stay on the free
+clock, so 1,881 of the unit's 1,900 registers are gated. The first cycle of
+a transfer reads the phase copies before the phase gate has opened, so they
+must hold the zero that every idle cycle loads, from power-up on as well.
 
 Quantize-rate unit
 ~~~~~~~~~~~~~~~~~~
