@@ -1,4 +1,4 @@
-R19 to R22 closing attempts of release 1.1
+R19 to R23 closing attempts of release 1.1
 ==========================================
 
 R19 and R20 were meant as the closing run of release 1.1, a clean
@@ -97,9 +97,16 @@ release 1.0 as well), so the difference lies in how the netlist starts.
 The final netlist's failing backpressure run was built again with a
 waveform dump (outside the repository) and compared with its passing run
 from all ones. The scorer's restart flags agree in both runs from reset on,
-but its sums for block 0 differ from about 80 ns on, so the column sums
-that reach the scorer differ. The cause was not found in this run, and the
-failure is open.
+but its sums for block 0 differ from about 80 ns on. Going back along the
+data, the only bank write that differs between the two runs is bank 0's
+ADST word of group 0 at 56.7 ns, the first ADST row of block 0. The row
+unit's phase copies ``second_phase`` select the reversed samples for the
+second ADST phase, and the first cycle of a transfer reads them before the
+phase gate has opened. In release 1.0 they loaded the idle zero in every
+cycle, but behind the gate they keep their power-up state until the first
+transfer, so from a random state the first row could run its first phase
+on reversed samples. Commit a30309b puts the 16 copies back on the
+free-running clock, and every gate-level run of R23 then passed.
 
 R22, commit a9b75a8
 -------------------
@@ -133,6 +140,22 @@ when the run was stopped, so it is unchecked for R22::
 
 The power check passed, and the block draws 63.48 mW at the slow corner on
 the workload, 5.9% below R08's 70.21 mW.
+
+R23, commit a30309b
+-------------------
+
+R23 is ``make final THREADS=6`` of commit a30309b, with the phase copies on
+the free-running clock, and sign-off's gatesim group alone. The layout
+places 103,850 cells from 99,481 synthesized cells, with setup at +10.5 ps
+and hold at +10.1 ps by the flow's own extraction.
+
+Every gate-level run passed, from random states and from all ones, on the
+synthesized and the final netlist::
+
+  PASS  gatesim      22 of 22 items passed, 484 s
+
+No other sign-off check ran on R23, and the own reports were not run on
+its layout, so its fanout is unchecked.
 
 What was not run
 ----------------

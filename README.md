@@ -157,17 +157,19 @@ Open in release 1.1:
   inverters that every QN-only flop and full adder of the kit needs, which
   neither synthesis setting nor the complement form removed at a useful
   scale.
-* Gate-level simulation fails 3 of its 22 runs on R21's netlists: from
-  some random start states the first block after reset takes another
-  survivor than the model (`runs/r19_closing_attempts.rst`). The RTL passes
-  from random states, and release 1.0 passed all 22 runs. The cause is not
-  yet found.
+* Gate-level simulation failed 3 of its 22 runs on R21's netlists: from
+  some random start states the first block after reset took another
+  survivor than the model. The cause was the row unit's ADST phase copies,
+  which the first cycle of a transfer read before their gate had opened.
+  They are back on the free-running clock (commit a30309b,
+  `runs/r19_closing_attempts.rst`). All 22 gate-level runs then passed
+  (R23).
 * The fanout report fails on R22's layout: one register of the column lane
   drives 24 inputs and its scan successor, 25 loads against the limit of
   24. The copies of the RTL need a margin that holds from one netlist to
   the next.
 * The closing run and the release run of release 1.1 are still to be
-  made, after the two items above. The skew of the gated clock tree moved between 61 and 80 ps with
+  made, after the items above. The skew of the gated clock tree moved between 61 and 80 ps with
   the derates from one netlist to the next in R18 to R22 (R19: 80.3 ps,
   over the target), so the layout of record is judged as the closing run
   builds it.
