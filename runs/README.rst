@@ -49,7 +49,7 @@ R20  make signoff, stopped on     b852a11   n/a       n/a       n/a        0    
      the bench
 R21  layout, partial sign-off     f698d19   +19.7     0         +8.2 FF    0         n/a     105,053 placed   r19_closing_attempts.rst
 R22  layout, partial sign-off     a9b75a8   +15.2     0         +8.3 FF    0         n/a     105,333 placed   r19_closing_attempts.rst
-R23  layout, gate-level          a30309b   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
+R23  layout, gate-level           a30309b   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
      simulation                             (own)               (own)
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
