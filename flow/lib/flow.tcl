@@ -225,6 +225,17 @@ proc clock_domain {inst} {
   return [$source getName]
 }
 
+# the clock network keeps its flavour. its cells time no data, so they read
+# no slack and went back first, and 266 slower tree buffers widened the skew
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # cells of the fast flavour with the most slack go back to the slower one
 # until the fast flavour's share of the cells is within its limit
 proc limit_flavour {fast slow share margin} {
@@ -238,7 +249,7 @@ proc limit_flavour {fast slow share margin} {
     }
     incr cells
     set name [$master getName]
-    if {![string match *_$fast $name]} {
+    if {![string match *_$fast $name] || [drives_clock $inst]} {
       continue
     }
     set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $fast]]$slow]
