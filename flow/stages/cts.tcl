@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # the tree is evened out once the banks hang on it, since its levels left
 # the sinks 30 ps apart and skew with the 5% derates stood at 72 to 77 ps
 flow_hook clock_repair
-estimate_parasitics -placement
+trim_clock_tail 30
 report_clock_skew > $stage_dir/clock.rpt
 report_clock_latency >> $stage_dir/clock.rpt
 foreach bank [get_cells -filter "ref_name == $bank_master" *] {

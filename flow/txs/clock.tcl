@@ -173,3 +173,53 @@ dict for {bank net} $bank_clock_nets {
   puts [format "clock: %s fed from %s over %d buffer(s), %.0f ps for %.0f ps, %.0f ps at the leaf %s" \
     [$bank getName] [$feed getName] $stages $arrival $target $register_arrival [$nearest getName]]
 }
+
+# the latest sinks hang under leaves that are loaded heavier than the rest
+# (in one tree, 107 column lane registers behind two BUFx8 leaves sat 20 ps
+# after the bulk), which the repair leaves as they are. the buffers on the
+# latest sink's path are sized up one step at a time, from the leaf upwards,
+# and a step is kept only if it narrows the spread of the register arrivals
+proc arrival_spread {} {
+  estimate_parasitics -placement
+  set arrivals [lsort -real -index 1 [clock_arrivals $::main_clock]]
+  list [lindex $arrivals end 0] [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+}
+
+proc trim_clock_tail {steps} {
+  set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  lassign [arrival_spread] latest spread
+  puts [format "clock tail: spread %.1f ps" $spread]
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $latest]]
+    set kept 0
+    for {set level 0} {$level < 3 && !$kept} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [is_port $driver]} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set size [lsearch $ladder $master]
+      if {$size >= 0 && $size < [llength $ladder] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$size + 1}]]]
+        lassign [arrival_spread] new_latest new_spread
+        if {$new_spread < $spread - 0.5} {
+          puts [format "clock tail: %s to %s, spread %.1f ps" [$inst getName] [lindex $ladder [expr {$size + 1}]] $new_spread]
+          set latest $new_latest
+          set spread $new_spread
+          set kept 1
+        } else {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+      }
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        break
+      }
+      set net [[lindex [signal_inputs $inst] 0] getNet]
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
