@@ -51,6 +51,8 @@ R21  layout, partial sign-off     f698d19   +19.7     0         +8.2 FF    0    
 R22  layout, partial sign-off     a9b75a8   +15.2     0         +8.3 FF    0         n/a     105,333 placed   r19_closing_attempts.rst
 R23  layout, gate-level           a30309b   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
      simulation                             (own)               (own)
+R24  make signoff, stopped on     2a6ade0   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
+     the own clock skew                     (own)               (own)
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -1,4 +1,4 @@
-R19 to R23 closing attempts of release 1.1
+R19 to R24 closing attempts of release 1.1
 ==========================================
 
 R19 and R20 were meant as the closing run of release 1.1, a clean
@@ -156,6 +156,53 @@ synthesized and the final netlist::
 
 No other sign-off check ran on R23, and the own reports were not run on
 its layout, so its fanout is unchecked.
+
+R24, commit 2a6ade0
+-------------------
+
+R24 is a closing run, a clean ``make signoff THREADS=6
+SIGNOFF_FLAGS=--record`` of commit 2a6ade0 from a fresh clone. Its RTL is
+that of R23, and its synthesized netlist, final DEF and final netlist are
+byte for byte those of R23. The own clock report, run on R23's layout while
+R24's hand-off was being written, fails the skew::
+
+  clk_core: 17475 sinks (4 bank clock pins)
+    latest     308.8 ps  u_bank_if.g_write_shift[23].pick[2]$_DFF_P_/CLK
+    earliest   226.9 ps  g_lane[0].u_col_lane.g_tile[1].g_word[0].word[8]$_DFF_P_/CLK (early derate)
+    spread of late arrivals 46.2 ps, skew with OCV 81.9 ps
+  FAIL  clk_core/skew  81.9 ps with OCV (46.2 ps without), limit 80 ps
+
+R24 was stopped as its sign-off began, after the grid and design checks
+had passed. The run's own clock skew would have failed ``make signoff``.
+
+Cause. The flow holds the SLVT share to 24% by moving the SLVT cells with
+the most slack back to LVT. Cells of the clock network time no data, so
+they read no slack and were sorted first. In R23's layout this moved 361
+cells at the tree stage and 143 after global routing, and 266 of the tree's
+1,134 buffers ended as LVT, among them the gated branches of the bank
+interface's write shift. R22 had stayed under the share without a move, and
+its tree had kept every buffer in SLVT. This is why the skew moved between
+netlists in R18 to R23.
+
+Fixes, tried on R23's placement with ``make final THREADS=6``:
+
+* The flavour limit skips every cell that drives a clock net (commit
+  6eb3dbd). All clock buffers stay SLVT, and the final skew without
+  derates falls from 46.2 to 40.4 ps.
+* The latest sinks then were 107 column lane registers behind two BUFx8
+  leaves under one BUFx12, 20 ps after the bulk of the tree, which the
+  tree repair keeps. After the repair, the buffers on the latest sink's
+  path are sized up one step at a time while the spread of register
+  arrivals narrows (commit 9d59e68). Two steps were kept::
+
+    clock tail: spread 33.6 ps
+    clock tail: clkbuf_leaf_59_clk_core to BUFx16f_ASAP7_75t_SL, spread 31.7 ps
+    clock tail: clkbuf_5_3__f_clk_core to BUFx8_ASAP7_75t_SL, spread 29.9 ps
+
+With both, the final layout places 103,686 cells, the flow reads +12.3 ps
+of setup at the slow corner and +10.0 ps of hold at the fast one, and the
+own clock report passes with 66.9 ps of skew with the derates (29.8 ps
+without) and 292.2 ps of insertion. The largest register fanout stays 22.
 
 What was not run
 ----------------
