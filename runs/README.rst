@@ -53,6 +53,8 @@ R23  layout, gate-level           a30309b   +10.5     0         +10.1 FF   0    
      simulation                             (own)               (own)
 R24  make signoff, stopped on     2a6ade0   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
      the own clock skew                     (own)               (own)
+R25  closing run of release 1.1  9d59e68   +16.1     0         +9.7 FF    0         0       103,682 placed,  r25_closing_run.rst
+                                                                                             40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

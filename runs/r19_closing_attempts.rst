@@ -7,7 +7,8 @@ the project's home. Each was stopped once its sign-off run showed a check
 that could not pass, and each led to an RTL change. R21 is the layout of the
 changed RTL with the sign-off checks that the two runs had not reached or
 had failed, run one group at a time by ``signoff run --only``. No closing
-run has ended yet, so ``runs/signoff.csv`` still holds R08's figures.
+run of these ended. R24 was stopped on the own clock report, and its fixes
+led to R25, the closing run (record R25).
 
 R19, commit c23b99a
 -------------------
@@ -207,11 +208,8 @@ without) and 292.2 ps of insertion. The largest register fanout stays 22.
 What was not run
 ----------------
 
-No closing run ended, so no sign-off run has judged one layout with every
-check at once, the record check was not run, and ``runs/signoff.csv`` was
-not renewed. DRC, LVS, crossings and the sdc checks of R21 and R22, the
-bench, coverage and mutant checks of R22 (CI ran them on its RTL and they
-passed), and the project's proofs of R21's and R22's netlists against the
-RTL were not run. The release run of release 1.1 depends on
-the closing run, and the closing run waits for the gate-level failure and
-the fanout margin above.
+None of R19 to R24 judged one layout with every check at once, and none
+renewed ``runs/signoff.csv``. DRC, LVS, crossings and the sdc checks of R21
+and R22, the bench, coverage and mutant checks of R22 (CI ran them on its
+RTL and they passed), and the project's proofs of R21's to R24's netlists
+against the RTL were not run. R25 ran all of them on its layout.
