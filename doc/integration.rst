@@ -5,10 +5,12 @@ The macro ``txs`` is a flat hard block on ASAP7 with one supply pair, two
 clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner where
-the encoder's clock spine ends. Figures come from the routed layout of run R08
-and are marked with it. The release run R12 of release 1.0.1 (commit
-4f8578c) built the same layout and repeated them. Figures that rest on the banks' typical-only model
-are marked as estimates.
+the encoder's clock spine ends. Figures are those of release 1.1, from the
+routed layout that its closing run R24 built from commit 2a6ade0, and are
+marked with R24. Figures of checks that had not reported when these notes
+were written read R24-PENDING. Figures that rest on the banks' typical-only
+model are marked as estimates. Where a figure moved from release 1.0 (run
+R08), the text says by how much and why.
 
 Outline and pins
 ----------------
@@ -41,6 +43,15 @@ pins                                   count  edge   layer  span (um)
 ``VDD``, ``VSS``                       13+13  top    M9     full height, see Supply
 =====================================  =====  =====  =====  ======================
 
+The outline and every pin are those of release 1.0. The outline is the one
+fixed at RTL freeze (specification, Outline), and the floorplan places each
+signal pin where release 1.0 placed it (``flow/txs/pins.tcl``), whatever the
+netlist. In R24 all 304 signal pins lie at those places, and the abstract is
+the same file as that of release 1.0.1, with the same checksum in
+``MANIFEST.txt`` (48,251 bytes, sha256
+``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4``). A parent
+therefore keeps its abstract.
+
 The functions of the ports are given in the interface chapter.
 
 Clocks
@@ -61,22 +72,54 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     206.7                  239.3                248.1
-clk_core    fast     130.8                  157.9                156.6
-clk_cfg     slow     69.3                   80.8                 93.9
-clk_cfg     fast     45.7                   54.4                 59.4
+clk_core    slow     216.6                  271.3                R24-PENDING
+clk_core    fast     142.8                  180.1                R24-PENDING
+clk_cfg     slow     77.4                   93.5                 R24-PENDING
+clk_cfg     fast     47.4                   58.2                 R24-PENDING
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
-an ideal clock transition, without derates (R08). The mean arrival is the
+an ideal clock transition, without derates (R24). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-so it can lie beyond the model's latest sink (R08). The latest ``clk_core``
-sink with the late derate, bank clock pins included, is 274.2 ps at the slow
-corner, against the limit of 350 ps. The skew is 57.8 ps with the derates and
-25.2 ps without them, against the limit of 80 ps. On ``clk_cfg`` the latest
-sink is 102.2 ps, and the skew is 21.7 ps with the derates and 5.5 ps without
-(R08, ``make report-clock``).
+so it can lie beyond the model's latest sink (R24). The latest ``clk_core``
+sink with the late derate, bank clock pins included, is R24-PENDING at the
+slow corner, against the limit of 350 ps. The skew is R24-PENDING with the
+derates and R24-PENDING without them, against the limit of 80 ps. On
+``clk_cfg`` the latest sink is R24-PENDING, and the skew is R24-PENDING with
+the derates and R24-PENDING without (R24, ``make report-clock``).
+
+Registers are clocked through 180 clock gates (R24), against 103 in release
+1.0, and each gate is enabled from registers of the block, never straight
+from an input port (microarchitecture, Clock gating). The test enable of
+every gate is ``scan_en``, so in shift every gate is open and every flop is
+clocked. A gate sits between the tree and its registers, so its delay is
+part of the insertion delay of every sink behind it, and the figures above
+and the models' clock tree paths include it. The model's latest
+``clk_core`` path at the slow corner is 271.3 ps, 31.9 ps more than in
+release 1.0 (R08). Most registers now sit behind a gate, which added 7 to
+19 ps of insertion delay in the trials of record R18, and the rest comes
+with the tree that was built anew for the gated netlist.
+
+Block timing
+------------
+
+Sign-off times the routed layout in both modes at three corners, with the
+extracted parasitics, the 5% derates and the clock uncertainty of the
+constraints. The table gives the worst slack over all timed paths (R24, an
+estimate where a path touches a bank). The typical corner (TT) is timed
+beside the slow and fast ones that the timing models cover.
+
+=====  ======  ============  ============
+mode   corner  setup (ps)    hold (ps)
+=====  ======  ============  ============
+func   SS      R24-PENDING   R24-PENDING
+func   TT      R24-PENDING   R24-PENDING
+func   FF      R24-PENDING   R24-PENDING
+shift  SS      R24-PENDING   R24-PENDING
+shift  TT      R24-PENDING   R24-PENDING
+shift  FF      R24-PENDING   R24-PENDING
+=====  ======  ============  ============
 
 Port budgets
 ------------
@@ -85,9 +128,11 @@ Every budget counts from the mean clock arrival at the block's registers, so
 the parent's clock at the block's registers, not at its clock pin, sets the
 time that the block leaves to the outside. In the hand-off constraints this
 reference is one register clock pin, named with ``-reference_pin``, whose
-arrival is nearest the mean at both corners (R08). These are
-``u_row_unit.idt[6][3]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_reset_ctrl.cfg_rst_n$_DFF_P_/CLK`` for ``clk_cfg``.
+arrival is nearest the mean at both corners (R24). These are
+``u_quant_rate.staged_qscale[0][7]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_cfg_port.u_ack_sync.stage2$_SDFF_PP0_/CLK`` for ``clk_cfg``, both in the
+functional and in the shift copy. They differ from those of release 1.0,
+because the register nearest the mean is found again for every layout.
 
 ======================================  =====  ============  ===================  ==================
 ports                                   mode   clock         outside delay (ps)   inside (ps)
@@ -121,41 +166,47 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them. The block and model figures are those of
-the release run R12, the model read at the load and the pin's own
-capacitance (below), and the derated figures those of R08, which R12
-repeats. R12 is the first run that writes the models without the derates,
-as described below the table.
+setup uncertainty beside them (R24, the model read at the load and the
+pin's own capacitance, below). The models have been written without the
+derates since the release run R12 of release 1.0.1, as described below the
+table.
 
 ======  ======================================  ==========  ==========  ============
 corner  arc                                     block (ps)  model (ps)  derated (ps)
 ======  ======================================  ==========  ==========  ============
-slow    ``dec_valid`` clock to output, late     487.9       488.2       512.3
-slow    ``dec_valid``, early                    424.5       424.4       403.3
-slow    ``res_ready``, late                     568.4       568.9       596.9
-slow    ``res_ready``, early                    466.3       466.1       443.0
-slow    ``res_data`` setup, worst bit           -40.5       -40.4       7.9
-slow    ``cfg_req`` setup                       33.7        33.7        71.4
-fast    ``dec_valid``, late                     274.1       274.3       287.8
-fast    ``dec_valid``, early                    251.1       251.1       238.5
-fast    ``res_ready``, late                     331.0       331.2       347.6
-fast    ``res_ready``, early                    275.6       275.3       261.8
-fast    ``res_data`` setup, worst bit           -57.0       -57.0       -16.2
-fast    ``cfg_req`` setup                       8.7         8.7         43.2
+slow    ``dec_valid`` clock to output, late     504.7       505.2       530.0
+slow    ``dec_valid``, early                    409.8       409.7       389.3
+slow    ``res_ready``, late                     586.6       586.9       615.9
+slow    ``res_ready``, early                    503.8       503.7       478.7
+slow    ``res_data`` setup, worst bit           -69.4       -69.5       -20.6
+slow    ``cfg_req`` setup                       33.8        33.8        72.3
+fast    ``dec_valid``, late                     306.7       307.0       322.0
+fast    ``dec_valid``, early                    249.2       249.1       236.8
+fast    ``res_ready``, late                     361.9       362.4       380.0
+fast    ``res_ready``, early                    301.9       301.8       286.8
+fast    ``res_data`` setup, worst bit           -70.0       -70.0       -28.4
+fast    ``cfg_req`` setup                       11.4        11.3        46.2
 ======  ======================================  ==========  ==========  ============
 
 Each output pin of a model carries the capacitance of the block's own wire
-from the port driver to the pin (0.16 fF on ``dec_valid`` and ``res_ready``
-in R12), and its clock-to-output tables are indexed by the whole net, so the
-parent's timer adds that capacitance to its own load, as the comparison
-does. A driver placed far from its pin raises the figure: in the layout of
-R15, 31 um away, ``res_ready`` carried 4.8 fF. The clock-to-output arcs of
-the models agree with the block's own timing within 0.4 ps, and the setup
-arcs within 0.1 ps, well inside the limit below. These small differences lie
-between the router's timing, which writes the models, and the timing of the
-comparison on the same layout. None of these paths passes a bank. ``make
-handoff`` fails when a model arc is more than 5 ps or 2% optimistic against
-the block's own timing, or when a load lies beyond a model's table.
+from the port driver to the pin (0.17 fF on ``dec_valid`` and 0.21 fF on
+``res_ready`` in R24), and its clock-to-output tables are indexed by the
+whole net, so the parent's timer adds that capacitance to its own load, as
+the comparison does. A driver placed far from its pin raises the figure. In
+the layout of R15, 31 um away, ``res_ready`` carried 4.8 fF. The
+clock-to-output arcs of the models agree with the block's own timing within
+0.5 ps, and the setup arcs within 0.1 ps, well inside the limit below. These
+small differences lie between the router's timing, which writes the models,
+and the timing of the comparison on the same layout. None of these paths
+passes a bank. ``make handoff`` fails when a model arc is more than 5 ps or
+2% optimistic against the block's own timing, or when a load lies beyond a
+model's table.
+
+Against release 1.0 (R08) the clock-to-output arcs at the slow corner moved
+by -15 to +38 ps, because the gated RTL brings a new netlist, placement and
+clock tree behind the same pins. The setup arc of ``res_data`` fell from
+-40.5 ps to -69.4 ps, by about as much as the model's latest ``clk_core``
+tree path grew, since the capture clock of that arc is now later.
 
 The models of R10 and earlier were written with the 5% derates of the
 constraints still set. The model writer counts derates into its checks but
@@ -168,7 +219,7 @@ router's path reports of the worst bit (``res_data[49]``, captured by
 ``cfg_req`` with and without the derates.
 
 ======  ==================  =============  ==========  =============  ============
-corner  arc                 R10 model      data path   capture clock  model now
+corner  arc                 R10 model      data path   capture clock  R12 model
                             (ps)           late (ps)   early (ps)     (ps)
 ======  ==================  =============  ==========  =============  ============
 slow    ``res_data`` setup  -22.0          7.3         11.0           -40.4
@@ -177,21 +228,22 @@ fast    ``res_data`` setup  -46.2          3.6         7.2            -57.0
 fast    ``cfg_req`` setup   13.2           2.2         2.4            8.7
 ======  ==================  =============  ==========  =============  ============
 
-At the slow corner the data path of ``res_data[49]`` is 146.8 ps and its
-capture clock path 220.3 ps without the derates, against 154.1 ps and
-209.3 ps with them. The setup uncertainty enters only the minimum period
+In R12 at the slow corner the data path of ``res_data[49]`` was 146.8 ps
+and its capture clock path 220.3 ps without the derates, against 154.1 ps
+and 209.3 ps with them. The setup uncertainty enters only the minimum period
 arcs, and the reconvergence pessimism is 0 on both paths, with and without
 the derates. The writer and the comparison both take the propagated
 clock from the clock pin, no input driver and ideal transitions at the clock
 and data pins, which is the first entry of both axes of the setup table.
 
 With the derates and the uncertainty removed, the other checks of the models
-are nominal as well. The setup arcs of all inputs fell by 7.7 to 35.8 ps at
-the slow corner and 4.5 to 19.7 ps at the fast corner, and the hold arcs by
-7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry). The minimum period of
-``clk_core`` is now 808.6 ps at the slow corner and 496.0 ps at the fast
-corner, against 882.4 ps and 571.0 ps in R10. The parent's own derates and
-uncertainty must cover these checks.
+are nominal as well. From R10 to R12 the setup arcs of all inputs fell by
+7.7 to 35.8 ps at the slow corner and 4.5 to 19.7 ps at the fast corner, the
+hold arcs by 7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry), and the
+minimum period of ``clk_core`` from 882.4 ps to 808.6 ps at the slow corner
+and from 571.0 ps to 496.0 ps at the fast corner. In R24 that minimum period
+is 809.7 ps and 478.1 ps. The parent's own derates and uncertainty must
+cover these checks.
 
 Resets
 ------
@@ -242,39 +294,48 @@ Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
 block's record is accepted exactly 80 ``clk_core`` edges after the edge that
 accepts its last residual transfer, for every block size, at the one column
 lane that the block is built with. The measured figures of the sustained
-workload (R08 RTL, ``make reports``):
+workload (RTL of R24, ``make report-latency``):
 
-======  ======  ==========  ==========
-size    blocks  min cycles  max cycles
-======  ======  ==========  ==========
-4x4     36      80          80
-4x8     44      80          80
-8x4     43      80          80
-8x8     277     80          80
-======  ======  ==========  ==========
+======  ===========  ===========  ===========
+size    blocks       min cycles   max cycles
+======  ===========  ===========  ===========
+4x4     R24-PENDING  R24-PENDING  R24-PENDING
+4x8     R24-PENDING  R24-PENDING  R24-PENDING
+8x4     R24-PENDING  R24-PENDING  R24-PENDING
+8x8     R24-PENDING  R24-PENDING  R24-PENDING
+======  ===========  ===========  ===========
 
-The sustained interval is 32 cycles per 8x8 block, and transfers of one
-block are at least two cycles apart. When ``dec_ready`` is low, records wait
+The sustained interval is R24-PENDING cycles per 8x8 block, and transfers of
+one block are at least two cycles apart. When ``dec_ready`` is low, records wait
 in an eight-entry queue and the input stops taking new blocks, so the
 latency then grows by the stall.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,091 or 1,092 flops, chain ``n`` from
-``scan_in[n]`` to ``scan_out[n]`` (R08). Each chain covers a vertical slab of
-the core, chain 0 in the west and chain 15 in the east, and starts and ends
-at the south edge next to the scan pins. In ``shift`` mode the tester holds
+The block has 16 scan chains, chains 0 to 4 of 1,096 flops and chains 5 to
+15 of 1,095, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]`` (R24). They
+hold 17,525 flops, 58 more than in release 1.0 (R08), whose chains had 1,091
+or 1,092, because the RTL of release 1.1 has 58 more registers. The chains
+are first stitched by location in vertical slabs, and each starts and ends
+at the south edge next to the scan pins. Once the clock tree is built, the
+flops between each chain's first and last ``clk_core`` flop are restitched
+leaf by leaf in the order of the tree, so a chain follows branches of the
+tree rather than a slab of the core. In R24, 16,397 of the 17,453 restitched
+hops join two flops of one clock leaf, 885 join two leaves of one parent
+buffer, and 171 join other leaves. In ``shift`` mode the tester holds
 ``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and
 ``clk_cfg`` in phase at 100 MHz, and every clock gate is open. ``scan_en`` and
 ``test_mode`` must be 0 in functional mode.
 
 Chain 12 is the only chain on both clocks. It starts with the 56
 ``clk_cfg`` flops of the register port, passes a lockup latch
-(``scan_lockup_*``, a ``DLLx1_ASAP7_75t_L``), and continues with 1,035
-``clk_core`` flops. Chains 11 to 15 invert the shifted data once, because the
-scan flop has an inverting output. The six reset synchronizer flops have an
-asynchronous clear and no scan twin, so they are on no chain.
+(``scan_lockup_*``, a ``DLLx1_ASAP7_75t_L``), and continues with 1,039
+``clk_core`` flops. Chains 5 to 15 invert the shifted data once, because the
+scan flop has an inverting output and their length is odd, and chains 0 to
+4 do not. The six reset synchronizer flops have an asynchronous clear and no
+scan twin, so they are on no chain. The shift simulation through every
+chain of the final netlist gives R24-PENDING (``make scan-shift``).
 
 Supply
 ------
@@ -284,28 +345,34 @@ Supply
 and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
 them the block's own grid runs on M8 to M1.
 
-The static IR-drop limit is 2% per rail over both levels. The block's own
-drop, from ideal sources on its M9 pins to the worst cell, takes 1.02% on
-``VDD`` (6.5 mV) and 1.06% on ``VSS`` (6.7 mV) at the slow corner, both at
-bank 2 (R08, an estimate, with 3 mW for each bank). The parent's grid down to
-the M9 pins may therefore drop at most 0.97% on ``VDD`` and 0.93% on
-``VSS``.
+The straps and the grid below them are those of release 1.0 (R24). The
+static IR-drop limit is 2% per rail over both levels. The block's own drop
+is taken from ideal sources on its M9 pins to the worst cell at the slow
+corner (R24, an estimate, with 3 mW for each bank), and the parent's grid
+down to the M9 pins may drop the rest of the 2%.
+
+=======  ==============  ===========  ==============
+rail     block's drop    worst point  parent's share
+=======  ==============  ===========  ==============
+``VDD``  R24-PENDING     R24-PENDING  R24-PENDING
+``VSS``  R24-PENDING     R24-PENDING  R24-PENDING
+=======  ==============  ===========  ==============
 
 Power
 -----
 
-At the slow corner on the sustained workload the block draws 70.2 mW (R08,
-an estimate).
+At the slow corner on the sustained workload the block draws R24-PENDING
+(R24, an estimate).
 
-==========================  ========
+==========================  ===========
 part                        mW
-==========================  ========
-registers                   19.6
-combinational logic         19.7
-clock network               6.1
-four banks                  24.8
-leakage, included above     2.9
-==========================  ========
+==========================  ===========
+registers                   R24-PENDING
+combinational logic         R24-PENDING
+clock network               R24-PENDING
+four banks                  R24-PENDING
+leakage, included above     R24-PENDING
+==========================  ===========
 
 The bank figure comes from their typical-only Liberty view and the assumed
 3 mW each, and the activity comes from a run without cell delays, so glitch
@@ -317,8 +384,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/txs/handoff`` from the final
 database, checks the abstract, the constraint copies and the timing models,
 and lists the views with their sizes, checksums, the commit and the run in
-``MANIFEST.txt`` (``make handoff RUN=R08`` names the run). ``make reports``
-adds the three reports.
+``MANIFEST.txt``. ``make handoff RUN=name`` names the run there, and
+``make signoff`` passes no name, so the manifest of R24 reads ``not named``.
+``make reports`` adds the three reports.
 
 =======================  ========================================================
 file                     contents
@@ -368,18 +436,24 @@ What was not checked
   contents was run.
 * ``scan_en`` is a constant in both modes, so the delay of its tree is not
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
-  from the port with the shift constraints at the slow corner. In R12's
-  layout the tree is 2,780 cells in 20 levels, nearly all of them the kit's
-  hold-delay cells (record R13), and reaches the last of its 17,570 loads
-  after 2,157 ps. The tester must let ``scan_en`` settle that long before
-  the first clock edge after it changes.
-* The kit has no antenna rules, so the sign-off run of R08 checked no
-  antennas.
+  from the port with the shift constraints at the slow corner. The tree is
+  R24-PENDING buffers in R24-PENDING levels and reaches the last of its
+  R24-PENDING loads (every scan flop and the test enable of every clock
+  gate) after R24-PENDING (R24). The tester must let ``scan_en`` settle that
+  long before the first clock edge after it changes. In release 1.0 the
+  tree was 2,780 of the kit's hold-delay cells in 20 levels and took
+  2,157 ps, because every repair step then took the hold-delay cells as the
+  smallest buffers. They are now kept for hold repair alone.
+* The kit has no antenna rules, so sign-off checks no antennas and reports
+  that check as not applicable (R24-PENDING).
+* R24-PENDING: the checks of R24's sign-off and of the project's own checks
+  that had not reported.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized
   netlist against the RTL stopped after 30 minutes with ADST8 points and
   about 12,000 compare points behind them undecided. From release 1.0.1 on
   it is complete by cut points (record R11): the equivalence checker proves
   the design with 134 ADST8 register bits cut alike on both sides, and an
   open-tool stand-in proves the cones of those bits, whose proof trusts
-  Yosys's lowering of the RTL. The sign-off equivalence check passed in
-  every run.
+  Yosys's lowering of the RTL. For R24 the sign-off equivalence check gives
+  R24-PENDING, and the cut-point proofs of the synthesized and the final
+  netlist give R24-PENDING.
