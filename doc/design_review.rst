@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, and a
 second set of cases was raised on the plan later. Each row gives the failing
 case, its severity, the change made, and the test or run that covers it.
 Testbench runs are named by their ``+test`` plusarg. Layout figures are
-those of release 1.1, from its closing run R24.
+those of release 1.1, from its closing run R25.
 
 Plan review
 -----------
@@ -110,9 +110,10 @@ Plan review
      - minor
      - Lane count set from the placed count; bank clock pins balanced early.
      - cell counts at synthesis and placement (runs R01 to R03): one lane;
-       hold-cell report of run R24: 264 hold cells at the bank inputs of
-       1,288 in all, 103,850 placed cells (R08: 322 of 2,662, and 110,390,
-       before the clock gating and the narrower hold repair of release 1.1)
+       hold-cell report of run R25: R25-PENDING hold cells at the bank
+       inputs of R25-PENDING in all, R25-PENDING placed cells (R08: 322 of
+       2,662, and 110,390, before the clock gating and the narrower hold
+       repair of release 1.1)
    * - M6
      - The configuration estimate could not hold shadow and active table
        copies.

@@ -4,13 +4,13 @@ Integration
 The macro ``txs`` is a flat hard block on ASAP7 with one supply pair, two
 clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
-both clocks on its south edge, with ``clk_core`` at the southwest corner where
-the encoder's clock spine ends. Figures are those of release 1.1, from the
-routed layout that its closing run R24 built from commit 2a6ade0, and are
-marked with R24. Figures of checks that had not reported when these notes
-were written read R24-PENDING. Figures that rest on the banks' typical-only
-model are marked as estimates. Where a figure moved from release 1.0 (run
-R08), the text says by how much and why.
+both clocks on its south edge, with ``clk_core`` at the southwest corner
+where the encoder's clock spine ends. Figures are those of release 1.1, from
+the routed layout that its closing run R25 built, and are marked with R25.
+Figures of checks that had not reported when these notes were written read
+R25-PENDING. Figures that rest on the banks' typical-only model are marked
+as estimates. Where a figure moved from release 1.0 (run R08), the text says
+by how much and why.
 
 Outline and pins
 ----------------
@@ -46,11 +46,11 @@ pins                                   count  edge   layer  span (um)
 The outline and every pin are those of release 1.0. The outline is the one
 fixed at RTL freeze (specification, Outline), and the floorplan places each
 signal pin where release 1.0 placed it (``flow/txs/pins.tcl``), whatever the
-netlist. In R24 all 304 signal pins lie at those places, and the abstract is
-the same file as that of release 1.0.1, with the same checksum in
-``MANIFEST.txt`` (48,251 bytes, sha256
-``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4``). A parent
-therefore keeps its abstract.
+netlist, so that a parent keeps its abstract. In R25, R25-PENDING of the
+304 signal pins lie at those places, and the abstract's checksum in
+``MANIFEST.txt`` is R25-PENDING, against 48,251 bytes and sha256
+``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4`` for
+release 1.0.1.
 
 The functions of the ports are given in the interface chapter.
 
@@ -72,53 +72,52 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     216.6                  271.3                R24-PENDING
-clk_core    fast     142.8                  180.1                R24-PENDING
-clk_cfg     slow     77.4                   93.5                 R24-PENDING
-clk_cfg     fast     47.4                   58.2                 R24-PENDING
+clk_core    slow     R25-PENDING            R25-PENDING          R25-PENDING
+clk_core    fast     R25-PENDING            R25-PENDING          R25-PENDING
+clk_cfg     slow     R25-PENDING            R25-PENDING          R25-PENDING
+clk_cfg     fast     R25-PENDING            R25-PENDING          R25-PENDING
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
-an ideal clock transition, without derates (R24). The mean arrival is the
+an ideal clock transition, without derates (R25). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-so it can lie beyond the model's latest sink (R24). The latest ``clk_core``
-sink with the late derate, bank clock pins included, is R24-PENDING at the
-slow corner, against the limit of 350 ps. The skew is R24-PENDING with the
-derates and R24-PENDING without them, against the limit of 80 ps. On
-``clk_cfg`` the latest sink is R24-PENDING, and the skew is R24-PENDING with
-the derates and R24-PENDING without (R24, ``make report-clock``).
+so it can lie beyond the model's latest sink (R25). The latest ``clk_core``
+sink with the late derate, bank clock pins included, is R25-PENDING at the
+slow corner, against the limit of 350 ps. The skew is R25-PENDING with the
+derates and R25-PENDING without them, against the limit of 80 ps. On
+``clk_cfg`` the latest sink is R25-PENDING, and the skew is R25-PENDING with
+the derates and R25-PENDING without (R25, ``make report-clock``).
 
-Registers are clocked through 180 clock gates (R24), against 103 in release
-1.0, and each gate is enabled from registers of the block, never straight
-from an input port (microarchitecture, Clock gating). The test enable of
-every gate is ``scan_en``, so in shift every gate is open and every flop is
-clocked. A gate sits between the tree and its registers, so its delay is
-part of the insertion delay of every sink behind it, and the figures above
-and the models' clock tree paths include it. The model's latest
-``clk_core`` path at the slow corner is 271.3 ps, 31.9 ps more than in
-release 1.0 (R08). Most registers now sit behind a gate, which added 7 to
-19 ps of insertion delay in the trials of record R18, and the rest comes
-with the tree that was built anew for the gated netlist.
+Registers are clocked through R25-PENDING clock gates, against 103 in
+release 1.0, and each gate is enabled from registers of the block, never
+straight from an input port (microarchitecture, Clock gating). The test
+enable of every gate is ``scan_en``, so in shift every gate is open and
+every flop is clocked. A gate sits between the tree and its registers, so
+its delay is part of the insertion delay of every sink behind it, and the
+figures above and the models' clock tree paths include it. The model's
+latest ``clk_core`` path at the slow corner is R25-PENDING, against 239.3 ps
+in release 1.0 (R08). Most registers now sit behind a gate, which added 7 to
+19 ps of insertion delay in the trials of record R18.
 
 Block timing
 ------------
 
 Sign-off times the routed layout in both modes at three corners, with the
 extracted parasitics, the 5% derates and the clock uncertainty of the
-constraints. The table gives the worst slack over all timed paths (R24, an
+constraints. The table gives the worst slack over all timed paths (R25, an
 estimate where a path touches a bank). The typical corner (TT) is timed
 beside the slow and fast ones that the timing models cover.
 
 =====  ======  ============  ============
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ============
-func   SS      R24-PENDING   R24-PENDING
-func   TT      R24-PENDING   R24-PENDING
-func   FF      R24-PENDING   R24-PENDING
-shift  SS      R24-PENDING   R24-PENDING
-shift  TT      R24-PENDING   R24-PENDING
-shift  FF      R24-PENDING   R24-PENDING
+func   SS      R25-PENDING   R25-PENDING
+func   TT      R25-PENDING   R25-PENDING
+func   FF      R25-PENDING   R25-PENDING
+shift  SS      R25-PENDING   R25-PENDING
+shift  TT      R25-PENDING   R25-PENDING
+shift  FF      R25-PENDING   R25-PENDING
 =====  ======  ============  ============
 
 Port budgets
@@ -128,11 +127,11 @@ Every budget counts from the mean clock arrival at the block's registers, so
 the parent's clock at the block's registers, not at its clock pin, sets the
 time that the block leaves to the outside. In the hand-off constraints this
 reference is one register clock pin, named with ``-reference_pin``, whose
-arrival is nearest the mean at both corners (R24). These are
-``u_quant_rate.staged_qscale[0][7]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_cfg_port.u_ack_sync.stage2$_SDFF_PP0_/CLK`` for ``clk_cfg``, both in the
-functional and in the shift copy. They differ from those of release 1.0,
-because the register nearest the mean is found again for every layout.
+arrival is nearest the mean at both corners. In R25 these are R25-PENDING
+for ``clk_core`` and R25-PENDING for ``clk_cfg``. The register nearest the
+mean is found again for every layout, so it changes from one release to
+the next (``u_row_unit.idt[6][3]`` and ``u_reset_ctrl.cfg_rst_n`` in release
+1.0).
 
 ======================================  =====  ============  ===================  ==================
 ports                                   mode   clock         outside delay (ps)   inside (ps)
@@ -166,47 +165,46 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them (R24, the model read at the load and the
+setup uncertainty beside them (R25, the model read at the load and the
 pin's own capacitance, below). The models have been written without the
 derates since the release run R12 of release 1.0.1, as described below the
 table.
 
-======  ======================================  ==========  ==========  ============
-corner  arc                                     block (ps)  model (ps)  derated (ps)
-======  ======================================  ==========  ==========  ============
-slow    ``dec_valid`` clock to output, late     504.7       505.2       530.0
-slow    ``dec_valid``, early                    409.8       409.7       389.3
-slow    ``res_ready``, late                     586.6       586.9       615.9
-slow    ``res_ready``, early                    503.8       503.7       478.7
-slow    ``res_data`` setup, worst bit           -69.4       -69.5       -20.6
-slow    ``cfg_req`` setup                       33.8        33.8        72.3
-fast    ``dec_valid``, late                     306.7       307.0       322.0
-fast    ``dec_valid``, early                    249.2       249.1       236.8
-fast    ``res_ready``, late                     361.9       362.4       380.0
-fast    ``res_ready``, early                    301.9       301.8       286.8
-fast    ``res_data`` setup, worst bit           -70.0       -70.0       -28.4
-fast    ``cfg_req`` setup                       11.4        11.3        46.2
-======  ======================================  ==========  ==========  ============
+======  ======================================  ===========  ===========  ============
+corner  arc                                     block (ps)   model (ps)   derated (ps)
+======  ======================================  ===========  ===========  ============
+slow    ``dec_valid`` clock to output, late     R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``dec_valid``, early                    R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``res_ready``, late                     R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``res_ready``, early                    R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``res_data`` setup, worst bit           R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``cfg_req`` setup                       R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``dec_valid``, late                     R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``dec_valid``, early                    R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``res_ready``, late                     R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``res_ready``, early                    R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``res_data`` setup, worst bit           R25-PENDING  R25-PENDING  R25-PENDING
+fast    ``cfg_req`` setup                       R25-PENDING  R25-PENDING  R25-PENDING
+======  ======================================  ===========  ===========  ============
 
 Each output pin of a model carries the capacitance of the block's own wire
-from the port driver to the pin (0.17 fF on ``dec_valid`` and 0.21 fF on
-``res_ready`` in R24), and its clock-to-output tables are indexed by the
-whole net, so the parent's timer adds that capacitance to its own load, as
-the comparison does. A driver placed far from its pin raises the figure. In
-the layout of R15, 31 um away, ``res_ready`` carried 4.8 fF. The
-clock-to-output arcs of the models agree with the block's own timing within
-0.5 ps, and the setup arcs within 0.1 ps, well inside the limit below. These
-small differences lie between the router's timing, which writes the models,
-and the timing of the comparison on the same layout. None of these paths
-passes a bank. ``make handoff`` fails when a model arc is more than 5 ps or
-2% optimistic against the block's own timing, or when a load lies beyond a
-model's table.
+from the port driver to the pin (R25-PENDING on ``dec_valid`` and
+R25-PENDING on ``res_ready`` in R25), and its clock-to-output tables are
+indexed by the whole net, so the parent's timer adds that capacitance to its
+own load, as the comparison does. A driver placed far from its pin raises
+the figure. In the layout of R15, 31 um away, ``res_ready`` carried 4.8 fF.
+The clock-to-output arcs of the models agree with the block's own timing
+within R25-PENDING, and the setup arcs within R25-PENDING, against the limit
+below. Such differences lie between the router's timing, which writes the
+models, and the timing of the comparison on the same layout. None of these
+paths passes a bank. ``make handoff`` fails when a model arc is more than 5
+ps or 2% optimistic against the block's own timing, or when a load lies
+beyond a model's table.
 
 Against release 1.0 (R08) the clock-to-output arcs at the slow corner moved
-by -15 to +38 ps, because the gated RTL brings a new netlist, placement and
-clock tree behind the same pins. The setup arc of ``res_data`` fell from
--40.5 ps to -69.4 ps, by about as much as the model's latest ``clk_core``
-tree path grew, since the capture clock of that arc is now later.
+by R25-PENDING, because the gated RTL brings a new netlist, placement and
+clock tree behind the same pins. The setup arc of ``res_data`` went from
+-40.5 ps to R25-PENDING.
 
 The models of R10 and earlier were written with the 5% derates of the
 constraints still set. The model writer counts derates into its checks but
@@ -241,8 +239,8 @@ are nominal as well. From R10 to R12 the setup arcs of all inputs fell by
 7.7 to 35.8 ps at the slow corner and 4.5 to 19.7 ps at the fast corner, the
 hold arcs by 7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry), and the
 minimum period of ``clk_core`` from 882.4 ps to 808.6 ps at the slow corner
-and from 571.0 ps to 496.0 ps at the fast corner. In R24 that minimum period
-is 809.7 ps and 478.1 ps. The parent's own derates and uncertainty must
+and from 571.0 ps to 496.0 ps at the fast corner. In R25 that minimum period
+is R25-PENDING and R25-PENDING. The parent's own derates and uncertainty must
 cover these checks.
 
 Resets
@@ -299,43 +297,43 @@ workload (RTL of R24, ``make report-latency``):
 ======  ===========  ===========  ===========
 size    blocks       min cycles   max cycles
 ======  ===========  ===========  ===========
-4x4     R24-PENDING  R24-PENDING  R24-PENDING
-4x8     R24-PENDING  R24-PENDING  R24-PENDING
-8x4     R24-PENDING  R24-PENDING  R24-PENDING
-8x8     R24-PENDING  R24-PENDING  R24-PENDING
+4x4     R25-PENDING  R25-PENDING  R25-PENDING
+4x8     R25-PENDING  R25-PENDING  R25-PENDING
+8x4     R25-PENDING  R25-PENDING  R25-PENDING
+8x8     R25-PENDING  R25-PENDING  R25-PENDING
 ======  ===========  ===========  ===========
 
-The sustained interval is R24-PENDING cycles per 8x8 block, and transfers of
-one block are at least two cycles apart. When ``dec_ready`` is low, records wait
-in an eight-entry queue and the input stops taking new blocks, so the
+The sustained interval is R25-PENDING cycles per 8x8 block, and transfers of
+one block are at least two cycles apart. When ``dec_ready`` is low, records
+wait in an eight-entry queue and the input stops taking new blocks, so the
 latency then grows by the stall.
 
 Scan
 ----
 
-The block has 16 scan chains, chains 0 to 4 of 1,096 flops and chains 5 to
-15 of 1,095, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]`` (R24). They
-hold 17,525 flops, 58 more than in release 1.0 (R08), whose chains had 1,091
-or 1,092, because the RTL of release 1.1 has 58 more registers. The chains
-are first stitched by location in vertical slabs, and each starts and ends
-at the south edge next to the scan pins. Once the clock tree is built, the
-flops between each chain's first and last ``clk_core`` flop are restitched
-leaf by leaf in the order of the tree, so a chain follows branches of the
-tree rather than a slab of the core. In R24, 16,397 of the 17,453 restitched
-hops join two flops of one clock leaf, 885 join two leaves of one parent
-buffer, and 171 join other leaves. In ``shift`` mode the tester holds
-``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and
-``clk_cfg`` in phase at 100 MHz, and every clock gate is open. ``scan_en`` and
-``test_mode`` must be 0 in functional mode.
+The block has 16 scan chains of R25-PENDING flops, chain ``n`` from
+``scan_in[n]`` to ``scan_out[n]`` (R25). They hold R25-PENDING flops,
+against 17,467 in release 1.0 (R08), whose chains had 1,091 or 1,092. The
+chains are first stitched by location in vertical slabs, and each starts and
+ends at the south edge next to the scan pins. Once the clock tree is built,
+the flops between each chain's first and last ``clk_core`` flop are
+restitched leaf by leaf in the order of the tree, so a chain follows
+branches of the tree rather than a slab of the core. In R25, R25-PENDING of
+the R25-PENDING restitched hops join two flops of one clock leaf,
+R25-PENDING join two leaves of one parent buffer, and R25-PENDING join other
+leaves. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at
+1 and both resets at 1, runs ``clk_core`` and ``clk_cfg`` in phase at 100
+MHz, and every clock gate is open. ``scan_en`` and ``test_mode`` must be 0
+in functional mode.
 
-Chain 12 is the only chain on both clocks. It starts with the 56
-``clk_cfg`` flops of the register port, passes a lockup latch
-(``scan_lockup_*``, a ``DLLx1_ASAP7_75t_L``), and continues with 1,039
-``clk_core`` flops. Chains 5 to 15 invert the shifted data once, because the
-scan flop has an inverting output and their length is odd, and chains 0 to
-4 do not. The six reset synchronizer flops have an asynchronous clear and no
-scan twin, so they are on no chain. The shift simulation through every
-chain of the final netlist gives R24-PENDING (``make scan-shift``).
+Chain 12 is the only chain on both clocks. It starts with the 56 ``clk_cfg``
+flops of the register port, passes a lockup latch (``scan_lockup_*``, a
+``DLLx1_ASAP7_75t_L``), and continues with R25-PENDING ``clk_core`` flops. A
+chain of odd length inverts the shifted data once, because the scan flop has
+an inverting output, and in R25 these are chains R25-PENDING. The six reset
+synchronizer flops have an asynchronous clear and no scan twin, so they are
+on no chain. The shift simulation through every chain of the final netlist
+gives R25-PENDING (``make scan-shift``).
 
 Supply
 ------
@@ -345,33 +343,33 @@ Supply
 and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
 them the block's own grid runs on M8 to M1.
 
-The straps and the grid below them are those of release 1.0 (R24). The
-static IR-drop limit is 2% per rail over both levels. The block's own drop
-is taken from ideal sources on its M9 pins to the worst cell at the slow
-corner (R24, an estimate, with 3 mW for each bank), and the parent's grid
-down to the M9 pins may drop the rest of the 2%.
+Whether the straps and the grid below them are those of release 1.0 gives
+R25-PENDING. The static IR-drop limit is 2% per rail over both levels. The
+block's own drop is taken from ideal sources on its M9 pins to the worst
+cell at the slow corner (R25, an estimate, with 3 mW for each bank), and the
+parent's grid down to the M9 pins may drop the rest of the 2%.
 
 =======  ==============  ===========  ==============
 rail     block's drop    worst point  parent's share
 =======  ==============  ===========  ==============
-``VDD``  R24-PENDING     R24-PENDING  R24-PENDING
-``VSS``  R24-PENDING     R24-PENDING  R24-PENDING
+``VDD``  R25-PENDING     R25-PENDING  R25-PENDING
+``VSS``  R25-PENDING     R25-PENDING  R25-PENDING
 =======  ==============  ===========  ==============
 
 Power
 -----
 
-At the slow corner on the sustained workload the block draws R24-PENDING
-(R24, an estimate).
+At the slow corner on the sustained workload the block draws R25-PENDING
+(R25, an estimate).
 
 ==========================  ===========
 part                        mW
 ==========================  ===========
-registers                   R24-PENDING
-combinational logic         R24-PENDING
-clock network               R24-PENDING
-four banks                  R24-PENDING
-leakage, included above     R24-PENDING
+registers                   R25-PENDING
+combinational logic         R25-PENDING
+clock network               R25-PENDING
+four banks                  R25-PENDING
+leakage, included above     R25-PENDING
 ==========================  ===========
 
 The bank figure comes from their typical-only Liberty view and the assumed
@@ -385,7 +383,8 @@ Hand-off views
 database, checks the abstract, the constraint copies and the timing models,
 and lists the views with their sizes, checksums, the commit and the run in
 ``MANIFEST.txt``. ``make handoff RUN=name`` names the run there, and
-``make signoff`` passes no name, so the manifest of R24 reads ``not named``.
+``make signoff`` passes no name, so the manifest of a closing run reads
+``not named``.
 ``make reports`` adds the three reports.
 
 =======================  ========================================================
@@ -437,16 +436,16 @@ What was not checked
 * ``scan_en`` is a constant in both modes, so the delay of its tree is not
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
   from the port with the shift constraints at the slow corner. The tree is
-  R24-PENDING buffers in R24-PENDING levels and reaches the last of its
-  R24-PENDING loads (every scan flop and the test enable of every clock
-  gate) after R24-PENDING (R24). The tester must let ``scan_en`` settle that
+  R25-PENDING buffers in R25-PENDING levels and reaches the last of its
+  R25-PENDING loads (every scan flop and the test enable of every clock
+  gate) after R25-PENDING (R25). The tester must let ``scan_en`` settle that
   long before the first clock edge after it changes. In release 1.0 the
   tree was 2,780 of the kit's hold-delay cells in 20 levels and took
   2,157 ps, because every repair step then took the hold-delay cells as the
   smallest buffers. They are now kept for hold repair alone.
 * The kit has no antenna rules, so sign-off checks no antennas and reports
-  that check as not applicable (R24-PENDING).
-* R24-PENDING: the checks of R24's sign-off and of the project's own checks
+  that check as not applicable (R25-PENDING).
+* R25-PENDING: the checks of R25's sign-off and of the project's own checks
   that had not reported.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized
   netlist against the RTL stopped after 30 minutes with ADST8 points and
@@ -454,6 +453,6 @@ What was not checked
   it is complete by cut points (record R11): the equivalence checker proves
   the design with 134 ADST8 register bits cut alike on both sides, and an
   open-tool stand-in proves the cones of those bits, whose proof trusts
-  Yosys's lowering of the RTL. For R24 the sign-off equivalence check gives
-  R24-PENDING, and the cut-point proofs of the synthesized and the final
-  netlist give R24-PENDING.
+  Yosys's lowering of the RTL. For R25 the sign-off equivalence check gives
+  R25-PENDING, and the cut-point proofs of the synthesized and the final
+  netlist give R25-PENDING.
