@@ -292,7 +292,7 @@ Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
 block's record is accepted exactly 80 ``clk_core`` edges after the edge that
 accepts its last residual transfer, for every block size, at the one column
 lane that the block is built with. The measured figures of the sustained
-workload (RTL of R24, ``make report-latency``):
+workload (RTL of R25, ``make report-latency``):
 
 ======  ===========  ===========  ===========
 size    blocks       min cycles   max cycles
