@@ -338,16 +338,15 @@ gives R25-PENDING (``make scan-shift``).
 Supply
 ------
 
-``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and
-157.698 um long, at a pitch of 20 um, alternating from x = 8.16 um (``VDD``)
-and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
+``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and R25-PENDING
+long, at a pitch of 20 um, alternating from x = R25-PENDING (``VDD``) and
+x = R25-PENDING (``VSS``). The parent's M9 grid lands on these straps. Below
 them the block's own grid runs on M8 to M1.
 
-Whether the straps and the grid below them are those of release 1.0 gives
-R25-PENDING. The static IR-drop limit is 2% per rail over both levels. The
-block's own drop is taken from ideal sources on its M9 pins to the worst
-cell at the slow corner (R25, an estimate, with 3 mW for each bank), and the
-parent's grid down to the M9 pins may drop the rest of the 2%.
+The static IR-drop limit is 2% per rail over both levels. The block's own
+drop is taken from ideal sources on its M9 pins to the worst cell at the
+slow corner (R25, an estimate, with 3 mW for each bank), and the parent's
+grid down to the M9 pins may drop the rest of the 2%.
 
 =======  ==============  ===========  ==============
 rail     block's drop    worst point  parent's share
@@ -384,8 +383,7 @@ database, checks the abstract, the constraint copies and the timing models,
 and lists the views with their sizes, checksums, the commit and the run in
 ``MANIFEST.txt``. ``make handoff RUN=name`` names the run there, and
 ``make signoff`` passes no name, so the manifest of a closing run reads
-``not named``.
-``make reports`` adds the three reports.
+``not named``. ``make reports`` adds the three reports.
 
 =======================  ========================================================
 file                     contents
