@@ -50,16 +50,16 @@ Plan review
      - serious
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
-     - reset trees in the RTL; the register fanout report of run R08 has
-       no register output over 24 loads (the largest 23), reset copies
-       included
+     - reset trees in the RTL; the register fanout report of run R25 has
+       R25-PENDING register outputs over 24 loads (the largest R25-PENDING),
+       reset copies included
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
-     - ``workload`` latency figures (80 cycles for every block at the one
-       lane built), stage-use report of run R08 (83.2% to 93.5% after
-       routing)
+     - ``workload`` latency figures of run R25 (R25-PENDING cycles for
+       every block at the one lane built), stage-use report of run R25
+       (R25-PENDING to R25-PENDING after routing)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -79,8 +79,8 @@ Plan review
        period.
      - serious
      - Two stages, with the distortion folded into the cost adder.
-     - stage-use report of run R08 (cost stage 91.8%, record stage 83.2%
-       after routing)
+     - stage-use report of run R25 (cost stage R25-PENDING, record stage
+       R25-PENDING after routing)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.
