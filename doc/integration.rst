@@ -6,11 +6,11 @@ clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner
 where the encoder's clock spine ends. Figures are those of release 1.1, from
-the routed layout that its closing run R25 built, and are marked with R25.
-Figures of checks that had not reported when these notes were written read
-R25-PENDING. Figures that rest on the banks' typical-only model are marked
-as estimates. Where a figure moved from release 1.0 (run R08), the text says
-by how much and why.
+the routed layout that its closing run R25 built from commit 9d59e68, and
+are marked with R25. Figures of checks that had not reported when these
+notes were written read R25-PENDING. Figures that rest on the banks'
+typical-only model are marked as estimates. Where a figure moved from
+release 1.0 (run R08), the text says by how much and why.
 
 Outline and pins
 ----------------
@@ -46,11 +46,10 @@ pins                                   count  edge   layer  span (um)
 The outline and every pin are those of release 1.0. The outline is the one
 fixed at RTL freeze (specification, Outline), and the floorplan places each
 signal pin where release 1.0 placed it (``flow/txs/pins.tcl``), whatever the
-netlist, so that a parent keeps its abstract. In R25, R25-PENDING of the
-304 signal pins lie at those places, and the abstract's checksum in
-``MANIFEST.txt`` is R25-PENDING, against 48,251 bytes and sha256
-``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4`` for
-release 1.0.1.
+netlist, so that a parent keeps its abstract. In R25 all 304 signal pins lie
+at those places, and the abstract is the same file as that of release 1.0.1,
+with the same size and checksum in ``MANIFEST.txt`` (48,251 bytes, sha256
+``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4``).
 
 The functions of the ports are given in the interface chapter.
 
@@ -77,10 +76,10 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     R25-PENDING            R25-PENDING          R25-PENDING
-clk_core    fast     R25-PENDING            R25-PENDING          R25-PENDING
-clk_cfg     slow     R25-PENDING            R25-PENDING          R25-PENDING
-clk_cfg     fast     R25-PENDING            R25-PENDING          R25-PENDING
+clk_core    slow     215.0                  255.7                R25-PENDING
+clk_core    fast     141.6                  172.6                R25-PENDING
+clk_cfg     slow     65.4                   79.7                 R25-PENDING
+clk_cfg     fast     43.4                   53.9                 R25-PENDING
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
@@ -94,16 +93,16 @@ derates and R25-PENDING without them, against the limit of 80 ps. On
 ``clk_cfg`` the latest sink is R25-PENDING, and the skew is R25-PENDING with
 the derates and R25-PENDING without (R25, ``make report-clock``).
 
-Registers are clocked through R25-PENDING clock gates, against 103 in
-release 1.0, and each gate is enabled from registers of the block, never
-straight from an input port (microarchitecture, Clock gating). The test
-enable of every gate is ``scan_en``, so in shift every gate is open and
-every flop is clocked. A gate sits between the tree and its registers, so
-its delay is part of the insertion delay of every sink behind it, and the
-figures above and the models' clock tree paths include it. The model's
-latest ``clk_core`` path at the slow corner is R25-PENDING, against 239.3 ps
-in release 1.0 (R08). Most registers now sit behind a gate, which added 7 to
-19 ps of insertion delay in the trials of record R18.
+Registers are clocked through 180 clock gates (R25), against 103 in release
+1.0, and each gate is enabled from registers of the block, never straight
+from an input port (microarchitecture, Clock gating). The test enable of
+every gate is ``scan_en``, so in shift every gate is open and every flop is
+clocked. A gate sits between the tree and its registers, so its delay is
+part of the insertion delay of every sink behind it, and the figures above
+and the models' clock tree paths include it. The model's latest ``clk_core``
+path at the slow corner is 255.7 ps (R25), 16.4 ps more than in release 1.0
+(R08), because most registers now sit behind a gate. The gating steps of
+record R18 added 7 to 19 ps of insertion delay in the same way.
 
 Block timing
 ------------
@@ -132,11 +131,12 @@ Every budget counts from the mean clock arrival at the block's registers, so
 the parent's clock at the block's registers, not at its clock pin, sets the
 time that the block leaves to the outside. In the hand-off constraints this
 reference is one register clock pin, named with ``-reference_pin``, whose
-arrival is nearest the mean at both corners. In R25 these are R25-PENDING
-for ``clk_core`` and R25-PENDING for ``clk_cfg``. The register nearest the
-mean is found again for every layout, so it changes from one release to
-the next (``u_row_unit.idt[6][3]`` and ``u_reset_ctrl.cfg_rst_n`` in release
-1.0).
+arrival is nearest the mean at both corners. In R25 these are
+``u_quant_rate.g_s1[2].coef[8]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_cfg_port.u_ack_sync.stage2$_SDFF_PP0_/CLK`` for ``clk_cfg``, in the
+functional and in the shift copy alike. The register nearest the mean is
+found again for every layout, so it changes from one release to the next
+(``u_row_unit.idt[6][3]`` and ``u_reset_ctrl.cfg_rst_n`` in release 1.0).
 
 ======================================  =====  ============  ===================  ==================
 ports                                   mode   clock         outside delay (ps)   inside (ps)
@@ -178,38 +178,38 @@ table.
 ======  ======================================  ===========  ===========  ============
 corner  arc                                     block (ps)   model (ps)   derated (ps)
 ======  ======================================  ===========  ===========  ============
-slow    ``dec_valid`` clock to output, late     R25-PENDING  R25-PENDING  R25-PENDING
-slow    ``dec_valid``, early                    R25-PENDING  R25-PENDING  R25-PENDING
-slow    ``res_ready``, late                     R25-PENDING  R25-PENDING  R25-PENDING
-slow    ``res_ready``, early                    R25-PENDING  R25-PENDING  R25-PENDING
-slow    ``res_data`` setup, worst bit           R25-PENDING  R25-PENDING  R25-PENDING
-slow    ``cfg_req`` setup                       R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``dec_valid``, late                     R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``dec_valid``, early                    R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``res_ready``, late                     R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``res_ready``, early                    R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``res_data`` setup, worst bit           R25-PENDING  R25-PENDING  R25-PENDING
-fast    ``cfg_req`` setup                       R25-PENDING  R25-PENDING  R25-PENDING
+slow    ``dec_valid`` clock to output, late     491.0        491.4        515.6
+slow    ``dec_valid``, early                    399.4        399.3        379.4
+slow    ``res_ready``, late                     593.1        593.3        622.8
+slow    ``res_ready``, early                    515.4        515.2        489.7
+slow    ``res_data`` setup, worst bit           -75.4        -75.4        -26.8
+slow    ``cfg_req`` setup                       22.4         22.4         59.1
+fast    ``dec_valid``, late                     301.7        302.0        316.8
+fast    ``dec_valid``, early                    244.9        244.9        232.7
+fast    ``res_ready``, late                     363.3        363.7        381.5
+fast    ``res_ready``, early                    306.2        306.0        290.9
+fast    ``res_data`` setup, worst bit           -75.8        -75.8        -34.4
+fast    ``cfg_req`` setup                       3.0          3.0          37.1
 ======  ======================================  ===========  ===========  ============
 
 Each output pin of a model carries the capacitance of the block's own wire
-from the port driver to the pin (R25-PENDING on ``dec_valid`` and
-R25-PENDING on ``res_ready`` in R25), and its clock-to-output tables are
-indexed by the whole net, so the parent's timer adds that capacitance to its
-own load, as the comparison does. A driver placed far from its pin raises
-the figure. In the layout of R15, 31 um away, ``res_ready`` carried 4.8 fF.
-The clock-to-output arcs of the models agree with the block's own timing
-within R25-PENDING, and the setup arcs within R25-PENDING, against the limit
-below. Such differences lie between the router's timing, which writes the
-models, and the timing of the comparison on the same layout. None of these
-paths passes a bank. ``make handoff`` fails when a model arc is more than 5
-ps or 2% optimistic against the block's own timing, or when a load lies
-beyond a model's table.
+from the port driver to the pin (0.22 fF on ``dec_valid`` and 3.61 fF on
+``res_ready`` in R25, whose ``res_ready`` driver is placed 19.8 um in from
+the west edge), and its clock-to-output tables are indexed by the whole net,
+so the parent's timer adds that capacitance to its own load, as the
+comparison does. A driver placed far from its pin raises the figure. In the
+layout of R15, 31 um away, ``res_ready`` carried 4.8 fF. The clock-to-output
+arcs of the models agree with the block's own timing within 0.4 ps, and the
+setup arcs within 0.1 ps, well inside the limit below. Such differences lie
+between the router's timing, which writes the models, and the timing of the
+comparison on the same layout. None of these paths passes a bank. ``make
+handoff`` fails when a model arc is more than 5 ps or 2% optimistic against
+the block's own timing, or when a load lies beyond a model's table.
 
 Against release 1.0 (R08) the clock-to-output arcs at the slow corner moved
-by R25-PENDING, because the gated RTL brings a new netlist, placement and
-clock tree behind the same pins. The setup arc of ``res_data`` went from
--40.5 ps to R25-PENDING.
+by -25.1 to +49.1 ps, and the worst setup arc of ``res_data`` went from
+-40.5 ps to -75.4 ps, because the gated RTL brings a new netlist, placement
+and clock tree behind the same pins.
 
 The models of R10 and earlier were written with the 5% derates of the
 constraints still set. The model writer counts derates into its checks but
@@ -245,7 +245,7 @@ are nominal as well. From R10 to R12 the setup arcs of all inputs fell by
 hold arcs by 7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry), and the
 minimum period of ``clk_core`` from 882.4 ps to 808.6 ps at the slow corner
 and from 571.0 ps to 496.0 ps at the fast corner. In R25 that minimum period
-is R25-PENDING and R25-PENDING. The parent's own derates and uncertainty must
+is 806.6 ps and 472.6 ps. The parent's own derates and uncertainty must
 cover these checks.
 
 Resets
@@ -316,37 +316,38 @@ latency then grows by the stall.
 Scan
 ----
 
-The block has 16 scan chains of R25-PENDING flops, chain ``n`` from
-``scan_in[n]`` to ``scan_out[n]`` (R25). They hold R25-PENDING flops,
-against 17,467 in release 1.0 (R08), whose chains had 1,091 or 1,092. The
-chains are first stitched by location in vertical slabs, and each starts and
-ends at the south edge next to the scan pins. Once the clock tree is built,
-the flops between each chain's first and last ``clk_core`` flop are
+The block has 16 scan chains, chains 0 to 4 of 1,096 flops and chains 5 to
+15 of 1,095, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]`` (R25). They
+hold 17,525 flops, 58 more than the chains of release 1.0 (R08), which had
+1,091 or 1,092, because the gated RTL of release 1.1 has 58 more registers.
+The chains are first stitched by location in vertical slabs, and each starts
+and ends at the south edge next to the scan pins. Once the clock tree is
+built, the flops between each chain's first and last ``clk_core`` flop are
 restitched leaf by leaf in the order of the tree, so a chain follows
-branches of the tree rather than a slab of the core. In R25, R25-PENDING of
-the R25-PENDING restitched hops join two flops of one clock leaf,
-R25-PENDING join two leaves of one parent buffer, and R25-PENDING join other
-leaves. In ``shift`` mode the tester holds ``scan_en`` and ``test_mode`` at
-1 and both resets at 1, runs ``clk_core`` and ``clk_cfg`` in phase at 100
-MHz, and every clock gate is open. ``scan_en`` and ``test_mode`` must be 0
-in functional mode.
+branches of the tree rather than a slab of the core. In R25, 16,397 of the
+17,453 restitched hops join two flops of one clock leaf, 885 join two leaves
+of one parent buffer, and 171 join other leaves. In ``shift`` mode the
+tester holds ``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs
+``clk_core`` and ``clk_cfg`` in phase at 100 MHz, and every clock gate is
+open. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
 
 Chain 12 is the only chain on both clocks. It starts with the 56 ``clk_cfg``
 flops of the register port, passes a lockup latch (``scan_lockup_*``, a
-``DLLx1_ASAP7_75t_L``), and continues with R25-PENDING ``clk_core`` flops. A
-chain of odd length inverts the shifted data once, because the scan flop has
-an inverting output, and in R25 these are chains R25-PENDING. The six reset
-synchronizer flops have an asynchronous clear and no scan twin, so they are
-on no chain. The shift simulation through every chain of the final netlist
-gives R25-PENDING (``make scan-shift``).
+``DLLx1_ASAP7_75t_L``), and continues with 1,039 ``clk_core`` flops. A chain
+of odd length inverts the shifted data once, because the scan flop has an
+inverting output, so chains 5 to 15 invert it and chains 0 to 4 do not. The
+six reset synchronizer flops have an asynchronous clear and no scan twin, so
+they are on no chain. The shift simulation through every chain of the final
+netlist gives R25-PENDING (``make scan-shift``).
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and R25-PENDING
-long, at a pitch of 20 um, alternating from x = R25-PENDING (``VDD``) and
-x = R25-PENDING (``VSS``). The parent's M9 grid lands on these straps. Below
-them the block's own grid runs on M8 to M1.
+``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and 157.698 um
+long, at a pitch of 20 um, with the first ``VDD`` strap at x = 8.16 um and
+the first ``VSS`` strap at x = 5.36 um, as in release 1.0 (R25). The
+parent's M9 grid lands on these straps. Below them the block's own grid runs
+on M8 to M1.
 
 The static IR-drop limit is 2% per rail over both levels. The block's own
 drop is taken from ideal sources on its M9 pins to the worst cell at the
