@@ -111,8 +111,9 @@ Plan review
      - Lane count set from the placed count; bank clock pins balanced early.
      - cell counts at synthesis and placement (runs R01 to R03): one lane;
        hold-cell report of run R25: 196 hold cells at the bank inputs of
-       1,138 in all, 103,682 placed cells (R08: 322 of 2,662, and 110,390,
-       before the clock gating and the narrower hold repair of release 1.1)
+       1,138 in all, 103,682 placed cells (R08: 322 of 2,662, and
+       110,390; record R18 gives the changes of release 1.1 that lower
+       them)
    * - M6
      - The configuration estimate could not hold shadow and active table
        copies.
