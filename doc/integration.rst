@@ -448,7 +448,7 @@ What was not checked
   2,157 ps, because every repair step then took the hold-delay cells as the
   smallest buffers. They are now kept for hold repair alone.
 * The kit has no antenna rules, so sign-off checks no antennas and reports
-  that check as not applicable (R25-PENDING).
+  that check as not applicable (R25).
 * R25-PENDING: the checks of R25's sign-off and of the project's own checks
   that had not reported.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized
