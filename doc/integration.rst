@@ -416,11 +416,12 @@ themselves. The register that each port budget counts from is named in the
 file, where the committed constraints find it with a script of the sign-off
 install. They carry the block's own input drivers and output loads.
 
-The banks have no layout in the kit. In the merged GDS each
+The banks have no layout in the kit. In the merged GDS of R25 the
 ``fakeram7_64x256`` cell holds only what its abstract gives: its outline on
 layer 235/0, 643 pin shapes on M4 (40/251) and 523 pin labels (40/2). It has
-no obstruction, no lower metal and no device, so DRC and LVS see the banks as
-empty boxes with pins, and the bank layout must be merged in before tape-out.
+no obstruction, no lower metal and no device, so DRC and LVS see the banks
+as empty boxes with pins, and the bank layout must be merged in before
+tape-out.
 
 What was not checked
 --------------------
