@@ -160,9 +160,10 @@ data, test and register ports           shift  both, 10 ns   4000 max, 0 min    
 ======================================  =====  ============  ===================  ==================
 
 Inputs are constrained with a ``BUFx4_ASAP7_75t_L`` driver, outputs with a
-load of 4 fF, and the decision outputs with 10 fF, because mode decision lies
-farther away. No output depends combinationally on an input. Hold at the
-ports is met with a minimum outside delay of 0 ps at both corners.
+load of 4 fF, and the decision outputs with 10 fF, because mode decision
+lies farther away. No output depends combinationally on an input, and the
+models of R25 hold no combinational arc. Hold at the ports is met with a
+minimum outside delay of 0 ps at both corners (R25-PENDING).
 
 The timing models have no input drivers, so the parent adds its own. They
 are also written without the block's 5% derates and clock uncertainty, which
