@@ -116,13 +116,20 @@ beside the slow and fast ones that the timing models cover.
 =====  ======  ============  ============
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ============
-func   SS      R25-PENDING   R25-PENDING
-func   TT      R25-PENDING   R25-PENDING
-func   FF      R25-PENDING   R25-PENDING
-shift  SS      R25-PENDING   R25-PENDING
-shift  TT      R25-PENDING   R25-PENDING
-shift  FF      R25-PENDING   R25-PENDING
+func   SS      +16.1         +24.9
+func   TT      +182.6        +14.9
+func   FF      +231.0        +9.7
+shift  SS      +645.2        +24.9
+shift  TT      +721.8        +14.9
+shift  FF      +763.5        +9.7
 =====  ======  ============  ============
+
+Setup at the slow corner has 16.1 ps of slack, against 14.2 ps in release
+1.0 (R08), which lies within the +15.2 to +19.7 ps that sign-off read on the
+trial layouts of release 1.1 (R18 to R22). Hold at the fast corner has
+9.7 ps, against 11.0 ps, because the routed hold repair now pads only the
+ends under its 10 ps margin, where that of release 1.0 also padded ends
+just above it (record R18).
 
 Port budgets
 ------------
@@ -163,7 +170,7 @@ Inputs are constrained with a ``BUFx4_ASAP7_75t_L`` driver, outputs with a
 load of 4 fF, and the decision outputs with 10 fF, because mode decision
 lies farther away. No output depends combinationally on an input, and the
 models of R25 hold no combinational arc. Hold at the ports is met with a
-minimum outside delay of 0 ps at both corners (R25-PENDING).
+minimum outside delay of 0 ps at both corners (R25).
 
 The timing models have no input drivers, so the parent adds its own. They
 are also written without the block's 5% derates and clock uncertainty, which
@@ -358,8 +365,8 @@ grid down to the M9 pins may drop the rest of the 2%.
 =======  ==============  ===========  ==============
 rail     block's drop    worst point  parent's share
 =======  ==============  ===========  ==============
-``VDD``  R25-PENDING     R25-PENDING  R25-PENDING
-``VSS``  R25-PENDING     R25-PENDING  R25-PENDING
+``VDD``  1.04% (6.6 mV)  bank 2       0.95%
+``VSS``  1.08% (6.8 mV)  bank 2       0.91%
 =======  ==============  ===========  ==============
 
 Power
