@@ -124,9 +124,9 @@ shift  TT      +721.8        +14.9
 shift  FF      +763.5        +9.7
 =====  ======  ============  ============
 
-Setup at the slow corner has 16.1 ps of slack, against 14.2 ps in release
-1.0 (R08), which lies within the +15.2 to +19.7 ps that sign-off read on the
-trial layouts of release 1.1 (R18 to R22). Hold at the fast corner has
+Setup at the slow corner has 16.1 ps of slack (14.2 ps in release 1.0,
+R08), within the +15.2 to +19.7 ps that sign-off read on the trial layouts
+of release 1.1 (R18 to R22). Hold at the fast corner has
 9.7 ps, against 11.0 ps, because the routed hold repair now pads only the
 ends under its 10 ps margin, where that of release 1.0 also padded ends
 just above it (record R18).
@@ -368,6 +368,10 @@ rail     block's drop    worst point  parent's share
 ``VDD``  1.04% (6.6 mV)  bank 2       0.95%
 ``VSS``  1.08% (6.8 mV)  bank 2       0.91%
 =======  ==============  ===========  ==============
+
+In release 1.0 (R08) the drop was 1.02% on ``VDD`` and 1.06% on ``VSS``, also
+at bank 2. It stays about the same although the logic draws less, because
+the worst cell lies at a bank, whose assumed 3 mW has not changed.
 
 Power
 -----
