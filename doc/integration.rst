@@ -76,10 +76,10 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     215.0                  255.7                R25-PENDING
-clk_core    fast     141.6                  172.6                R25-PENDING
-clk_cfg     slow     65.4                   79.7                 R25-PENDING
-clk_cfg     fast     43.4                   53.9                 R25-PENDING
+clk_core    slow     215.0                  255.7                260.2
+clk_core    fast     141.6                  172.6                167.4
+clk_cfg     slow     65.4                   79.7                 93.9
+clk_cfg     fast     43.4                   53.9                 59.2
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
