@@ -377,17 +377,20 @@ the worst cell lies at a bank, whose assumed 3 mW has not changed.
 Power
 -----
 
-At the slow corner on the sustained workload the block draws R25-PENDING
-(R25, an estimate).
+At the slow corner on the sustained workload the block draws 63.9 mW (R25,
+an estimate), 6.3 mW less than in release 1.0 (R08: 70.2 mW). Most of the
+saving lies in the registers (19.6 mW in R08) and the clock network (6.1
+mW), because a gated register group and its clock pins no longer toggle in
+the cycles in which it holds.
 
 ==========================  ===========
 part                        mW
 ==========================  ===========
-registers                   R25-PENDING
-combinational logic         R25-PENDING
-clock network               R25-PENDING
-four banks                  R25-PENDING
-leakage, included above     R25-PENDING
+registers                   14.9
+combinational logic         19.0
+clock network               5.2
+four banks                  24.8
+leakage, included above     3.0
 ==========================  ===========
 
 The bank figure comes from their typical-only Liberty view and the assumed
