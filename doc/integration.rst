@@ -453,27 +453,41 @@ What was not checked
 * Flat timing of the block inside its parent, and hold with the parent's own
   clock tree, are the parent's checks.
 * The GDS holds the banks as abstracts only, so no DRC or LVS of the bank
-  contents was run.
+  contents was run. The kit has no LVS deck, so sign-off's LVS traces the
+  GDS's metal and vias to the cells' pins and extracts no device, and it
+  traces the banks to their pins only (R25).
+* The clock trunk's nets run under a rule of double width and spacing, and
+  sign-off's routing check holds them to the LEF's spacing, not to that
+  rule's (R25).
 * ``scan_en`` is a constant in both modes, so the delay of its tree is not
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
   from the port with the shift constraints at the slow corner. The tree is
   R25-PENDING buffers in R25-PENDING levels and reaches the last of its
   R25-PENDING loads (every scan flop and the test enable of every clock
   gate) after R25-PENDING (R25). The tester must let ``scan_en`` settle that
-  long before the first clock edge after it changes. In release 1.0 the
-  tree was 2,780 of the kit's hold-delay cells in 20 levels and took
-  2,157 ps, because every repair step then took the hold-delay cells as the
-  smallest buffers. They are now kept for hold repair alone.
+  long before the first clock edge after it changes. Sign-off's crossing
+  check takes ``scan_en`` as static, from the reason given in its
+  configuration, and does not verify it (R25). In release 1.0 the tree was
+  2,780 of the kit's hold-delay cells in 20 levels and took 2,157 ps,
+  because every repair step then took the hold-delay cells as the smallest
+  buffers. They are now kept for hold repair alone.
 * The kit has no antenna rules, so sign-off checks no antennas and reports
   that check as not applicable (R25).
-* R25-PENDING: the checks of R25's sign-off and of the project's own checks
-  that had not reported.
-* In release 1.0 (R08, R10) the block's own proof of the synthesized
-  netlist against the RTL stopped after 30 minutes with ADST8 points and
-  about 12,000 compare points behind them undecided. From release 1.0.1 on
-  it is complete by cut points (record R11): the equivalence checker proves
-  the design with 134 ADST8 register bits cut alike on both sides, and an
+* R25's sign-off passed 28 checks, with SIGNOFF PASS. Six did not apply:
+  antenna (above), frozen, rebuilt and faults (nothing of theirs is
+  configured for this block), levels (no macro is a hardened block of the
+  project), and record, whose 17 figures were written to
+  ``runs/signoff.csv`` as the closing run's, not compared with it. The
+  project's own checks that had not reported give R25-PENDING.
+* In release 1.0 (R08, R10) the block's own proof of the synthesized netlist
+  against the RTL stopped after 30 minutes with ADST8 points and about
+  12,000 compare points behind them undecided. From release 1.0.1 on it is
+  complete by cut points (record R11): the equivalence checker proves the
+  design with 134 ADST8 register bits cut alike on both sides, and an
   open-tool stand-in proves the cones of those bits, whose proof trusts
-  Yosys's lowering of the RTL. For R25 the sign-off equivalence check gives
-  R25-PENDING, and the cut-point proofs of the synthesized and the final
-  netlist give R25-PENDING.
+  Yosys's lowering of the RTL. In R25 sign-off proved the routed netlist
+  equal to the synthesized one with ``scan_en`` at 0 and the scan outputs
+  left out, and its comparison of the RTL with the synthesized netlist
+  passed with 4,585 of its 57,277 compare points resting on 20,000 random
+  cycles rather than a proof. The cut-point proofs of the synthesized and
+  the final netlist give R25-PENDING.
