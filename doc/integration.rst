@@ -43,7 +43,8 @@ pins                                   count  edge   layer  span (um)
 ``VDD``, ``VSS``                       13+13  top    M9     full height, see Supply
 =====================================  =====  =====  =====  ======================
 
-The outline and every pin are those of release 1.0. The outline is the one
+The outline and every pin are those of release 1.0, and the floorplan check
+of R25 holds its core to 247.158 um by 157.680 um. The outline is the one
 fixed at RTL freeze (specification, Outline), and the floorplan places each
 signal pin where release 1.0 placed it (``flow/txs/pins.tcl``), whatever the
 netlist, so that a parent keeps its abstract. In R25 all 304 signal pins lie
@@ -125,12 +126,12 @@ shift  TT      +721.8        +14.9
 shift  FF      +763.5        +9.7
 =====  ======  ============  ============
 
-Setup at the slow corner has 16.1 ps of slack (14.2 ps in release 1.0,
-R08), within the +15.2 to +19.7 ps that sign-off read on the trial layouts
-of release 1.1 (R18 to R22). Hold at the fast corner has
-9.7 ps, against 11.0 ps, because the routed hold repair now pads only the
-ends under its 10 ps margin, where that of release 1.0 also padded ends
-just above it (record R18).
+Setup at the slow corner has 16.1 ps of slack (14.2 ps in release 1.0, R08),
+within the +15.2 to +19.7 ps that sign-off read on the trial layouts of
+release 1.1 (R18 to R22). Hold at the fast corner has 9.7 ps, against 11.0
+ps, because the routed hold repair now pads only the ends under its 10 ps
+margin, where that of release 1.0 also padded ends just above it (record
+R18).
 
 Port budgets
 ------------
