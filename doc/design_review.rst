@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised on the plan later. Each row gives the failing
 case, its severity, the change made, and the test or run that covers it.
-Testbench runs are named by their ``+test`` plusarg.
+Testbench runs are named by their ``+test`` plusarg. Layout figures are
+those of release 1.1, from its closing run R25.
 
 Plan review
 -----------
@@ -49,16 +50,16 @@ Plan review
      - serious
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
-     - reset trees in the RTL; the register fanout report of run R08 has
-       no register output over 24 loads (the largest 23), reset copies
-       included
+     - reset trees in the RTL; the register fanout report of run R25 has
+       R25-PENDING register outputs over 24 loads (the largest R25-PENDING),
+       reset copies included
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
-     - ``workload`` latency figures (80 cycles for every block at the one
-       lane built), stage-use report of run R08 (83.2% to 93.5% after
-       routing)
+     - ``workload`` latency figures of run R25 (R25-PENDING cycles for
+       every block at the one lane built), stage-use report of run R25
+       (R25-PENDING to R25-PENDING after routing)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -78,8 +79,8 @@ Plan review
        period.
      - serious
      - Two stages, with the distortion folded into the cost adder.
-     - stage-use report of run R08 (cost stage 91.8%, record stage 83.2%
-       after routing)
+     - stage-use report of run R25 (cost stage R25-PENDING, record stage
+       R25-PENDING after routing)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.
@@ -109,8 +110,10 @@ Plan review
      - minor
      - Lane count set from the placed count; bank clock pins balanced early.
      - cell counts at synthesis and placement (runs R01 to R03): one lane;
-       hold-cell report of run R08: 322 hold cells at the bank inputs of
-       2,662 in all, 110,390 placed cells
+       hold-cell report of run R25: 196 hold cells at the bank inputs of
+       1,138 in all, 103,682 placed cells (R08: 322 of 2,662, and
+       110,390; record R18 gives the changes of release 1.1 that lower
+       them)
    * - M6
      - The configuration estimate could not hold shadow and active table
        copies.

@@ -4,11 +4,13 @@ Integration
 The macro ``txs`` is a flat hard block on ASAP7 with one supply pair, two
 clocks and three interfaces. The residual input lies on its west edge, the
 decision output on its east edge, and the register port, the test pins and
-both clocks on its south edge, with ``clk_core`` at the southwest corner where
-the encoder's clock spine ends. Figures come from the routed layout of run R08
-and are marked with it. The release run R12 of release 1.0.1 (commit
-4f8578c) built the same layout and repeated them. Figures that rest on the banks' typical-only model
-are marked as estimates.
+both clocks on its south edge, with ``clk_core`` at the southwest corner
+where the encoder's clock spine ends. Figures are those of release 1.1, from
+the routed layout that its closing run R25 built from commit 9d59e68, and
+are marked with R25. Figures of checks that had not reported when these
+notes were written read R25-PENDING. Figures that rest on the banks'
+typical-only model are marked as estimates. Where a figure moved from
+release 1.0 (run R08), the text says by how much and why.
 
 Outline and pins
 ----------------
@@ -41,6 +43,15 @@ pins                                   count  edge   layer  span (um)
 ``VDD``, ``VSS``                       13+13  top    M9     full height, see Supply
 =====================================  =====  =====  =====  ======================
 
+The outline and every pin are those of release 1.0, and the floorplan check
+of R25 holds its core to 247.158 um by 157.680 um. The outline is the one
+fixed at RTL freeze (specification, Outline), and the floorplan places each
+signal pin where release 1.0 placed it (``flow/txs/pins.tcl``), whatever the
+netlist, so that a parent keeps its abstract. In R25 all 304 signal pins lie
+at those places, and the abstract is the same file as that of release 1.0.1,
+with the same size and checksum in ``MANIFEST.txt`` (48,251 bytes, sha256
+``b38c1ee87358e71fffc7815672963e86473b05145b19394f5032ae977a60dbc4``).
+
 The functions of the ports are given in the interface chapter.
 
 Clocks
@@ -50,9 +61,14 @@ The ``clk_core`` tree runs from the clock pin at the southwest corner to the
 centroid of the sinks before it fans out, and it is built of SLVT buffers.
 The four bank clock pins hang on the register tree, each behind one or two
 buffers of its own that clock the bank near the median register arrival, and
-the tree is evened out once the banks are on it. ``clk_cfg`` enters on the
-south edge next to the register port. The two clocks are asynchronous, and no
-path is timed between them (the crossings are bounded by ``set_max_delay``).
+the tree is evened out once the banks are on it. The buffers on the path of
+the latest register are then sized up one step at a time, as long as each
+step narrows the spread of the register arrivals. The SLVT share limit of
+the layout, which turns the SLVT cells with the most slack into LVT ones,
+leaves every cell that drives a clock net as it is, so the tree stays SLVT.
+``clk_cfg`` enters on the south edge next to the register port. The two
+clocks are asynchronous, and no path is timed between them (the crossings
+are bounded by ``set_max_delay``).
 
 The parent balances its own sinks against the block's insertion delay. The
 timing models carry it as the clock tree paths of the clock pins, and the
@@ -61,22 +77,61 @@ mean arrival at the block's registers is the reference of every port budget.
 ==========  =======  =====================  ===================  ==================
 clock       corner   model, earliest (ps)   model, latest (ps)   mean arrival (ps)
 ==========  =======  =====================  ===================  ==================
-clk_core    slow     206.7                  239.3                248.1
-clk_core    fast     130.8                  157.9                156.6
-clk_cfg     slow     69.3                   80.8                 93.9
-clk_cfg     fast     45.7                   54.4                 59.4
+clk_core    slow     215.0                  255.7                260.2
+clk_core    fast     141.6                  172.6                167.4
+clk_cfg     slow     65.4                   79.7                 93.9
+clk_cfg     fast     43.4                   53.9                 59.2
 ==========  =======  =====================  ===================  ==================
 
 The model columns are the rising-edge clock tree paths of the Liberty views at
-an ideal clock transition, without derates (R08). The mean arrival is the
+an ideal clock transition, without derates (R25). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-so it can lie beyond the model's latest sink (R08). The latest ``clk_core``
-sink with the late derate, bank clock pins included, is 274.2 ps at the slow
-corner, against the limit of 350 ps. The skew is 57.8 ps with the derates and
-25.2 ps without them, against the limit of 80 ps. On ``clk_cfg`` the latest
-sink is 102.2 ps, and the skew is 21.7 ps with the derates and 5.5 ps without
-(R08, ``make report-clock``).
+so it can lie beyond the model's latest sink (R25). The latest ``clk_core``
+sink with the late derate, bank clock pins included, is R25-PENDING at the
+slow corner, against the limit of 350 ps. The skew is R25-PENDING with the
+derates and R25-PENDING without them, against the limit of 80 ps. On
+``clk_cfg`` the latest sink is R25-PENDING, and the skew is R25-PENDING with
+the derates and R25-PENDING without (R25, ``make report-clock``).
+
+Registers are clocked through 180 clock gates (R25), against 103 in release
+1.0, and each gate is enabled from registers of the block, never straight
+from an input port (microarchitecture, Clock gating). The test enable of
+every gate is ``scan_en``, so in shift every gate is open and every flop is
+clocked. A gate sits between the tree and its registers, so its delay is
+part of the insertion delay of every sink behind it, and the figures above
+and the models' clock tree paths include it. At the slow corner the model's
+latest ``clk_core`` path is 255.7 ps (R25), 16.4 ps more than in release 1.0
+(R08), and the mean arrival 260.2 ps, 12.1 ps more, because most registers
+now sit behind a gate. The gating steps of record R18 added 7 to 19 ps of
+insertion delay in the same way.
+
+Block timing
+------------
+
+Sign-off times the routed layout in both modes at three corners, with the
+extracted parasitics, the 5% derates and the clock uncertainty of the
+constraints. The table gives the worst slack over all timed paths (R25, an
+estimate where a path touches a bank). The typical corner (TT) is timed
+beside the slow and fast ones that the timing models cover.
+
+=====  ======  ============  ============
+mode   corner  setup (ps)    hold (ps)
+=====  ======  ============  ============
+func   SS      +16.1         +24.9
+func   TT      +182.6        +14.9
+func   FF      +231.0        +9.7
+shift  SS      +645.2        +24.9
+shift  TT      +721.8        +14.9
+shift  FF      +763.5        +9.7
+=====  ======  ============  ============
+
+Setup at the slow corner has 16.1 ps of slack (14.2 ps in release 1.0, R08),
+within the +15.2 to +19.7 ps that sign-off read on the trial layouts of
+release 1.1 (R18 to R22). Hold at the fast corner has 9.7 ps, against 11.0
+ps, because the routed hold repair now pads only the ends under its 10 ps
+margin, where that of release 1.0 also padded ends just above it (record
+R18).
 
 Port budgets
 ------------
@@ -85,9 +140,12 @@ Every budget counts from the mean clock arrival at the block's registers, so
 the parent's clock at the block's registers, not at its clock pin, sets the
 time that the block leaves to the outside. In the hand-off constraints this
 reference is one register clock pin, named with ``-reference_pin``, whose
-arrival is nearest the mean at both corners (R08). These are
-``u_row_unit.idt[6][3]$_DFF_P_/CLK`` for ``clk_core`` and
-``u_reset_ctrl.cfg_rst_n$_DFF_P_/CLK`` for ``clk_cfg``.
+arrival is nearest the mean at both corners. In R25 these are
+``u_quant_rate.g_s1[2].coef[8]$_DFF_P_/CLK`` for ``clk_core`` and
+``u_cfg_port.u_ack_sync.stage2$_SDFF_PP0_/CLK`` for ``clk_cfg``, in the
+functional and in the shift copy alike. The register nearest the mean is
+found again for every layout, so it changes from one release to the next
+(``u_row_unit.idt[6][3]`` and ``u_reset_ctrl.cfg_rst_n`` in release 1.0).
 
 ======================================  =====  ============  ===================  ==================
 ports                                   mode   clock         outside delay (ps)   inside (ps)
@@ -111,9 +169,10 @@ data, test and register ports           shift  both, 10 ns   4000 max, 0 min    
 ======================================  =====  ============  ===================  ==================
 
 Inputs are constrained with a ``BUFx4_ASAP7_75t_L`` driver, outputs with a
-load of 4 fF, and the decision outputs with 10 fF, because mode decision lies
-farther away. No output depends combinationally on an input. Hold at the
-ports is met with a minimum outside delay of 0 ps at both corners.
+load of 4 fF, and the decision outputs with 10 fF, because mode decision
+lies farther away. No output depends combinationally on an input, and the
+models of R25 hold no combinational arc. Hold at the ports is met with a
+minimum outside delay of 0 ps at both corners (R25).
 
 The timing models have no input drivers, so the parent adds its own. They
 are also written without the block's 5% derates and clock uncertainty, which
@@ -121,41 +180,46 @@ the parent's own constraints apply to the macro's arcs. The table compares a
 few model arcs with the block's own timing of the routed layout in the same
 conditions (no driver, the loads above, ideal transitions at the ports, no
 derate and no uncertainty), and gives the block's figure with its derates and
-setup uncertainty beside them. The block and model figures are those of
-the release run R12, the model read at the load and the pin's own
-capacitance (below), and the derated figures those of R08, which R12
-repeats. R12 is the first run that writes the models without the derates,
-as described below the table.
+setup uncertainty beside them (R25, the model read at the load and the
+pin's own capacitance, below). The models have been written without the
+derates since the release run R12 of release 1.0.1, as described below the
+table.
 
-======  ======================================  ==========  ==========  ============
-corner  arc                                     block (ps)  model (ps)  derated (ps)
-======  ======================================  ==========  ==========  ============
-slow    ``dec_valid`` clock to output, late     487.9       488.2       512.3
-slow    ``dec_valid``, early                    424.5       424.4       403.3
-slow    ``res_ready``, late                     568.4       568.9       596.9
-slow    ``res_ready``, early                    466.3       466.1       443.0
-slow    ``res_data`` setup, worst bit           -40.5       -40.4       7.9
-slow    ``cfg_req`` setup                       33.7        33.7        71.4
-fast    ``dec_valid``, late                     274.1       274.3       287.8
-fast    ``dec_valid``, early                    251.1       251.1       238.5
-fast    ``res_ready``, late                     331.0       331.2       347.6
-fast    ``res_ready``, early                    275.6       275.3       261.8
-fast    ``res_data`` setup, worst bit           -57.0       -57.0       -16.2
-fast    ``cfg_req`` setup                       8.7         8.7         43.2
-======  ======================================  ==========  ==========  ============
+======  ======================================  ===========  ===========  ============
+corner  arc                                     block (ps)   model (ps)   derated (ps)
+======  ======================================  ===========  ===========  ============
+slow    ``dec_valid`` clock to output, late     491.0        491.4        515.6
+slow    ``dec_valid``, early                    399.4        399.3        379.4
+slow    ``res_ready``, late                     593.1        593.3        622.8
+slow    ``res_ready``, early                    515.4        515.2        489.7
+slow    ``res_data`` setup, worst bit           -75.4        -75.4        -26.8
+slow    ``cfg_req`` setup                       22.4         22.4         59.1
+fast    ``dec_valid``, late                     301.7        302.0        316.8
+fast    ``dec_valid``, early                    244.9        244.9        232.7
+fast    ``res_ready``, late                     363.3        363.7        381.5
+fast    ``res_ready``, early                    306.2        306.0        290.9
+fast    ``res_data`` setup, worst bit           -75.8        -75.8        -34.4
+fast    ``cfg_req`` setup                       3.0          3.0          37.1
+======  ======================================  ===========  ===========  ============
 
 Each output pin of a model carries the capacitance of the block's own wire
-from the port driver to the pin (0.16 fF on ``dec_valid`` and ``res_ready``
-in R12), and its clock-to-output tables are indexed by the whole net, so the
-parent's timer adds that capacitance to its own load, as the comparison
-does. A driver placed far from its pin raises the figure: in the layout of
-R15, 31 um away, ``res_ready`` carried 4.8 fF. The clock-to-output arcs of
-the models agree with the block's own timing within 0.4 ps, and the setup
-arcs within 0.1 ps, well inside the limit below. These small differences lie
+from the port driver to the pin (0.22 fF on ``dec_valid`` and 3.61 fF on
+``res_ready`` in R25, whose ``res_ready`` driver is placed 19.8 um in from
+the west edge), and its clock-to-output tables are indexed by the whole net,
+so the parent's timer adds that capacitance to its own load, as the
+comparison does. A driver placed far from its pin raises the figure. In the
+layout of R15, 31 um away, ``res_ready`` carried 4.8 fF. The clock-to-output
+arcs of the models agree with the block's own timing within 0.4 ps, and the
+setup arcs within 0.1 ps, well inside the limit below. Such differences lie
 between the router's timing, which writes the models, and the timing of the
 comparison on the same layout. None of these paths passes a bank. ``make
 handoff`` fails when a model arc is more than 5 ps or 2% optimistic against
 the block's own timing, or when a load lies beyond a model's table.
+
+Against release 1.0 (R08) the clock-to-output arcs at the slow corner moved
+by -25.1 to +49.1 ps, and the worst setup arc of ``res_data`` went from
+-40.5 ps to -75.4 ps, because the gated RTL brings a new netlist, placement
+and clock tree behind the same pins.
 
 The models of R10 and earlier were written with the 5% derates of the
 constraints still set. The model writer counts derates into its checks but
@@ -168,7 +232,7 @@ router's path reports of the worst bit (``res_data[49]``, captured by
 ``cfg_req`` with and without the derates.
 
 ======  ==================  =============  ==========  =============  ============
-corner  arc                 R10 model      data path   capture clock  model now
+corner  arc                 R10 model      data path   capture clock  R12 model
                             (ps)           late (ps)   early (ps)     (ps)
 ======  ==================  =============  ==========  =============  ============
 slow    ``res_data`` setup  -22.0          7.3         11.0           -40.4
@@ -177,21 +241,22 @@ fast    ``res_data`` setup  -46.2          3.6         7.2            -57.0
 fast    ``cfg_req`` setup   13.2           2.2         2.4            8.7
 ======  ==================  =============  ==========  =============  ============
 
-At the slow corner the data path of ``res_data[49]`` is 146.8 ps and its
-capture clock path 220.3 ps without the derates, against 154.1 ps and
-209.3 ps with them. The setup uncertainty enters only the minimum period
+In R12 at the slow corner the data path of ``res_data[49]`` was 146.8 ps
+and its capture clock path 220.3 ps without the derates, against 154.1 ps
+and 209.3 ps with them. The setup uncertainty enters only the minimum period
 arcs, and the reconvergence pessimism is 0 on both paths, with and without
 the derates. The writer and the comparison both take the propagated
 clock from the clock pin, no input driver and ideal transitions at the clock
 and data pins, which is the first entry of both axes of the setup table.
 
 With the derates and the uncertainty removed, the other checks of the models
-are nominal as well. The setup arcs of all inputs fell by 7.7 to 35.8 ps at
-the slow corner and 4.5 to 19.7 ps at the fast corner, and the hold arcs by
-7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry). The minimum period of
-``clk_core`` is now 808.6 ps at the slow corner and 496.0 ps at the fast
-corner, against 882.4 ps and 571.0 ps in R10. The parent's own derates and
-uncertainty must cover these checks.
+are nominal as well. From R10 to R12 the setup arcs of all inputs fell by
+7.7 to 35.8 ps at the slow corner and 4.5 to 19.7 ps at the fast corner, the
+hold arcs by 7.8 to 21.3 ps and 4.6 to 12.5 ps (first table entry), and the
+minimum period of ``clk_core`` from 882.4 ps to 808.6 ps at the slow corner
+and from 571.0 ps to 496.0 ps at the fast corner. In R25 that minimum period
+is 806.6 ps and 472.6 ps. The parent's own derates and uncertainty must
+cover these checks.
 
 Resets
 ------
@@ -242,70 +307,92 @@ Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
 block's record is accepted exactly 80 ``clk_core`` edges after the edge that
 accepts its last residual transfer, for every block size, at the one column
 lane that the block is built with. The measured figures of the sustained
-workload (R08 RTL, ``make reports``):
+workload (RTL of R25, ``make report-latency``):
 
-======  ======  ==========  ==========
-size    blocks  min cycles  max cycles
-======  ======  ==========  ==========
-4x4     36      80          80
-4x8     44      80          80
-8x4     43      80          80
-8x8     277     80          80
-======  ======  ==========  ==========
+======  ===========  ===========  ===========
+size    blocks       min cycles   max cycles
+======  ===========  ===========  ===========
+4x4     R25-PENDING  R25-PENDING  R25-PENDING
+4x8     R25-PENDING  R25-PENDING  R25-PENDING
+8x4     R25-PENDING  R25-PENDING  R25-PENDING
+8x8     R25-PENDING  R25-PENDING  R25-PENDING
+======  ===========  ===========  ===========
 
-The sustained interval is 32 cycles per 8x8 block, and transfers of one
-block are at least two cycles apart. When ``dec_ready`` is low, records wait
-in an eight-entry queue and the input stops taking new blocks, so the
+The sustained interval is R25-PENDING cycles per 8x8 block, and transfers of
+one block are at least two cycles apart. When ``dec_ready`` is low, records
+wait in an eight-entry queue and the input stops taking new blocks, so the
 latency then grows by the stall.
 
 Scan
 ----
 
-The block has 16 scan chains of 1,091 or 1,092 flops, chain ``n`` from
-``scan_in[n]`` to ``scan_out[n]`` (R08). Each chain covers a vertical slab of
-the core, chain 0 in the west and chain 15 in the east, and starts and ends
-at the south edge next to the scan pins. In ``shift`` mode the tester holds
-``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs ``clk_core`` and
-``clk_cfg`` in phase at 100 MHz, and every clock gate is open. ``scan_en`` and
-``test_mode`` must be 0 in functional mode.
+The block has 16 scan chains, chains 0 to 4 of 1,096 flops and chains 5 to
+15 of 1,095, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]`` (R25). They
+hold 17,525 flops, 58 more than the chains of release 1.0 (R08), which had
+1,091 or 1,092, because the gated RTL of release 1.1 has 58 more registers.
+The chains are first stitched by location in vertical slabs, and each starts
+and ends at the south edge next to the scan pins. Once the clock tree is
+built, the flops between each chain's first and last ``clk_core`` flop are
+restitched leaf by leaf in the order of the tree, so a chain follows
+branches of the tree rather than a slab of the core. In R25, 16,397 of the
+17,453 restitched hops join two flops of one clock leaf, 885 join two leaves
+of one parent buffer, and 171 join other leaves. In ``shift`` mode the
+tester holds ``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs
+``clk_core`` and ``clk_cfg`` in phase at 100 MHz, and every clock gate is
+open. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
 
-Chain 12 is the only chain on both clocks. It starts with the 56
-``clk_cfg`` flops of the register port, passes a lockup latch
-(``scan_lockup_*``, a ``DLLx1_ASAP7_75t_L``), and continues with 1,035
-``clk_core`` flops. Chains 11 to 15 invert the shifted data once, because the
-scan flop has an inverting output. The six reset synchronizer flops have an
-asynchronous clear and no scan twin, so they are on no chain.
+Chain 12 is the only chain on both clocks. It starts with the 56 ``clk_cfg``
+flops of the register port, passes a lockup latch (``scan_lockup_*``, a
+``DLLx1_ASAP7_75t_L``), and continues with 1,039 ``clk_core`` flops. A chain
+of odd length inverts the shifted data once, because the scan flop has an
+inverting output, so chains 5 to 15 invert it and chains 0 to 4 do not. The
+six reset synchronizer flops have an asynchronous clear and no scan twin, so
+they are on no chain. The shift simulation through every chain of the final
+netlist gives R25-PENDING (``make scan-shift``).
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and
-157.698 um long, at a pitch of 20 um, alternating from x = 8.16 um (``VDD``)
-and x = 5.36 um (``VSS``). The parent's M9 grid lands on these straps. Below
-them the block's own grid runs on M8 to M1.
+``VDD`` and ``VSS`` are each 13 straps on M9, 1.6 um wide and 157.698 um
+long, at a pitch of 20 um, with the first ``VDD`` strap at x = 8.16 um and
+the first ``VSS`` strap at x = 5.36 um, as in release 1.0 (R25). The
+parent's M9 grid lands on these straps. Below them the block's own grid runs
+on M8 to M1.
 
 The static IR-drop limit is 2% per rail over both levels. The block's own
-drop, from ideal sources on its M9 pins to the worst cell, takes 1.02% on
-``VDD`` (6.5 mV) and 1.06% on ``VSS`` (6.7 mV) at the slow corner, both at
-bank 2 (R08, an estimate, with 3 mW for each bank). The parent's grid down to
-the M9 pins may therefore drop at most 0.97% on ``VDD`` and 0.93% on
-``VSS``.
+drop is taken from ideal sources on its M9 pins to the worst cell at the
+slow corner (R25, an estimate, with 3 mW for each bank), and the parent's
+grid down to the M9 pins may drop the rest of the 2%.
+
+=======  ==============  ===========  ==============
+rail     block's drop    worst point  parent's share
+=======  ==============  ===========  ==============
+``VDD``  1.04% (6.6 mV)  bank 2       0.95%
+``VSS``  1.08% (6.8 mV)  bank 2       0.91%
+=======  ==============  ===========  ==============
+
+In release 1.0 (R08) the drop was 1.02% on ``VDD`` and 1.06% on ``VSS``, also
+at bank 2. It stays about the same although the logic draws less, because
+the worst cell lies at a bank, whose assumed 3 mW has not changed.
 
 Power
 -----
 
-At the slow corner on the sustained workload the block draws 70.2 mW (R08,
-an estimate).
+At the slow corner on the sustained workload the block draws 63.9 mW (R25,
+an estimate), 6.3 mW less than in release 1.0 (R08: 70.2 mW). Most of the
+saving lies in the registers (19.6 mW in R08) and the clock network (6.1
+mW), because a gated register group and its clock pins no longer toggle in
+the cycles in which it holds.
 
-==========================  ========
+==========================  ===========
 part                        mW
-==========================  ========
-registers                   19.6
-combinational logic         19.7
-clock network               6.1
+==========================  ===========
+registers                   14.9
+combinational logic         19.0
+clock network               5.2
 four banks                  24.8
-leakage, included above     2.9
-==========================  ========
+leakage, included above     3.0
+==========================  ===========
 
 The bank figure comes from their typical-only Liberty view and the assumed
 3 mW each, and the activity comes from a run without cell delays, so glitch
@@ -317,8 +404,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/txs/handoff`` from the final
 database, checks the abstract, the constraint copies and the timing models,
 and lists the views with their sizes, checksums, the commit and the run in
-``MANIFEST.txt`` (``make handoff RUN=R08`` names the run). ``make reports``
-adds the three reports.
+``MANIFEST.txt``. ``make handoff RUN=name`` names the run there, and
+``make signoff`` passes no name, so the manifest of a closing run reads
+``not named``. ``make reports`` adds the three reports.
 
 =======================  ========================================================
 file                     contents
@@ -345,11 +433,12 @@ themselves. The register that each port budget counts from is named in the
 file, where the committed constraints find it with a script of the sign-off
 install. They carry the block's own input drivers and output loads.
 
-The banks have no layout in the kit. In the merged GDS each
+The banks have no layout in the kit. In the merged GDS of R25 the
 ``fakeram7_64x256`` cell holds only what its abstract gives: its outline on
 layer 235/0, 643 pin shapes on M4 (40/251) and 523 pin labels (40/2). It has
-no obstruction, no lower metal and no device, so DRC and LVS see the banks as
-empty boxes with pins, and the bank layout must be merged in before tape-out.
+no obstruction, no lower metal and no device, so DRC and LVS see the banks
+as empty boxes with pins, and the bank layout must be merged in before
+tape-out.
 
 What was not checked
 --------------------
@@ -365,21 +454,41 @@ What was not checked
 * Flat timing of the block inside its parent, and hold with the parent's own
   clock tree, are the parent's checks.
 * The GDS holds the banks as abstracts only, so no DRC or LVS of the bank
-  contents was run.
+  contents was run. The kit has no LVS deck, so sign-off's LVS traces the
+  GDS's metal and vias to the cells' pins and extracts no device, and it
+  traces the banks to their pins only (R25).
+* The clock trunk's nets run under a rule of double width and spacing, and
+  sign-off's routing check holds them to the LEF's spacing, not to that
+  rule's (R25).
 * ``scan_en`` is a constant in both modes, so the delay of its tree is not
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
-  from the port with the shift constraints at the slow corner. In R12's
-  layout the tree is 2,780 cells in 20 levels, nearly all of them the kit's
-  hold-delay cells (record R13), and reaches the last of its 17,570 loads
-  after 2,157 ps. The tester must let ``scan_en`` settle that long before
-  the first clock edge after it changes.
-* The kit has no antenna rules, so the sign-off run of R08 checked no
-  antennas.
-* In release 1.0 (R08, R10) the block's own proof of the synthesized
-  netlist against the RTL stopped after 30 minutes with ADST8 points and
-  about 12,000 compare points behind them undecided. From release 1.0.1 on
-  it is complete by cut points (record R11): the equivalence checker proves
-  the design with 134 ADST8 register bits cut alike on both sides, and an
+  from the port with the shift constraints at the slow corner. The tree is
+  R25-PENDING buffers in R25-PENDING levels and reaches the last of its
+  R25-PENDING loads (every scan flop and the test enable of every clock
+  gate) after R25-PENDING (R25). The tester must let ``scan_en`` settle that
+  long before the first clock edge after it changes. Sign-off's crossing
+  check takes ``scan_en`` as static, from the reason given in its
+  configuration, and does not verify it (R25). In release 1.0 the tree was
+  2,780 of the kit's hold-delay cells in 20 levels and took 2,157 ps,
+  because every repair step then took the hold-delay cells as the smallest
+  buffers. They are now kept for hold repair alone.
+* The kit has no antenna rules, so sign-off checks no antennas and reports
+  that check as not applicable (R25).
+* R25's sign-off passed 28 checks, with SIGNOFF PASS. Six did not apply:
+  antenna (above), frozen, rebuilt and faults (nothing of theirs is
+  configured for this block), levels (no macro is a hardened block of the
+  project), and record, whose 17 figures were written to
+  ``runs/signoff.csv`` as the closing run's, not compared with it. The
+  project's own checks that had not reported give R25-PENDING.
+* In release 1.0 (R08, R10) the block's own proof of the synthesized netlist
+  against the RTL stopped after 30 minutes with ADST8 points and about
+  12,000 compare points behind them undecided. From release 1.0.1 on it is
+  complete by cut points (record R11): the equivalence checker proves the
+  design with 134 ADST8 register bits cut alike on both sides, and an
   open-tool stand-in proves the cones of those bits, whose proof trusts
-  Yosys's lowering of the RTL. The sign-off equivalence check passed in
-  every run.
+  Yosys's lowering of the RTL. In R25 sign-off proved the routed netlist
+  equal to the synthesized one with ``scan_en`` at 0 and the scan outputs
+  left out, and its comparison of the RTL with the synthesized netlist
+  passed with 4,585 of its 57,277 compare points resting on 20,000 random
+  cycles rather than a proof. The cut-point proofs of the synthesized and
+  the final netlist give R25-PENDING.
