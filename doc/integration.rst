@@ -7,8 +7,7 @@ decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner
 where the encoder's clock spine ends. Figures are those of release 1.1, from
 the routed layout that its closing run R25 built from commit 9d59e68, and
-are marked with R25. Figures of checks that had not reported when these
-notes were written read R25-PENDING. Figures that rest on the banks'
+are marked with R25. Figures that rest on the banks'
 typical-only model are marked as estimates. Where a figure moved from
 release 1.0 (run R08), the text says by how much and why.
 
@@ -88,11 +87,11 @@ an ideal clock transition, without derates (R25). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
 so it can lie beyond the model's latest sink (R25). The latest ``clk_core``
-sink with the late derate, bank clock pins included, is R25-PENDING at the
-slow corner, against the limit of 350 ps. The skew is R25-PENDING with the
-derates and R25-PENDING without them, against the limit of 80 ps. On
-``clk_cfg`` the latest sink is R25-PENDING, and the skew is R25-PENDING with
-the derates and R25-PENDING without (R25, ``make report-clock``).
+sink with the late derate, bank clock pins included, is 292.2 ps at the
+slow corner, against the limit of 350 ps. The skew is 66.9 ps with the
+derates and 29.8 ps without them, against the limit of 80 ps and the 72 ps
+of release 1.1. On ``clk_cfg`` the latest sink is 101.9 ps, and the skew is
+24.2 ps with the derates and 8.9 ps without (R25, ``make report-clock``).
 
 Registers are clocked through 180 clock gates (R25), against 103 in release
 1.0, and each gate is enabled from registers of the block, never straight
@@ -312,13 +311,13 @@ workload (RTL of R25, ``make report-latency``):
 ======  ===========  ===========  ===========
 size    blocks       min cycles   max cycles
 ======  ===========  ===========  ===========
-4x4     R25-PENDING  R25-PENDING  R25-PENDING
-4x8     R25-PENDING  R25-PENDING  R25-PENDING
-8x4     R25-PENDING  R25-PENDING  R25-PENDING
-8x8     R25-PENDING  R25-PENDING  R25-PENDING
+4x4     36           80           80
+4x8     44           80           80
+8x4     43           80           80
+8x8     277          80           80
 ======  ===========  ===========  ===========
 
-The sustained interval is R25-PENDING cycles per 8x8 block, and transfers of
+The sustained interval is 32 cycles per 8x8 block, and transfers of
 one block are at least two cycles apart. When ``dec_ready`` is low, records
 wait in an eight-entry queue and the input stops taking new blocks, so the
 latency then grows by the stall.
@@ -348,7 +347,7 @@ of odd length inverts the shifted data once, because the scan flop has an
 inverting output, so chains 5 to 15 invert it and chains 0 to 4 do not. The
 six reset synchronizer flops have an asynchronous clear and no scan twin, so
 they are on no chain. The shift simulation through every chain of the final
-netlist gives R25-PENDING (``make scan-shift``).
+netlist passes on all 16 chains (R25, ``make scan-shift``).
 
 Supply
 ------
@@ -463,9 +462,8 @@ What was not checked
 * ``scan_en`` is a constant in both modes, so the delay of its tree is not
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
   from the port with the shift constraints at the slow corner. The tree is
-  R25-PENDING buffers in R25-PENDING levels and reaches the last of its
-  R25-PENDING loads (every scan flop and the test enable of every clock
-  gate) after R25-PENDING (R25). The tester must let ``scan_en`` settle that
+  801 buffers in 9 levels and reaches the last of its 17,705 loads (every
+  scan flop and the test enable of every clock gate) after 816.0 ps (R25). The tester must let ``scan_en`` settle that
   long before the first clock edge after it changes. Sign-off's crossing
   check takes ``scan_en`` as static, from the reason given in its
   configuration, and does not verify it (R25). In release 1.0 the tree was
@@ -478,8 +476,7 @@ What was not checked
   antenna (above), frozen, rebuilt and faults (nothing of theirs is
   configured for this block), levels (no macro is a hardened block of the
   project), and record, whose 17 figures were written to
-  ``runs/signoff.csv`` as the closing run's, not compared with it. The
-  project's own checks that had not reported give R25-PENDING.
+  ``runs/signoff.csv`` as the closing run's, not compared with it.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized netlist
   against the RTL stopped after 30 minutes with ADST8 points and about
   12,000 compare points behind them undecided. From release 1.0.1 on it is
@@ -491,4 +488,5 @@ What was not checked
   left out, and its comparison of the RTL with the synthesized netlist
   passed with 4,585 of its 57,277 compare points resting on 20,000 random
   cycles rather than a proof. The cut-point proofs of the synthesized and
-  the final netlist give R25-PENDING.
+  the final netlist of R25 had not ended when these notes were written.
+  The release run repeats them.
