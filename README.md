@@ -7,84 +7,75 @@ transform combinations, keeps the two with the smallest sum of absolute
 coefficients, quantizes both, and returns the cheaper one in a 96-bit
 decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
-Version 1.0.1 (releases below).
+Version 1.1 (releases below).
 
-![layout of txs, run R08, which R12 repeats](doc/layout.png)
+![layout of txs, closing run R25 of release 1.1](doc/layout.png)
 
-The block is signed off. Release 1.0.1, commit 4f8578c, ended its release
-run R12 (a fresh clone built with `make signoff SIGNOFF_FLAGS=--release` as
-described below) with SIGNOFF PASS under the release bars: all 29 checks of
-the sign-off command passed, and its 19 recorded figures equal those of the
-closing run R08 in `runs/signoff.csv`. Every own check passed, the proof of
-the synthesized and the final netlist against the RTL included, and
-`make signoff` exited with 0 (`runs/release_1.0.1.rst`).
+Release 1.1 recovers area and power at the outline, pins, latency and
+targets of release 1.0. Its closing run R25, a clean `make signoff
+SIGNOFF_FLAGS=--record` of commit 9d59e68 from a fresh clone
+(`runs/r25_closing_run.rst`), ended with SIGNOFF PASS at `txs`: all 28
+checks that apply to the block passed, and its figures are now those of
+`runs/signoff.csv`. The own reports and proofs of R25 ran after its
+sign-off; the own-report figures below were read on the trial build of R24's
+fixes, whose synthesized netlist, final DEF and final netlist are byte for
+byte R25's (`runs/r25_closing_run.rst`).
 
-Release 1.0.1 keeps the layout, netlist and figures of release 1.0 (commit
-72ed993, release run R10) and makes the proof against the RTL complete: the
-equivalence checker proves the design with the 134 register bits of ADST8
-outputs 2 and 5 cut alike in the RTL reference and the netlist, with no
-point undecided, and the stand-in proves the cones of exactly those bits
-(record R11). The hand-off timing models are now written without the
-derates that their writer counted into the setup and hold checks alone
-(integration notes, timing models). The table gives each target against
-the figures of R12, which are those of R08. Runs are described in `runs/`,
-and the releases table below names each release by its commit.
+Against release 1.0 (closing run R08) the block places 103,682 cells
+instead of 110,390 and draws 63.86 mW instead of 70.21 mW at the slow
+corner on the workload. Setup at SS keeps +16.1 ps of slack and hold at
+FF +9.7 ps. The placed-cell target of release 1.1 is missed (below).
+The table gives each target against the figures of R25.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF | slack >= 0 at 893 ps | +14.2 / +189.9 / +240.3 ps | R12 sign-off | met |
-| hold, func, SS / TT / FF | slack >= 0 | +29.5 / +17.8 / +11.0 ps | R12 sign-off | met |
-| setup and hold, shift | slack >= 0 at 10 ns | setup +622.2 ps, hold +11.0 ps | R12 sign-off | met |
-| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R12 sign-off bench and report | met |
-| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R12 sign-off bench and report | met |
-| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R12 sign-off `goals` | met |
-| clock insertion delay | at most 350 ps | 274.2 ps latest sink, 248.1 ps sign-off mean | R12 report | met |
-| clock skew, bank pins included | at most 80 ps | 57.8 ps with 5% derates, 25.2 ps without | R12 report | met |
-| stage use after routing | at least 70% of the period | 83.2% to 93.5% over 15 stages | R12 report | met |
-| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 23 | R12 report | met |
-| SLVT share | at most 28% of cells | 19.4% | R12 report | met |
-| static IR drop, 3 mW per bank | at most 2% per rail | 1.06% (6.7 mV) at 70.2 mW | R12 sign-off | met |
-| utilization | 54% at the start | 54.0% from the synthesized cells, 58.4% placed, 59.0% final | R12 report | met |
-| cells | about 50,000 planned, synthesis at most 150,000 | 103,200 synthesized, 110,390 placed, 2,662 of them hold cells | R12 sign-off and report | size check met, twice the plan |
-| scan | 16 chains balanced within one flop | 1,091 to 1,092 flops, shift simulation clean on all chains | R12 report | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean, 0 router violations | R12 sign-off | met |
-| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, final against RTL passed | R12 sign-off | met |
-| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R12 own checks, R11 | met |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | R12 sign-off | met |
-| coverage | 90% lines and branches | 100% and 100% | R12 sign-off | met |
+| placed cells, release 1.1 | at most 99,000 | 103,682 (110,390 in R08) | R25 sign-off | missed after three attempts (below) |
+| power at SS on the workload, release 1.1 | at most 66.5 mW | 63.86 mW (70.21 in R08) | R25 sign-off `power` | met |
+| setup, func, SS / TT / FF | slack >= 0 at 893 ps; at SS at least +14 ps in release 1.1 | +16.1 / +182.6 / +231.0 ps | R25 sign-off | met |
+| hold, func, SS / TT / FF | slack >= 0; at FF at least 6 ps | +24.9 / +14.9 / +9.7 ps | R25 sign-off | met |
+| setup and hold, shift | slack >= 0 at 10 ns | setup +645.2 ps, hold +9.7 ps | R25 sign-off | met |
+| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R25 sign-off bench and report | met |
+| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R25 sign-off bench and report | met |
+| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R25 sign-off `goals` | met |
+| outline and pins | those of release 1.0 | core 247.158 x 157.680 um, every pin where 1.0 has it | R25 floorplan check | met |
+| clock insertion delay | at most 350 ps | 292.2 ps latest sink, 260.2 ps sign-off mean | R25 report | met |
+| clock skew, bank pins included | at most 80 ps; at most 72 ps in release 1.1 | 66.9 ps with 5% derates, 29.8 ps without | R25 report | met |
+| stage use after routing | at least 70% of the period | 82.4% to 92.5% over 15 stages | R25 report | met |
+| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 22 | R25 report | met |
+| SLVT share | at most 28% of cells | 22.1% | R25 report | met |
+| static IR drop, 3 mW per bank | at most 2% per rail | 1.08% (6.8 mV) at 63.86 mW | R25 sign-off | met |
+| utilization | 54% at the start | 57.3% placed, 57.8% final, at the 1.0 outline | R25 report | met |
+| synthesized cells | synthesis at most 150,000 | 99,477 | R25 sign-off `size` | met |
+| scan | 16 chains balanced within one flop | 1,095 to 1,096 flops, shift simulation clean on all chains | R25 report | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean (metal traced to the cells' pins), 0 router violations | R25 sign-off | met |
+| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, RTL against synthesized passed (4,585 of 57,277 points on random cycles) | R25 sign-off | met |
+| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists by cut points: R25 had not ended them at the release commit, the release run repeats them | R25 own checks | see the release run |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R25 sign-off | met |
+| coverage | 90% lines and branches | 100% and 100% | R25 sign-off | met |
 
 ## What is closed and what is open
 
-R12 is a whole `make signoff` from a fresh clone of the release commit:
-synthesis, the layout to GDS, the hand-off views, the sign-off command and
-the project's own checks. The closing run R08, a clean `make signoff` of
-commit 0f3e242 (`runs/r08_closing_run.rst`), wrote the main figures into
-`runs/signoff.csv`, against which later runs are compared, and R10 and R12
-repeated them. The changes since R06 are in `runs/r07_hold_and_skew.rst`: hold is
-repaired with a margin taken from the measured spread between the
-global-route estimate and extraction and then on the routed, extracted
-layout by an ECO stage (13,391 hold cells in R06, 2,662 now), and the clock
-tree uses SLVT buffers, is evened out after the banks are hung on it, and
-feeds the banks for the median register arrival (skew with derates 78.6 ps
-in R06, 57.8 ps now).
+R25 is a whole `make signoff` from a fresh clone: synthesis, the layout to
+GDS, the hand-off views, the sign-off command and the project's own checks.
+Its layout is the one that the figures above describe. The runs before it
+(R19 to R24, `runs/r19_closing_attempts.rst`) were stopped on a check that
+could not pass, and each led to a fix in the RTL or the flow.
 
-The RTL is frozen at commit a3144c1, and the outline derived from it is
-given in the specification: core 247.158 um by 157.680 um, die 251.478 um by
-162.000 um.
+The RTL freeze fixed the outline: core 247.158 um by 157.680 um, die
+251.478 um by 162.000 um. The floorplan keeps it and places every pin where
+release 1.0 placed it (`flow/txs/pins.tcl`), and the floorplan check fails
+any other core size, so a parent keeps the abstract of release 1.0.
 
 The proof of the netlist against the RTL is complete from release 1.0.1 on
 (record R11). Without cuts the equivalence checker leaves a few top bits of
-ADST8 outputs 2 and 5 undecided, in a different instance from run to run,
-and with its search spent on them it has also left the lambda-weighted cost
-product of the quantize-rate unit open. With those 134 register bits cut to
-the same free inputs in the reference, the netlist and the synthesis stages
-that guide it, and the other registers of the four ADST8 instances brought
-out as outputs, it proves every point in about 5 minutes. The stand-in
-(`scripts/prove_kernels.py`, decision diagrams) proves the cones of exactly
-those 134 bits register to register in 12 to 16 minutes, and the target
-fails unless both pass and the two lists of bits are equal. The checker's
-part trusts the reference that synthesis writes from the RTL; the stand-in
-trusts Yosys's lowering of the RTL.
+ADST8 outputs 2 and 5 undecided, in a different instance from run to run.
+With those 134 register bits cut to the same free inputs in the reference,
+the netlist and the synthesis stages that guide it, it proves every point
+in about 5 minutes. The stand-in (`scripts/prove_kernels.py`, decision
+diagrams) proves the cones of exactly those 134 bits register to register,
+and the target fails unless both pass and the two lists of bits are equal.
+The checker's part trusts the reference that synthesis writes from the RTL;
+the stand-in trusts Yosys's lowering of the RTL.
 
 Open, as listed in `signoff/pending`: nothing that sign-off judges. The
 list keeps one row of the project's own:
@@ -93,97 +84,90 @@ list keeps one row of the project's own:
   The stand-in's part and the proofs of the synthesized and final netlists
   take about 40 minutes and run in `make signoff`.
 
-Weak points: the banks' timing and power rest on a typical-only, abstract
-view, so every figure on a bank path is an estimate. Setup at the slow
-corner has 14.2 ps of slack and hold at the fast corner 11.0 ps. `scan_en`
-is a constant in both modes, so no check times its tree, which in R12 is
-2,780 of the kit's hold-delay cells in 20 levels and reaches its last load
-2,157 ps after the port at the slow corner (`make report-scan-enable`,
-integration notes). The block places 110,390 cells, about twice the
-planned 50,000, and release 1.1 recovers part of that (below).
+Missed target of release 1.1:
 
-## Release 1.1, in progress
+* Placed cells: 103,682 against the 99,000 of the target, after three
+  attempts (R14 register rules of synthesis, R17 registers written as their
+  complement, R18 gating, widths and layout). Synthesis gives 99,477
+  cells, and the layout adds about 4,200: 1,141 clock tree cells, 1,138
+  hold cells, 801 scan enable buffers, and about 1,100 port and repair
+  cells. The
+  rest of the gap sits in the 22,800 inverters that the kit's QN-only flops
+  and inverting full adders need, which neither synthesis setting nor the
+  complement form removed at a useful scale.
 
-Release 1.1 recovers area and power at the outline, pins, latency and
-targets of release 1.0. Its own targets are at most 99,000 placed cells
-(R08: 110,390), at most 66.5 mW at the slow corner on the workload (R08:
-70.2 mW), setup at SS of at least +14 ps, hold at FF of at least 6 ps, and
-skew with the derates of at most 72 ps. The head commit carries all of its
-changes. The closing run has not ended yet, so the figures below are those
-of trial layouts of the head's RTL, marked with their run, and
-`runs/signoff.csv` still holds R08's figures.
+Weak points:
 
-* Budget (`runs/area_power_budget.rst`, `make budget`): cells and power of
-  release 1.0 by unit and by class.
-* Clock gating by stage valid in every unit (R18): 180 clock gates instead
-  of 103, and 80% of the registers gated instead of 39%. Every top-level
+* The banks' timing and power rest on a typical-only, abstract view, so
+  every figure on a bank path is an estimate.
+* Setup at the slow corner has +16.1 ps of slack and hold at the fast
+  corner +9.7 ps.
+* The skew of the gated clock tree depends on the netlist. It read 61 to
+  82 ps with the derates in R18 to R24, mostly because the flow's SLVT
+  limit moved clock buffers to LVT. The limit now leaves the clock network
+  alone, and the flow sizes up the buffers above the latest sinks, but the
+  margin to the 72 ps of the release target is 5.1 ps.
+* `scan_en` is a constant in both modes, so no check times its tree. In R25
+  it is 801 buffers in 9 levels and reaches its last load 816.0 ps after
+  the port at the slow corner (`make report-scan-enable`, integration
+  notes).
+* The largest register fanout is 22 of 24 loads. Every register also
+  drives its scan successor, and synthesis moves load counts by a few from
+  one netlist to the next, so an RTL change can push a register over.
+* One mutant of the control draw survives: the reset term of the scorer's
+  clock gate enable stuck off, which no run of the bench shows. The
+  testbench is locked for this release, so no test answers it yet.
+
+## Release 1.1
+
+Release 1.1 started from the budget of release 1.0
+(`runs/area_power_budget.rst`, `make budget`), which counts cells and power
+by unit and by class. Its changes, each measured on its own in records R17
+and R18:
+
+* Clock gating by stage valid in every unit: 180 clock gates instead of
+  103, and 80% of the registers gated instead of 39%. Every top-level
   output stays the same as in release 1.0.1 in every cycle of the eleven
   bench runs. Registers that a gate of their own clocks are variables of
-  their own, since sign-off's RTL reader stopped on stage arrays written
-  under several gated clocks (R19) and its bench build lost updates of
-  packed arrays written by several processes (R20).
+  their own (R19, R20). The row unit's ADST phase copies stay on the
+  free-running clock, because the first cycle of a transfer reads them
+  before their gate opens (R21).
 * Scores of 19 bits instead of 21, from the bound derived in the
   arithmetic chapter (Score width), with assertions that the unit benches
-  drive past the limit (R18).
-* Scan chains stitched again by clock leaf after the clock tree, the scan
-  enable tree of buffers of R13, and a routed hold repair that pads only
-  the ends under its margin (R18): hold cells from 2,662 to about 1,500 and
-  the scan enable tree from 2,780 hold-delay cells to about 790 buffers.
-* The floorplan keeps the outline of the RTL freeze and places every pin
-  where release 1.0 has it (`flow/txs/pins.tcl`), so a parent keeps its
-  abstract. The first layouts of the gated RTL had sized the core again
-  from their smaller synthesis (R18).
+  drive past the limit.
+* Scan chains stitched again by clock leaf after the clock tree, a scan
+  enable tree of 801 buffers instead of 2,780 hold-delay cells, and a
+  routed hold repair that pads only the ends under its margin: 1,138 hold
+  cells instead of 2,662.
+* The clock network keeps its SLVT cells when the flow holds the SLVT
+  share, and the buffers above the latest sinks are sized up while the
+  spread narrows (R24).
 * Two attempts at the register output inverters were measured and not
   taken: the register rules of synthesis (R14) and registers written as
   their complement in the RTL (R17).
 
-| figure | R08 (release 1.0) | trial | run |
-|---|---|---|---|
-| synthesized cells | 103,204 | 99,792 | R22 |
-| placed cells | 110,390 | 105,333 | R22 |
-| hold cells | 2,662 | 1,360 | R22 |
-| power at the workload, SS | 70.2 mW | 63.48 mW | R22 sign-off `power` |
-| setup, func, SS | +14.2 ps | +15.2 ps | R22 sign-off `slack` |
-| hold, func, FF | +11.0 ps | +8.3 ps | R22 sign-off `slack` |
-| skew with derates (without) | 57.8 (25.2) ps | 64.4 (29.6) ps | R22 `make report-clock` |
-| clock insertion, latest sink | 274.2 ps | 289.5 ps | R22 `make report-clock` |
+| figure | R08 (release 1.0) | R25 (release 1.1) |
+|---|---|---|
+| synthesized cells | 103,200 | 99,477 |
+| placed cells | 110,390 | 103,682 |
+| hold cells | 2,662 | 1,138 |
+| clock tree cells and gates | 1,020 and 103 | 1,141 and 180 |
+| power at the workload, SS | 70.21 mW | 63.86 mW |
+| registers / logic / clock network | 19.61 / 19.72 / 6.11 mW | 14.89 / 19.00 / 5.19 mW |
+| setup, func, SS | +14.2 ps | +16.1 ps |
+| hold, func, FF | +11.0 ps | +9.7 ps |
+| skew with derates (without) | 57.8 (25.2) ps | 66.9 (29.8) ps |
+| clock insertion, latest sink | 274.2 ps | 292.2 ps |
+| static IR drop | 1.06% | 1.08% |
+| SLVT share | 19.4% | 22.1% |
+| wire length | 602 mm | 627 mm |
+| utilization, final | 59.0% | 57.8% |
 
-Open in release 1.1:
+The run record `runs/r25_closing_run.rst` gives the cells by class, the
+power by part and the worst five setup and hold paths.
 
-* Placed cells stay above the 99,000 of the target after three attempts
-  (R14, R17, R18). Synthesis gives about 99,800 cells, and the layout adds
-  about 5,500 (clock tree, clock gates' trees, hold cells, port and repair
-  buffers, the scan enable tree). The rest of the gap sits in the
-  inverters that every QN-only flop and full adder of the kit needs, which
-  neither synthesis setting nor the complement form removed at a useful
-  scale.
-* Gate-level simulation failed 3 of its 22 runs on R21's netlists: from
-  some random start states the first block after reset took another
-  survivor than the model. The cause was the row unit's ADST phase copies,
-  which the first cycle of a transfer read before their gate had opened.
-  They are back on the free-running clock (commit a30309b,
-  `runs/r19_closing_attempts.rst`). All 22 gate-level runs then passed
-  (R23).
-* The fanout report fails on R22's layout: one register of the column lane
-  drives 24 inputs and its scan successor, 25 loads against the limit of
-  24. The copies of the RTL need a margin that holds from one netlist to
-  the next.
-* The closing run and the release run of release 1.1 are still to be
-  made, after the items above. The skew of the gated clock tree moved between 61 and 80 ps with
-  the derates from one netlist to the next in R18 to R22 (R19: 80.3 ps,
-  over the target), so the layout of record is judged as the closing run
-  builds it.
-* One mutant of the control draw survives on the gated RTL (CI of commit
-  f698d19): the reset term of the scorer's gate enable stuck off, which no
-  run of the bench shows. The locked testbench is not changed in this
-  release, so no test answers it yet. A clock gate's test enable stuck at 0
-  is set aside by sign-off's rule for scan mode.
-* The integration notes and the design review still give the figures of
-  release 1.0.1, which the head does not build. They move to release 1.1
-  with its closing run.
-
-Release 1.0.1 stays buildable from its commit, and its figures are those of
-the table at the top.
+Release 1.0.1 stays buildable from its commit (releases table below), and
+its figures are those of its release run R12.
 
 ## Lane count and the locked goals
 
