@@ -488,5 +488,5 @@ What was not checked
   left out, and its comparison of the RTL with the synthesized netlist
   passed with 4,585 of its 57,277 compare points resting on 20,000 random
   cycles rather than a proof. The cut-point proofs of the synthesized and
-  the final netlist of R25 had not ended when these notes were written.
-  The release run repeats them.
+  the final netlist passed in R25, with every point proved and the 134 cut
+  bits proved by the stand-in.

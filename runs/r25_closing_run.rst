@@ -38,14 +38,14 @@ gate enable stuck off). The rtl check compared the RTL with the
 synthesized netlist, 4,585 of its 57,277 points by 20,000 random cycles
 rather than by proof.
 
-The project's own checks ran after the sign-off command: the floorplan
-check, the cut proofs of the synthesized and final netlists against the
-RTL, their bad inputs, and the reports. They had not ended when the
-release commit was made, and their result is given in the release record.
-The own-report figures below were read on the trial build of R24's fixes
-(record R24), whose synthesized netlist, final DEF and final netlist have
-the same checksums as R25's, so every report of a layout reads the same
-there. Every report passed on it::
+The project's own checks ran after the sign-off command, and every one
+passed: the floorplan check (28 of 28), the cut proofs of the synthesized
+and the final netlist against the RTL (the checker equivalent with 134
+ADST8 bits cut, the stand-in proving the same 134 bits in 897 s and 841 s),
+the four bad inputs of the cut proof, each failing as it must, and the
+reports. ``make signoff`` exited with 0 after 2 hours 7 minutes. The reports of a layout read the same as on the trial build of
+R24's fixes, whose synthesized netlist, final DEF and final netlist have
+the same checksums as R25's::
 
   clk_core: 17475 sinks (4 bank clock pins)
     latest     292.2 ps  u_surv_lane.g_pick[1].second[40]$_DFF_P_/CLK
@@ -142,4 +142,4 @@ GDS's metal and vias to the cells' pins without extracting devices. The
 DRC deck ran on 89 of the die's 442 windows, as sign-off draws them. The
 banks' timing and power rest on their typical-only view. ``scan_en`` is
 untimed in both modes (801 buffers, last load at 816.0 ps from the port).
-The own checks of R25 are given in the release record.
+The figures of the own reports come from R25's own checks.
