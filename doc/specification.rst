@@ -169,9 +169,13 @@ Clock tree
 The ``clk_core`` tree starts at the southwest corner with a trunk on M6 and
 M7 under a rule of double width and double spacing, runs to the centroid of
 the sinks, and feeds the bank clock pins and the register groups from there.
-The bank clock pins are fed 15 ps ahead of the register tree, by one or two
-buffers from a net on the path of the nearest leaf, because every bank input
-needs hold margin and the SRAM read path has time to spare. The feeds are
-timed with the extraction rules, which foretell the routed bank arrivals to
-within a few picoseconds.
-Clock gates sit with their register groups.
+The bank clock pins are fed at the median register arrival, by one or two
+buffers from a net on the path of the nearest leaf. The leaves beside the
+banks are among the latest of the tree, and a bank clocked with them was the
+latest sink of all, which the skew counts in full. Hold at the bank inputs
+is left to hold repair. The feeds are timed with the extraction rules,
+which foretell the routed bank arrivals to within a few picoseconds. Once
+the tree is evened out, the buffers above the latest registers are sized up
+one step at a time while the spread of register arrivals narrows, and the
+cells of the clock network keep their SLVT flavour when the flow holds the
+SLVT share. Clock gates sit with their register groups.
