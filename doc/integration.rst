@@ -487,7 +487,7 @@ What was not checked
   equal to the synthesized one with ``scan_en`` at 0 and the scan outputs
   left out, and its comparison of the RTL with the synthesized netlist
   passed with 4,585 of its 57,277 compare points resting on 20,000 random
-  cycles rather than a proof. The block's own cut-point proof of R25's
-  synthesized netlist passed: the equivalence checker proved it equal to the
-  RTL with 134 register bits cut, and the stand-in proved the cones of the
-  same 134 bits. That of the final netlist gives R25-PENDING.
+  cycles rather than a proof. The block's own cut-point proofs of R25's
+  synthesized and final netlists passed: the equivalence checker proved each
+  equal to the RTL with 134 register bits cut, the stand-in proved the cones
+  of the same 134 bits, and every bad input of the proof failed as it must.
