@@ -51,15 +51,15 @@ Plan review
      - Each reset is distributed through a tree of register copies of at
        most 24 loads. ``cfg_rdata`` is not reset.
      - reset trees in the RTL; the register fanout report of run R25 has
-       no register output over 24 loads (the largest 22),
-       reset copies included
+       no register output over 24 loads (the largest 22, its scan
+       successor included), reset copies included
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
-     - ``workload`` latency figures of run R25 (80 cycles for
-       every block at the one lane built), stage-use report of run R25
-       (82.4% to 92.5% after routing)
+     - ``workload`` latency figures of run R25 (80 cycles for every
+       block at the one lane built), stage-use report of run R25 (82.4%
+       to 92.5% after routing)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -79,8 +79,8 @@ Plan review
        period.
      - serious
      - Two stages, with the distortion folded into the cost adder.
-     - stage-use report of run R25 (cost stage 87.1%, record stage
-       82.4% after routing)
+     - stage-use report of run R25 (cost stage 87.1%, record stage 82.4%
+       after routing)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.

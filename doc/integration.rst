@@ -7,9 +7,9 @@ decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner
 where the encoder's clock spine ends. Figures are those of release 1.1, from
 the routed layout that its closing run R25 built from commit 9d59e68, and
-are marked with R25. Figures that rest on the banks'
-typical-only model are marked as estimates. Where a figure moved from
-release 1.0 (run R08), the text says by how much and why.
+are marked with R25.  Figures that rest on the banks' typical-only model are
+marked as estimates. Where a figure moved from release 1.0 (run R08), the
+text says by how much and why.
 
 Outline and pins
 ----------------
@@ -82,16 +82,21 @@ clk_cfg     slow     65.4                   79.7                 93.9
 clk_cfg     fast     43.4                   53.9                 59.2
 ==========  =======  =====================  ===================  ==================
 
-The model columns are the rising-edge clock tree paths of the Liberty views at
-an ideal clock transition, without derates (R25). The mean arrival is the
+The model columns are the rising-edge clock tree paths of the Liberty views
+at an ideal clock transition, without derates (R25). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
-derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock pin,
-so it can lie beyond the model's latest sink (R25). The latest ``clk_core``
-sink with the late derate, bank clock pins included, is 292.2 ps at the
-slow corner, against the limit of 350 ps. The skew is 66.9 ps with the
-derates and 29.8 ps without them, against the limit of 80 ps and the 72 ps
-of release 1.1. On ``clk_cfg`` the latest sink is 101.9 ps, and the skew is
-24.2 ps with the derates and 8.9 ps without (R25, ``make report-clock``).
+derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock
+pin, so it can lie beyond the model's latest sink (R25). The latest
+``clk_core`` sink with the late derate, bank clock pins included, is 292.2
+ps at the slow corner, against the limit of 350 ps. The skew is 66.9 ps with
+the derates and 29.8 ps without them, against the limit of 80 ps. On
+``clk_cfg`` the latest sink is 101.9 ps, and the skew is 24.2 ps with the
+derates and 8.9 ps without (R25, ``make report-clock``). In release 1.0
+(R08) the latest sink was 274.2 ps and the skew 57.8 ps with the derates
+(25.2 ps without). The skew grew because the gates add their delay to most
+sinks but not to those that stay on the free clock, and in the trials of
+release 1.1 it moved between 61 and 80 ps with the derates from one netlist
+to the next (records R18 and R19 to R23).
 
 Registers are clocked through 180 clock gates (R25), against 103 in release
 1.0, and each gate is enabled from registers of the block, never straight
@@ -347,7 +352,8 @@ of odd length inverts the shifted data once, because the scan flop has an
 inverting output, so chains 5 to 15 invert it and chains 0 to 4 do not. The
 six reset synchronizer flops have an asynchronous clear and no scan twin, so
 they are on no chain. The shift simulation through every chain of the final
-netlist passes on all 16 chains (R25, ``make scan-shift``).
+netlist passed, with 256 bits through each chain after its length (R25,
+``make scan-shift``).
 
 Supply
 ------
@@ -463,20 +469,25 @@ What was not checked
   timed by the flow or by sign-off. ``make report-scan-enable`` times it
   from the port with the shift constraints at the slow corner. The tree is
   801 buffers in 9 levels and reaches the last of its 17,705 loads (every
-  scan flop and the test enable of every clock gate) after 816.0 ps (R25). The tester must let ``scan_en`` settle that
-  long before the first clock edge after it changes. Sign-off's crossing
-  check takes ``scan_en`` as static, from the reason given in its
-  configuration, and does not verify it (R25). In release 1.0 the tree was
-  2,780 of the kit's hold-delay cells in 20 levels and took 2,157 ps,
-  because every repair step then took the hold-delay cells as the smallest
-  buffers. They are now kept for hold repair alone.
+  scan flop and the test enable of every clock gate) after 816.0 ps (R25).
+  The tester must let ``scan_en`` settle that long before the first clock
+  edge after it changes. Sign-off's crossing check takes ``scan_en`` as
+  static, from the reason given in its configuration, and does not verify it
+  (R25). In release 1.0 the tree was 2,780 of the kit's hold-delay cells in
+  20 levels and took 2,157 ps, because every repair step then took the
+  hold-delay cells as the smallest buffers. They are now kept for hold
+  repair alone.
 * The kit has no antenna rules, so sign-off checks no antennas and reports
   that check as not applicable (R25).
 * R25's sign-off passed 28 checks, with SIGNOFF PASS. Six did not apply:
   antenna (above), frozen, rebuilt and faults (nothing of theirs is
   configured for this block), levels (no macro is a hardened block of the
   project), and record, whose 17 figures were written to
-  ``runs/signoff.csv`` as the closing run's, not compared with it.
+  ``runs/signoff.csv`` as the closing run's, not compared with it. The
+  project's own checks all passed: the floorplan check, the cut-point proofs
+  and their bad inputs, and every report (scan shift, the four-state run,
+  latency, SLVT share 22.1%, fanout, utilization, clock, stage use and the
+  scan enable tree), and ``make signoff`` exited with 0.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized netlist
   against the RTL stopped after 30 minutes with ADST8 points and about
   12,000 compare points behind them undecided. From release 1.0.1 on it is
