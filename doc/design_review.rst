@@ -52,14 +52,14 @@ Plan review
        most 24 loads. ``cfg_rdata`` is not reset.
      - reset trees in the RTL; the register fanout report of run R25 has
        no register output over 24 loads (the largest 22, its scan
-       successor included), reset copies included
+       successor included, against 23 in R08), reset copies included
    * - S5
      - The one-lane margin was 3 cycles, not 19.
      - serious
      - Schedule recounted: 68 of 72 at two lanes, 80 of 88 at one.
      - ``workload`` latency figures of run R25 (80 cycles for every
        block at the one lane built), stage-use report of run R25 (82.4%
-       to 92.5% after routing)
+       to 92.5% after routing, 83.2% to 93.5% in R08)
    * - S6
      - Widening the survivor lane alone saves no latency.
      - serious
@@ -80,7 +80,8 @@ Plan review
      - serious
      - Two stages, with the distortion folded into the cost adder.
      - stage-use report of run R25 (cost stage 87.1%, record stage 82.4%
-       after routing)
+       after routing, against 91.8% and 83.2% in R08, each layout
+       placing its paths anew)
    * - M1
      - A register group behind a closed clock gate never takes its
        synchronous reset.

@@ -57,17 +57,17 @@ Clocks
 ------
 
 The ``clk_core`` tree runs from the clock pin at the southwest corner to the
-centroid of the sinks before it fans out, and it is built of SLVT buffers.
-The four bank clock pins hang on the register tree, each behind one or two
-buffers of its own that clock the bank near the median register arrival, and
-the tree is evened out once the banks are on it. The buffers on the path of
-the latest register are then sized up one step at a time, as long as each
-step narrows the spread of the register arrivals. The SLVT share limit of
-the layout, which turns the SLVT cells with the most slack into LVT ones,
-leaves every cell that drives a clock net as it is, so the tree stays SLVT.
-``clk_cfg`` enters on the south edge next to the register port. The two
-clocks are asynchronous, and no path is timed between them (the crossings
-are bounded by ``set_max_delay``).
+centroid of the sinks before it fans out, and it is built of SLVT buffers
+(all 1,134 of its buffers in R25). The four bank clock pins hang on the
+register tree, each behind one or two buffers of its own that clock the bank
+near the median register arrival, and the tree is evened out once the banks
+are on it. The buffers on the path of the latest register are then sized up
+one step at a time, as long as each step narrows the spread of the register
+arrivals. The SLVT share limit of the layout, which turns the SLVT cells
+with the most slack into LVT ones, leaves every cell that drives a clock net
+as it is. ``clk_cfg`` enters on the south edge next to the register port.
+The two clocks are asynchronous, and no path is timed between them (the
+crossings are bounded by ``set_max_delay``).
 
 The parent balances its own sinks against the block's insertion delay. The
 timing models carry it as the clock tree paths of the clock pins, and the
