@@ -7,7 +7,7 @@ decision output on its east edge, and the register port, the test pins and
 both clocks on its south edge, with ``clk_core`` at the southwest corner
 where the encoder's clock spine ends. Figures are those of release 1.1, from
 the routed layout that its closing run R25 built from commit 9d59e68, and
-are marked with R25.  Figures that rest on the banks' typical-only model are
+are marked with R25. Figures that rest on the banks' typical-only model are
 marked as estimates. Where a figure moved from release 1.0 (run R08), the
 text says by how much and why.
 
@@ -89,14 +89,14 @@ derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock
 pin, so it can lie beyond the model's latest sink (R25). The latest
 ``clk_core`` sink with the late derate, bank clock pins included, is 292.2
 ps at the slow corner, against the limit of 350 ps. The skew is 66.9 ps with
-the derates and 29.8 ps without them, against the limit of 80 ps. On
-``clk_cfg`` the latest sink is 101.9 ps, and the skew is 24.2 ps with the
-derates and 8.9 ps without (R25, ``make report-clock``). In release 1.0
-(R08) the latest sink was 274.2 ps and the skew 57.8 ps with the derates
-(25.2 ps without). The skew grew because the gates add their delay to most
-sinks but not to those that stay on the free clock, and in the trials of
-release 1.1 it moved between 61 and 80 ps with the derates from one netlist
-to the next (records R18 and R19 to R23).
+the derates and 29.8 ps without them, against the limit of 80 ps and the 72
+ps of release 1.1. On ``clk_cfg`` the latest sink is 101.9 ps, and the skew
+is 24.2 ps with the derates and 8.9 ps without (R25, ``make report-clock``).
+In release 1.0 (R08) the latest sink was 274.2 ps and the skew 57.8 ps with
+the derates (25.2 ps without). The skew grew because the gates add their
+delay to most sinks but not to those that stay on the free clock, and in the
+trials of release 1.1 it moved between 61 and 80 ps with the derates from
+one netlist to the next (records R18 and R19 to R23).
 
 Registers are clocked through 180 clock gates (R25), against 103 in release
 1.0, and each gate is enabled from registers of the block, never straight
