@@ -155,8 +155,9 @@ synthesized and the final netlist::
 
   PASS  gatesim      22 of 22 items passed, 484 s
 
-No other sign-off check ran on R23, and the own reports were not run on
-its layout, so its fanout is unchecked.
+No other sign-off check ran on R23. Its own reports were run later, while
+R24 was building the same layout: the fanout report passes with the
+largest register at 22 loads, and the clock report fails (R24 below).
 
 R24, commit 2a6ade0
 -------------------

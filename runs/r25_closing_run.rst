@@ -43,9 +43,10 @@ passed: the floorplan check (28 of 28), the cut proofs of the synthesized
 and the final netlist against the RTL (the checker equivalent with 134
 ADST8 bits cut, the stand-in proving the same 134 bits in 897 s and 841 s),
 the four bad inputs of the cut proof, each failing as it must, and the
-reports. ``make signoff`` exited with 0 after 2 hours 7 minutes. The reports of a layout read the same as on the trial build of
-R24's fixes, whose synthesized netlist, final DEF and final netlist have
-the same checksums as R25's::
+reports. ``make signoff`` exited with 0 after 2 hours 7 minutes. The
+reports of a layout read the same as on the trial build of R24's fixes,
+whose synthesized netlist, final DEF and final netlist have the same
+checksums as R25's::
 
   clk_core: 17475 sinks (4 bank clock pins)
     latest     292.2 ps  u_surv_lane.g_pick[1].second[40]$_DFF_P_/CLK
