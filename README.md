@@ -261,11 +261,11 @@ make signoff
 ```
 
 rebuilds everything and holds the sign-off figures against
-`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R12 on
-15 cores with 47 GB it took 2 hours 20 minutes: synthesis under a minute,
-the layout to GDS 6 minutes, the hand-off views 6 minutes, the sign-off
-command 74 minutes with four jobs, and the own checks 53 minutes, 40 of them
-the cut proofs of the synthesized and final netlists.
+`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R25 on
+15 cores with 47 GB it took 2 hours 7 minutes: synthesis under a minute,
+the layout to GDS 6 minutes, the hand-off views 5 minutes, the sign-off
+command 64 minutes with four jobs, and the own checks 52 minutes, about 35 of
+them the cut proofs of the synthesized and final netlists.
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
 file, and `SIGNOFF_FLAGS=--release` applies the release bars, under which an
