@@ -55,6 +55,8 @@ R24  make signoff, stopped on     2a6ade0   +10.5     0         +10.1 FF   0    
      the own clock skew                     (own)               (own)
 R25  closing run of release 1.1  9d59e68   +16.1     0         +9.7 FF    0         0       103,682 placed,  r25_closing_run.rst
                                                                                              40,739 die
+R26  release run of release 1.1  62a28c5   +16.1     0         +9.7 FF    0         0       103,682 placed,  release_1.1.rst
+                                                                                             40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

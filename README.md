@@ -18,7 +18,11 @@ SIGNOFF_FLAGS=--record` of commit 9d59e68 from a fresh clone
 checks that apply to the block passed, and its figures are now those of
 `runs/signoff.csv`. Every own check of R25 passed, the cut proofs of the
 synthesized and the final netlist against the RTL included, and `make
-signoff` exited with 0.
+signoff` exited with 0. Release 1.1 is commit 62a28c5. Its release run R26,
+a clean `make signoff SIGNOFF_FLAGS=--release` of a fresh clone of that
+commit (`runs/release_1.1.rst`), ended with SIGNOFF PASS under the release
+bars (29 checks, the record check holding all its figures to those of R25),
+every own check passed, and `make signoff` exited with 0.
 
 Against release 1.0 (closing run R08) the block places 103,682 cells
 instead of 110,390 and draws 63.86 mW instead of 70.21 mW at the slow
@@ -279,3 +283,4 @@ A release is named by its commit; a clone carries no tags.
 |---|---|---|---|---|
 | 1.0 | 72ed993 | R10 (`runs/release_1.0.rst`) | SIGNOFF PASS | 1: the own proof against the RTL left ADST8 points undecided |
 | 1.0.1 | 4f8578c | R12 (`runs/release_1.0.1.rst`) | SIGNOFF PASS | 0 |
+| 1.1 | 62a28c5 | R26 (`runs/release_1.1.rst`) | SIGNOFF PASS | 0 |
