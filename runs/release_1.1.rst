@@ -17,9 +17,9 @@ release 1.0 at the same outline, pins, latency and targets:
   (R24).
 
 Its closing run is R25 (commit 9d59e68, record R25), whose figures are in
-``runs/signoff.csv``. The release commit adds the records, the README, the
-integration notes, the design review and the layout picture of R25 to it,
-and changes no file that the build reads.
+``runs/signoff.csv``. The release commit adds R25's figures in that file,
+the records, the README, the integration notes, the design review and the
+layout picture of R25, and changes no RTL, constraint or flow file.
 
 Release run R26
 ---------------
