@@ -94,10 +94,9 @@ Missed target of release 1.1:
   complement, R18 gating, widths and layout). Synthesis gives 99,477
   cells, and the layout adds about 4,200: 1,141 clock tree cells, 1,138
   hold cells, 801 scan enable buffers, and about 1,100 port and repair
-  cells. The
-  rest of the gap sits in the 22,800 inverters that the kit's QN-only flops
-  and inverting full adders need, which neither synthesis setting nor the
-  complement form removed at a useful scale.
+  cells. The rest of the gap sits in the 22,800 inverters that the kit's
+  QN-only flops and inverting full adders need, which neither synthesis
+  setting nor the complement form removed at a useful scale.
 
 Weak points:
 
@@ -106,10 +105,11 @@ Weak points:
 * Setup at the slow corner has +16.1 ps of slack and hold at the fast
   corner +9.7 ps.
 * The skew of the gated clock tree depends on the netlist. It read 61 to
-  82 ps with the derates in R18 to R24, mostly because the flow's SLVT
-  limit moved clock buffers to LVT. The limit now leaves the clock network
-  alone, and the flow sizes up the buffers above the latest sinks, but the
-  margin to the 72 ps of the release target is 5.1 ps.
+  82 ps with the derates in R18 to R24. In R23 and R24 the flow's SLVT
+  limit had moved 266 clock buffers to LVT (record R24). The limit now
+  leaves the clock network alone, and the flow sizes up the buffers above
+  the latest sinks, but the margin to the 72 ps of the release target is
+  5.1 ps.
 * `scan_en` is a constant in both modes, so no check times its tree. In R25
   it is 801 buffers in 9 levels and reaches its last load 816.0 ps after
   the port at the slow corner (`make report-scan-enable`, integration
