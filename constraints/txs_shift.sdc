@@ -12,9 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan shift mode
-# the tester holds scan_en high, so every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan shift and capture
+# scan_en is left free: the tester changes it between shift and capture on
+# this clock, so its tree to every scan enable and clock gate test pin is
+# timed from the port like the other test inputs
 # the tester holds test_mode high, so the reset pins bypass their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds both resets inactive while the chains shift, so no reset
@@ -60,23 +61,25 @@ set_output_delay {*}$cfg_edge -max 4000 $register_out
 set_output_delay {*}$cfg_edge -min 0 $register_out
 
 # register port crossings
-# In shift every flop takes its scan input, so the functional paths between
-# the two clocks carry nothing. They keep the bound of the functional mode and
-# lose hold, which the clocks' own trees would otherwise turn into buffers.
-# Scan paths between the clocks pass a lockup latch and are not named here.
+# A capture cycle loads these paths too, but in operation each of them ends at
+# a synchronizer or at flops that its synchronized handshake qualifies, so the
+# test patterns must take what they capture as unknown. They keep the bound of
+# the functional mode and lose hold, which the clocks' own trees would
+# otherwise turn into buffers. Scan paths between the clocks pass a lockup
+# latch and are not named here.
 # request synchronizer: functional bound
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
-# request synchronizer: no data in shift
+# request synchronizer: unknown in capture
 set_false_path -hold -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
 # request fields: functional bound
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.field_*}] -to [get_clocks clk_core]
-# request fields: no data in shift
+# request fields: unknown in capture
 set_false_path -hold -from [get_cells {u_cfg_port.field_*}] -to [get_clocks clk_core]
 # acknowledge synchronizer: functional bound
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.core_ack*}] -to [get_clocks clk_cfg]
-# acknowledge synchronizer: no data in shift
+# acknowledge synchronizer: unknown in capture
 set_false_path -hold -from [get_cells {u_cfg_port.core_ack*}] -to [get_clocks clk_cfg]
 # read data: functional bound
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.core_rdata*}] -to [get_clocks clk_cfg]
-# read data: no data in shift
+# read data: unknown in capture
 set_false_path -hold -from [get_cells {u_cfg_port.core_rdata*}] -to [get_clocks clk_cfg]

@@ -16,10 +16,19 @@ if {$port eq "NULL"} {
   report_end "scan enable tree"
 }
 
-# scan_en is a constant in both modes. It is freed here and timed from the
-# port at the clock edge, so the arrival at each SE pin is the tree's delay.
-unset_case_analysis [get_ports $scan_enable_port]
-set_input_delay 0 -clock $main_clock [get_ports $scan_enable_port]
+# the shift constraints time scan_en from its port, so a path must exist
+set worst {}
+foreach kind {setup hold} delay {max min} {
+  set path [lindex [find_timing_paths -from [get_ports $scan_enable_port] -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    report_fail scan_enable/timed "no timed $kind path from $scan_enable_port in $sdc"
+    report_end "scan enable tree"
+  }
+  if {$kind eq "setup"} {
+    set port_arrival [get_property [lindex [get_property $path points] 0] arrival]
+  }
+  lappend worst $kind [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
 
 # the tree, level by level through single-input cells
 set masters [dict create]
@@ -90,5 +99,10 @@ foreach name $loads {
     }
   }
 }
-puts [format "latest arrival %.1f ps at %s" $latest $latest_pin]
+puts [format "latest arrival %.1f ps after the port at %s" [expr {$latest - $port_arrival}] $latest_pin]
+
+# worst ends at the slow corner; sign-off times both corners
+foreach {kind slack end} $worst {
+  report_check scan_enable/$kind [expr {$slack >= 0}] [format "worst %s slack %.1f ps at %s" $kind $slack $end]
+}
 report_end "scan enable tree"

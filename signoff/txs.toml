@@ -62,7 +62,7 @@ reason = "each reset pin is asserted asynchronously into a two-flop synchronizer
 [[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
-reason = "the tester sets both pins before a mode starts and holds them through it"
+reason = "test_mode is set before a mode starts and held through it, and so is scan_en in func; in shift scan_en changes between shift and capture on the tester's clock, which drives both clocks in phase, and its paths to the flops of both are timed there"
 
 [[inserted]]
 hold = { scan_en = 0 }
