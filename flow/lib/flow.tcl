@@ -51,13 +51,18 @@ proc read_constraints {built} {
 
 # The scan inputs are sampled in shift mode only, where they count from the
 # mean clock arrival like every other input, so their hold is repaired too.
+# So is the hold of scan_en, which the tester changes between shift and
+# capture. Its first buffer reaches a few scan enables directly, and those
+# missed hold by up to 10 ps in shift at the fast corner.
 proc time_scan_inputs {} {
   if {!$::clock_tree_built} {
     return
   }
   set scan_inputs [get_ports $::scan_input_ports]
+  set reference [mean_clock_pin $::main_clock]
   unset_path_exceptions -hold -from $scan_inputs
-  set_input_delay -min 0 -clock $::main_clock -reference_pin [mean_clock_pin $::main_clock] $scan_inputs
+  set_input_delay -min 0 -clock $::main_clock -reference_pin $reference $scan_inputs
+  set_input_delay -min 0 -clock $::main_clock -reference_pin $reference [get_ports $::scan_enable_port]
 }
 
 # hold slack of every register data and scan input and every bank input,

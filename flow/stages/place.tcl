@@ -7,9 +7,9 @@ load_stage floorplan
 flow_hook place
 
 # the scan enable net is kept out of the placer's own repair and buffered by
-# repair_design below. it is untimed, and the placer gave it a tree of
-# inverter pairs 21 levels deep (1,538 cells) where repair_design builds
-# about 800 buffers
+# repair_design below. it has no timing in this mode, and the placer gave it
+# a tree of inverter pairs 21 levels deep (1,538 cells) where repair_design
+# builds about 800 buffers
 set scan_enable_net [get_nets -of_objects [get_ports $scan_enable_port]]
 set_dont_touch $scan_enable_net
 global_placement -timing_driven -routability_driven -density $place_density
