@@ -69,6 +69,7 @@
       "+test=short_core_reset",
       "+test=ties",
       "+test=extremes",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+24",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -8,6 +8,7 @@ module txs_tb;
 
   localparam int LATENCY = (txs_pkg::COL_LANES == 1) ? 80 : 68;
   localparam int SLOT = (txs_pkg::COL_LANES == 1) ? 32 : 16;
+  localparam int SCORED = (txs_pkg::COL_LANES == 1) ? 48 : 36;
   localparam int QUEUE_DEPTH = 8;
   localparam real CFG_PERIOD = 4.0;
   localparam realtime NEVER = 1.0e15;
@@ -1754,6 +1755,49 @@ module txs_tb;
     end
   endtask
 
+  // the run's plusargs start it from random register and memory values
+  task automatic run_power_up();
+    int completed;
+    longint scored_cycle;
+
+    // block offered as res_ready first rose
+    if (!in_block || frame_count != 1) begin
+      fail("first transfer after power-up not taken as res_ready rose");
+    end
+    traffic(3, 0);
+    drain();
+
+    // reset with a block behind the scorers, a partial block at the input and the scorers
+    // idle, so the sum gate stays closed unless the reset itself opens it
+    completed = blocks_completed;
+    send_block(make_block(3, PATTERN_TYPICAL), 0);
+    wait (blocks_completed > completed);
+    scored_cycle = last_cycle + SCORED;
+    while (cycle < scored_cycle - 14) begin
+      @(negedge clk_core);
+    end
+    send_transfers(make_block(3, PATTERN_TYPICAL), 4, 0);
+    while (cycle < scored_cycle + 2) begin
+      @(negedge clk_core);
+    end
+    if (expected_queue.size() != 1 || !in_block || send_queue.size() > 0) begin
+      fail("core reset not placed between a scored block and a partial one");
+    end
+    fork
+      core_reset_pulse(10, 0.4);
+      begin
+        wait_core(5);
+        send_block(make_block(3, PATTERN_TYPICAL), 0);
+      end
+    join
+    wait_running();
+    if (!in_block || frame_count != 1) begin
+      fail("first transfer after the core reset not taken as res_ready rose");
+    end
+    traffic(3, 0);
+    drain();
+  endtask
+
   task automatic run_random();
     bit done;
     logic [31:0] rdata;
@@ -1843,6 +1887,12 @@ module txs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
+    // a run from random register values holds the RTL assertions off through the power-up
+    // reset, since they fire on the first edge before the reset has acted
+    if (test_name == "power_up") begin
+      $assertoff;
+    end
+
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     res_valid = 1'b0;
@@ -1872,12 +1922,18 @@ module txs_tb;
     end
     #0.3;
     rst_cfg_n = 1'b1;
+
+    // a zero block ties every score, so a sum left over from power-up changes the survivors
+    if (test_name == "power_up") begin
+      send_block(make_block(3, PATTERN_ZERO), 0);
+    end
     @(posedge clk_core);
     #(0.3 * period_ns);
     clear_of_cfg_edge();
     rst_core_n = 1'b1;
     wait_running();
     power_up = 0;
+    $asserton;
 
     case (test_name)
       "workload": run_workload();
@@ -1889,6 +1945,7 @@ module txs_tb;
       "short_core_reset": run_short_core_reset();
       "ties": run_ties();
       "extremes": run_extremes();
+      "power_up": run_power_up();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
