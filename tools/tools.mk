@@ -14,6 +14,8 @@ SIM_BUILD_CMD = poppy verilate --binary --timing --build-jobs $(THREADS) -Wno-fa
 # unknowns that the unreset datapath holds
 SIM_RUN_CMD = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_NO_ASSERT = --no-assert
+# run argument of a built bench that drops the RTL's assertions
+SIM_BENCH_NO_ASSERT = +verilator+noassert
 
 # equivalence
 EQUIV_CMD = tools/equiv.sh
