@@ -189,3 +189,8 @@ handoff-case:
 
 REPORT_CASES += handoff-case
 .PHONY: handoff-case
+
+# the reset term of each clock gate's enable removed in turn, under every
+# bench run; a probe for the records, not one of the own checks
+probe-gate-reset:
+	python3 scripts/probe_gate_reset.py --no-assert-args '$(SIM_BENCH_NO_ASSERT)' --jobs 2 --threads 2 $(GATES)
