@@ -127,7 +127,7 @@ report-scan-enable:
 
 report-scan-enable-case:
 	$(call expect_failure,$(call layout_report,report_scan_enable,$(BAD_LAYOUT)),scan_enable,^FAIL  scan_enable/)
-	$(call expect_failure,$(call layout_report,report_scan_enable,REPORT_DEF=$(REPORT_FINAL_DEF) REPORT_SDC=$(SDC_FUNC)),scan_enable_constant,^FAIL  scan_enable/timed)
+	$(call expect_failure,$(call layout_report,report_scan_enable,REPORT_DEF=$(REPORT_PLACED_DEF) REPORT_SDC=$(SDC_FUNC)),scan_enable_constant,^FAIL  scan_enable/timed)
 
 report-utilization-case:
 	$(call expect_failure,$(call layout_report,report_utilization,REPORT_STAGE=place $(BAD_LAYOUT)),utilization,^FAIL  utilization/start)
