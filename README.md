@@ -7,7 +7,7 @@ transform combinations, keeps the two with the smallest sum of absolute
 coefficients, quantizes both, and returns the cheaper one in a 96-bit
 decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
-Version 1.1 (releases below).
+Version 1.1 (releases below). Release 1.2 is in preparation: its closing run R29 (commit 29dc7cc, `runs/r29_closing_run.rst`) ended with SIGNOFF PASS and `make signoff` exited with 0; its release run has not been made yet, so 1.2 is not released.
 
 ![layout of txs, closing run R25 of release 1.1](doc/layout.png)
 
@@ -110,16 +110,17 @@ Weak points:
   leaves the clock network alone, and the flow sizes up the buffers above
   the latest sinks, but the margin to the 72 ps of the release target is
   5.1 ps.
-* `scan_en` is a constant in both modes, so no check times its tree. In R25
-  it is 801 buffers in 9 levels and reaches its last load 816.0 ps after
-  the port at the slow corner (`make report-scan-enable`, integration
-  notes).
+* `scan_en` is timed in the shift mode from R29 on, with a 4 ns budget
+  (minimum 0): worst setup +5,085.3 ps at SS and +5,497.3 ps at FF, worst
+  hold +43.4 ps at SS and +19.7 ps at FF (R29 sign-off).
 * The largest register fanout is 22 of 24 loads. Every register also
   drives its scan successor, and synthesis moves load counts by a few from
   one netlist to the next, so an RTL change can push a register over.
-* One mutant of the control draw survives: the reset term of the scorer's
-  clock gate enable stuck off, which no run of the bench shows. The
-  testbench is locked for this release, so no test answers it yet.
+* The reset term of the scorer's clock gate enable, and that of the
+  survivor lane's first pick, are caught only by the `power_up` run from a
+  random start, at some seeds (record R30). The two read-pick terms of the
+  bank interface survive every run; the record gives why no port shows
+  them.
 
 ## Release 1.1
 
