@@ -86,8 +86,12 @@ Plan review
      - A register group behind a closed clock gate never takes its
        synchronous reset.
      - minor
-     - The synchronized reset is ORed into every clock gate's enable.
-     - ``core_reset``
+     - The synchronized reset is ORed into the enable of every clock gate
+       whose registers it resets (specification, Resets); 15 such terms.
+     - probe R30: ``core_reset`` catches 11 of the 15 terms; the others
+       are caught by ``power_up`` (scorer, survivor first pick) or by no
+       run (the bank interface's two read-pick terms, which no port can
+       show; record R30)
    * - M2
      - Register-port inputs reached only ``clk_core`` flops, so their budget
        constrained nothing.
