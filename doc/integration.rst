@@ -341,9 +341,20 @@ restitched leaf by leaf in the order of the tree, so a chain follows
 branches of the tree rather than a slab of the core. In R25, 16,397 of the
 17,453 restitched hops join two flops of one clock leaf, 885 join two leaves
 of one parent buffer, and 171 join other leaves. In ``shift`` mode the
-tester holds ``scan_en`` and ``test_mode`` at 1 and both resets at 1, runs
-``clk_core`` and ``clk_cfg`` in phase at 100 MHz, and every clock gate is
-open. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
+tester holds ``test_mode`` at 1 and both resets at 1 and runs ``clk_core``
+and ``clk_cfg`` in phase at 100 MHz. It drives ``scan_en`` to 1 while the
+chains shift, which opens every clock gate, and to 0 for the capture
+cycles, changing it on the shift clock between them. ``scan_en`` has the
+shift mode's port budget: it may arrive up to 4 ns after the mean clock
+arrival at the block's clock pins, and no earlier than that arrival
+(minimum delay 0). From release 1.2 sign-off times its tree from the port
+to every scan flop's scan enable and every clock gate's test enable at SS,
+TT and FF (17,705 ends). In R29 the worst ``scan_en`` end had +5,085.3 ps
+of setup slack at SS and +5,497.3 ps at FF, and +43.4 ps of hold slack at
+SS and +19.7 ps at FF. The register port's crossings between
+``clk_cfg`` and ``clk_core`` are held to a maximum delay in shift but have
+no hold check there, so capture patterns should take the receiving
+registers of those crossings as unknown. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
 
 Chain 12 is the only chain on both clocks. It starts with the 56 ``clk_cfg``
 flops of the register port, passes a lockup latch (``scan_lockup_*``, a
@@ -465,15 +476,15 @@ What was not checked
 * The clock trunk's nets run under a rule of double width and spacing, and
   sign-off's routing check holds them to the LEF's spacing, not to that
   rule's (R25).
-* ``scan_en`` is a constant in both modes, so the delay of its tree is not
-  timed by the flow or by sign-off. ``make report-scan-enable`` times it
-  from the port with the shift constraints at the slow corner. The tree is
-  801 buffers in 9 levels and reaches the last of its 17,705 loads (every
-  scan flop and the test enable of every clock gate) after 816.0 ps (R25).
-  The tester must let ``scan_en`` settle that long before the first clock
-  edge after it changes. Sign-off's crossing check takes ``scan_en`` as
-  static, from the reason given in its configuration, and does not verify it
-  (R25). In release 1.0 the tree was 2,780 of the kit's hold-delay cells in
+* ``scan_en`` is timed in the shift mode from release 1.2 on, with a port
+  budget of 4 ns and a minimum of 0 (Scan hookup above). The tree is 802
+  cells in 9 levels and reaches the last of its 17,705 loads (every scan
+  flop and the test enable of every clock gate) 800.0 ps after the port at
+  the slow corner (R29, ``make report-scan-enable``; 801 buffers and
+  816.0 ps in R25). Its hold slack at FF, +19.7 ps in R29, rests on the
+  flow's repair of that tree. In functional mode ``scan_en`` is a case
+  constant at 0, and sign-off's crossing check takes it as static there,
+  from the reason given in its configuration. In release 1.0 the tree was 2,780 of the kit's hold-delay cells in
   20 levels and took 2,157 ps, because every repair step then took the
   hold-delay cells as the smallest buffers. They are now kept for hold
   repair alone.

@@ -30,7 +30,8 @@ cfg_addr       in     8     clk_cfg   register address
 cfg_wdata      in     32    clk_cfg   write data
 cfg_ack        out    1     clk_cfg   access done
 cfg_rdata      out    32    clk_cfg   read data, valid while ``cfg_ack`` is high
-scan_en        in     1     async     scan shift enable, 0 in functional mode
+scan_en        in     1     clk_core  scan shift enable, 0 in functional mode;
+                                      timed on the shift clock in shift
 test_mode      in     1     async     test mode, 0 in functional mode
 scan_in        in     16    clk_core  scan chain inputs
 scan_out       out    16    clk_core  scan chain outputs
@@ -200,4 +201,7 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at
 1 the reset pins drive the resets directly, without the synchronizers. With
 ``scan_en`` at 1 every clock gate is open and the 16 scan chains shift on
 ``clk_core``, chain ``n`` from ``scan_in[n]`` to ``scan_out[n]``. In the RTL
-``scan_out`` is tied low, and the chains are stitched in the layout.
+``scan_out`` is tied low, and the chains are stitched in the layout. The tester
+changes ``scan_en`` on the shift clock between the shift and the capture
+cycles, within the shift mode's port budget (4 ns, minimum 0), and sign-off
+times it from the port in that mode.

@@ -121,7 +121,8 @@ Modes
 mode   settings                    clocks
 =====  ==========================  ===========================================
 func   scan_en 0, test_mode 0      clk_core 893 ps, clk_cfg 4 ns
-shift  scan_en 1, test_mode 1      both 10 ns, in phase from the tester
+shift  scan_en 1 while shifting,   both 10 ns, in phase from the tester
+       0 in capture; test_mode 1
 =====  ==========================  ===========================================
 
 In ``shift`` the reset pins bypass the synchronizers, every clock gate is

@@ -7,10 +7,18 @@ transform combinations, keeps the two with the smallest sum of absolute
 coefficients, quantizes both, and returns the cheaper one in a 96-bit
 decision record. Four `fakeram7_64x256` banks hold the first-pass results.
 
-Version 1.1 (releases below). Release 1.2 is in preparation: its closing run R29 (commit 29dc7cc, `runs/r29_closing_run.rst`) ended with SIGNOFF PASS and `make signoff` exited with 0; its release run has not been made yet, so 1.2 is not released.
+Version 1.2 (releases below). Release 1.2 times the scan enable in the
+shift mode and puts the clock gates' reset terms under test. Its closing
+run R29, a clean `make signoff SIGNOFF_FLAGS=--record` of commit 29dc7cc
+from a fresh clone (`runs/r29_closing_run.rst`), ended with SIGNOFF PASS at
+`txs` (28 checks passed), every own check passed, and `make signoff` exited
+with 0. The release run of 1.2 is listed in the releases table once it has
+been made.
 
 ![layout of txs, closing run R25 of release 1.1](doc/layout.png)
 
+Release 1.2 changes the layout by one hold buffer on the scan enable tree
+(R25 to R29 below); the rest of this section is release 1.1's.
 Release 1.1 recovers area and power at the outline, pins, latency and
 targets of release 1.0. Its closing run R25, a clean `make signoff
 SIGNOFF_FLAGS=--record` of commit 9d59e68 from a fresh clone
@@ -28,39 +36,45 @@ Against release 1.0 (closing run R08) the block places 103,682 cells
 instead of 110,390 and draws 63.86 mW instead of 70.21 mW at the slow
 corner on the workload. Setup at SS keeps +16.1 ps of slack and hold at
 FF +9.7 ps. The placed-cell target of release 1.1 is missed (below).
-The table gives each target against the figures of R25.
+The table gives each target against the figures of R29 where its record
+gives them, and of R25 otherwise; the run column names the run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| placed cells, release 1.1 | at most 99,000 | 103,682 (110,390 in R08) | R25 sign-off | missed after three attempts (below) |
-| power at SS on the workload, release 1.1 | at most 66.5 mW | 63.86 mW (70.21 in R08) | R25 sign-off `power` | met |
-| setup, func, SS / TT / FF | slack >= 0 at 893 ps; at SS at least +14 ps in release 1.1 | +16.1 / +182.6 / +231.0 ps | R25 sign-off | met |
-| hold, func, SS / TT / FF | slack >= 0; at FF at least 6 ps | +24.9 / +14.9 / +9.7 ps | R25 sign-off | met |
-| setup and hold, shift | slack >= 0 at 10 ns | setup +645.2 ps, hold +9.7 ps | R25 sign-off | met |
-| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R25 sign-off bench and report | met |
-| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R25 sign-off bench and report | met |
+| placed cells, release 1.1 | at most 99,000 | 103,654 (103,682 in R25, 110,390 in R08) | R29 sign-off | missed after three attempts (below) |
+| power at SS on the workload, release 1.1 | at most 66.5 mW | 63.86 mW (70.21 in R08) | R29 sign-off `power` | met |
+| setup, func, SS | slack >= 0 at 893 ps; at SS at least +14 ps from release 1.1 | +15.2 ps (+16.1 in R25) | R29 sign-off |
+| setup, func, TT / FF | slack >= 0 at 893 ps | +182.6 / +231.0 ps | R25 sign-off | met |
+| hold, func, FF | slack >= 0; at FF at least 6 ps | +9.7 ps | R29 sign-off |
+| hold, func, SS / TT | slack >= 0 | +24.9 / +14.9 ps | R25 sign-off | met |
+| setup and hold, shift, `scan_en` timed from its port | slack >= 0 at 10 ns, port budget 4 ns (minimum 0) | setup +647.2 ps, hold +9.7 ps; `scan_en` ends setup +5,085.3 / +5,497.3 ps and hold +43.4 / +19.7 ps at SS / FF | R29 sign-off | met |
+| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R29 sign-off bench and report | met |
+| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R29 sign-off bench and report | met |
 | locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R25 sign-off `goals` | met |
 | outline and pins | those of release 1.0 | core 247.158 x 157.680 um, every pin where 1.0 has it | R25 floorplan check | met |
-| clock insertion delay | at most 350 ps | 292.2 ps latest sink, 260.2 ps sign-off mean | R25 report | met |
-| clock skew, bank pins included | at most 80 ps; at most 72 ps in release 1.1 | 66.9 ps with 5% derates, 29.8 ps without | R25 report | met |
+| clock insertion delay | at most 350 ps | 292.4 ps latest sink (292.2 in R25, whose sign-off mean was 260.2 ps) | R29 report | met |
+| clock skew, bank pins included | at most 80 ps; at most 72 ps from release 1.1 | 67.2 ps with 5% derates, 30.5 ps without | R29 report | met |
 | stage use after routing | at least 70% of the period | 82.4% to 92.5% over 15 stages | R25 report | met |
-| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 22 | R25 report | met |
-| SLVT share | at most 28% of cells | 22.1% | R25 report | met |
+| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 22 | R29 report | met |
+| SLVT share | at most 28% of cells | 22.1% | R29 report | met |
 | static IR drop, 3 mW per bank | at most 2% per rail | 1.08% (6.8 mV) at 63.86 mW | R25 sign-off | met |
-| utilization | 54% at the start | 57.3% placed, 57.8% final, at the 1.0 outline | R25 report | met |
-| synthesized cells | synthesis at most 150,000 | 99,477 | R25 sign-off `size` | met |
+| utilization | 54% at the start | 57.3% placed, 57.8% final, at the 1.0 outline | R29 report | met |
+| synthesized cells | synthesis at most 150,000 | 99,477 | R29 sign-off `size` | met |
 | scan | 16 chains balanced within one flop | 1,095 to 1,096 flops, shift simulation clean on all chains | R25 report | met |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean (metal traced to the cells' pins), 0 router violations | R25 sign-off | met |
-| gate-level simulation, equivalence, RTL | every run, every point | 22 of 22, final against synthesized proved, RTL against synthesized passed (4,585 of 57,277 points on random cycles) | R25 sign-off | met |
-| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R25 own checks | met |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R25 sign-off | met |
+| gate-level simulation, equivalence, RTL | every run, every point | 24 of 24 runs, final against synthesized proved, RTL against synthesized passed (in R25 4,585 of 57,277 points rested on random cycles) | R29 sign-off | met |
+| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R29 own checks | met |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | R29 sign-off | met |
 | coverage | 90% lines and branches | 100% and 100% | R25 sign-off | met |
 
 ## What is closed and what is open
 
-R25 is a whole `make signoff` from a fresh clone: synthesis, the layout to
-GDS, the hand-off views, the sign-off command and the project's own checks.
-Its layout is the one that the figures above describe. The runs before it
+R29, like R25 before it, is a whole `make signoff` from a fresh clone:
+synthesis, the layout to GDS, the hand-off views, the sign-off command and
+the project's own checks. The picture above is R25's layout; R29's differs
+from it by the scan enable tree's repair (one hold buffer more) and the
+hold buffers that the routed repair placed (1,110 against 1,138). The runs
+before R25
 (R19 to R24, `runs/r19_closing_attempts.rst`) were stopped on a check that
 could not pass, and each led to a fix in the RTL or the flow.
 
@@ -89,12 +103,13 @@ list keeps one row of the project's own:
 
 Missed target of release 1.1:
 
-* Placed cells: 103,682 against the 99,000 of the target, after three
-  attempts (R14 register rules of synthesis, R17 registers written as their
-  complement, R18 gating, widths and layout). Synthesis gives 99,477
-  cells, and the layout adds about 4,200: 1,141 clock tree cells, 1,138
-  hold cells, 801 scan enable buffers, and about 1,100 port and repair
-  cells. The rest of the gap sits in the 22,800 inverters that the kit's
+* Placed cells: 103,654 in R29 (103,682 in R25) against the 99,000 of the
+  target, after three attempts (R14 register rules of synthesis, R17
+  registers written as their complement, R18 gating, widths and layout).
+  Synthesis gives 99,477 cells, and the layout adds about 4,200: in R25
+  1,141 clock tree cells, 1,138 hold cells, 801 scan enable buffers, and
+  about 1,100 port and repair cells (R29: 1,110 hold cells, 802 scan
+  enable cells). The rest of the gap sits in the 22,800 inverters that the kit's
   QN-only flops and inverting full adders need, which neither synthesis
   setting nor the complement form removed at a useful scale.
 
@@ -102,17 +117,21 @@ Weak points:
 
 * The banks' timing and power rest on a typical-only, abstract view, so
   every figure on a bank path is an estimate.
-* Setup at the slow corner has +16.1 ps of slack and hold at the fast
-  corner +9.7 ps.
+* Setup at the slow corner has +15.2 ps of slack and hold at the fast
+  corner +9.7 ps (R29).
 * The skew of the gated clock tree depends on the netlist. It read 61 to
   82 ps with the derates in R18 to R24. In R23 and R24 the flow's SLVT
   limit had moved 266 clock buffers to LVT (record R24). The limit now
   leaves the clock network alone, and the flow sizes up the buffers above
   the latest sinks, but the margin to the 72 ps of the release target is
-  5.1 ps.
-* `scan_en` is timed in the shift mode from R29 on, with a 4 ns budget
-  (minimum 0): worst setup +5,085.3 ps at SS and +5,497.3 ps at FF, worst
-  hold +43.4 ps at SS and +19.7 ps at FF (R29 sign-off).
+  4.8 ps (67.2 ps in R29).
+* `scan_en` is timed in the shift mode from release 1.2 on: the tester
+  changes it between shift and capture on the shift clock, with the port
+  budget of the shift mode (4 ns, minimum 0). Its worst ends in R29's
+  sign-off: setup +5,085.3 ps at SS and +5,497.3 ps at FF, hold +43.4 ps
+  at SS and +19.7 ps at FF. Its hold margin at FF rests on the flow's
+  repair, which added one buffer to the tree; without it (trial R27) two
+  ends missed by 5.3 ps at SS and 9.7 ps at FF.
 * The largest register fanout is 22 of 24 loads. Every register also
   drives its scan successor, and synthesis moves load counts by a few from
   one netlist to the next, so an RTL change can push a register over.
@@ -121,6 +140,25 @@ Weak points:
   random start, at some seeds (record R30). The two read-pick terms of the
   bank interface survive every run; the record gives why no port shows
   them.
+
+## Release 1.2
+
+Release 1.2 keeps the RTL, the outline and the pins of release 1.1. Its
+changes (records R29 and R30):
+
+* The shift constraints make `scan_en` an input of the tester with the
+  shift mode's port budget instead of a case constant, so sign-off times
+  its tree to every scan flop and clock gate test enable at every corner
+  (17,705 more timed ends, 90,554 in all). The flow repairs that tree's
+  hold like the scan inputs'. The crossing entry for `scan_en` and
+  `test_mode` says that `scan_en` changes between shift and capture.
+* The bench gained the `power_up` run, a core reset from a random start
+  with blocks following the reset at once; it catches the reset term of
+  the scorer's clock gate, the control draw's survivor of R25 (20 of 20
+  now).
+* `make probe-gate-reset` removes each of the 15 reset terms of the clock
+  gate enables in turn and reruns the bench; record R30 lists which runs
+  catch each, and design review row M1 now names them.
 
 ## Release 1.1
 
@@ -244,7 +282,7 @@ builds. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make reports` | the project's own reports of targets that sign-off does not measure |
 | `make signoff` | a clean rebuild of every stage, the hand-off views, the whole sign-off and the project's own checks |
 | `make hold-buffers` | hold cells of the final layout by the class of the ends that they delay |
-| `make report-scan-enable` | the scan enable tree of the final layout and its delay from the port at the slow corner, which neither mode times |
+| `make report-scan-enable` | the scan enable tree of the final layout and its setup and hold slack from the port with the shift constraints at the slow corner, beside sign-off's timing of the shift mode |
 | `make budget` | cells, area and power of the synthesized and final netlists by unit and by class, from the last sign-off run's power report |
 | `make eq-split` | the proof against the RTL split at the ADST8, on a synthesis of its own (record R09); it fails while points stay undecided |
 | `make eq-rtl-synth`, `eq-rtl-final` | the proof of the synthesized or final netlist against the RTL by cut points (record R11): the equivalence checker with the 134 register bits of ADST8 outputs 2 and 5 cut alike on both sides, the stand-in on the cones of the same bits, and the two lists held together |
@@ -266,11 +304,11 @@ make signoff
 ```
 
 rebuilds everything and holds the sign-off figures against
-`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R25 on
-15 cores with 47 GB it took 2 hours 7 minutes: synthesis under a minute,
-the layout to GDS 6 minutes, the hand-off views 5 minutes, the sign-off
-command 64 minutes with four jobs, and the own checks 52 minutes, about 35 of
-them the cut proofs of the synthesized and final netlists.
+`runs/signoff.csv`, within 2% (a slack within 2% of the period). In R29 on
+15 cores with 47 GB it took 2 hours 29 minutes: the layout to GDS 8
+minutes, the hand-off views 6 minutes, the sign-off command 76 minutes with
+four jobs, and the own checks 59 minutes, about 35 of them the cut proofs
+of the synthesized and final netlists (R25: 2 hours 7 minutes).
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
 file, and `SIGNOFF_FLAGS=--release` applies the release bars, under which an
