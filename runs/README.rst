@@ -53,14 +53,16 @@ R23  layout, gate-level           a30309b   +10.5     0         +10.1 FF   0    
      simulation                             (own)               (own)
 R24  make signoff, stopped on     2a6ade0   +10.5     0         +10.1 FF   0         n/a     103,850 placed   r19_closing_attempts.rst
      the own clock skew                     (own)               (own)
-R25  closing run of release 1.1  9d59e68   +16.1     0         +9.7 FF    0         0       103,682 placed,  r25_closing_run.rst
+R25  closing run of release 1.1   9d59e68   +16.1     0         +9.7 FF    0         0       103,682 placed,  r25_closing_run.rst
                                                                                              40,739 die
-R26  release run of release 1.1  62a28c5   +16.1     0         +9.7 FF    0         0       103,682 placed,  release_1.1.rst
+R26  release run of release 1.1   62a28c5   +16.1     0         +9.7 FF    0         0       103,682 placed,  release_1.1.rst
                                                                                              40,739 die
-===  ===========================  ========  ========  ========  =========  ========  ======  ============R29  closing run of release 1.2  29dc7cc   +15.2     0         +9.7 FF    0         0       103,654 placed,  r29_closing_run.rst
+R29  closing run of release 1.2   29dc7cc   +15.2     0         +9.7 FF    0         0       103,654 placed,  r29_closing_run.rst
                                                                                              40,739 die
 R30  clock gate reset probe       cfe6512   n/a       n/a       n/a        n/a       n/a     n/a              r30_gate_reset_probe.rst
-===  ========================
+R31  release make signoff         257ef78   +15.2     0         +9.7 FF    0         0       103,654 placed,  release_1.2.rst
+                                                                                             40,739 die
+===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with
 flow scripts that were committed later, so they do not rebuild exactly from

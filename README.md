@@ -12,13 +12,18 @@ shift mode and puts the clock gates' reset terms under test. Its closing
 run R29, a clean `make signoff SIGNOFF_FLAGS=--record` of commit 29dc7cc
 from a fresh clone (`runs/r29_closing_run.rst`), ended with SIGNOFF PASS at
 `txs` (28 checks passed), every own check passed, and `make signoff` exited
-with 0. The release run of 1.2 is listed in the releases table once it has
-been made.
+with 0. Release 1.2 is commit 257ef78. Its release run R31, a clean `make
+signoff SIGNOFF_FLAGS=--release` of a fresh clone of that commit
+(`runs/release_1.2.rst`), ended with SIGNOFF PASS under the release bars
+(29 checks, the record check holding all its figures to those of R29),
+every own check passed, and `make signoff` exited with 0.
 
-![layout of txs, closing run R25 of release 1.1](doc/layout.png)
+![layout of txs, release run R31 of release 1.2](doc/layout.png)
 
-Release 1.2 changes the layout by one hold buffer on the scan enable tree
-(R25 to R29 below); the rest of this section is release 1.1's.
+Release 1.2 changes the layout only where the timing of `scan_en` called
+for it: one buffer more on its tree, and 1,110 routed hold cells instead of
+1,138 (`runs/release_1.2.rst`). The next two paragraphs are release 1.1's.
+
 Release 1.1 recovers area and power at the outline, pins, latency and
 targets of release 1.0. Its closing run R25, a clean `make signoff
 SIGNOFF_FLAGS=--record` of commit 9d59e68 from a fresh clone
@@ -36,46 +41,47 @@ Against release 1.0 (closing run R08) the block places 103,682 cells
 instead of 110,390 and draws 63.86 mW instead of 70.21 mW at the slow
 corner on the workload. Setup at SS keeps +16.1 ps of slack and hold at
 FF +9.7 ps. The placed-cell target of release 1.1 is missed (below).
-The table gives each target against the figures of R29 where its record
-gives them, and of R25 otherwise; the run column names the run.
+
+The table gives each target against the figures of release 1.2's release
+run R31, which are those of its closing run R29.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| placed cells, release 1.1 | at most 99,000 | 103,654 (103,682 in R25, 110,390 in R08) | R29 sign-off | missed after three attempts (below) |
-| power at SS on the workload, release 1.1 | at most 66.5 mW | 63.86 mW (70.21 in R08) | R29 sign-off `power` | met |
-| setup, func, SS | slack >= 0 at 893 ps; at SS at least +14 ps from release 1.1 | +15.2 ps (+16.1 in R25) | R29 sign-off |
-| setup, func, TT / FF | slack >= 0 at 893 ps | +182.6 / +231.0 ps | R25 sign-off | met |
-| hold, func, FF | slack >= 0; at FF at least 6 ps | +9.7 ps | R29 sign-off |
-| hold, func, SS / TT | slack >= 0 | +24.9 / +14.9 ps | R25 sign-off | met |
-| setup and hold, shift, `scan_en` timed from its port | slack >= 0 at 10 ns, port budget 4 ns (minimum 0) | setup +647.2 ps, hold +9.7 ps; `scan_en` ends setup +5,085.3 / +5,497.3 ps and hold +43.4 / +19.7 ps at SS / FF | R29 sign-off | met |
-| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R29 sign-off bench and report | met |
-| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R29 sign-off bench and report | met |
-| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R25 sign-off `goals` | met |
-| outline and pins | those of release 1.0 | core 247.158 x 157.680 um, every pin where 1.0 has it | R25 floorplan check | met |
-| clock insertion delay | at most 350 ps | 292.4 ps latest sink (292.2 in R25, whose sign-off mean was 260.2 ps) | R29 report | met |
-| clock skew, bank pins included | at most 80 ps; at most 72 ps from release 1.1 | 67.2 ps with 5% derates, 30.5 ps without | R29 report | met |
-| stage use after routing | at least 70% of the period | 82.4% to 92.5% over 15 stages | R25 report | met |
-| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 22 | R29 report | met |
-| SLVT share | at most 28% of cells | 22.1% | R29 report | met |
-| static IR drop, 3 mW per bank | at most 2% per rail | 1.08% (6.8 mV) at 63.86 mW | R25 sign-off | met |
-| utilization | 54% at the start | 57.3% placed, 57.8% final, at the 1.0 outline | R29 report | met |
-| synthesized cells | synthesis at most 150,000 | 99,477 | R29 sign-off `size` | met |
-| scan | 16 chains balanced within one flop | 1,095 to 1,096 flops, shift simulation clean on all chains | R25 report | met |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean (metal traced to the cells' pins), 0 router violations | R25 sign-off | met |
-| gate-level simulation, equivalence, RTL | every run, every point | 24 of 24 runs, final against synthesized proved, RTL against synthesized passed (in R25 4,585 of 57,277 points rested on random cycles) | R29 sign-off | met |
-| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R29 own checks | met |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | R29 sign-off | met |
-| coverage | 90% lines and branches | 100% and 100% | R25 sign-off | met |
+| placed cells, release 1.1 | at most 99,000 | 103,654 (103,682 in R25, 110,390 in R08) | R31 sign-off | missed after three attempts (below) |
+| power at SS on the workload, release 1.1 | at most 66.5 mW | 63.86 mW (70.21 in R08) | R31 sign-off `power` | met |
+| setup, func, SS | slack >= 0 at 893 ps; at SS at least +14 ps from release 1.1 | +15.2 ps (+16.1 in R25 of release 1.1) | R31 sign-off | met |
+| setup, func, TT / FF | slack >= 0 at 893 ps | +165.3 / +219.1 ps | R31 sign-off | met |
+| hold, func, FF | slack >= 0; at FF at least 6 ps | +9.7 ps | R31 sign-off | met |
+| hold, func, SS / TT | slack >= 0 | +25.3 / +15.1 ps | R31 sign-off | met |
+| setup and hold, shift, `scan_en` timed from its port | slack >= 0 at 10 ns, port budget 4 ns (minimum 0) | setup +647.2 ps, hold +9.7 ps; `scan_en` ends setup +5,085.3 / +5,497.3 ps and hold +43.4 / +19.7 ps at SS / FF | R31 sign-off | met |
+| latency, one lane | at most 88 cycles, equal for every block | 80 min, 80 max | R31 sign-off bench and report | met |
+| throughput, one lane | one 8x8 block per 32 cycles | 32.0 cycles per block | R31 sign-off bench and report | met |
+| locked goals | 32 cycles, 88 cycles, die at most 40,740 um2 | 32, 80, 40,739 um2 | R31 sign-off `goals` | met |
+| outline and pins | those of release 1.0 | core 247.158 x 157.680 um, every pin where 1.0 has it | R31 floorplan check | met |
+| clock insertion delay | at most 350 ps | 292.4 ps latest sink (292.2 in R25) | R31 report | met |
+| clock skew, bank pins included | at most 80 ps; at most 72 ps from release 1.1 | 67.2 ps with 5% derates, 30.5 ps without | R31 report | met |
+| stage use after routing | at least 70% of the period | 82.5% to 92.2% over 15 stages | R31 report | met |
+| register fanout | at most 24 loads through buffers | 0 register outputs over 24, largest 22 | R31 report | met |
+| SLVT share | at most 28% of cells | 22.1% | R31 report | met |
+| static IR drop, 3 mW per bank | at most 2% per rail | 1.08% (6.83 mV, VSS; VDD 1.04%) at 63.86 mW | R31 sign-off | met |
+| utilization | 54% at the start | 57.3% placed, 57.8% final, at the 1.0 outline | R31 report | met |
+| synthesized cells | synthesis at most 150,000 | 99,477 | R31 sign-off `size` | met |
+| scan | 16 chains balanced within one flop | 1,095 to 1,096 flops, shift simulation clean on all chains | R31 report | met |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 violations, LVS clean (metal traced to the cells' pins), 0 router violations | R31 sign-off | met |
+| gate-level simulation, equivalence, RTL | every run, every point | 24 of 24 runs, final against synthesized proved, RTL against synthesized passed (4,585 of 57,277 points rest on 20,000 random cycles) | R31 sign-off | met |
+| equivalence checker, netlist against RTL | every point proved | synthesized and final netlists proved by cut points, 0 points open; placed netlist (checker's part) in CI | R31 own checks | met |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | R31 sign-off | met |
+| coverage | 90% lines and branches | 100% (1,262 lines) and 100% (257 branches) | R31 sign-off | met |
 
 ## What is closed and what is open
 
 R29, like R25 before it, is a whole `make signoff` from a fresh clone:
 synthesis, the layout to GDS, the hand-off views, the sign-off command and
-the project's own checks. The picture above is R25's layout; R29's differs
-from it by the scan enable tree's repair (one hold buffer more) and the
-hold buffers that the routed repair placed (1,110 against 1,138). The runs
-before R25
-(R19 to R24, `runs/r19_closing_attempts.rst`) were stopped on a check that
+the project's own checks, and so is the release run R31, whose 17
+recorded figures equal R29's. The picture above is R31's layout; it
+differs from R25's by the scan enable tree's repair (one hold buffer more)
+and the hold buffers that the routed repair placed (1,110 against 1,138).
+The runs before R25 (R19 to R24, `runs/r19_closing_attempts.rst`) were stopped on a check that
 could not pass, and each led to a fix in the RTL or the flow.
 
 The RTL freeze fixed the outline: core 247.158 um by 157.680 um, die
@@ -308,7 +314,9 @@ rebuilds everything and holds the sign-off figures against
 15 cores with 47 GB it took 2 hours 29 minutes: the layout to GDS 8
 minutes, the hand-off views 6 minutes, the sign-off command 76 minutes with
 four jobs, and the own checks 59 minutes, about 35 of them the cut proofs
-of the synthesized and final netlists (R25: 2 hours 7 minutes).
+of the synthesized and final netlists (R25: 2 hours 7 minutes). The
+release run R31 took 1 hour 18 minutes: the layout to GDS 4 minutes, the
+sign-off command 38 minutes and the own checks 33.
 After a change
 that moves the figures, `make signoff SIGNOFF_FLAGS=--record` renews that
 file, and `SIGNOFF_FLAGS=--release` applies the release bars, under which an
@@ -323,3 +331,4 @@ A release is named by its commit; a clone carries no tags.
 | 1.0 | 72ed993 | R10 (`runs/release_1.0.rst`) | SIGNOFF PASS | 1: the own proof against the RTL left ADST8 points undecided |
 | 1.0.1 | 4f8578c | R12 (`runs/release_1.0.1.rst`) | SIGNOFF PASS | 0 |
 | 1.1 | 62a28c5 | R26 (`runs/release_1.1.rst`) | SIGNOFF PASS | 0 |
+| 1.2 | 257ef78 | R31 (`runs/release_1.2.rst`) | SIGNOFF PASS | 0 |
