@@ -8,6 +8,8 @@ module txs_cfg_port
   input  logic                                 clk_cfg,
   input  logic                                 cfg_rst_n,
   input  logic                                 cfg_block,
+  input  logic                                 cfg_open,
+  input  logic                                 core_block,
   input  logic                                 scan_en,
   input  logic                                 cfg_req,
   input  logic                                 cfg_we,
@@ -52,7 +54,7 @@ module txs_cfg_port
       allowed <= 1'b0;
       settle <= '0;
     end else begin
-      req_q <= cfg_req & allowed;
+      req_q <= cfg_req & allowed & cfg_open;
       ack_q <= ack_sync;
       settle <= {settle[0], 1'b1};
       if (settle[1] & ~ack_sync) begin
@@ -84,7 +86,7 @@ module txs_cfg_port
 
   txs_clock_gate u_rdata_gate (
     .clk(clk_cfg),
-    .enable(ack_sync & ~ack_q),
+    .enable(ack_sync & ~ack_q & ~cfg_block),
     .test_enable(scan_en),
     .gated_clk(rdata_clk)
   );
@@ -128,7 +130,7 @@ module txs_cfg_port
   logic                    rate_region;
   logic                    op_apply;
 
-  assign start = ~busy & req_sync;
+  assign start = ~busy & req_sync & ~core_block;
 
   assign setting_region = field_addr[7:3] == ADDR_QSTEP[7:3];
   assign rate_region = field_addr[7:6] == ADDR_RATE_BASE[7:6];

@@ -24,6 +24,7 @@ module txs_cfg_port_tb;
   logic                                 core_block;
   logic [COPIES-1:0]                    core_rst_n;
   logic                                 cfg_block;
+  logic                                 cfg_open;
   logic [0:0]                           cfg_rst_n;
 
   txs_reset_ctrl #(
@@ -38,6 +39,7 @@ module txs_cfg_port_tb;
     .core_block(core_block),
     .core_rst_n(core_rst_n),
     .cfg_block(cfg_block),
+    .cfg_open(cfg_open),
     .cfg_rst_n(cfg_rst_n)
   );
 
@@ -47,6 +49,8 @@ module txs_cfg_port_tb;
     .clk_cfg(clk_cfg),
     .cfg_rst_n(cfg_rst_n[0]),
     .cfg_block(cfg_block),
+    .cfg_open(cfg_open),
+    .core_block(core_block),
     .scan_en(1'b0),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
