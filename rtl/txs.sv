@@ -201,6 +201,7 @@ module txs
   txs_bank_if u_bank_if (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_BANK_IF]),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .xfer_valid(row_valid),
     .xfer_half(row_half),
@@ -279,6 +280,7 @@ module txs
     txs_scorer u_scorer (
       .clk(clk_core),
       .rst_n(core_rst_n[RST_SCORERS + lane]),
+      .test_mode(test_mode),
       .scan_en(scan_en),
       .in_valid(out_valid),
       .in_first(out_first),
@@ -300,6 +302,7 @@ module txs
   ) u_pruner (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_PRUNER]),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .score_valid(score_valid),
     .score_tag(score_tag),
@@ -361,6 +364,7 @@ module txs
   txs_quant_rate u_quant_rate (
     .clk(clk_core),
     .rst_n(core_rst_n[RST_QUANT]),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .in_valid(surv_out_valid),
     .in_first(surv_out_first),

@@ -3,6 +3,7 @@ module txs_bank_if
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,
   input  logic                               scan_en,
   input  logic                               xfer_valid,
   input  logic                               xfer_half,
@@ -401,10 +402,22 @@ module txs_bank_if
     end
   end
 
+  // checks stay off in test mode and until a reset has acted after it,
+  // because shift leaves arbitrary values in the state that they read
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the schedule keeps writes, column reads and survivor reads on three
   // different banks, and the row unit's valid bits follow the transfer
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert ((write_here & col_here) == '0);
       assert ((write_here & surv_here) == '0);
       assert ((col_here & surv_here) == '0);

@@ -5,6 +5,7 @@ module txs_pruner
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,
   input  logic                           scan_en,
   input  logic [COL_LANES-1:0]           score_valid,
   input  block_tag_t [COL_LANES-1:0]     score_tag,
@@ -232,10 +233,22 @@ module txs_pruner
   assign surv_kernel1 = held_kernel[1];
   assign surv_type1 = held_type[1];
 
+  // checks stay off in test mode and until a reset has acted after it,
+  // because shift leaves arbitrary values in the state that they read
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the counted row type must be the one that came with the scores
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < COL_LANES; lane++) begin
-      if (rst_n && score_valid[lane]) begin
+      if (checks_on && rst_n && score_valid[lane]) begin
         assert (score_rowtype[2*lane +: 2] == tile && 2'(lane) == 2'(int'(tile) % COL_LANES))
           else $error("txs_pruner: lane %0d brought row type %0d, expected %0d", lane,
                       score_rowtype[2*lane +: 2], tile);
@@ -248,7 +261,7 @@ module txs_pruner
   // the way in. A score above SCORE_MAX still fits SCORE_W bits, but only a
   // wrong scorer or a wrong bound can give one.
   always_ff @(posedge clk) begin
-    if (rst_n && fresh) begin
+    if (checks_on && rst_n && fresh) begin
       for (int k = 0; k < KERNELS; k++) begin
         assert (fresh_candidate[k].key.sum <= SCORE_W'(SCORE_MAX))
           else $error("txs_pruner: kernel %0d score %0d exceeds the score limit %0d", k,

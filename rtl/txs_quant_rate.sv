@@ -3,6 +3,7 @@ module txs_quant_rate
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
   input  logic                                 scan_en,
   input  logic                                 in_valid,
   input  logic                                 in_first,
@@ -407,6 +408,18 @@ module txs_quant_rate
     end
   end
 
+  // checks stay off in test mode and until a reset has acted after it,
+  // because shift leaves arbitrary values in the state that they read
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar m = 0; m < LANES; m++) begin : g_s3
     logic [SQUARE_W-2:0] square;
 
@@ -415,8 +428,10 @@ module txs_quant_rate
                                 & {(SQUARE_W/2-1){s2_keep[m][0]}};
       square[SQUARE_W-2:SQUARE_W/2-1] <= clamped[m][SQUARE_W-1:SQUARE_W/2]
                                          & {(SQUARE_W/2){s2_keep[m][1]}};
-      assert (!clamped[m][1])
-        else $error("txs_quant_rate: bit 1 of a squared error is set");
+      if (checks_on) begin
+        assert (!clamped[m][1])
+          else $error("txs_quant_rate: bit 1 of a squared error is set");
+      end
     end
 
     assign s3_dist[m] = square;

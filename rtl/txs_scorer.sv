@@ -3,6 +3,7 @@ module txs_scorer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic                        in_first,
@@ -116,10 +117,22 @@ module txs_scorer
     end
   end
 
+  // checks stay off in test mode and until a reset has acted after it,
+  // because shift leaves arbitrary values in the state that they read
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // lane contract: zero outside the block, sign copies equal to the signs,
   // and a first column only after a last one
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (checks_on && rst_n && in_valid) begin
       assert (in_first == restart[0])
         else $error("txs_scorer: first column out of order");
       for (int k = 0; k < KERNELS; k++) begin
@@ -137,7 +150,7 @@ module txs_scorer
   // The sum is checked one bit wider than it is kept, so that a tile beyond
   // the limit is caught even where the kept sum would wrap.
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (checks_on && rst_n && in_valid) begin
       for (int k = 0; k < KERNELS; k++) begin
         assert (WIDE_W'(carried[k]) + WIDE_W'(column_sum[k]) <= WIDE_W'(SCORE_MAX))
           else $error("txs_scorer: kernel %0d sum %0d exceeds the score limit %0d", k,

@@ -31,6 +31,7 @@ module txs_pruner_tb;
   txs_pruner u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .scan_en(1'b0),
     .score_valid(score_valid),
     .score_tag(score_tag),

@@ -50,6 +50,7 @@ module txs_quant_rate_tb;
   txs_quant_rate u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .scan_en(1'b0),
     .in_valid(in_valid),
     .in_first(in_first),

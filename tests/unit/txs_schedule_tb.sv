@@ -147,6 +147,7 @@ module txs_schedule_tb;
   txs_bank_if u_bank_if (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .scan_en(1'b0),
     .xfer_valid(row_valid),
     .xfer_half(row_half),
