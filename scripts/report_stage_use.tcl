@@ -11,7 +11,7 @@ set block [read_layout $def]
 read_timing $sdc $spef
 
 # stage registers by instance name, judged against the 70% target or, for
-# the bank interface and the lane inputs, reported apart with the reason
+# the bank write and read stages, reported apart with the reason
 set column {(g_lane(\[\d+\])?\.u_col_lane|u_surv_lane)\.}
 set stages [list \
   judged row/1 {^u_row_unit\.(u_dct8\.g_eight\.b|u_dct4_(low|high)\.g_four\.b|u_adst8\.d|u_adst4_(low|high)\.(u0|u2|q|x2|x2_copy)|held_data)\[} {} \
@@ -20,6 +20,8 @@ set stages [list \
   judged column/1 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.b|u_(adst|flip)8\.d|u_(adst|flip)4\.(u0|u2|q|x2|x2_copy)|idt\[0\])\[} {} \
   judged column/2 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.g_eight\.(d|even_y)|u_(adst|flip)8\.f|u_(adst|flip)4\.early_y|idt\[1\])\[} {} \
   judged column/3 {^g_lane(\[\d+\])?\.u_col_lane\.(u_dct8\.y|u_(adst|flip)8\.y|u_(adst|flip)4\.y|idt\[2\])\[} {} \
+  judged column/register {^g_lane(\[\d+\])?\.u_col_lane\.(column_x|short_x|short_flip_x|identity_x)\[} {} \
+  judged survivor/register {^u_surv_lane\.(column_x|short_x|identity_x)\[} {} \
   judged survivor/1 {^u_surv_lane\.(u_dct8\.g_eight\.b|u_adst8\.d|u_adst4\.(u0|u2|q|x2|x2_copy)|idt_stage1)\[} {} \
   judged survivor/2 {^u_surv_lane\.(u_dct8\.g_eight\.(d|even_y)|u_adst8\.f|u_adst4\.early_y|idt_stage2)\[} {} \
   judged survivor/3 {^u_surv_lane\.(u_dct8\.y|u_adst8\.y|u_adst4\.y|idt_stage3)\[} {} \
@@ -34,9 +36,7 @@ set stages [list \
   apart bank/inputs {^u_bank_if\.(bank_wdata|g_bank\[\d+\]\.addr)\[} \
     "selects the write, column or survivor access, so that the bank pins are driven from a register" \
   apart bank/read_to_staging "^${column}g_tile\\\[\\d+\\\]\\.g_word\\\[\\d+\\\]\\.word\\\[" \
-    "the bank's read cycle, from its read data into the staging tiles" \
-  apart lane/column_register "^${column}column_x\\\[" \
-    "the transpose select out of the staging tiles, a multiplexer with no arithmetic"]
+    "the bank's read cycle, from its read data into the staging tiles"]
 
 # data pins of the registers of every stage
 # the database keeps names with their brackets escaped, the form that a pin
