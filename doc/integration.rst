@@ -281,8 +281,9 @@ reset alone     effect
                 ``res_ready`` rises at the ninth ``clk_core`` edge after the
                 rise.
 ``rst_cfg_n``   ``cfg_ack`` falls at the second ``clk_cfg`` edge after the
-                fall, and the core sees no request. Settings, blocks and
-                records are kept, and ``cfg_rdata`` is not reset.
+                fall, and the core sees no request raised after the first.
+                Settings, blocks and records are kept, and ``cfg_rdata`` is
+                not reset.
 ==============  ============================================================
 
 After the last reset pin rises, the register port takes a request that is
@@ -303,6 +304,8 @@ cycles. A write to ``APPLY`` is acknowledged after the shadow settings have
 been copied at a block boundary, at most 60 ``clk_core`` cycles plus the
 synchronizers. The register map and the rules for which block sees new
 settings are given in the interface chapter.
+``clk_cfg`` may stop while the register port is idle and neither reset is
+asserted.
 
 Latency and throughput
 ----------------------

@@ -69,21 +69,23 @@ low:
 * outside a block, while the eight entries of the record queue are reserved
   (an entry is reserved when a block's first transfer is accepted, and freed
   when its record is accepted, or by a core reset);
-* inside a block, when the next transfer would be the block's last and fewer
-  than 16 cycles (32 at one lane) have passed since the edge that accepted
-  the previous block's last transfer;
+* inside a block, when the next transfer would be the block's last and would
+  be accepted fewer than 16 edges (32 at one lane) after the edge that
+  accepted the previous block's last transfer;
 * in every cycle after the second ``clk_core`` edge that follows the fall of
   ``rst_core_n``, until the core has left reset.
 
-A transfer with ``res_first`` offered inside a block while the third rule
-holds waits like any other transfer.
+It is high in every other cycle. A transfer with ``res_first`` offered inside
+a block while the third rule holds waits like any other transfer.
 
 Decision output
 ---------------
 
 Records leave in the order of the blocks' last transfers, one for every
-block that was not discarded. ``dec_data`` holds while ``dec_valid`` is high
-and ``dec_ready`` low. The record queue holds eight records, and the input
+block that was not discarded. A record is offered from the cycle in which it
+is due until it is accepted, and records held back by ``dec_ready`` follow
+each other without a gap. ``dec_data`` holds while ``dec_valid`` is high and
+``dec_ready`` low. The record queue holds eight records, and the input
 reserves an entry for every block, so back-pressure stops the input and never
 loses a record.
 
@@ -104,6 +106,9 @@ An access is a four-phase handshake on ``clk_cfg``:
 4. ``cfg_ack`` falls. The master raises ``cfg_req`` for the next access only
    after it has seen ``cfg_ack`` low.
 
+The fields may be driven in the cycle in which ``cfg_req`` rises and changed
+in the cycle in which it falls.
+
 An access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``
 (two synchronizer stages each way). A write to ``APPLY`` takes longer while
 blocks are in the quantize-rate unit: its acknowledge follows the copy
@@ -112,7 +117,8 @@ described below, at most 60 ``clk_core`` cycles plus the synchronizers.
 Register map
 ~~~~~~~~~~~~
 
-Writes go to shadow settings. Reads return the shadow value, zero-extended.
+Writes go to shadow settings. A write keeps the low bits of ``cfg_wdata``
+that the register holds. Reads return the shadow value, zero-extended.
 
 =========  =======  ====  ===================  ==============================
 address    name     bits  reset value          function
@@ -152,8 +158,10 @@ Shadow writes without ``APPLY`` change no block.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain, and must be held for at least eight cycles of its clock.
+Each reset pin is taken asynchronously by the synchronizer of its own domain
+and released synchronously. The domain's handshake outputs are forced low from
+the second edge of its clock after the fall, and the rest of the domain is
+reset after that. A pin must be held for at least eight cycles of its clock.
 
 ``rst_core_n`` alone:
 
@@ -170,9 +178,8 @@ domain, and must be held for at least eight cycles of its clock.
   second ``clk_cfg`` edge that follows the fall of the reset, and the request
   is not forwarded to the core until the core has left reset and its
   acknowledge is seen low. An access still waiting for its acknowledge is
-  therefore performed again, in full, after the reset. An acknowledge
-  presented before then may belong to a write that the reset then returns to
-  its reset value.
+  therefore performed again, in full, after the reset. Every write
+  acknowledged before ``cfg_ack`` is forced low is undone by the reset.
 * ``res_ready`` rises again at the ninth ``clk_core`` edge after
   ``rst_core_n`` rises (the seventh with ``test_mode`` at 1), and the first
   transfer accepted after that is handled as after power-up.
@@ -181,18 +188,27 @@ domain, and must be held for at least eight cycles of its clock.
 
 * ``cfg_ack`` is low in every cycle after the second ``clk_cfg`` edge that
   follows the fall of the reset.
-* The core sees no request while the reset lasts. A write that the core has
-  already performed stays performed. Settings, blocks and records are not
-  touched.
+* The core sees no request while the reset lasts, apart from the one given
+  below. A write that the core has already performed stays performed. An
+  access not yet acknowledged when ``rst_cfg_n`` falls may or may not be
+  performed, never in part (an ``APPLY`` copies at one block boundary), and
+  if its request is still high after the reset it is then performed in full.
+  Settings, blocks and records are not touched.
 * ``cfg_rdata`` is not reset.
 
 Both resets may be asserted together, with the same results.
+
+A request raised after a reset pin falls reaches the core only if it is high
+at the first ``clk_cfg`` edge after the fall, so at most one such access is
+performed. From that edge on, no request is forwarded until the register port
+takes requests again.
 
 After a reset, the register port takes a request that is already high at the
 tenth ``clk_cfg`` edge after the last rise of either reset pin (the eighth
 with ``test_mode`` at 1), and the access then runs as any other, so a read or
 a plain write to an idle core sees ``cfg_ack`` rise three or four
-``clk_cfg`` edges later.
+``clk_cfg`` edges later at the functional clocks, and an ``APPLY`` to an idle
+core five.
 
 Test mode
 ---------
