@@ -84,6 +84,12 @@ module txs_tb;
   real period_ns = 0.893;
   real core_high;
   real core_low;
+  real cfg_half = CFG_PERIOD / 2.0;
+  realtime cfg_origin = CFG_START + CFG_PERIOD / 2.0;
+  real core_delay = 0.0;
+  bit clocks_parking = 0;
+  bit core_parked = 0;
+  bit cfg_parked = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -92,6 +98,12 @@ module txs_tb;
     forever begin
       #(core_low) clk_core = 1'b1;
       #(core_high) clk_core = 1'b0;
+      if (clocks_parking) begin
+        core_parked = 1;
+        wait (!clocks_parking);
+        core_parked = 0;
+        #(core_delay);
+      end
     end
   end
 
@@ -99,9 +111,28 @@ module txs_tb;
   initial begin
     #(CFG_START);
     forever begin
-      #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+      #(cfg_half) clk_cfg = ~clk_cfg;
+      if (clocks_parking && clk_cfg == 1'b0) begin
+        cfg_parked = 1;
+        wait (!clocks_parking);
+        cfg_parked = 0;
+      end
     end
   end
+
+  // both clocks stop low after a full cycle and start again together, clk_core delayed by
+  // core_offset, as a tester changes clocks
+  task automatic set_clocks(real core_period, real cfg_period, real core_offset);
+    clocks_parking = 1;
+    wait (core_parked && cfg_parked);
+    period_ns = core_period;
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    cfg_half = cfg_period / 2.0;
+    core_delay = core_offset;
+    cfg_origin = $realtime + cfg_half;
+    clocks_parking = 0;
+  endtask
 
   // run status
   string test_name = "workload";
@@ -1141,7 +1172,7 @@ module txs_tb;
   // edge to keep the edge counts exact
   task automatic clear_of_cfg_edge();
     real offset;
-    offset = $realtime - CFG_START - CFG_PERIOD / 2.0;
+    offset = $realtime - cfg_origin;
     offset = offset - CFG_PERIOD * $floor(offset / CFG_PERIOD);
     if (offset < EDGE_CLEARANCE || offset > CFG_PERIOD - EDGE_CLEARANCE) begin
       #(2.0 * EDGE_CLEARANCE);
