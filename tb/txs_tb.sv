@@ -748,10 +748,12 @@ module txs_tb;
     logic request;
     logic [31:0] rdata;
     bit quiet;
+    bit core_forcing;
 
     ack = cfg_ack;
     request = cfg_req;
     rdata = cfg_rdata;
+    core_forcing = core_window;
 
     // reset windows
     if (cfg_state == CFG_RESET) begin
@@ -789,7 +791,7 @@ module txs_tb;
         fail("cfg_rdata unknown while cfg_ack is high");
       end
       if (previous_ack === 1'b1 && ack === 1'b0 && previous_request === 1'b1
-          && request === 1'b1 && !core_window) begin
+          && request === 1'b1 && !core_forcing) begin
         fail("cfg_ack fell while cfg_req was still high");
       end
       if (previous_ack === 1'b1 && ack === 1'b1 && cfg_reading && rdata !== previous_rdata) begin
