@@ -67,6 +67,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=short_core_reset",
+      "+test=cfg_reset_request",
       "+test=ties",
       "+test=extremes",
       "+test=power_up +verilator+rand+reset+2 +verilator+seed+24",

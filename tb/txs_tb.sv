@@ -19,6 +19,7 @@ module txs_tb;
   localparam int RESET_LOW_EDGE = 3;
   localparam int CORE_RELEASE_EDGE = 9;
   localparam int CFG_TAKE_EDGE = 10;
+  localparam int CFG_RESET_CYCLES = 10;
   localparam int SYNC_STAGES = 2;
   localparam int ACCESS_EDGES_MIN = 3;
   localparam int ACCESS_EDGES_MAX = 4;
@@ -136,6 +137,7 @@ module txs_tb;
 
   // run status
   string test_name = "workload";
+  string case_text = "";
   int errors = 0;
 
   function automatic void finish_run();
@@ -151,6 +153,9 @@ module txs_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.3f ns, test %s: %s", $realtime, test_name, message);
+    if (case_text != "") begin
+      $display("  case: %s", case_text);
+    end
     if (errors >= MAX_ERRORS) begin
       finish_run();
     end
@@ -1737,6 +1742,143 @@ module txs_tb;
     drain();
   endtask
 
+  // a request raised just after the first clk_cfg edge of a register port reset, dropped
+  // just after edge drop_edge without an acknowledge, or held through the reset when
+  // drop_edge is 0
+  task automatic request_in_cfg_reset(bit write, logic [7:0] address, longint value,
+                                      int drop_edge, real phase);
+    logic [31:0] rdata_at_fall;
+    logic [31:0] rdata;
+    int rose_edge;
+    int falling;
+    bit held;
+    bit rdata_changed;
+    string access_text;
+    string end_text;
+
+    held = (drop_edge == 0);
+    access_text = write ? "write" : "read";
+    end_text = held ? "held through the reset" : $sformatf("dropped after edge %0d", drop_edge);
+    case_text = $sformatf({"%s of 0x%02h raised after clk_cfg edge 1 of a register port reset ",
+                           "that fell %0.2f periods after an edge, %s"},
+                          access_text, address, phase, end_text);
+
+    // known value, and read data unlike the request's
+    cfg_write(8'h00, 40);
+    cfg_read(8'h03);
+    wait_cfg(2);
+
+    // reset
+    @(posedge clk_cfg);
+    #(phase * CFG_PERIOD);
+    rst_cfg_n = 1'b0;
+    rdata_at_fall = cfg_rdata;
+    rdata_changed = 0;
+    for (int edge_number = 1; edge_number <= CFG_RESET_CYCLES; edge_number++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b0) begin
+        fail($sformatf("cfg_ack high at clk_cfg edge %0d of a register port reset", edge_number));
+      end
+      if (cfg_rdata !== rdata_at_fall && !rdata_changed) begin
+        rdata_changed = 1;
+        fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h at clk_cfg edge %0d of a %s",
+                       rdata_at_fall, cfg_rdata, edge_number, "register port reset"));
+      end
+      if (edge_number == 1) begin
+        #(EDGE_CLEARANCE);
+        cfg_we = write;
+        cfg_addr = address;
+        cfg_wdata = 32'(value);
+        cfg_req = 1'b1;
+        cfg_busy = 1;
+        cfg_reading = !write;
+      end else if (edge_number == drop_edge) begin
+        #(EDGE_CLEARANCE);
+        cfg_req = 1'b0;
+        cfg_busy = 0;
+        cfg_reading = 0;
+      end
+    end
+    #(phase * CFG_PERIOD);
+    rst_cfg_n = 1'b1;
+
+    // a dropped request stays unanswered, a held one is taken at the usual edge
+    rose_edge = 0;
+    for (int edge_number = 1; edge_number <= RESET_ACCESS_BOUND; edge_number++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        rose_edge = edge_number - 1;
+        break;
+      end
+      if (cfg_rdata !== rdata_at_fall && !rdata_changed) begin
+        rdata_changed = 1;
+        fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h at clk_cfg edge %0d after %s",
+                       rdata_at_fall, cfg_rdata, edge_number,
+                       "rst_cfg_n rose, before any acknowledge"));
+      end
+      if (!held && edge_number > CFG_TAKE_EDGE + ACCESS_EDGES_MAX) begin
+        break;
+      end
+    end
+    if (!held) begin
+      if (rose_edge > 0) begin
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d after rst_cfg_n rose, %s", rose_edge,
+                       "for a request dropped in the reset"));
+      end
+    end else if (rose_edge == 0) begin
+      fail("no acknowledge for a request held through a register port reset");
+    end else begin
+      if (rose_edge < CFG_TAKE_EDGE + ACCESS_EDGES_MIN
+          || rose_edge > CFG_TAKE_EDGE + ACCESS_EDGES_MAX) begin
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d after rst_cfg_n rose, expected %0d or %0d",
+                       rose_edge, CFG_TAKE_EDGE + ACCESS_EDGES_MIN,
+                       CFG_TAKE_EDGE + ACCESS_EDGES_MAX));
+      end
+      rdata = cfg_rdata;
+      if (write) begin
+        register_write(shadow, address, value);
+      end else if (rdata !== 32'(register_value(shadow, address))) begin
+        fail($sformatf("read of 0x%02h held through a %s returned 0x%08h, expected 0x%08h",
+                       address, "register port reset", rdata,
+                       32'(register_value(shadow, address))));
+      end
+      cfg_req <= 1'b0;
+      falling = 0;
+      do begin
+        @(posedge clk_cfg);
+        falling++;
+        if (falling > ACCESS_BOUND) begin
+          fail("acknowledge of a request held through a register port reset did not fall");
+          finish_run();
+        end
+      end while (cfg_ack !== 1'b0);
+      cfg_busy = 0;
+      cfg_reading = 0;
+    end
+
+    // the value the port now holds
+    cfg_read(8'h00);
+  endtask
+
+  task automatic run_cfg_reset_request();
+    real phases [3] = '{0.15, 0.5, 0.85};
+
+    for (int p = 0; p < 3; p++) begin
+      for (int drop_edge = 2; drop_edge <= 4; drop_edge++) begin
+        request_in_cfg_reset(1, 8'h00, 100, drop_edge, phases[p]);
+        request_in_cfg_reset(0, 8'h01, 0, drop_edge, phases[p]);
+      end
+      request_in_cfg_reset(1, 8'h00, 100, 0, phases[p]);
+      request_in_cfg_reset(0, 8'h01, 0, 0, phases[p]);
+    end
+    case_text = "";
+
+    // the port still applies settings
+    apply_settings(random_settings(), 4);
+    traffic(6, 0);
+    drain();
+  endtask
+
   task automatic run_ties();
     pattern_t patterns [5] = '{PATTERN_ZERO, PATTERN_CONSTANT, PATTERN_MIRROR_ROWS,
                                PATTERN_MIRROR_COLUMNS, PATTERN_MIRROR_BOTH};
@@ -1976,6 +2118,7 @@ module txs_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "short_core_reset": run_short_core_reset();
+      "cfg_reset_request": run_cfg_reset_request();
       "ties": run_ties();
       "extremes": run_extremes();
       "power_up": run_power_up();
