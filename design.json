@@ -68,6 +68,7 @@
       "+test=cfg_reset",
       "+test=short_core_reset",
       "+test=cfg_reset_request",
+      "+test=core_reset_ack",
       "+test=ties",
       "+test=extremes",
       "+test=power_up +verilator+rand+reset+2 +verilator+seed+24",

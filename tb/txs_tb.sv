@@ -1879,6 +1879,51 @@ module txs_tb;
     drain();
   endtask
 
+  // a QSTEP write acknowledged just before a short core reset, with its request still held,
+  // must be undone by the reset in every phase
+  task automatic run_core_reset_ack();
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    real delay;
+
+    for (int hold = 2; hold <= 3; hold++) begin
+      for (int cycles = 8; cycles <= 17; cycles++) begin
+        for (int step = 0; 0.3 + 0.9 * step < hold * CFG_PERIOD - 0.2; step++) begin
+          delay = 0.3 + 0.9 * step;
+          case_text = $sformatf({"write acknowledged, rst_core_n falling %0.1f ns after the ",
+                                 "clk_cfg edge that saw cfg_ack and held %0d clk_core cycles, ",
+                                 "cfg_req dropped %0d edges after cfg_ack"},
+                                delay, cycles, hold);
+          fork
+            cfg_access(1, 8'h00, 100, hold, 0, done, rdata, waited);
+            begin
+              wait (cfg_ack === 1'b1);
+              @(posedge clk_cfg);
+              #(delay);
+              if (cfg_req !== 1'b1) begin
+                fail("bench error: cfg_req dropped before the core reset");
+              end
+              rst_core_n = 1'b0;
+              #(cycles * period_ns);
+              @(negedge clk_core);
+              clear_of_cfg_edge();
+              rst_core_n = 1'b1;
+            end
+          join
+          wait_running();
+          cfg_read(8'h00);
+        end
+      end
+    end
+    case_text = "";
+
+    // the port still applies settings
+    apply_settings(random_settings(), 4);
+    traffic(6, 0);
+    drain();
+  endtask
+
   task automatic run_ties();
     pattern_t patterns [5] = '{PATTERN_ZERO, PATTERN_CONSTANT, PATTERN_MIRROR_ROWS,
                                PATTERN_MIRROR_COLUMNS, PATTERN_MIRROR_BOTH};
@@ -2119,6 +2164,7 @@ module txs_tb;
       "cfg_reset": run_cfg_reset();
       "short_core_reset": run_short_core_reset();
       "cfg_reset_request": run_cfg_reset_request();
+      "core_reset_ack": run_core_reset_ack();
       "ties": run_ties();
       "extremes": run_extremes();
       "power_up": run_power_up();
