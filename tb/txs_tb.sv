@@ -31,6 +31,9 @@ module txs_tb;
   localparam int SWEEP_ROUNDS = 2;
   localparam int SWEEP_TRIES = 400;
   localparam realtime RUN_LIMIT = 2.0e6;
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam int SHIFT_CYCLES = 200;
+  localparam int SHIFT_SWEEP = 40;
 
   // ports
   logic clk_core = 1'b0;
@@ -220,7 +223,7 @@ module txs_tb;
   bit accepted_previous = 0;
 
   // core reset tracking
-  typedef enum int {CORE_RUNNING, CORE_RESET, CORE_WAKING} core_state_t;
+  typedef enum int {CORE_RUNNING, CORE_RESET, CORE_WAKING, CORE_TEST} core_state_t;
   core_state_t core_state = CORE_RESET;
   int core_edges_after_fall = 0;
   int core_resets = 0;
@@ -228,6 +231,7 @@ module txs_tb;
   realtime core_rise_time = 0.0;
   bit hold_checkable = 0;
   bit power_up = 1;
+  bit scanned = 0;
 
   // reset release, counted in edges of the domain's clock from the rise of the pin
   bit core_release_open = 0;
@@ -237,7 +241,7 @@ module txs_tb;
   int cfg_releases = 0;
 
   // register port tracking
-  typedef enum int {CFG_RUNNING, CFG_RESET} cfg_state_t;
+  typedef enum int {CFG_RUNNING, CFG_RESET, CFG_TEST} cfg_state_t;
   cfg_state_t cfg_state = CFG_RESET;
   int cfg_edges_after_fall = 0;
   int cfg_resets = 0;
@@ -678,7 +682,8 @@ module txs_tb;
 
     // records
     if (valid_out === 1'b1 && ready_out === 1'b1) begin
-      if (checking || (core_state == CORE_RESET && core_edges_after_fall < RESET_LOW_EDGE && !power_up)) begin
+      if (checking || (core_state == CORE_RESET && core_edges_after_fall < RESET_LOW_EDGE
+                       && !power_up && !scanned)) begin
         accept_record(data_out);
         last_progress = cycle;
       end
@@ -1924,6 +1929,79 @@ module txs_tb;
     drain();
   endtask
 
+  // scan shift and capture with blocks in flight, then both resets and functional mode
+  task automatic scan_flight(int shift_cycles);
+    bit done;
+    logic [31:0] rdata;
+    int waited;
+    real functional_period;
+
+    case_text = $sformatf("%0d cycles of scan shift with blocks in flight", shift_cycles);
+
+    // blocks in every stage
+    for (int b = 0; b < 6; b++) begin
+      send_block(make_block(3, PATTERN_TYPICAL), 0);
+    end
+    wait_core(100);
+
+    // tester clocks, in phase
+    functional_period = period_ns;
+    set_clocks(SHIFT_PERIOD, SHIFT_PERIOD, 0.0);
+    @(negedge clk_core);
+    core_state = CORE_TEST;
+    cfg_state = CFG_TEST;
+    core_window = 0;
+    scanned = 1;
+
+    // shift, then one capture cycle
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (shift_cycles) begin
+      scan_in = 16'($urandom());
+      @(negedge clk_core);
+    end
+    scan_en = 1'b0;
+    @(negedge clk_core);
+
+    // both resets as test mode ends, held through the return to functional clocks
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    wait_core(4);
+    set_clocks(functional_period, CFG_PERIOD, CFG_START);
+    wait_cfg(CFG_RESET_CYCLES);
+    #(0.4 * CFG_PERIOD);
+    rst_cfg_n = 1'b1;
+    wait_cfg(2);
+    @(negedge clk_core);
+    clear_of_cfg_edge();
+    rst_core_n = 1'b1;
+    cfg_access(0, 8'h00, 0, 0, 1, done, rdata, waited);
+    wait_running();
+    scanned = 0;
+
+    // normal blocks with the reset settings
+    traffic(4, 0);
+    drain();
+    case_text = "";
+  endtask
+
+  // the state that a shift leaves behind depends on its length, so a sweep of short shifts
+  // follows the full one
+  task automatic run_scan_flight();
+    apply_settings(random_settings(), 8);
+    scan_flight(SHIFT_CYCLES);
+    for (int cycles = 1; cycles <= SHIFT_SWEEP; cycles++) begin
+      scan_flight(cycles);
+    end
+
+    // new settings after the last one
+    apply_settings(random_settings(), 8);
+    traffic(12, 0);
+    drain();
+  endtask
+
   task automatic run_ties();
     pattern_t patterns [5] = '{PATTERN_ZERO, PATTERN_CONSTANT, PATTERN_MIRROR_ROWS,
                                PATTERN_MIRROR_COLUMNS, PATTERN_MIRROR_BOTH};
@@ -2107,9 +2185,10 @@ module txs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // a run from random register values holds the RTL assertions off through the power-up
-    // reset, since they fire on the first edge before the reset has acted
-    if (test_name == "power_up") begin
+    // a run from random register values (power_up, or +random_start) holds the RTL assertions
+    // off through the power-up reset, since they fire on the first edge before the reset has
+    // acted
+    if (test_name == "power_up" || $test$plusargs("random_start")) begin
       $assertoff;
     end
 
@@ -2165,6 +2244,7 @@ module txs_tb;
       "short_core_reset": run_short_core_reset();
       "cfg_reset_request": run_cfg_reset_request();
       "core_reset_ack": run_core_reset_ack();
+      "scan_flight": run_scan_flight();
       "ties": run_ties();
       "extremes": run_extremes();
       "power_up": run_power_up();
