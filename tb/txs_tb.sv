@@ -89,7 +89,7 @@ module txs_tb;
   real core_high;
   real core_low;
   real cfg_half = CFG_PERIOD / 2.0;
-  realtime cfg_origin = CFG_START + CFG_PERIOD / 2.0;
+  realtime cfg_edge_time = 0.0;
   real core_delay = 0.0;
   bit clocks_parking = 0;
   bit core_parked = 0;
@@ -116,6 +116,9 @@ module txs_tb;
     #(CFG_START);
     forever begin
       #(cfg_half) clk_cfg = ~clk_cfg;
+      if (clk_cfg) begin
+        cfg_edge_time = $realtime;
+      end
       if (clocks_parking && clk_cfg == 1'b0) begin
         cfg_parked = 1;
         wait (!clocks_parking);
@@ -124,17 +127,21 @@ module txs_tb;
     end
   end
 
+  // new periods from the next cycle of each clock
+  task automatic change_periods(real core_period, real cfg_period);
+    period_ns = core_period;
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low = period_ns - core_high;
+    cfg_half = cfg_period / 2.0;
+  endtask
+
   // both clocks stop low after a full cycle and start again together, clk_core delayed by
   // core_offset, as a tester changes clocks
   task automatic set_clocks(real core_period, real cfg_period, real core_offset);
     clocks_parking = 1;
     wait (core_parked && cfg_parked);
-    period_ns = core_period;
-    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    core_low = period_ns - core_high;
-    cfg_half = cfg_period / 2.0;
+    change_periods(core_period, cfg_period);
     core_delay = core_offset;
-    cfg_origin = $realtime + cfg_half;
     clocks_parking = 0;
   endtask
 
@@ -1184,7 +1191,7 @@ module txs_tb;
   // edge to keep the edge counts exact
   task automatic clear_of_cfg_edge();
     real offset;
-    offset = $realtime - cfg_origin;
+    offset = $realtime - cfg_edge_time;
     offset = offset - CFG_PERIOD * $floor(offset / CFG_PERIOD);
     if (offset < EDGE_CLEARANCE || offset > CFG_PERIOD - EDGE_CLEARANCE) begin
       #(2.0 * EDGE_CLEARANCE);
@@ -1963,13 +1970,14 @@ module txs_tb;
     scan_en = 1'b0;
     @(negedge clk_core);
 
-    // both resets as test mode ends, held through the return to functional clocks
+    // both resets as test mode ends, held through the return to functional clocks; the
+    // clocks do not stop here, because clk_cfg may stop only outside a reset
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
     wait_core(4);
-    set_clocks(functional_period, CFG_PERIOD, CFG_START);
+    change_periods(functional_period, CFG_PERIOD);
     wait_cfg(CFG_RESET_CYCLES);
     #(0.4 * CFG_PERIOD);
     rst_cfg_n = 1'b1;
