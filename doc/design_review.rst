@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and a
-second set of cases was raised on the plan later. Each row gives the failing
-case, its severity, the change made, and the test or run that covers it.
-Testbench runs are named by their ``+test`` plusarg. Layout figures are
+second set of cases was raised on the plan later. Faults found in the design
+after release 1.2 come last. Each row gives the failing case, its severity,
+the change made, and the test or run that covers it. Testbench runs are named by their ``+test`` plusarg. Layout figures are
 those of release 1.1, from its closing run R25.
 
 Plan review
@@ -154,8 +154,12 @@ Second review
      - serious
      - During a core reset the ``clk_cfg`` acknowledge synchronizer and
        register are cleared and the forwarded request is held low until the
-       core's acknowledge is seen low.
-     - ``short_core_reset``
+       core's acknowledge is seen low. The request register is closed from
+       the first ``clk_cfg`` edge that sees either reset pin low, so the
+       core, which leaves a minimum reset before the ``clk_cfg`` side has
+       cleared the register, never sees the old request.
+     - ``short_core_reset``, ``core_reset_ack`` (220 cases of reset start,
+       length and request drop)
    * - R3
      - Equal sums or equal costs have no defined winner, so the hardware and
        a model can disagree.
@@ -163,3 +167,43 @@ Second review
      - The lower AV1 transform type wins a tie, in the pruner and in the
        decision.
      - ``ties``
+
+Faults found after release 1.2
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A request raised after ``rst_cfg_n`` falls, at any of the first four
+       ``clk_cfg`` edges, is forwarded to the core and performed, because
+       the request register is reset only at the fourth edge.
+     - serious
+     - The request register takes ``cfg_req`` only while the first plain
+       flop after the reset synchronizer is high and ``cfg_block`` is low.
+       The read data register and the core side's access start are closed
+       by ``cfg_block`` and ``core_block`` in the same way.
+     - ``cfg_reset_request`` (24 cases: a write or read dropped at edge 2,
+       3 or 4, or held through the reset, at three fall phases)
+   * - F2
+     - Scan shift with blocks in flight, and the state that it leaves
+       before a reset has acted, stop the simulation on assertions of the
+       bank interface, pruner, scorer and quantize-rate unit.
+     - minor
+     - The assertions are off while ``test_mode`` is 1 and until the unit's
+       reset has acted after it. The netlist does not change.
+     - ``scan_flight`` (200-cycle shift, then shifts of 1 to 40 cycles,
+       capture, both resets and the return to functional clocks)
+   * - F3
+     - The stage-use check judged the column register of the lanes (the
+       input register of the column kernels) against no target.
+     - minor
+     - The column and survivor lanes' registers, with their copies, are
+       judged stages of the stage-use report.
+     - stage-use report of each ``make signoff``
