@@ -49,7 +49,7 @@ module txs
   logic                   core_block;
   logic [CORE_COPIES-1:0] core_rst_n;
   logic                   cfg_block;
-  logic                   cfg_open;
+  logic                   cfg_arst_n;
   logic [0:0]             cfg_rst_n;
 
   txs_reset_ctrl #(
@@ -64,7 +64,7 @@ module txs
     .core_block(core_block),
     .core_rst_n(core_rst_n),
     .cfg_block(cfg_block),
-    .cfg_open(cfg_open),
+    .cfg_arst_n(cfg_arst_n),
     .cfg_rst_n(cfg_rst_n)
   );
 
@@ -391,7 +391,7 @@ module txs
     .clk_cfg(clk_cfg),
     .cfg_rst_n(cfg_rst_n[0]),
     .cfg_block(cfg_block),
-    .cfg_open(cfg_open),
+    .cfg_arst_n(cfg_arst_n),
     .core_block(core_block),
     .scan_en(scan_en),
     .cfg_req(cfg_req),

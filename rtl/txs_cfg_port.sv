@@ -8,7 +8,7 @@ module txs_cfg_port
   input  logic                                 clk_cfg,
   input  logic                                 cfg_rst_n,
   input  logic                                 cfg_block,
-  input  logic                                 cfg_open,
+  input  logic                                 cfg_arst_n,
   input  logic                                 core_block,
   input  logic                                 scan_en,
   input  logic                                 cfg_req,
@@ -31,7 +31,9 @@ module txs_cfg_port
   localparam int ENTRIES_PER_COPY = RATE_ENTRIES / DATA_COPIES;
 
   // clk_cfg side
+  logic              req_next;
   logic              req_q;
+  logic              req_hold;
   logic              ack_q;
   logic              ack_sync;
   logic              allowed;
@@ -49,12 +51,12 @@ module txs_cfg_port
   // core's acknowledge and shows it low, so no old acknowledge answers it
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
-      req_q <= 1'b0;
+      req_hold <= 1'b0;
       ack_q <= 1'b0;
       allowed <= 1'b0;
       settle <= '0;
     end else begin
-      req_q <= cfg_req & allowed & cfg_open;
+      req_hold <= req_next;
       ack_q <= ack_sync;
       settle <= {settle[0], 1'b1};
       if (settle[1] & ~ack_sync) begin
@@ -63,10 +65,25 @@ module txs_cfg_port
     end
   end
 
+  assign req_next = cfg_req & allowed & ~cfg_block;
+
+  // The forwarded request is cleared as soon as either reset pin falls, so the
+  // core sees no request raised in a reset. It is the port's only flop with an
+  // asynchronous reset, and the synchronizers release it while its input is
+  // still low. The field gate follows a plain copy, which the scan chains
+  // reach.
+  always_ff @(posedge clk_cfg or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= req_next;
+    end
+  end
+
   // fields are held while the request is up
   txs_clock_gate u_field_gate (
     .clk(clk_cfg),
-    .enable(~req_q),
+    .enable(~req_hold),
     .test_enable(scan_en),
     .gated_clk(field_clk)
   );

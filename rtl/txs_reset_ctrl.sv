@@ -10,7 +10,7 @@ module txs_reset_ctrl #(
   output logic                   core_block,
   output logic [CORE_COPIES-1:0] core_rst_n,
   output logic                   cfg_block,
-  output logic                   cfg_open,
+  output logic                   cfg_arst_n,
   output logic [CFG_COPIES-1:0]  cfg_rst_n
 );
 
@@ -89,9 +89,9 @@ module txs_reset_ctrl #(
 
   assign cfg_block = ~cfg_hold2 | ~cfg_tail_n[3];
 
-  // requests pass to the core only until the first edge that sees either pin
-  // low, because the tree resets the request register three edges later
-  assign cfg_open = cfg_hold1 & ~cfg_block;
+  // either pin at once, for the request register, which must not wait for
+  // the tree
+  assign cfg_arst_n = cfg_any_n;
 
   always_ff @(posedge clk_cfg) begin
     cfg_root_n <= cfg_hold2;

@@ -24,7 +24,7 @@ module txs_cfg_port_tb;
   logic                                 core_block;
   logic [COPIES-1:0]                    core_rst_n;
   logic                                 cfg_block;
-  logic                                 cfg_open;
+  logic                                 cfg_arst_n;
   logic [0:0]                           cfg_rst_n;
 
   txs_reset_ctrl #(
@@ -39,7 +39,7 @@ module txs_cfg_port_tb;
     .core_block(core_block),
     .core_rst_n(core_rst_n),
     .cfg_block(cfg_block),
-    .cfg_open(cfg_open),
+    .cfg_arst_n(cfg_arst_n),
     .cfg_rst_n(cfg_rst_n)
   );
 
@@ -49,7 +49,7 @@ module txs_cfg_port_tb;
     .clk_cfg(clk_cfg),
     .cfg_rst_n(cfg_rst_n[0]),
     .cfg_block(cfg_block),
-    .cfg_open(cfg_open),
+    .cfg_arst_n(cfg_arst_n),
     .core_block(core_block),
     .scan_en(1'b0),
     .cfg_req(cfg_req),
