@@ -107,6 +107,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain == $side_chain} {
     set size [expr {$size - [llength $side]}]
     set members [lsort -command by_y $side]
+
+    # the lockup latch follows the last of them, so it must not be a
+    # synchronizer's first stage
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0 && [dict exists $first_stage [lindex $members $index]]} {incr index -1} {}
+    if {$index != $last} {
+      set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
   }
   set slab [lrange $main $start [expr {$start + $size - 1}]]
   incr start $size
