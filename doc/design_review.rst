@@ -154,10 +154,10 @@ Second review
      - serious
      - During a core reset the ``clk_cfg`` acknowledge synchronizer and
        register are cleared and the forwarded request is held low until the
-       core's acknowledge is seen low. The request register is closed from
-       the first ``clk_cfg`` edge that sees either reset pin low, so the
-       core, which leaves a minimum reset before the ``clk_cfg`` side has
-       cleared the register, never sees the old request.
+       core's acknowledge is seen low. The forwarded request is cleared
+       asynchronously as soon as either reset pin falls, so the core, which
+       leaves a minimum reset before the ``clk_cfg`` side's tree has acted,
+       never sees the old request.
      - ``short_core_reset``, ``core_reset_ack`` (220 cases of reset start,
        length and request drop)
    * - R3
@@ -185,10 +185,10 @@ Faults found after release 1.2
        ``clk_cfg`` edges, is forwarded to the core and performed, because
        the request register is reset only at the fourth edge.
      - serious
-     - The request register takes ``cfg_req`` only while the first plain
-       flop after the reset synchronizer is high and ``cfg_block`` is low.
-       The read data register and the core side's access start are closed
-       by ``cfg_block`` and ``core_block`` in the same way.
+     - The request register has an asynchronous clear from the register
+       port's synchronized reset, asserted by either pin at once. The read
+       data register and the core side's access start are closed by
+       ``cfg_block`` and ``core_block``.
      - ``cfg_reset_request`` (24 cases: a write or read dropped at edge 2,
        3 or 4, or held through the reset, at three fall phases)
    * - F2

@@ -281,9 +281,8 @@ reset alone     effect
                 ``res_ready`` rises at the ninth ``clk_core`` edge after the
                 rise.
 ``rst_cfg_n``   ``cfg_ack`` falls at the second ``clk_cfg`` edge after the
-                fall, and the core sees no request raised after the first.
-                Settings, blocks and records are kept, and ``cfg_rdata`` is
-                not reset.
+                fall, and the core sees no request. Settings, blocks and
+                records are kept, and ``cfg_rdata`` is not reset.
 ==============  ============================================================
 
 After the last reset pin rises, the register port takes a request that is
@@ -364,8 +363,8 @@ flops of the register port, passes a lockup latch (``scan_lockup_*``, a
 ``DLLx1_ASAP7_75t_L``), and continues with 1,039 ``clk_core`` flops. A chain
 of odd length inverts the shifted data once, because the scan flop has an
 inverting output, so chains 5 to 15 invert it and chains 0 to 4 do not. The
-six reset synchronizer flops have an asynchronous clear and no scan twin, so
-they are on no chain. The shift simulation through every chain of the final
+six reset synchronizer flops and the register port's forwarded request have
+an asynchronous clear and no scan twin, so they are on no chain. The shift simulation through every chain of the final
 netlist passed, with 256 bits through each chain after its length (R25,
 ``make scan-shift``).
 

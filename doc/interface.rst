@@ -188,9 +188,8 @@ reset after that. A pin must be held for at least eight cycles of its clock.
 
 * ``cfg_ack`` is low in every cycle after the second ``clk_cfg`` edge that
   follows the fall of the reset.
-* The core sees no request while the reset lasts, apart from the one given
-  below. A write that the core has already performed stays performed. An
-  access not yet acknowledged when ``rst_cfg_n`` falls may or may not be
+* The core sees no request while the reset lasts. A write that the core has
+  already performed stays performed. An access not yet acknowledged when ``rst_cfg_n`` falls may or may not be
   performed, never in part (an ``APPLY`` copies at one block boundary), and
   if its request is still high after the reset it is then performed in full.
   Settings, blocks and records are not touched.
@@ -198,10 +197,9 @@ reset after that. A pin must be held for at least eight cycles of its clock.
 
 Both resets may be asserted together, with the same results.
 
-A request raised after a reset pin falls reaches the core only if it is high
-at the first ``clk_cfg`` edge after the fall, so at most one such access is
-performed. From that edge on, no request is forwarded until the register port
-takes requests again.
+The request forwarded to the core is cleared as soon as either reset pin
+falls, and none is forwarded until the register port takes requests again,
+so the core performs no request raised while a reset lasts.
 
 After a reset, the register port takes a request that is already high at the
 tenth ``clk_cfg`` edge after the last rise of either reset pin (the eighth

@@ -111,7 +111,9 @@ edge of their own clock. The rest of the domain is then reset synchronously
 through a tree of register copies, each with at most 24 loads, and the tree
 is released before the handshake outputs are enabled again. ASAP7 has no
 scan flip-flop with an asynchronous reset, so only the synchronizer flops
-have one, and they are kept off the scan chains. The synchronized reset is
+and the register port's forwarded request have one, and they are kept off
+the scan chains. The forwarded request is cleared at once by either pin, so
+that no request raised in a reset reaches the core. The synchronized reset is
 ORed into the enable of every clock gate whose registers it resets.
 
 Modes
