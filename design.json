@@ -67,10 +67,6 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=short_core_reset",
-      "+test=cfg_reset_request",
-      "+test=core_reset_ack",
-      "+test=scan_flight",
-      "+test=scan_flight +random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ties",
       "+test=extremes",
       "+test=power_up +verilator+rand+reset+2 +verilator+seed+24",

@@ -158,8 +158,8 @@ Second review
        asynchronously as soon as either reset pin falls, so the core, which
        leaves a minimum reset before the ``clk_cfg`` side's tree has acted,
        never sees the old request.
-     - ``short_core_reset``, ``core_reset_ack`` (220 cases of reset start,
-       length and request drop)
+     - ``short_core_reset``, whose last part has 220 cases of reset start,
+       length and request drop after an acknowledged write
    * - R3
      - Equal sums or equal costs have no defined winner, so the hardware and
        a model can disagree.
@@ -189,8 +189,8 @@ Faults found after release 1.2
        port's synchronized reset, asserted by either pin at once. The read
        data register and the core side's access start are closed by
        ``cfg_block`` and ``core_block``.
-     - ``cfg_reset_request`` (24 cases: a write or read dropped at edge 2,
-       3 or 4, or held through the reset, at three fall phases)
+     - ``cfg_reset``, whose last part has 24 cases (a write or read dropped
+       at edge 2, 3 or 4, or held through the reset, at three fall phases)
    * - F2
      - Scan shift with blocks in flight, and the state that it leaves
        before a reset has acted, stop the simulation on assertions of the
@@ -198,8 +198,9 @@ Faults found after release 1.2
      - minor
      - The assertions are off while ``test_mode`` is 1 and until the unit's
        reset has acted after it. The netlist does not change.
-     - ``scan_flight`` (200-cycle shift, then shifts of 1 to 40 cycles,
-       capture, both resets and the return to functional clocks)
+     - ``core_reset``, whose last part has a 200-cycle shift, then shifts
+       of 1 to 40 cycles, each with capture, both resets and the return to
+       functional clocks
    * - F3
      - The stage-use check judged the column register of the lanes (the
        input register of the column kernels) against no target.

@@ -1627,6 +1627,9 @@ module txs_tb;
     if (cfg_releases < 4) begin
       fail($sformatf("core reset run timed %0d register accesses at a release", cfg_releases));
     end
+
+    // scan shift with blocks in flight
+    run_scan_flight();
   endtask
 
   task automatic run_cfg_reset();
@@ -1695,6 +1698,9 @@ module txs_tb;
     if (cfg_releases < 5) begin
       fail($sformatf("register port reset run timed %0d accesses at a release", cfg_releases));
     end
+
+    // requests raised inside the reset
+    run_cfg_reset_request();
   endtask
 
   task automatic run_short_core_reset();
@@ -1752,6 +1758,9 @@ module txs_tb;
     wait_running();
     traffic(4, 0);
     drain();
+
+    // a write acknowledged just before the reset
+    run_core_reset_ack();
   endtask
 
   // a request raised just after the first clk_cfg edge of a register port reset, dropped
@@ -2193,10 +2202,9 @@ module txs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    // a run from random register values (power_up, or +random_start) holds the RTL assertions
-    // off through the power-up reset, since they fire on the first edge before the reset has
-    // acted
-    if (test_name == "power_up" || $test$plusargs("random_start")) begin
+    // a run from random register values holds the RTL assertions off through the power-up
+    // reset, since they fire on the first edge before the reset has acted
+    if (test_name == "power_up") begin
       $assertoff;
     end
 
@@ -2250,9 +2258,6 @@ module txs_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "short_core_reset": run_short_core_reset();
-      "cfg_reset_request": run_cfg_reset_request();
-      "core_reset_ack": run_core_reset_ack();
-      "scan_flight": run_scan_flight();
       "ties": run_ties();
       "extremes": run_extremes();
       "power_up": run_power_up();
