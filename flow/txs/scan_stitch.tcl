@@ -33,11 +33,24 @@ foreach inst $flops {
   if {$source eq "NULL" || [is_port $source]} {
     continue
   }
-  set driver [$source getInst]
-  if {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
-    set driver_domain [clock_domain $driver]
-    if {$driver_domain ne "" && $driver_domain ne [dict get $domain $inst]} {
-      dict set first_stage $inst 1
+  set drivers [list [$source getInst]]
+
+  # one gate deep as well, where a synchronizer's first stage has a clear
+  if {![[[$source getInst] getMaster] isSequential]} {
+    set drivers {}
+    foreach input [signal_inputs [$source getInst]] {
+      set next [trace_source [$input getNet]]
+      if {$next ne "NULL" && ![is_port $next]} {
+        lappend drivers [$next getInst]
+      }
+    }
+  }
+  foreach driver $drivers {
+    if {[[$driver getMaster] isSequential] && [$driver findITerm CLK] ne "NULL"} {
+      set driver_domain [clock_domain $driver]
+      if {$driver_domain ne "" && $driver_domain ne [dict get $domain $inst]} {
+        dict set first_stage $inst 1
+      }
     }
   }
 }
