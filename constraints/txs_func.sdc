@@ -89,6 +89,12 @@ set_false_path -hold -from [get_ports rst_cfg_n]
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
 # request synchronizer: the clocks have no phase relation, so hold has no meaning
 set_false_path -hold -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
+# request synchronizer clear: the register port's synchronized reset clears
+# the first stage at once and releases it while the request is low, so it is
+# bounded like the request
+set_max_delay 893 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_cfg_sync.stage2* u_reset_ctrl.u_core_cfg_sync.stage2*}] -to [get_clocks clk_core]
+# request synchronizer clear: released while the request is low, so removal has no meaning
+set_false_path -hold -from [get_cells {u_reset_ctrl.u_cfg_sync.stage2* u_reset_ctrl.u_core_cfg_sync.stage2*}] -to [get_clocks clk_core]
 # request fields, qualified by the synchronized request: they load with the
 # request, and the capture gate opens two core edges after the request
 # reaches its first stage, so one core cycle lets them settle

@@ -31,9 +31,7 @@ module txs_cfg_port
   localparam int ENTRIES_PER_COPY = RATE_ENTRIES / DATA_COPIES;
 
   // clk_cfg side
-  logic              req_next;
   logic              req_q;
-  logic              req_hold;
   logic              ack_q;
   logic              ack_sync;
   logic              allowed;
@@ -51,12 +49,12 @@ module txs_cfg_port
   // core's acknowledge and shows it low, so no old acknowledge answers it
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
-      req_hold <= 1'b0;
+      req_q <= 1'b0;
       ack_q <= 1'b0;
       allowed <= 1'b0;
       settle <= '0;
     end else begin
-      req_hold <= req_next;
+      req_q <= cfg_req & allowed & ~cfg_block;
       ack_q <= ack_sync;
       settle <= {settle[0], 1'b1};
       if (settle[1] & ~ack_sync) begin
@@ -65,25 +63,10 @@ module txs_cfg_port
     end
   end
 
-  assign req_next = cfg_req & allowed & ~cfg_block;
-
-  // The forwarded request is cleared as soon as either reset pin falls, so the
-  // core sees no request raised in a reset. It is the port's only flop with an
-  // asynchronous reset, and the synchronizers release it while its input is
-  // still low. The field gate follows a plain copy, which the scan chains
-  // reach.
-  always_ff @(posedge clk_cfg or negedge cfg_arst_n) begin
-    if (!cfg_arst_n) begin
-      req_q <= 1'b0;
-    end else begin
-      req_q <= req_next;
-    end
-  end
-
   // fields are held while the request is up
   txs_clock_gate u_field_gate (
     .clk(clk_cfg),
-    .enable(~req_hold),
+    .enable(~req_q),
     .test_enable(scan_en),
     .gated_clk(field_clk)
   );
@@ -116,6 +99,7 @@ module txs_cfg_port
   assign cfg_rdata = {{(32 - READ_W){1'b0}}, rdata_q};
 
   // clk_core side
+  logic req_stage1;
   logic req_sync;
   logic busy;
   logic start;
@@ -124,12 +108,20 @@ module txs_cfg_port
   logic dropped;
   logic done;
 
-  txs_sync u_req_sync (
-    .clk(clk_core),
-    .clear(1'b0),
-    .d(req_q),
-    .q(req_sync)
-  );
+  // The first stage is cleared as soon as either reset pin falls, so the core
+  // sees no request raised in a reset. The tree clears the request register
+  // before the synchronizers release the stage.
+  always_ff @(posedge clk_core or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
+      req_stage1 <= 1'b0;
+    end else begin
+      req_stage1 <= req_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    req_sync <= req_stage1;
+  end
 
   // decoded access, taken from the held fields
   logic                    capture_clk;

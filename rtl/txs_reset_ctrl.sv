@@ -89,8 +89,7 @@ module txs_reset_ctrl #(
 
   assign cfg_block = ~cfg_hold2 | ~cfg_tail_n[3];
 
-  // either pin at once, for the request register, which must not wait for
-  // the tree
+  // either pin at once, for the request synchronizer
   assign cfg_arst_n = cfg_any_n;
 
   always_ff @(posedge clk_cfg) begin

@@ -32,8 +32,9 @@ output_ns = [0.0, 0.446]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_port.req_q*"]
-to = ["u_cfg_port.u_req_sync.stage1*"]
-reason = "the registered request enters clk_core through two flops"
+to = ["u_cfg_port.req_stage1*"]
+gated_by = ["u_reset_ctrl.u_cfg_sync.stage2*", "u_reset_ctrl.u_core_cfg_sync.stage2*"]
+reason = "the registered request enters clk_core through two flops, the first cleared at once by either reset pin through its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
