@@ -61,6 +61,12 @@ modes = ["func"]
 reason = "each reset pin is asserted asynchronously into a two-flop synchronizer of its domain, and rst_core_n into one of clk_cfg too"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.u_cfg_sync.stage2", "u_reset_ctrl.u_core_cfg_sync.stage2"]
+modes = ["func"]
+reason = "the register port's synchronized reset clears the first stage of the clk_core request synchronizer at once and releases it while the request register is held low by the tree"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test_mode is set before a mode starts and held through it, and so is scan_en in func; in shift scan_en changes between shift and capture on the tester's clock, which drives both clocks in phase, and its paths to the flops of both are timed there"
