@@ -71,10 +71,6 @@ set_output_delay {*}$cfg_edge -min 0 $register_out
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
 # request synchronizer: unknown in capture
 set_false_path -hold -from [get_cells {u_cfg_port.req_q*}] -to [get_clocks clk_core]
-# request synchronizer clear: functional bound
-set_max_delay 893 -ignore_clock_latency -from [get_cells {u_reset_ctrl.u_cfg_sync.stage2* u_reset_ctrl.u_core_cfg_sync.stage2*}] -to [get_clocks clk_core]
-# request synchronizer clear: unknown in capture
-set_false_path -hold -from [get_cells {u_reset_ctrl.u_cfg_sync.stage2* u_reset_ctrl.u_core_cfg_sync.stage2*}] -to [get_clocks clk_core]
 # request fields: functional bound
 set_max_delay 893 -ignore_clock_latency -from [get_cells {u_cfg_port.field_*}] -to [get_clocks clk_core]
 # request fields: unknown in capture
