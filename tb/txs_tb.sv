@@ -90,6 +90,7 @@ module txs_tb;
   real core_low;
   real cfg_half = CFG_PERIOD / 2.0;
   realtime cfg_edge_time = 0.0;
+  realtime core_edge_time = 0.0;
   real core_delay = 0.0;
   bit clocks_parking = 0;
   bit core_parked = 0;
@@ -101,6 +102,7 @@ module txs_tb;
     core_low = period_ns - core_high;
     forever begin
       #(core_low) clk_core = 1'b1;
+      core_edge_time = $realtime;
       #(core_high) clk_core = 1'b0;
       if (clocks_parking) begin
         core_parked = 1;
@@ -1187,19 +1189,33 @@ module txs_tb;
     end
   endtask
 
+  function automatic bit near_edge(realtime edge_time, real period);
+    real offset;
+    offset = $realtime - edge_time;
+    offset = offset - period * $floor(offset / period);
+    return offset < EDGE_CLEARANCE || offset > period - EDGE_CLEARANCE;
+  endfunction
+
   // rst_core_n also enters a clk_cfg synchronizer, so its release is moved off a clk_cfg
   // edge to keep the edge counts exact
   task automatic clear_of_cfg_edge();
-    real offset;
-    offset = $realtime - cfg_edge_time;
-    offset = offset - CFG_PERIOD * $floor(offset / CFG_PERIOD);
-    if (offset < EDGE_CLEARANCE || offset > CFG_PERIOD - EDGE_CLEARANCE) begin
+    if (near_edge(cfg_edge_time, CFG_PERIOD)) begin
+      #(2.0 * EDGE_CLEARANCE);
+    end
+  endtask
+
+  // a core reset fall at a rising edge of either clock is seen before that edge in the RTL
+  // and after it in a netlist, where the clocks pass buffers, so the fall is moved off both
+  // clocks' rising edges to keep the edge counts exact
+  task automatic clear_of_clock_edges();
+    while (near_edge(core_edge_time, period_ns) || near_edge(cfg_edge_time, CFG_PERIOD)) begin
       #(2.0 * EDGE_CLEARANCE);
     end
   endtask
 
   task automatic core_reset_pulse(int cycles, real phase);
     #(phase * period_ns);
+    clear_of_clock_edges();
     rst_core_n = 1'b0;
     repeat (cycles) begin
       @(posedge clk_core);
@@ -1780,9 +1796,11 @@ module txs_tb;
     held = (drop_edge == 0);
     access_text = write ? "write" : "read";
     end_text = held ? "held through the reset" : $sformatf("dropped after edge %0d", drop_edge);
-    case_text = $sformatf({"%s of 0x%02h raised after clk_cfg edge 1 of a register port reset ",
-                           "that fell %0.2f periods after an edge, %s"},
-                          access_text, address, phase, end_text);
+    // one literal format for each call, because some builds print a concatenated format as
+    // a number
+    case_text = {$sformatf("%s of 0x%02h raised after clk_cfg edge 1 of a register port reset ",
+                           access_text, address),
+                 $sformatf("that fell %0.2f periods after an edge, %s", phase, end_text)};
 
     // known value, and read data unlike the request's
     cfg_write(8'h00, 40);
@@ -1912,16 +1930,18 @@ module txs_tb;
       for (int cycles = 8; cycles <= 17; cycles++) begin
         for (int step = 0; 0.3 + 0.9 * step < hold * CFG_PERIOD - 0.2; step++) begin
           delay = 0.3 + 0.9 * step;
-          case_text = $sformatf({"write acknowledged, rst_core_n falling %0.1f ns after the ",
-                                 "clk_cfg edge that saw cfg_ack and held %0d clk_core cycles, ",
-                                 "cfg_req dropped %0d edges after cfg_ack"},
-                                delay, cycles, hold);
+          case_text = {$sformatf("write acknowledged, rst_core_n falling %0d ps after the ",
+                                 int'(delay * 1000.0)),
+                       $sformatf("clk_cfg edge that saw cfg_ack and held %0d clk_core cycles, ",
+                                 cycles),
+                       $sformatf("cfg_req dropped %0d edges after cfg_ack", hold)};
           fork
             cfg_access(1, 8'h00, 100, hold, 0, done, rdata, waited);
             begin
               wait (cfg_ack === 1'b1);
               @(posedge clk_cfg);
               #(delay);
+              clear_of_clock_edges();
               if (cfg_req !== 1'b1) begin
                 fail("bench error: cfg_req dropped before the core reset");
               end
