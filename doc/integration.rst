@@ -517,12 +517,12 @@ What was not checked
   (nothing of theirs is configured for this block), levels (no macro is a
   hardened block of the project), and record, whose 17 figures were written
   to ``runs/signoff.csv`` as the closing run's, not compared with it. Of
-  the project's own checks, R36's floorplan check passed (28 of 28), and
-  the others are not yet included. In R25 they all passed: the floorplan
-  check, the cut-point proofs and their bad inputs, and every report (scan
-  shift, the four-state run, latency, SLVT share 22.1%, fanout,
-  utilization, clock, stage use and the scan enable tree), and ``make
-  signoff`` exited with 0.
+  the project's own checks, R36's floorplan check passed (28 of 28), its
+  cut-point proof of the synthesized netlist failed (below), and the others
+  are not yet included. In R25 they all passed: the floorplan check, the
+  cut-point proofs and their bad inputs, and every report (scan shift, the
+  four-state run, latency, SLVT share 22.1%, fanout, utilization, clock,
+  stage use and the scan enable tree), and ``make signoff`` exited with 0.
 * In release 1.0 (R08, R10) the block's own proof of the synthesized netlist
   against the RTL stopped after 30 minutes with ADST8 points and about
   12,000 compare points behind them undecided. From release 1.0.1 on it is
@@ -537,3 +537,9 @@ What was not checked
   synthesized and final netlists passed: the equivalence checker proved each
   equal to the RTL with 134 register bits cut, the stand-in proved the cones
   of the same 134 bits, and every bad input of the proof failed as it must.
+  In R36 the equivalence checker proved the synthesized and the final
+  netlist equal to the RTL with the same 134 bits cut, but the stand-in
+  proved only 120 of the synthesized netlist's cut bits. It left one group
+  of 14 bits in ``g_lane[0].u_col_lane.u_adst8`` undecided at its limit of
+  2,400 s, so that proof failed. The stand-in's proof of R36's final
+  netlist and the bad inputs are not yet included.
