@@ -154,8 +154,9 @@ Second review
      - serious
      - During a core reset the ``clk_cfg`` acknowledge synchronizer and
        register are cleared and the forwarded request is held low until the
-       core's acknowledge is seen low. The forwarded request is cleared
-       asynchronously as soon as either reset pin falls, so the core, which
+       core's acknowledge is seen low. The first stage of the request
+       synchronizer is cleared asynchronously as soon as either reset pin
+       falls, so the core, which
        leaves a minimum reset before the ``clk_cfg`` side's tree has acted,
        never sees the old request.
      - ``short_core_reset``, whose last part has 220 cases of reset start,
@@ -185,8 +186,9 @@ Faults found after release 1.2
        ``clk_cfg`` edges, is forwarded to the core and performed, because
        the request register is reset only at the fourth edge.
      - serious
-     - The request register has an asynchronous clear from the register
-       port's synchronized reset, asserted by either pin at once. The read
+     - The first stage of the request synchronizer (``clk_core``) has an
+       asynchronous clear from the register port's synchronized reset,
+       asserted by either pin at once. The read
        data register and the core side's access start are closed by
        ``cfg_block`` and ``core_block``.
      - ``cfg_reset``, whose last part has 24 cases (a write or read dropped

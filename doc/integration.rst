@@ -488,7 +488,7 @@ What was not checked
   sign-off's routing check holds them to the LEF's spacing, not to that
   rule's (R36).
 * ``scan_en`` is timed in the shift mode from release 1.2 on, with a port
-  budget of 4 ns and a minimum of 0 (Scan hookup above). In R29 the tree
+  budget of 4 ns and a minimum of 0 (Scan above). In R29 the tree
   was 802 cells in 9 levels and reached the last of its 17,705 loads (every
   scan flop and the test enable of every clock gate) 800.0 ps after the port
   at the slow corner (R29, ``make report-scan-enable``; 801 buffers and

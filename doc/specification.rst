@@ -110,10 +110,11 @@ force the domain's handshake outputs low, so those outputs change only at an
 edge of their own clock. The rest of the domain is then reset synchronously
 through a tree of register copies, each with at most 24 loads, and the tree
 is released before the handshake outputs are enabled again. ASAP7 has no
-scan flip-flop with an asynchronous reset, so only the synchronizer flops
-and the register port's forwarded request have one, and they are kept off
-the scan chains. The forwarded request is cleared at once by either pin, so
-that no request raised in a reset reaches the core. The synchronized reset is
+scan flip-flop with an asynchronous reset, so only the reset synchronizer
+flops and the first stage of the register port's request synchronizer have
+one, and they are kept off the scan chains. That stage is cleared at once
+by either pin through the reset synchronizers, so that no request raised in
+a reset reaches the core. The synchronized reset is
 ORed into the enable of every clock gate whose registers it resets.
 
 Modes
