@@ -87,14 +87,14 @@ The model columns are the rising-edge clock tree paths of the Liberty views
 at an ideal clock transition, without derates (R36). The mean arrival is the
 sign-off figure, midway between the early and late arrivals with the 5%
 derates and with the constraints' ``BUFx4_ASAP7_75t_L`` driving the clock
-pin, so it can lie beyond the model's latest sink (R36). R36's own clock
-report is not yet included, so the figures that follow are R25's. In R25
-the latest ``clk_core`` sink with the late derate, bank clock pins
-included, was 292.2 ps at the slow corner, against the limit of 350 ps. The
-skew was 66.9 ps with the derates and 29.8 ps without them, against the
-limit of 80 ps and the 72 ps of release 1.1. On ``clk_cfg`` the latest sink
-was 101.9 ps, and the skew 24.2 ps with the derates and 8.9 ps without
-(R25, ``make report-clock``).
+pin, so it can lie beyond the model's latest sink (R36). The latest
+``clk_core`` sink with the late derate, bank clock pins included, is 278.1
+ps at the slow corner, against the limit of 350 ps. The skew is 56.1 ps
+with the derates and 22.2 ps without them, against the limit of 80 ps and
+the 72 ps of release 1.1. On ``clk_cfg`` the latest of its 61 sinks is
+128.9 ps, and the skew 26.6 ps with the derates and 11.6 ps without (R36,
+``make report-clock``). In R25 they were 292.2 ps, 66.9 ps and 29.8 ps on
+``clk_core``, and 101.9 ps, 24.2 ps and 8.9 ps on ``clk_cfg``.
 In release 1.0 (R08) the latest sink was 274.2 ps and the skew 57.8 ps with
 the derates (25.2 ps without). The skew grew because the gates add their
 delay to most sinks but not to those that stay on the free clock, and in the
@@ -317,8 +317,8 @@ Mode decision schedules on a fixed latency. With ``dec_ready`` held high, a
 block's record is accepted exactly 80 ``clk_core`` edges after the edge that
 accepts its last residual transfer, for every block size, at the one column
 lane that the block is built with. Sign-off's testbench measured 80 cycles
-for every block on the sustained workload in R36. The figures by size are
-those of the RTL of R25 (``make report-latency``):
+for every block on the sustained workload in R36, and so did the own
+report by size (R36, ``make report-latency``):
 
 ======  ===========  ===========  ===========
 size    blocks       min cycles   max cycles
@@ -373,8 +373,8 @@ not. The six reset synchronizer flops and the first stage of the register
 port's request synchronizer (``req_stage1``, on ``clk_core``) have an
 asynchronous clear and no scan twin, so these seven flops are on no chain
 (R36). The shift simulation through every chain of the final netlist
-passed, with 256 bits through each chain after its length (R25, ``make
-scan-shift``). R36's shift simulation is not yet included.
+passed, with 256 bits through each chain after its length (R36, ``make
+scan-shift``).
 
 Supply
 ------
@@ -492,8 +492,10 @@ What was not checked
   was 802 cells in 9 levels and reached the last of its 17,705 loads (every
   scan flop and the test enable of every clock gate) 800.0 ps after the port
   at the slow corner (R29, ``make report-scan-enable``; 801 buffers and
-  816.0 ps in R25). R36 has 17,704 such loads, and its scan enable report is
-  not yet included. The hold slack at FF, +23.2 ps in R36, rests on the
+  816.0 ps in R25). In R36 it is 810 cells in 11 levels and reaches the last
+  of its 17,704 loads 671.6 ps after the port, with a worst setup slack of
+  5,172.1 ps and hold slack of 51.4 ps at the slow corner (R36, ``make
+  report-scan-enable``). The hold slack at FF, +23.2 ps in R36, rests on the
   flow's repair of that tree. In functional mode ``scan_en`` is a case
   constant at 0, and sign-off's crossing check takes it as static there,
   from the reason given in its configuration. In release 1.0 the tree was 2,780 of the kit's hold-delay cells in
@@ -517,9 +519,12 @@ What was not checked
   (nothing of theirs is configured for this block), levels (no macro is a
   hardened block of the project), and record, whose 17 figures were written
   to ``runs/signoff.csv`` as the closing run's, not compared with it. Of
-  the project's own checks, R36's floorplan check passed (28 of 28), its
-  cut-point proof of the synthesized netlist failed (below), and the others
-  are not yet included. In R25 they all passed: the floorplan check, the
+  the project's own checks, R36's floorplan check passed (28 of 28), every
+  report passed (scan shift, the four-state run, latency, SLVT share 24.3%,
+  fanout with at most 22 loads, utilization 57.1% placed and 57.8% final,
+  clock, stage use and the scan enable tree), and so did every bad input of
+  the cut-point proof, but the proof of the synthesized netlist failed
+  (below). In R25 they all passed: the floorplan check, the
   cut-point proofs and their bad inputs, and every report (scan shift, the
   four-state run, latency, SLVT share 22.1%, fanout, utilization, clock,
   stage use and the scan enable tree), and ``make signoff`` exited with 0.
@@ -541,5 +546,7 @@ What was not checked
   netlist equal to the RTL with the same 134 bits cut, but the stand-in
   proved only 120 of the synthesized netlist's cut bits. It left one group
   of 14 bits in ``g_lane[0].u_col_lane.u_adst8`` undecided at its limit of
-  2,400 s, so that proof failed. The stand-in's proof of R36's final
-  netlist and the bad inputs are not yet included.
+  2,400 s, so that proof failed. Its other groups took 350 to 1,574 s,
+  against 12 to 16 minutes for the whole stand-in in earlier runs, while a
+  second sign-off ran on the machine. The stand-in's proof of R36's final
+  netlist was stopped unfinished to free the machine for R38.
