@@ -62,8 +62,25 @@ R29  closing run of release 1.2   29dc7cc   +15.2     0         +9.7 FF    0    
 R30  clock gate reset probe       cfe6512   n/a       n/a       n/a        n/a       n/a     n/a              r30_gate_reset_probe.rst
 R31  release make signoff         257ef78   +15.2     0         +9.7 FF    0         0       103,654 placed,  release_1.2.rst
                                                                                              40,739 die
+R32  layout, sign-off timing      4f5bd3a   +14.7     0         +9.3 FF    0         n/a     104,013 placed   r36_closing_run.rst
+     and stage-use report
+R33  make signoff, stopped on     185d9f5   n/a       n/a       n/a        0         n/a     104,013 placed   r36_closing_run.rst
+     the bench and crossings
+R34  layout, crossing check       c5f5b95   n/a       n/a       n/a        0         n/a     104,320 placed   r36_closing_run.rst
+R35  make signoff, stopped on     8acce7e   n/a       n/a       n/a        0         n/a     103,791 placed   r36_closing_run.rst
+     the crossing check
+R36  make signoff, failed        10f6004   +20.2     0         +9.6 FF    0         0       103,787 placed,  r36_closing_run.rst
+     gatesim and exceptions                                                                  40,739 die
+R37  make signoff, stopped        8ea4b1e   n/a       n/a       n/a        0         n/a     103,791 placed   r36_closing_run.rst
+     in sign-off
+R38  make signoff of the head,    2f49f51   +20.2     0         +9.6 FF    0         0       103,787 placed,  r36_closing_run.rst
+     own checks stopped                                                                      40,739 die
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with
 flow scripts that were committed later, so they do not rebuild exactly from
 one commit.
+
+The placed counts of R32 to R35 and R37 are the flow's own count after the
+routed ECO, which reads 4 cells more than sign-off's on the same layout
+(R36: 103,791 against 103,787).
