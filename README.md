@@ -18,6 +18,17 @@ signoff SIGNOFF_FLAGS=--release` of a fresh clone of that commit
 (29 checks, the record check holding all its figures to those of R29),
 every own check passed, and `make signoff` exited with 0.
 
+The head after release 1.2 mends three faults (design review F1 to F3,
+record R36, section After release 1.2 below) and is not signed off yet. Its
+RTL change moves the netlist, so the macro was laid out again from a clean
+build. R36, a whole `make signoff` of commit 10f6004 from a fresh clone,
+passed 26 checks of sign-off and failed two, gatesim and exceptions, whose
+causes are mended in the head. R38, the same run of the head 2f49f51, ended
+with SIGNOFF PASS (28 checks) on a byte-identical layout, but its own checks
+had not finished when this state landed, so the closing run of the head
+stays open in `signoff/pending`. Until it is complete, release 1.2 is the
+signed-off design, and the targets table below gives its figures.
+
 ![layout of txs, release run R31 of release 1.2](doc/layout.png)
 
 Release 1.2 changes the layout only where the timing of `scan_en` called
@@ -100,9 +111,14 @@ and the target fails unless both pass and the two lists of bits are equal.
 The checker's part trusts the reference that synthesis writes from the RTL;
 the stand-in trusts Yosys's lowering of the RTL.
 
-Open, as listed in `signoff/pending`: nothing that sign-off judges. The
-list keeps one row of the project's own:
+Open, as listed in `signoff/pending`, two rows of the project's own:
 
+* The head after release 1.2 has no complete closing run yet. R36 of
+  10f6004 failed gatesim and exceptions, whose causes are mended in the
+  head (section After release 1.2). R38 of the head ended with SIGNOFF
+  PASS (28 checks passed), but its own checks did not run to their end,
+  and R36's stand-in proof of the synthesized netlist left 14 cut bits
+  undecided at its limit.
 * CI runs the checker's part of the cut proof on the placed netlist only.
   The stand-in's part and the proofs of the synthesized and final netlists
   take about 40 minutes and run in `make signoff`.
@@ -146,6 +162,76 @@ Weak points:
   random start, at some seeds (record R30). The two read-pick terms of the
   bank interface survive every run; the record gives why no port shows
   them.
+* The enable of the RTL's assertions starts unknown at power-up, so from
+  a random start they can fire before the first reset (seeds 7 and 24 of
+  a trial). The bench keeps them off until its first reset, as it did
+  before.
+* The RTL has no scan chains, so the shift of the `core_reset` run opens
+  the clock gates but loads no arbitrary state. Only its gate-level run in
+  sign-off shifts real chains before the reset and checks the blocks after
+  it.
+* The bench reads "`cfg_rdata` is not reset" as keeping its value through
+  a register port reset until the next acknowledge, which the interface
+  does not state. An access whose request was raised before a reset is
+  never performed in part, and no test shows that for an `APPLY`.
+* The column register's stage use is an estimate, because its longest
+  path starts at a bank, whose timing view is typical only.
+
+## After release 1.2
+
+Three faults were found against the specification after release 1.2 and
+are mended in the head (design review F1 to F3):
+
+* The register port forwarded `cfg_req` to the core for up to four
+  `clk_cfg` edges after a reset pin fell, because the request register was
+  cleared only by the reset tree. Requests raised in a `rst_cfg_n` reset
+  were performed, and after a minimum `rst_core_n` the core performed an
+  acknowledged write a second time. The first stage of the request
+  synchronizer (`u_cfg_port.req_stage1`, on `clk_core`) now has an
+  asynchronous clear from the register port's synchronized reset, which
+  either pin asserts at once, so the core sees no request from the fall
+  until the register port takes requests again. The read data register and
+  the core's access start are closed during the handshake block as well.
+* The RTL's assertions in the bank interface, scorer, pruner and
+  quantize-rate unit stopped the simulation in scan shift with blocks in
+  flight. They are now off while `test_mode` is 1 and until the unit's reset
+  has acted after it. The netlist does not change.
+* The stage-use report now judges the lanes' column register with its
+  copies against 70%.
+
+The bench's `cfg_reset`, `short_core_reset` and `core_reset` runs end with
+the cases that found them, and each fails on the RTL of release 1.2
+(record R36).
+
+![layout of txs, run R36 of commit 10f6004](doc/layout_r36.png)
+
+| figure | release 1.2 (R31) | head (R36, 10f6004) |
+|---|---|---|
+| synthesized cells | 99,477 | 98,777 |
+| placed cells | 103,654 | 103,787 |
+| setup, func, SS / TT / FF | +15.2 / +165.3 / +219.1 ps | +20.2 / +200.5 / +246.2 ps |
+| hold, func, SS / TT / FF | +25.3 / +15.1 / +9.7 ps | +25.3 / +14.8 / +9.6 ps |
+| setup / hold, shift, SS / FF | +647.2 / +9.7 ps | +607.5 / +9.6 ps |
+| power at SS on the workload | 63.86 mW | 64.18 mW |
+| static IR drop | 1.08% | 1.05% (6.59 mV) |
+| utilization, final | 57.8% | 57.8% |
+| stage use, column register (lanes / survivor lane) | not judged | 75.8% / 76.5%, estimates (longest paths from a bank); 17 stages from 75.8% to 92.1% |
+| clock insertion / skew with OCV | 292.4 / 67.2 ps | 278.1 / 56.1 ps |
+| coverage, mutants | 100% / 100%, 30 of 30, 20 of 20 | 100% / 100%, 30 of 30, 20 of 20 |
+| sign-off | SIGNOFF PASS | R36 SIGNOFF FAIL: gatesim, exceptions (below); R38 of the head 2f49f51, same layout: SIGNOFF PASS |
+
+R36 failed two checks. In the shift constraints the two exceptions from the
+reset synchronizers to `clk_core` matched no path, because `test_mode`
+bypasses the synchronizers in that mode (mended in 8ea4b1e).
+On the routed netlist the `short_core_reset` run counted a core reset that
+fell in the same time step as a `clk_core` edge one edge late, a race of
+the bench that the RTL hides (mended in 2f49f51: computed reset falls are
+moved off both clocks' edges). The layout of the head is byte-identical to
+R36's (final DEF, netlist and synthesized netlist), because neither mend
+reaches the flow. R38, a whole `make signoff` of the head 2f49f51 from a
+fresh clone, ended with SIGNOFF PASS, 28 checks passed (record R36). Its
+own checks did not run to their end before this state landed, so the
+closing run stays open.
 
 ## Release 1.2
 
