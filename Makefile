@@ -217,7 +217,8 @@ eq-split-case: $(SPLIT_NETLIST) $(SPLIT_REFERENCE)
 # the bits cut equal the bits proved.
 CUT_MODULE := txs_adst8
 CUT_REGISTERS := y[2],y[5],y_sign[2],y_sign[5]
-KERNEL_JOBS := 8
+# each group runs two processes, one for each variable order
+KERNEL_JOBS := 7
 prove_kernels = python3 scripts/prove_kernels.py --netlist $(1) --work $(2) \
   --rtl $(SIM_MODELS) $(BANK_MODEL) $(RTL_FILES) --liberty $(EQ_LIBERTY) --top $(TOP) --module $(CUT_MODULE) \
   --registers '$(CUT_REGISTERS)' --const scan_en=0 --jobs $(KERNEL_JOBS) $(3)

@@ -344,25 +344,58 @@ def prove_group(folder, number, outputs, timeout, node_limit):
     if status != 0 or 'did not assert' not in text:
         return 'undecided', time.time() - start, f'no simulation result, see {log}'
 
-    command = f'{miter}; collapse -r -B {node_limit}; print_stats; strash; sat'
+    # The diagrams are built without reordering, in two fixed orders at once:
+    # the inputs as listed (most significant bits of the words first) and
+    # reversed (least significant first). Either diagram decides the group
+    # alone; which one is small depends on the netlist's structure.
+    orders = {'msb': '', 'lsb': ' -o'}
+    logs = {name: os.path.join(folder, f'group{number}_{name}.log') for name in orders}
+    running = {}
+    for name, flag in orders.items():
+        command = f'{miter}; collapse -r{flag} -B {node_limit}; print_stats; strash; sat'
+        out = open(logs[name], 'w')
+        running[name] = (subprocess.Popen(['yosys-abc', '-c', command], stdout=out, stderr=subprocess.STDOUT,
+                                          env=dict(os.environ, TMPDIR='/tmp')), out)
+    verdicts = {}
     try:
-        status = run(['yosys-abc', '-c', command], log, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return 'undecided', time.time() - start, f'no answer after {timeout} s'
+        while running and time.time() - start < timeout:
+            for name in list(running):
+                process, out = running[name]
+                if process.poll() is None:
+                    continue
+                out.close()
+                del running[name]
+                verdicts[name] = diagram_verdict(process.returncode, logs[name])
+                if verdicts[name][0] != 'undecided':
+                    seconds = time.time() - start
+                    return verdicts[name][0], seconds, f'{verdicts[name][1]} ({name} first order)'
+            time.sleep(1)
+    finally:
+        for process, out in running.values():
+            process.kill()
+            process.wait()
+            out.close()
     seconds = time.time() - start
+    if running or len(verdicts) < len(orders):
+        return 'undecided', seconds, f'no answer after {timeout} s in either order'
+    return 'undecided', seconds, '; '.join(f'{name} first: {detail}' for name, (_, detail) in verdicts.items())
+
+
+def diagram_verdict(status, log):
+    """The verdict of one collapse of the miter, from its log."""
     with open(log) as source:
         text = source.read()
     sizes = STATS.findall(text)
     if status != 0 or not sizes:
-        return 'undecided', seconds, f'no decision diagram (exit {status}), see {log}'
+        return 'undecided', f'no decision diagram (exit {status}), see {log}'
     nodes = int(sizes[-1][2])
     if nodes > 0:
-        return 'different', seconds, f'the miter diagram has {nodes} nodes, so some state tells the two apart'
+        return 'different', f'the miter diagram has {nodes} nodes, so some state tells the two apart'
     if re.search(r'^UNSATISFIABLE', text, re.M):
-        return 'proved', seconds, 'the miter is constant 0'
+        return 'proved', 'the miter is constant 0'
     if re.search(r'^SATISFIABLE', text, re.M):
-        return 'different', seconds, 'the miter is constant 1'
-    return 'undecided', seconds, f'no verdict in {log}'
+        return 'different', 'the miter is constant 1'
+    return 'undecided', f'no verdict in {log}'
 
 
 def selected(aliases, patterns):
@@ -394,7 +427,7 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--timeout', type=int, default=2400, help='seconds for each group')
     parser.add_argument('--node-limit', type=int, default=20000000)
-    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--jobs', type=int, default=4, help='groups proved at once, each by two processes')
     parser.add_argument('--proved', help='file that lists every register bit proved')
     parser.add_argument('--list', help='only write the register bits that would be proved to this file')
     parser.add_argument('--others', help='with --list, write the other register bits of the instances here')
