@@ -542,11 +542,12 @@ What was not checked
   synthesized and final netlists passed: the equivalence checker proved each
   equal to the RTL with 134 register bits cut, the stand-in proved the cones
   of the same 134 bits, and every bad input of the proof failed as it must.
-  In R36 the equivalence checker proved the synthesized and the final
-  netlist equal to the RTL with the same 134 bits cut, but the stand-in
-  proved only 120 of the synthesized netlist's cut bits. It left one group
-  of 14 bits in ``g_lane[0].u_col_lane.u_adst8`` undecided at its limit of
-  2,400 s, so that proof failed. Its other groups took 350 to 1,574 s,
-  against 12 to 16 minutes for the whole stand-in in earlier runs, while a
-  second sign-off ran on the machine. The stand-in's proof of R36's final
-  netlist was stopped unfinished to free the machine for R38.
+  In R39, the closing run of the head, the stand-in proved the cones of
+  the final netlist's 134 cut bits, but left one group of 14 bits in
+  ``g_lane[0].u_col_lane.u_adst8`` of the synthesized netlist undecided at
+  its limit of 2,400 s with the machine otherwise idle. The stand-in now
+  builds each group's decision diagram in two fixed variable orders at
+  once, and the first to finish decides. Run again on R39's build, with
+  the netlists unchanged, it proved all 134 bits of both netlists (1,149 s
+  and 1,100 s), and the equivalence checker proved both netlists equal to
+  the RTL with those bits cut (record R39).

@@ -75,6 +75,10 @@ R37  make signoff, stopped        8ea4b1e   n/a       n/a       n/a        0    
      in sign-off
 R38  make signoff of the head,    2f49f51   +20.2     0         +9.6 FF    0         0       103,787 placed,  r36_closing_run.rst
      own checks stopped                                                                      40,739 die
+R39  closing run of the head,     22f5231   +20.2     0         +9.6 FF    0         0       103,787 placed,  r39_closing_run.rst
+     SIGNOFF PASS; stand-in                                                                  40,739 die
+     undecided, mended, R39b
+     proofs passed (100a6fe)
 ===  ===========================  ========  ========  ========  =========  ========  ======  ===============  ========================
 
 ``*`` The R02 and R03 layouts were built from the RTL of that commit with

@@ -19,15 +19,18 @@ signoff SIGNOFF_FLAGS=--release` of a fresh clone of that commit
 every own check passed, and `make signoff` exited with 0.
 
 The head after release 1.2 mends three faults (design review F1 to F3,
-record R36, section After release 1.2 below) and is not signed off yet. Its
-RTL change moves the netlist, so the macro was laid out again from a clean
-build. R36, a whole `make signoff` of commit 10f6004 from a fresh clone,
-passed 26 checks of sign-off and failed two, gatesim and exceptions, whose
-causes are mended in the head. R38, the same run of the head 2f49f51, ended
-with SIGNOFF PASS (28 checks) on a byte-identical layout, but its own checks
-had not finished when this state landed, so the closing run of the head
-stays open in `signoff/pending`. Until it is complete, release 1.2 is the
-signed-off design, and the targets table below gives its figures.
+section After release 1.2 below). Its RTL change moves the netlist, so the
+macro was laid out again from a clean build. R39, the closing run of the
+head, a whole `make signoff` of commit 22f5231 from a fresh clone
+(`runs/r39_closing_run.rst`), ended with SIGNOFF PASS at `txs` (29 checks
+passed, the record check holding its figures to R38's in
+`runs/signoff.csv`), and every own check passed except the stand-in proof
+of the synthesized netlist, which left 14 cut bits undecided at its limit.
+The stand-in was mended (commit 837522a: two variable orders at once), and
+run R39b of the cut proofs on R39's unchanged build proved both netlists.
+The head is not released: no release run of it has been made, and no single
+`make signoff` has yet passed with the mended stand-in. The table below
+gives release 1.2's figures; the head's are in section After release 1.2.
 
 ![layout of txs, release run R31 of release 1.2](doc/layout.png)
 
@@ -95,6 +98,12 @@ and the hold buffers that the routed repair placed (1,110 against 1,138).
 The runs before R25 (R19 to R24, `runs/r19_closing_attempts.rst`) were stopped on a check that
 could not pass, and each led to a fix in the RTL or the flow.
 
+The head's closing run R39 (commit 22f5231) is also a whole `make signoff`
+from a fresh clone, with SIGNOFF PASS; its one failed own check, the
+stand-in proof of the synthesized netlist, passed in R39b on the same build
+after the stand-in's mend. CI (`.ci/run`, clean clone, empty HOME) passed
+on 100a6fe: 10 passed, 0 failed, 12 min 40 s.
+
 The RTL freeze fixed the outline: core 247.158 um by 157.680 um, die
 251.478 um by 162.000 um. The floorplan keeps it and places every pin where
 release 1.0 placed it (`flow/txs/pins.tcl`), and the floorplan check fails
@@ -106,19 +115,14 @@ ADST8 outputs 2 and 5 undecided, in a different instance from run to run.
 With those 134 register bits cut to the same free inputs in the reference,
 the netlist and the synthesis stages that guide it, it proves every point
 in about 5 minutes. The stand-in (`scripts/prove_kernels.py`, decision
-diagrams) proves the cones of exactly those 134 bits register to register,
+diagrams built in two fixed variable orders at once, the first to finish
+deciding) proves the cones of exactly those 134 bits register to register,
 and the target fails unless both pass and the two lists of bits are equal.
 The checker's part trusts the reference that synthesis writes from the RTL;
 the stand-in trusts Yosys's lowering of the RTL.
 
-Open, as listed in `signoff/pending`, two rows of the project's own:
+Open, as listed in `signoff/pending`, one row of the project's own:
 
-* The head after release 1.2 has no complete closing run yet. R36 of
-  10f6004 failed gatesim and exceptions, whose causes are mended in the
-  head (section After release 1.2). R38 of the head ended with SIGNOFF
-  PASS (28 checks passed), but its own checks did not run to their end,
-  and R36's stand-in proof of the synthesized netlist left 14 cut bits
-  undecided at its limit.
 * CI runs the checker's part of the cut proof on the placed netlist only.
   The stand-in's part and the proofs of the synthesized and final netlists
   take about 40 minutes and run in `make signoff`.
@@ -176,6 +180,14 @@ Weak points:
   never performed in part, and no test shows that for an `APPLY`.
 * The column register's stage use is an estimate, because its longest
   path starts at a bank, whose timing view is typical only.
+* The stand-in's time per group depends on the netlist's structure, not
+  only on the RTL: in R39 one group of the final netlist took 2,392 s of
+  its 2,400 s in the single order, and its slowest group in R39b took
+  1,125 s. A later netlist may again leave a group undecided in both
+  orders; the proof then fails, as it must.
+* R39's own checks and the stand-in's rerun R39b are two runs on one build:
+  no single `make signoff` of the mended stand-in from a fresh clone has
+  been made.
 
 ## After release 1.2
 
@@ -205,7 +217,7 @@ the cases that found them, and each fails on the RTL of release 1.2
 
 ![layout of txs, run R36 of commit 10f6004](doc/layout_r36.png)
 
-| figure | release 1.2 (R31) | head (R36, 10f6004) |
+| figure | release 1.2 (R31) | head (R36 of 10f6004; R39 of 22f5231 equal) |
 |---|---|---|
 | synthesized cells | 99,477 | 98,777 |
 | placed cells | 103,654 | 103,787 |
@@ -218,7 +230,7 @@ the cases that found them, and each fails on the RTL of release 1.2
 | stage use, column register (lanes / survivor lane) | not judged | 75.8% / 76.5%, estimates (longest paths from a bank); 17 stages from 75.8% to 92.1% |
 | clock insertion / skew with OCV | 292.4 / 67.2 ps | 278.1 / 56.1 ps |
 | coverage, mutants | 100% / 100%, 30 of 30, 20 of 20 | 100% / 100%, 30 of 30, 20 of 20 |
-| sign-off | SIGNOFF PASS | R36 SIGNOFF FAIL: gatesim, exceptions (below); R38 of the head 2f49f51, same layout: SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | R39 of the head 22f5231, same layout: SIGNOFF PASS, 29 checks; own checks passed, the synthesized netlist's stand-in proof in R39b (below); R36: SIGNOFF FAIL, gatesim and exceptions |
 
 R36 failed two checks. In the shift constraints the two exceptions from the
 reset synchronizers to `clk_core` matched no path, because `test_mode`
@@ -229,9 +241,17 @@ the bench that the RTL hides (mended in 2f49f51: computed reset falls are
 moved off both clocks' edges). The layout of the head is byte-identical to
 R36's (final DEF, netlist and synthesized netlist), because neither mend
 reaches the flow. R38, a whole `make signoff` of the head 2f49f51 from a
-fresh clone, ended with SIGNOFF PASS, 28 checks passed (record R36). Its
-own checks did not run to their end before this state landed, so the
-closing run stays open.
+fresh clone, ended with SIGNOFF PASS, 28 checks passed (record R36), but
+its own checks were stopped unfinished. R39, the same run of 22f5231 on an
+otherwise idle machine, ended with SIGNOFF PASS, 29 checks passed, the
+record check included, on the same layout and figures. Its own checks all
+passed but one: the stand-in left the group of 14 bits of
+`g_lane[0].u_col_lane.u_adst8` in the synthesized netlist undecided at
+2,400 s in its single variable order, a group that the reversed order
+proves in under 12 minutes. With the stand-in mended to build both orders
+at once, R39b ran the cut proofs again on R39's build (netlists unchanged,
+commit 100a6fe): both netlists proved, 134 of 134 bits each, and every bad
+input failed as it must (record R39).
 
 ## Release 1.2
 
